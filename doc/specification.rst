@@ -1,0 +1,503 @@
+PRS transmit baseband specification
+===================================
+
+``prs_tx`` is the PRS transmit baseband of a positioning beacon. It builds up to
+four PRS layers in the frequency domain on ``clk_core``, turns each symbol into
+the time domain with one shared 512-point IFFT, and writes the samples into a
+ping-pong pair of buffers per layer. The buffers are read on ``clk_smp`` with the
+cyclic prefix and sent east to the RF neighbours, one sample per ``clk_smp``
+cycle with the layers in rotation. A timing unit on ``clk_smp`` aligns the frame
+count to the SoC's PPS and time of day, and its DPLL steers the RF synthesizer
+that generates ``clk_smp``. An AXI4-Lite slave on ``clk_cfg`` holds the
+configuration.
+
+The block is implemented flat in sky130hd as one level. Its ports and registers
+are specified in the interface document; this document gives the function,
+the numbers that verification needs, the clocking, the floorplan and the test
+modes.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - clock
+     - function
+   * - ``u_regs``
+     - ``axi_regs``
+     - clk_cfg
+     - AXI4-Lite slave, register file, staging registers, commit checks
+   * - ``u_seq``
+     - ``build_seq``
+     - clk_core
+     - accepts build requests, runs the four layer passes, returns done
+   * - ``u_nge``
+     - ``numerology``
+     - clk_core
+     - Gold generator, bit store, RE mapper, QPSK with amplitude
+   * - ``u_fft``
+     - ``ifft512``
+     - clk_core
+     - radix-2² single-delay-feedback IFFT, decimation in frequency
+   * - ``u_cpw``
+     - ``cp_write``
+     - clk_core
+     - rounds to 12-bit I/Q and writes the free buffer at the bit-reversed address
+   * - ``u_tmu``
+     - ``timing_unit``
+     - clk_smp
+     - sample, symbol, slot, frame and second counters, PPS and ToD alignment, build requests
+   * - ``u_dpll``
+     - ``dpll``
+     - clk_smp
+     - phase detector, PI loop filter, averager, holdover, control word
+   * - ``u_cpr``
+     - ``cp_read``
+     - clk_smp
+     - ping-pong select, CP start, layer rotation, output registers
+   * - ``u_cp``
+     - ``cp_buf``
+     - both
+     - the eight CP buffer macros behind wrappers
+   * - ``u_occ_core``, ``u_occ_smp``, ``u_cfg_clkmux``
+     - ``occ``, ``clock_mux``
+     - 
+     - clock control for test
+
+The sizing parameter ``IFFT_W`` is the IFFT's internal width. It is 14 and may be
+set from 12 to 16. Every figure below is given for 14.
+
+Air interface
+-------------
+
+The carrier has 24 PRBs at 30 kHz spacing, subcarriers k = 0 to 287, with point
+A at k = 0. A symbol is 512 samples at 15.36 Msps per layer. The cyclic prefix
+is 44 samples for symbol 0 of every slot and 36 for the other 13, so a slot has
+7,680 samples per layer. With four layers in rotation this is 30,720 ``clk_smp``
+cycles, or exactly 39,000 ``clk_core`` cycles, per 0.5 ms slot. A frame is 20
+slots (10 ms), and a second holds 100 frames, so one second is exactly 61,440,000
+``clk_smp`` cycles. The system frame number (SFN) runs from
+0 to 1,023.
+
+Sequence
+~~~~~~~~
+
+Each layer uses the pseudo-random sequence of TS 38.211, clause 5.2.1, with
+Nc = 1,600:
+
+- x1(0) = 1, x1(n) = 0 for n = 1 to 30, x1(n+31) = x1(n+3) xor x1(n)
+- x2(n+31) = x2(n+3) xor x2(n+2) xor x2(n+1) xor x2(n), x2(0..30) = c_init bits 0 to 30
+- c(n) = x1(n+1600) xor x2(n+1600)
+
+The initial value follows clause 7.4.1.7.2 with n_ID from 0 to 4,095, slot n_s
+from 0 to 19 and symbol l from 0 to 13::
+
+  c_init = (2^22 floor(n_ID/1024) + 2^10 (14 n_s + l + 1)(2 (n_ID mod 1024) + 1)
+            + (n_ID mod 1024)) mod 2^31
+
+The QPSK value of index m is r(m) = (1 - 2 c(2m)) + j (1 - 2 c(2m+1)), scaled by
+the layer's amplitude AMP (a 12-bit unsigned register). The IFFT input is
+therefore re = c(2m) ? -AMP : +AMP and im = c(2m+1) ? -AMP : +AMP.
+
+The generator does not run the 1,600-step pre-roll. x1 after 1,600 steps is a
+constant, and x2 after 1,600 steps is a fixed GF(2) linear function of c_init,
+applied as a 31 x 31 matrix in one cycle. The generator then advances 8 steps a
+cycle. A layer needs 2 x 288 / K bits, at most 288 (comb 2), or 36 cycles.
+
+Resource mapping
+~~~~~~~~~~~~~~~~
+
+Mapping follows clause 7.4.1.7.3 with N_start = 0: the RE at subcarrier k of
+symbol l carries r(m) when k = m K + ((k_off + k') mod K), for m = 0 to 288/K - 1
+and l_start <= l < l_start + L_PRS. k' depends on l - l_start:
+
+.. list-table:: k' for each comb K and symbol count L_PRS (Table 7.4.1.7.3-1)
+   :header-rows: 1
+
+   * - K
+     - L_PRS
+     - k' for l - l_start = 0, 1, 2, ...
+   * - 2
+     - 2, 4, 6, 12
+     - 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1
+   * - 4
+     - 4, 12
+     - 0, 2, 1, 3, 0, 2, 1, 3, 0, 2, 1, 3
+   * - 6
+     - 6, 12
+     - 0, 3, 1, 4, 2, 5, 0, 3, 1, 4, 2, 5
+   * - 12
+     - 12
+     - 0, 6, 3, 9, 1, 7, 4, 10, 2, 8, 5, 11
+
+These are the only (K, L_PRS) pairs accepted. k_off must be less than K, and
+l_start + L_PRS must not exceed 14. Every other RE is zero.
+
+Occasions and muting
+~~~~~~~~~~~~~~~~~~~~
+
+A layer transmits in slots whose slot index s = 20 SFN + n_s (0 to 20,479)
+satisfies (s - OFFSET) mod 2^P = 0, where the period is 2^P slots with P from 2
+to 12 (4 to 4,096 slots) and OFFSET < 2^P. These periods divide 20,480, so the
+pattern is continuous across the SFN wrap. We support power-of-two periods only,
+because the other periods of TS 38.214 need a divider on ``clk_core`` for a
+feature that the beacon's deployments do not use.
+
+The occasion number is q = ((s - OFFSET) mod 20,480) >> P. The occasion is sent
+when bit (q mod 32) of the layer's MUTING register is 1 and muted when it is 0.
+A layer that is disabled, outside its occasion, muted, or outside its symbols
+l_start to l_start + L_PRS - 1 is fed zero bins, so its buffer holds zeros for
+that symbol.
+
+IFFT
+----
+
+Bin b of the IFFT carries subcarrier k = (b + 144) mod 512 for b = 0 to 143 and
+b = 368 to 511 (k = 144 to 287 and 0 to 143). Bins 144 to 367 are zero. The
+stream feeds the bins in natural order, b = 0 to 511, one per ``clk_core``
+cycle, layer 0 first and then layers 1, 2 and 3 with no gap.
+
+The transform is x[n] = sum over b of X[b] exp(+j 2 pi b n / 512), computed in
+fixed point with W = ``IFFT_W`` bit two's complement real and imaginary parts,
+as a radix-2² decimation-in-frequency pipeline of nine radix-2 stages. Its
+arithmetic is defined below on an array of 512 complex values; the hardware
+computes exactly these numbers.
+
+For each stage pair p = 0 to 3, with block size M = 512 / 4^p and Q = M / 4,
+and within every block of M values:
+
+1. First butterfly, stage s = 2p + 1: for i = 0 to M/2 - 1, a = x[i], b =
+   x[i + M/2], x[i] = a + b, x[i + M/2] = a - b.
+2. Trivial rotation: for i = 3Q to M - 1, x[i] = +j x[i], that is
+   (re, im) becomes (-im, re).
+3. Second butterfly, stage s = 2p + 2: for h = 0 and 1, for i = 0 to Q - 1,
+   a = x[hM/2 + i], b = x[hM/2 + Q + i], x[hM/2 + i] = a + b,
+   x[hM/2 + Q + i] = a - b.
+4. Twiddle: the value at position j = h M/2 + k Q + i (h, k in {0, 1}, i < Q)
+   is multiplied by exp(+j 2 pi (h + 2k) i / M). For p = 0, 1 and 2 this is a
+   full complex multiplier (W512, W128, W32). For p = 3 (M = 8) only the
+   factors 1, +j, exp(+j pi/4) and exp(+j 3 pi/4) occur.
+
+Stage 9 is a last radix-2 butterfly on each pair x[2i], x[2i + 1]. The output
+array is in bit-reversed order: position t holds x[bitrev9(t)].
+
+Scaling, rounding and saturation:
+
+- Stages 1 to 5 scale each butterfly result by one half with rounding:
+  y = (a ± b + 1) >> 1, arithmetic shift. This cannot overflow.
+- Stages 6 to 9 do not scale. Their results saturate to ±(2^(W-1) - 1).
+- Every value is kept within ±(2^(W-1) - 1), so the trivial rotation is exact.
+- Full twiddles use 16-bit coefficients c = round(cos θ x 2^15) and s =
+  round(sin θ x 2^15), each limited to 32,767. A product is
+  re = (a_re c - a_im s + 2^14) >> 15 and im = (a_re s + a_im c + 2^14) >> 15,
+  then saturated to ±(2^(W-1) - 1). round() rounds half away from zero.
+- The W8 factor exp(+j pi/4) is (1 + j) x 181/256 by shift and add:
+  re = ((a_re - a_im) x 181 + 128) >> 8, im = ((a_re + a_im) x 181 + 128) >> 8,
+  with the sum and difference taken at full width first, then saturated.
+  exp(+j 3 pi/4) is +j times that result.
+- Every saturation of a stage or twiddle result (real or imaginary part counted
+  once each) adds one to the IFFT saturation count.
+
+Output rounding, in ``cp_write``: the 12-bit sample is (v + 2) >> 2, saturated to
+±2,047. Each saturated part also adds one to the saturation count.
+
+With AMP = 2,047 and comb 2 the output has an RMS of about 190 LSB, so typical
+PRS symbols use a quarter of the 12-bit range and leave 20 dB of headroom for
+peaks.
+
+Cyclic prefix and output
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cp_write`` writes output position t of a layer to word bitrev9(t) of that
+layer's free buffer, so each buffer holds the symbol in natural order, x[0] at
+word 0. I sits in bits 11:0 and Q in bits 23:12, and bits 31:24 are written as
+0.
+
+``cp_read`` sends a symbol of 512 + CP samples per layer, CP = 44 for symbol 0 of
+a slot and 36 otherwise. Sample i of the symbol (i = 0 to 511 + CP) is word
+(512 - CP + i) mod 512. The output rotates through the layers every cycle: cycle
+c of the symbol period carries layer c mod 4, sample c >> 2. ``tx_layer`` gives
+the layer, and ``tx_sym`` is high in the cycle that carries layer 0's sample 0 of
+every symbol. A symbol period is 2,192 cycles (2,224 for symbol 0).
+
+Every layer's output is zero while the timing unit is not aligned, and for a
+symbol whose buffer is incomplete at its boundary (an underrun). ``tx_layer`` and
+``tx_sym`` keep their cadence through an underrun. While the timing unit is not
+aligned ``tx_sym`` stays low and ``tx_layer`` is 0.
+
+Latency: the first cycle of a symbol period, as counted by the timing unit, is
+the boundary. ``tx_sym`` rises exactly TX_LAT = 3 ``clk_smp`` cycles after the
+boundary. The read address is registered in the boundary cycle, the macro gives
+the word after the falling edge of the next, a register takes it, and the output
+register drives the pins.
+
+Symbol schedule
+---------------
+
+At the boundary of symbol n every layer starts to read its buffer for symbol n,
+and the buffer it read during symbol n - 1 becomes free. In the same cycle the
+timing unit issues a build request for symbol n + 1 into the free buffer. The
+request carries the buffer index, a 2-bit tag that counts requests, and the
+SFN, slot and symbol number of symbol n + 1, held until the next request. The
+request toggle crosses to ``clk_core`` through a two-flop synchroniser, and the
+sequencer copies the fields in the cycle it sees the toggle change.
+
+A build runs the four layer passes back to back. Each pass loads x2 for its
+layer, fills the bit store (36 cycles at most), and streams 512 bins into the
+IFFT. Layer 0's fill is exposed; the fills of layers 1 to 3 run while the layer
+before streams, into the other half of the double-buffered store. The stream of
+2,048 bins has no bubble. When ``cp_write`` has written the last word of layer 3
+the sequencer toggles done and returns the tag.
+
+.. list-table:: Build budget in ``clk_core`` cycles, from the boundary
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - request through the synchroniser, sequencer start
+     - 4
+   * - layer 0 parameters, c_init, jump and fill
+     - 40
+   * - 2,048 bins into the IFFT
+     - 2,048
+   * - IFFT latency, last bin to last output
+     - 530
+   * - ``cp_write`` and the last macro write
+     - 3
+   * - done toggle to ``clk_smp``, valid
+     - 5
+   * - total
+     - 2,630
+   * - shortest symbol period (548 samples x 4 x 78 / 61.44)
+     - 2,782
+
+The margin is about 150 cycles. It is measured by the workload run, which fails
+on any underrun, and recorded in the run records once the IFFT latency is fixed.
+
+A buffer is marked valid when the done toggle returns the tag of the latest
+request for that buffer. At its boundary a buffer that is not valid is an
+underrun: every layer sends zeros for that symbol, the sticky UNDERRUN bit is set
+and UNDERRUN_COUNT counts one. The symbol that is on air at alignment, and the
+first symbol after a REALIGN, are not counted, since no request could precede
+them.
+
+A new request while a build is running aborts that build. The sequencer drops
+the samples of the aborted build still in the IFFT (``cp_write`` writes only
+outputs that belong to the running build) and starts the new build at once.
+This happens only after a REALIGN, because requests are otherwise a symbol
+apart.
+
+Timing unit and DPLL
+--------------------
+
+``ptp_pps`` and ``ptp_tod`` are registered on ``clk_core`` beside the west pins.
+These registers and the rising-edge detector that holds ``ptp_tod`` have no reset,
+so that a reset of either domain cannot create a PPS edge. The registered PPS
+level goes straight into a two-flop synchroniser on ``clk_smp`` and an edge
+detector, whose flops reset to 1, so that a low level must be seen before a rise
+counts. The pulse must be high for at least 200 ns and low for at least 200 ns.
+``ptp_tod`` gives the second of the PPS rising edge as a 48-bit count. It must be
+stable from 200 ns before that edge until 1 ms after it. The holding register
+takes it on the rising edge seen by ``clk_core`` and holds it for the whole second,
+so it crosses to ``clk_smp`` as data qualified by the PPS synchroniser.
+
+PPS_LAT is the pin-to-detector latency in ``clk_smp`` cycles, 4 after reset. A
+PPS edge is detected 3 to 4 cycles after the pin, depending on the phase of the
+two clocks, so PPS_LAT = 4 leaves at most one cycle of phase error from the
+crossing itself.
+
+The timing unit counts the cycle in second (0 to PPS_PERIOD - 1), the cycle in
+symbol, the symbol (0 to 13), the slot (0 to 19) and the SFN. PPS_PERIOD is
+61,440,000 after reset and can be set lower for tests. The symbol, slot and SFN
+counters run on the air-interface cadence alone, so a short PPS_PERIOD changes
+only the DPLL's view.
+
+Alignment: with ENABLE set, the first accepted PPS after enable or after REALIGN
+loads the cycle-in-second count and the cycle-in-symbol count with PPS_LAT,
+symbol and slot with 0, and SFN with (ToD x 100) mod 1,024. The unit is then
+aligned and issues the build request for symbol 1 in the same cycle. From then
+on the counters run freely. Clearing ENABLE returns the unit to unaligned and
+stops requests. REALIGN while aligned makes the next accepted PPS load the
+counters again; REALIGN is merged into that PPS, so it toggles the request at
+most once.
+
+A PPS edge is accepted when it comes at least PPS_PERIOD / 2 cycles after the
+previous accepted one; an earlier edge is spurious, is counted in PPS_SPURIOUS and
+changes nothing else.
+
+Phase detector: at each accepted PPS after alignment the error is e = PPS_LAT -
+count, where count is the cycle-in-second count in the detection cycle, wrapped
+into -PPS_PERIOD/2 to PPS_PERIOD/2 - 1. A fast ``clk_smp`` gives a negative error.
+The synthesizer's convention is that a larger FCW raises the ``clk_smp``
+frequency.
+
+Loop filter, once per accepted PPS after the aligning one, with KP, KI (16-bit
+unsigned), SHIFT (0 to 31), AVG_SHIFT (0 to 15) and FCW_NOM (24-bit):
+
+- integrator = integrator + KI e, saturated to ±(2^47 - 1)
+- FCW = FCW_NOM + ((KP e + integrator) >>> SHIFT), saturated to 0 to 2^24 - 1,
+  with one ``syn_fcw_stb`` pulse
+- accumulator = accumulator + FCW - (accumulator >> AVG_SHIFT), and
+  FCW_AVG = (accumulator + 2^(AVG_SHIFT-1)) >> AVG_SHIFT (with no rounding term
+  when AVG_SHIFT is 0). The accumulator is 40 bits. At the first update after
+  enable or REALIGN it is seeded with FCW << AVG_SHIFT.
+
+The first update sets LOCKED. The integrator starts from 0 at alignment.
+
+Holdover: when no PPS has been accepted for 1.5 PPS_PERIOD, the reference is lost.
+If LOCKED is set, the DPLL sets HOLDOVER and sends FCW_AVG with one strobe;
+otherwise it sends FCW_NOM with one strobe. The counters keep running. In
+holdover a PPS is noted and does not update the loop. The second accepted PPS in
+a row, within 1.5 PPS_PERIOD of the first, ends holdover: the integrator is
+loaded with ((FCW_AVG - FCW_NOM) << SHIFT) - KP e, so that the FCW of that update
+equals FCW_AVG, and normal updates follow.
+
+Control word on reset and commit: the DPLL settings are written to the
+registers and moved to ``clk_smp`` by a DPLL commit. Until the first lock, each
+DPLL commit and each release of ``rst_smp_n`` with a committed set present sends
+FCW_NOM with one strobe. No strobe is sent before the first DPLL commit after
+``rst_cfg_n``, because FCW_NOM is not known before then. ``syn_fcw_stb`` is held low
+while ``scan_mode`` is 1, because the synthesizer must not load scan patterns
+while it generates ``clk_smp``.
+
+Configuration
+-------------
+
+Layer settings are written into staging registers on ``clk_cfg``. A COMMIT checks
+every enabled layer. A set that fails a check is refused: CONFIG_ERROR is set and
+nothing changes. A set that passes sets COMMIT_PENDING, and while it is set
+every write to a layer register returns SLVERR, so a checked set cannot be torn
+by a later write. ``clk_core`` registers the pending flag once and then copies the
+whole staging set into the active set in one cycle: at the acceptance of the next
+request for symbol 0 of a slot while the timing unit is aligned, or at once when
+it is not. The copy is acknowledged to ``clk_cfg``, which clears COMMIT_PENDING.
+The staging registers have no reset, so ``rst_cfg_n`` during the copy leaves a
+complete old or new set. ``clk_cfg`` is ``clk_core`` divided by two and
+edge-aligned, so these paths are timed synchronously in one ``clk_core`` period.
+
+The DPLL settings are written directly, and a DPLL_COMMIT copies them into a held
+set and toggles a commit flag towards ``clk_smp``. A DPLL_COMMIT while the previous
+one is not yet acknowledged returns SLVERR. ``clk_smp`` loads the held set when
+it sees the toggle change, and acknowledges with a toggle of its own. The status
+of the ``clk_smp`` domain comes back as a snapshot taken behind a request and
+acknowledge toggle pair that runs continuously, so a read sees values at most
+about 12 ``clk_cfg`` cycles old.
+
+Resets
+------
+
+Each domain has its own active-low reset port and its own reset synchroniser,
+which asserts asynchronously and releases two cycles after the port on its own
+clock. In ``shift`` and ``capture`` the synchronisers are bypassed and the ports
+drive the flops directly.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - its own domain
+     - the other domains
+   * - ``rst_cfg_n``
+     - AXI ready signals low, registers to their reset values, COMMIT_PENDING and
+       the DPLL commit state cleared
+     - the active layer set and the DPLL keep their settings; a copy in flight
+       completes or is dropped as a whole
+   * - ``rst_core_n``
+     - build aborted, active layer set cleared (all layers disabled), counters of
+       the domain cleared
+     - ``clk_smp`` clears both buffers' valid flags while the reset is asserted,
+       so underruns are sent and counted until a build completes
+   * - ``rst_smp_n``
+     - timing unit unaligned, DPLL state cleared, outputs zero, held DPLL set
+       loaded again on release
+     - ``clk_core`` aborts a running build and ignores the request toggle while
+       the reset is asserted
+
+Each domain sees the others' resets through a reset synchroniser of its own
+clock, whose output asserts at once with the foreign reset port. While it is
+asserted the domain ignores the toggles that come from the reset domain, and
+after the release it takes their current levels as its reference. A toggle that a
+reset clears can therefore never be seen as a request, a done or a commit.
+
+Minimum reset length: ``rst_core_n`` and ``rst_smp_n`` must be held for 8
+``clk_smp`` cycles and ``rst_cfg_n`` for 8 ``clk_cfg`` cycles. That covers the
+two-flop synchronisers of every domain that watches the reset, and the slowest
+clock involved. A reset may be released in any cycle and in any order.
+
+No port accepts a transfer while the logic behind it is in reset. The AXI ready
+signals are low while ``clk_cfg``'s domain is in reset, and a request from
+``clk_smp`` is ignored while ``clk_core``'s domain is in reset.
+
+Clocks and test modes
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - source
+   * - ``clk_core``
+     - 12.82 ns (78 MHz)
+     - 0.35 ns
+     - SoC PLL
+   * - ``clk_smp``
+     - 16.276 ns (61.44 MHz)
+     - 0.45 ns
+     - RF synthesizer, asynchronous to ``clk_core``
+   * - ``clk_cfg``
+     - 25.64 ns (39 MHz)
+     - 0.75 ns
+     - ``clk_core`` / 2 in the SoC PLL, edge-aligned
+   * - ``scan_clk``
+     - 50 ns (20 MHz)
+     - 1.0 ns
+     - test pin
+
+Hold uncertainty is 0.05 ns on every clock. ``clk_cfg`` is declared as a
+generated clock of ``clk_core`` at its own port so that the two are timed
+synchronously.
+
+Each fast clock has an on-chip clock controller (OCC) built from a kit clock gate
+with test enable and a kit mux. Modes are set by ``scan_mode`` and ``scan_en``, and
+change only while the clocks are stopped, so the muxes need no glitch-free
+switching.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - scan_mode
+     - scan_en
+     - ``clk_core`` and ``clk_smp`` trees
+     - ``clk_cfg`` tree
+   * - ``func``
+     - 0
+     - 0
+     - functional clock
+     - ``clk_cfg``
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk``
+     - ``scan_clk``
+   * - ``capture``
+     - 1
+     - 0
+     - two functional pulses from the OCC
+     - ``scan_clk``
+
+In ``capture`` the OCC controller, on the free-running functional clock,
+synchronises the fall of ``scan_en`` through two flops, then opens its clock gate
+for exactly two cycles (launch and capture) and closes it until ``scan_en`` rises
+and falls again. The gate's latch keeps every pulse whole. The controller's
+flops are not on a scan chain.
+
+There are eight scan chains of equal length within 10%. A chain that passes from
+one OCC domain to another does so through a lockup latch (``dlxtn``). No chain ends
+on a synchroniser's first stage, and ``scan_out`` is driven only while
+``scan_mode`` is 1.
