@@ -204,6 +204,16 @@ Scaling, rounding and saturation:
 Output rounding, in ``cp_write``: the 12-bit sample is (v + 2) >> 2, saturated to
 ±2,047. Each saturated part also adds one to the saturation count.
 
+Rounding half up in stages 1 to 5 leaves a small positive bias on x[0] and its
+neighbours, about 20 LSB at 14 bits and under 4 LSB at the 12-bit output. We
+accept it, since it is far below the PRS level and round-half-even would cost a
+carry chain per stage.
+
+The inputs are integers of at most ±4,095 and the schedule is fixed, so
+``IFFT_W`` sets only the clipping level, not the precision. At 14 bits a comb-2
+symbol at AMP = 2,047 never saturates. At 12 bits the same symbol saturates, so
+AMP must be lower there.
+
 With AMP = 2,047 and comb 2 the output has an RMS of about 190 LSB, so typical
 PRS symbols use a quarter of the 12-bit range and leave 20 dB of headroom for
 peaks.
@@ -345,15 +355,19 @@ unsigned), SHIFT (0 to 31), AVG_SHIFT (0 to 15) and FCW_NOM (24-bit):
   when AVG_SHIFT is 0). The accumulator is 40 bits. At the first update after
   enable or REALIGN it is seeded with FCW << AVG_SHIFT.
 
-The first update sets LOCKED. The integrator starts from 0 at alignment.
+KP e + integrator is formed at 49 bits before the shift. The first update sets
+LOCKED. Alignment clears LOCKED, HOLDOVER, the integrator and the averager seed.
 
 Holdover: when no PPS has been accepted for 1.5 PPS_PERIOD, the reference is lost.
 If LOCKED is set, the DPLL sets HOLDOVER and sends FCW_AVG with one strobe;
 otherwise it sends FCW_NOM with one strobe. The counters keep running. In
 holdover a PPS is noted and does not update the loop. The second accepted PPS in
 a row, within 1.5 PPS_PERIOD of the first, ends holdover: the integrator is
-loaded with ((FCW_AVG - FCW_NOM) << SHIFT) - KP e, so that the FCW of that update
-equals FCW_AVG, and normal updates follow.
+loaded with ((FCW_AVG - FCW_NOM) << SHIFT) - KP e, saturated like every integrator
+value, so that the FCW of that update equals FCW_AVG, and normal updates follow.
+The averager runs at that update too. A further loss while in holdover restarts
+the count of good PPS edges and sends no strobe. A loss before the first lock
+sends FCW_NOM once for each loss.
 
 Control word on reset and commit: the DPLL settings are written to the
 registers and moved to ``clk_smp`` by a DPLL commit. Until the first lock, each
