@@ -258,7 +258,8 @@ cycle, the set wins.
      - 4 DPLL_PENDING
      - RO
      - 0
-     - DPLL commit not yet acknowledged
+     - DPLL commit not yet acknowledged, or ``clk_smp`` unable to acknowledge
+       (its reset, and 8 ``clk_cfg`` cycles after either reset)
    * - 
      - 
      - 8 UNDERRUN
@@ -400,8 +401,11 @@ cycle, the set wins.
      - QPSK amplitude
 
 The layer registers (n = 0 to 3) are staging registers without reset. They read
-undefined until written, and software writes every field of a layer before its
-first COMMIT. The DPLL read-only values and the ``clk_smp`` counts come from the
+undefined until written, so software writes LAYER_CFG of all four layers, and
+every field of an enabled layer, before the first COMMIT. A write to a read-only
+register returns OKAY and has no effect. The snapshot registers read 0 while the
+``clk_smp`` domain is in reset. UNDERRUN is set by each underrun event, so it
+still works once UNDERRUN_COUNT has stopped. The DPLL read-only values and the ``clk_smp`` counts come from the
 snapshot and are at most about 12 ``clk_cfg`` cycles old.
 
 Where requests meet

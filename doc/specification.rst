@@ -257,8 +257,10 @@ sequencer copies the fields in the cycle it sees the toggle change.
 
 A build runs the four layer passes back to back. Each pass loads x2 for its
 layer, fills the bit store (36 cycles at most), and streams 512 bins into the
-IFFT. Layer 0's fill is exposed; the fills of layers 1 to 3 run while the layer
-before streams, into the other half of the double-buffered store. The stream of
+IFFT. Layer 0's stream starts once its fill has passed bit 151, which covers
+every bit that bins 0 to 143 (k = 144 to 287) can need before the fill ends, so
+only half of that fill is exposed. The fills of layers 1 to 3 run while the
+layer before streams, into the other half of the double-buffered store. The stream of
 2,048 bins has no bubble. When ``cp_write`` has written the last word of layer 3
 the sequencer toggles done and returns the tag.
 
