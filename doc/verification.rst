@@ -1,0 +1,187 @@
+Verification plan
+=================
+
+The top-level testbench ``prs_tx_tb`` drives ``prs_tx`` only through its ports
+and checks every sample on the sample bus against the reference model. It is
+written from the specification and the interface document, and runs under
+Verilator in eleven runs, each selected by its ``+test`` and ``+part``
+arguments. Every run ends with ``BENCH PASS``, or ``BENCH FAIL`` and the first
+error.
+
+Bench structure
+---------------
+
+``model/gen_cases.py`` takes the layer sets of each run, calls the bit-exact
+model for every symbol the run checks, and writes ``tests/cases/NAME.hex``.
+A case file holds the time of day, up to eight layer sets (the five register
+values of each layer) and one block of 4 x 512 words per symbol, each word
+``{Q, I}`` in natural order. The bench programs the registers from the file,
+so the file and the run cannot drift apart. It applies the cyclic prefix and
+the layer rotation itself: cycle c of a symbol carries layer c mod 4 and word
+(512 - CP + c / 4) mod 512.
+
+The scoreboard samples the bus in the middle of each ``clk_smp`` cycle. While the
+block is unaligned every output must be 0. After an aligning PPS the first
+``tx_sym`` must come 2,226 or 2,227 cycles after the pin, which is the
+specification's 3 to 4 cycles of PPS latency, symbol 0 of 2,224 cycles from
+PPS_LAT = 4, and TX_LAT = 3. From then on each symbol is checked whole. The run
+states for each slot and symbol which layer set is expected, and where a reset
+makes two outcomes legal, which alternative (the other set, or zeros for an
+underrun) is accepted. A symbol that matches neither fails with the first
+differing cycle, layer, word and values.
+
+Other checks run in every run:
+
+- ``syn_fcw`` changes only with ``syn_fcw_stb`` and is 0 during ``rst_smp_n``.
+- ``syn_fcw_stb`` is never high while ``scan_mode`` is 1.
+- ``scan_out`` is 0 while ``scan_mode`` is 0.
+- The AXI ready and valid outputs are low while ``rst_cfg_n`` is asserted,
+  ``awready`` equals ``wready``, and B and R hold until they are taken.
+- The SRAM models return undefined data for a read and a write of one address
+  in one cycle and print ``SRAM COLLISION``. A CP buffer read within 100 ns of
+  a write to it, or written within 100 ns of a read, is an error.
+- A watchdog ends the run at 30 ms of simulated time (60 ms for the DPLL runs).
+
+The bench samples the DUT at a clock edge and drives its inputs 1 ns after it.
+``clk_core`` takes ``+period_ns``, and ``clk_cfg`` is made by the same process
+at twice the period with rising edges aligned. ``scan_clk`` runs at 50 ns.
+
+Synthesizer model
+~~~~~~~~~~~~~~~~~
+
+``clk_smp`` comes from a model of the RF synthesizer. It loads ``syn_fcw`` on
+each strobe and runs at
+
+  f = 61.44 MHz x (1 + 2^-13 (FCW - FCW0 + E))
+
+where FCW0 = 0x800000 is the word that FCW_NOM is programmed to before the
+first DPLL commit and E is the synthesizer's own error in LSB. Before the first
+strobe it runs at FCW0. With E = 0 and FCW = FCW0 the period is exactly
+16.276 ns. Edges are placed on a picosecond grid with the fraction carried,
+so the mean frequency is exact.
+
+In the DPLL runs PPS_PERIOD is 6,410 cycles, a second of 104 us, so that a run
+of fourteen seconds fits the time budget. This is twice 3,205 cycles, after
+which ``clk_core`` and ``clk_smp`` return to the same phase, so with an exact
+clock every PPS meets both clocks at the same phase. One LSB moves the phase by
+0.78 cycles a second. The loop gains KP 246, KI 82, SHIFT 8 and AVG_SHIFT 2
+then give a proportional gain of about 0.75 and an integral gain of about 0.25,
+which settle E = 13 (1,590 ppm fast) to FCW0 - 13 in about eight updates.
+
+The data runs keep ``clk_smp`` at 16.276 ns, set the gains to 0 and PPS_PERIOD
+to 4,000 cycles, so that an aligning PPS can be sent every 4,000 cycles.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - run
+     - checks
+     - covers
+   * - ``+test=workload``
+     - Comb 2 on all four layers, AMP 2,047 (no saturation in the model). Set A
+       in slot 0 (symbols 1 to 13), set B committed while aligned and copied at
+       the request for slot 1 symbol 0, slot 1 symbols 0 to 2 (long and short
+       CP). Every sample checked, FEED_MAX must be 2,048 and is printed as
+       ``FIGURE feed_cycles``, no underrun, no saturation, TIME. Prints
+       ``traffic_start_ns`` and ``traffic_end_ns`` for the power window.
+     - R1, throughput, power activity
+   * - ``+test=mixed``
+     - Combs 4, 6 and 12 with k_off, l_start and each NSYM, periods of 4 to
+       4,096 slots with offsets, a muted layer and one sent only by its own
+       muting bit, a disabled layer holding an invalid setting, a second set
+       committed while aligned.
+     - mapping, occasions, muting
+   * - ``+test=dpll +part=loop``
+     - Closed loop from E = 13 over nine updates: every update checked against
+       the loop equations (PHASE_ERROR, strobe word, FCW, FCW_AVG), e within 1
+       and FCW within 2 of FCW0 - 13 at the last two. A spurious PPS at 0.3 s is counted and ignored.
+       One missing PPS: at 1.5 PPS_PERIOD one strobe with FCW_AVG, within 1 LSB
+       of the settled word, HOLDOVER set. The second PPS after the gap sends
+       exactly FCW_AVG and clears HOLDOVER.
+     - R2, R3, R4, spurious PPS
+   * - ``+test=dpll +part=edges``
+     - No strobe before the first DPLL commit, one FCW_NOM strobe per commit
+       before lock and after ``rst_smp_n``, none after ``rst_cfg_n`` following two
+       commits or one, and the DPLL keeps the committed PPS_PERIOD. Loss before
+       the first lock sends FCW_NOM. With an exact clock the second PPS reads
+       e = 0. After REALIGN, one update and a loss send the seeded FCW_AVG.
+     - R4, R5, R12, S1, S4, S5
+   * - ``+test=resets +part=alone``
+     - Each reset alone in traffic at its minimum length, with an AXI access in
+       the first cycle after it: ``rst_cfg_n`` (requests presented during it are
+       not taken, ENABLE clears, the active set and the DPLL settings survive),
+       ``rst_core_n`` (the symbol on air goes on, one underrun, then zeros),
+       ``rst_smp_n`` (outputs zero at once, FCW_NOM again, realignment sends the
+       kept set). A long PPS pulse with ``rst_core_n`` past PPS_PERIOD / 2 in its
+       high phase and another with ``rst_smp_n`` make no PPS event. ``rst_cfg_n``
+       after an even commit count. All three resets from a random point, released
+       in a random order, then a full restart.
+     - R10, R12, S2, S4, S5
+   * - ``+test=resets +part=core``
+     - ``rst_core_n`` at each cycle from 4 before to 4 after a boundary, and at
+       1,000, 2,050 and 2,175 cycles into the build. The underrun count must
+       rise by exactly the symbols that the reset can spoil, and every spoiled
+       symbol must be zeros. The handshake then builds a new set correctly.
+     - R10
+   * - ``+test=resets +part=smp``
+     - ``rst_smp_n`` at each cycle from 2 before to 3 after a boundary and at
+       1,000, 2,050 and 2,170 cycles into the build, each followed by
+       realignment and a checked symbol 1. ``rst_smp_n`` at each of 13 cycles into a DPLL commit and
+       ``rst_cfg_n`` at each of 9: the last word sent is the committed one or the
+       commit is dropped whole, DPLL_PENDING clears, and the next commit works.
+     - R10, R12
+   * - ``+test=resets +part=realign``
+     - A PPS without REALIGN changes nothing. REALIGN with its PPS detected at
+       each cycle from 2 before to 2 after a boundary and at 40, 1,300 and 2,100
+       cycles into a build, and the REALIGN write itself on a boundary: symbol 1
+       after each realignment is exact and no underrun is counted.
+     - R10, S3
+   * - ``+test=config``
+     - COMMIT without PPS completes at once. A refused COMMIT for each check
+       (pair, K_OFF, L_START + L_PRS, P low and high, OFFSET) sets CONFIG_ERROR,
+       changes nothing, and lets the other CTRL bits act. While aligned
+       COMMIT_PENDING holds, layer writes and a second COMMIT return SLVERR with
+       no effect, and the copy follows once unaligned. ``rst_cfg_n`` at each
+       cycle from one before to four after the COMMIT leaves the old or the new
+       set whole on air.
+     - R11, S6
+   * - ``+test=axi``
+     - Reset values and writable bits of every register, unmapped and misaligned
+       addresses (SLVERR, read data 0, no effect), byte strobes including W1 and
+       W1C bits, a read and a write of one register presented together, address
+       without data and data without address, back-pressure on B and R, and
+       DPLL_COMMIT while DPLL_PENDING.
+     - interface
+   * - ``+test=occ``
+     - With a DPLL commit in flight the clocks stop and shift starts: the sample
+       domain steps once per ``scan_clk`` and no strobe appears. Two falls of
+       ``scan_en`` with the functional clocks running each give exactly two
+       ``clk_smp`` pulses one period apart, seen on ``tx_layer``. The RTL's own
+       assertions in ``occ`` check the pulses of both OCCs. After a reset the
+       block runs again.
+     - R12, OCC
+
+Coverage of the review findings R6 to R9 comes from the flow, not the bench.
+
+The sweeps are limited by the time budget of 40 s for all runs. The eleven runs
+simulate about 11 ms together and take 22 s at about 450 us of simulated time
+a second (Verilator 5.046, one thread).
+
+The exact cycle in which ``clk_smp`` decides a buffer's validity is not visible
+at the ports, so ``resets +part=core`` accepts one or two underruns for a reset
+that starts within three cycles of a boundary or ends within 16 cycles of the
+next, and exactly one elsewhere.
+
+Regenerating the vectors
+------------------------
+
+The case files are committed with their generator and regenerated by::
+
+  python3 model/gen_cases.py
+
+The first line of each file names the generator. ``gen_cases.py`` stops if a
+workload symbol saturates in the model.

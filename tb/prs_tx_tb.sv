@@ -1,0 +1,2497 @@
+// Self-checking top-level testbench of prs_tx
+module prs_tx_tb;
+
+  // register map
+  localparam logic [11:0] REG_ID               = 12'h000;
+  localparam logic [11:0] REG_CTRL             = 12'h004;
+  localparam logic [11:0] REG_STATUS           = 12'h008;
+  localparam logic [11:0] REG_UNDERRUN_COUNT   = 12'h00C;
+  localparam logic [11:0] REG_SATURATION_COUNT = 12'h010;
+  localparam logic [11:0] REG_PPS_SPURIOUS     = 12'h014;
+  localparam logic [11:0] REG_TIME             = 12'h018;
+  localparam logic [11:0] REG_FEED_MAX         = 12'h01C;
+  localparam logic [11:0] REG_DPLL_KP          = 12'h040;
+  localparam logic [11:0] REG_DPLL_KI          = 12'h044;
+  localparam logic [11:0] REG_DPLL_SHIFT       = 12'h048;
+  localparam logic [11:0] REG_DPLL_AVG_SHIFT   = 12'h04C;
+  localparam logic [11:0] REG_FCW_NOM          = 12'h050;
+  localparam logic [11:0] REG_PPS_PERIOD       = 12'h054;
+  localparam logic [11:0] REG_PPS_LAT          = 12'h058;
+  localparam logic [11:0] REG_PHASE_ERROR      = 12'h060;
+  localparam logic [11:0] REG_FCW              = 12'h064;
+  localparam logic [11:0] REG_FCW_AVG          = 12'h068;
+  localparam logic [11:0] REG_LAYER            = 12'h100;
+
+  localparam logic [31:0] CTRL_ENABLE      = 32'h1;
+  localparam logic [31:0] CTRL_REALIGN     = 32'h2;
+  localparam logic [31:0] CTRL_COMMIT      = 32'h4;
+  localparam logic [31:0] CTRL_DPLL_COMMIT = 32'h8;
+
+  localparam int STATUS_LOCKED         = 0;
+  localparam int STATUS_HOLDOVER       = 1;
+  localparam int STATUS_ALIGNED        = 2;
+  localparam int STATUS_COMMIT_PENDING = 3;
+  localparam int STATUS_DPLL_PENDING   = 4;
+  localparam int STATUS_UNDERRUN       = 8;
+  localparam int STATUS_SATURATION     = 9;
+  localparam int STATUS_CONFIG_ERROR   = 10;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // expected-stream file layout, as model/gen_cases.py writes it
+  localparam logic [31:0] CASE_MAGIC = 32'h50525343;
+  localparam int SET_BASE        = 16;
+  localparam int DESCRIPTOR_BASE = 192;
+  localparam int DATA_BASE       = 1024;
+  localparam int BLOCK_WORDS     = 2048;
+  localparam int CASE_WORDS      = DATA_BASE + 24 * BLOCK_WORDS;
+
+  // air interface and latencies
+  localparam int SYMBOL_CYCLES  = 2192;
+  localparam int SYMBOL0_CYCLES = 2224;
+  localparam int TX_LAT         = 3;
+  localparam int PPS_LAT        = 4;
+  localparam int TX_SYM_AFTER_PPS_MIN = SYMBOL0_CYCLES - PPS_LAT + TX_LAT + 3;
+  localparam int TX_SYM_AFTER_PPS_MAX = SYMBOL0_CYCLES - PPS_LAT + TX_LAT + 4;
+
+  // synthesizer and DPLL settings
+  localparam int FCW_CENTER   = 24'h800000;
+  localparam int DATA_PERIOD  = 4000;
+  localparam int LOOP_PERIOD  = 6410;
+  localparam int LOOP_KP      = 246;
+  localparam int LOOP_KI      = 82;
+  localparam int LOOP_SHIFT   = 8;
+  localparam int LOOP_AVERAGE = 2;
+  localparam int SYNTH_ERROR  = 13;
+  localparam realtime SMP_HALF_PS = 8138.0;
+
+  localparam int PLAN_ZERO = -1;
+  localparam int PLAN_ANY  = -2;
+  localparam int PLAN_NONE = -3;
+
+  // ports
+  logic        clk_core;
+  logic        clk_smp;
+  logic        clk_cfg;
+  logic        scan_clk;
+  logic        rst_core_n;
+  logic        rst_smp_n;
+  logic        rst_cfg_n;
+  logic [11:0] s_axi_awaddr;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [11:0] s_axi_araddr;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic        ptp_pps;
+  logic [47:0] ptp_tod;
+  logic [11:0] tx_i;
+  logic [11:0] tx_q;
+  logic [1:0]  tx_layer;
+  logic        tx_sym;
+  logic [23:0] syn_fcw;
+  logic        syn_fcw_stb;
+  logic        scan_en;
+  logic        scan_mode;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  prs_tx dut (
+    .clk_core      (clk_core),
+    .clk_smp       (clk_smp),
+    .clk_cfg       (clk_cfg),
+    .scan_clk      (scan_clk),
+    .rst_core_n    (rst_core_n),
+    .rst_smp_n     (rst_smp_n),
+    .rst_cfg_n     (rst_cfg_n),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .ptp_pps       (ptp_pps),
+    .ptp_tod       (ptp_tod),
+    .tx_i          (tx_i),
+    .tx_q          (tx_q),
+    .tx_layer      (tx_layer),
+    .tx_sym        (tx_sym),
+    .syn_fcw       (syn_fcw),
+    .syn_fcw_stb   (syn_fcw_stb),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // run selection
+  bit      run_selected;
+  bit      run_known;
+  string   test_name;
+  string   part_name;
+  int      seed;
+  realtime core_period;
+
+  // errors and verdict
+  int    error_count;
+  string first_error;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count == 1) begin
+      first_error = message;
+    end
+    if (error_count <= 40) begin
+      $display("ERROR at %0t ns: %s", $time, message);
+    end
+  endfunction
+
+  initial begin
+    wait (error_count >= 40);
+    finish_bench();
+  end
+
+  task automatic finish_bench();
+    string name;
+    name = (part_name == "") ? test_name : {test_name, ",part=", part_name};
+    $display("run test=%s ended at %0t ns: %0d symbols checked, %0d sent as zeros for an underrun, %0d from the other set, %0d errors",
+             name, $time, symbols_done, zero_symbols, alternative_symbols, error_count);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s", first_error);
+    end
+    $finish;
+  endtask
+
+  // clk_core and clk_cfg from one process, edge aligned
+  bit core_clock_run;
+
+  initial begin
+    clk_core = 1'b0;
+    clk_cfg = 1'b0;
+    core_clock_run = 1'b1;
+    core_period = 12.82;
+    void'($value$plusargs("period_ns=%f", core_period));
+    #3.0;
+    forever begin
+      if (!core_clock_run && !clk_cfg) begin
+        wait (core_clock_run);
+      end
+      clk_core = 1'b1;
+      clk_cfg = ~clk_cfg;
+      #(core_period / 2.0);
+      clk_core = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  // clk_smp from the synthesizer model
+  // The synthesizer loads syn_fcw on each strobe. Its frequency is
+  // f = 61.44 MHz x (1 + GAIN x (word - FCW_CENTER + synth_error)), GAIN = 2^-13 per LSB,
+  // so a word of FCW_CENTER - synth_error gives the exact 16.276 ns.
+  bit  smp_clock_run;
+  bit  synth_follow;
+  int  synth_word;
+  real synth_error;
+  real smp_fraction_ps;
+
+  initial begin
+    int  step_ps;
+    real half_ps;
+    clk_smp = 1'b0;
+    smp_clock_run = 1'b1;
+    synth_word = FCW_CENTER;
+    synth_error = 0.0;
+    smp_fraction_ps = 0.0;
+    #1.003;
+    forever begin
+      if (!smp_clock_run && !clk_smp) begin
+        wait (smp_clock_run);
+      end
+      clk_smp = ~clk_smp;
+      if (synth_follow && (synth_word != FCW_CENTER || synth_error != 0.0)) begin
+        half_ps = SMP_HALF_PS / (1.0 + (2.0 ** -13) * (real'(synth_word - FCW_CENTER) + synth_error));
+      end else begin
+        half_ps = SMP_HALF_PS;
+      end
+      smp_fraction_ps += half_ps;
+      step_ps = int'($floor(smp_fraction_ps));
+      smp_fraction_ps -= real'(step_ps);
+      #(real'(step_ps) * 0.001);
+    end
+  end
+
+  // scan_clk
+  bit scan_clock_run;
+
+  initial begin
+    scan_clk = 1'b0;
+    forever begin
+      if (!scan_clock_run) begin
+        wait (scan_clock_run);
+      end
+      #25.0;
+      scan_clk = 1'b1;
+      #25.0;
+      scan_clk = 1'b0;
+    end
+  end
+
+  // cycle counts and the control-word monitor
+  longint      smp_cycles;
+  longint      cfg_cycles;
+  int          strobe_count;
+  logic [23:0] strobe_value;
+  longint      strobe_cycle;
+  logic [23:0] fcw_previous;
+
+  always @(posedge clk_cfg) begin
+    cfg_cycles++;
+  end
+
+  always @(posedge clk_smp) begin
+    smp_cycles++;
+    if (!scan_mode) begin
+      if (!rst_smp_n) begin
+        if (syn_fcw !== 24'd0) begin
+          fail($sformatf("syn_fcw is %0d during rst_smp_n", syn_fcw));
+        end
+      end else if (syn_fcw_stb) begin
+        strobe_count++;
+        strobe_value = syn_fcw;
+        strobe_cycle = smp_cycles;
+        synth_word = syn_fcw;
+      end else if (syn_fcw !== fcw_previous) begin
+        fail($sformatf("syn_fcw changed from %0d to %0d without a strobe", fcw_previous, syn_fcw));
+      end
+      fcw_previous = syn_fcw;
+    end
+  end
+
+  // no strobe in test modes
+  always @(posedge scan_mode or posedge syn_fcw_stb) begin
+    #0.001;
+    if (scan_mode && syn_fcw_stb) begin
+      fail("syn_fcw_stb high while scan_mode is 1");
+    end
+  end
+
+  always @(negedge scan_clk) begin
+    if (scan_mode && syn_fcw_stb) begin
+      fail("syn_fcw_stb high at a scan_clk edge while scan_mode is 1");
+    end
+  end
+
+  always @(negedge clk_cfg) begin
+    if (!scan_mode && scan_out !== 8'h00) begin
+      fail($sformatf("scan_out is %h while scan_mode is 0", scan_out));
+    end
+  end
+
+  // AXI response rules
+  logic        bvalid_held;
+  logic [1:0]  bresp_held;
+  logic        rvalid_held;
+  logic [31:0] rdata_held;
+  logic [1:0]  rresp_held;
+
+  always @(posedge clk_cfg) begin
+    if (!scan_mode) begin
+      if (!rst_cfg_n) begin
+        if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
+          fail("AXI ready or valid high while rst_cfg_n is asserted");
+        end
+      end else begin
+        if (s_axi_awready !== s_axi_wready) begin
+          fail("s_axi_awready and s_axi_wready differ");
+        end
+        if ((s_axi_awready && !(s_axi_awvalid && s_axi_wvalid)) || (s_axi_arready && !s_axi_arvalid)) begin
+          fail("AXI ready without a valid request");
+        end
+        if (bvalid_held && (!s_axi_bvalid || s_axi_bresp !== bresp_held)) begin
+          fail("s_axi_bvalid or s_axi_bresp changed before s_axi_bready");
+        end
+        if (rvalid_held && (!s_axi_rvalid || s_axi_rdata !== rdata_held || s_axi_rresp !== rresp_held)) begin
+          fail("s_axi_rvalid, s_axi_rdata or s_axi_rresp changed before s_axi_rready");
+        end
+      end
+      bvalid_held = rst_cfg_n && s_axi_bvalid && !s_axi_bready;
+      bresp_held = s_axi_bresp;
+      rvalid_held = rst_cfg_n && s_axi_rvalid && !s_axi_rready;
+      rdata_held = s_axi_rdata;
+      rresp_held = s_axi_rresp;
+    end
+  end
+
+  // expected streams
+  logic [31:0] case_memory [0:CASE_WORDS-1];
+  logic [47:0] case_tod;
+  int          case_sfn;
+
+  task automatic load_case(string name);
+    string path;
+    path = {"tests/cases/", name, ".hex"};
+    for (int word = 0; word < DATA_BASE; word++) begin
+      case_memory[word] = 32'd0;
+    end
+    $readmemh(path, case_memory);
+    if (case_memory[0] !== CASE_MAGIC) begin
+      fail($sformatf("%s is missing or not a case file", path));
+      finish_bench();
+    end
+    case_tod = {case_memory[4][15:0], case_memory[3]};
+    case_sfn = case_memory[5];
+  endtask
+
+  function automatic logic [31:0] set_register(int set_index, int layer, int field);
+    return case_memory[SET_BASE + 20 * set_index + 5 * layer + field];
+  endfunction
+
+  // data offset of a block, -1 for an all-zero block
+  function automatic int block_offset(int set_index, int slot, int symbol);
+    logic [31:0] key;
+    key = (set_index << 16) | (slot << 8) | symbol;
+    for (int block = 0; block < int'(case_memory[2]); block++) begin
+      if (case_memory[DESCRIPTOR_BASE + 4 * block] == key) begin
+        if (case_memory[DESCRIPTOR_BASE + 4 * block + 1][0]) begin
+          return -1;
+        end
+        return DATA_BASE + BLOCK_WORDS * int'(case_memory[DESCRIPTOR_BASE + 4 * block + 2]);
+      end
+    end
+    vector_missing = 1'b1;
+    return -1;
+  endfunction
+
+  // symbol plan: set index, PLAN_ZERO or PLAN_ANY for each slot and symbol
+  int plan_primary [20][14];
+  int plan_alternative [20][14];
+  bit plan_underrun_ok [20][14];
+
+  function automatic void plan_fill(int set_index, int alternative, bit underrun_ok);
+    for (int slot = 0; slot < 20; slot++) begin
+      for (int symbol = 0; symbol < 14; symbol++) begin
+        plan_primary[slot][symbol] = set_index;
+        plan_alternative[slot][symbol] = alternative;
+        plan_underrun_ok[slot][symbol] = underrun_ok;
+      end
+    end
+  endfunction
+
+  function automatic void plan_slot(int slot, int set_index);
+    for (int symbol = 0; symbol < 14; symbol++) begin
+      plan_primary[slot][symbol] = set_index;
+    end
+  endfunction
+
+  // scoreboard on the sample bus, sampled mid-cycle
+  typedef enum int {CHECK_OFF, CHECK_IDLE, CHECK_ALIGN, CHECK_RUN} check_state_t;
+
+  check_state_t check_state;
+  longint pps_pin_cycle;
+  bit     align_from_idle;
+  int     align_early_window;
+  bit     run_may_stop;
+  int     run_slot;
+  int     run_symbol;
+  int     run_cycle;
+  int     run_period;
+  int     run_cp;
+  longint symbol_start_cycle;
+  int     primary_offset;
+  int     alternative_offset;
+  bit     primary_any;
+  bit     alternative_used;
+  bit     underrun_ok;
+  bit     match_primary;
+  bit     match_alternative;
+  bit     all_zero;
+  string  first_mismatch;
+  int     symbols_started;
+  int     symbols_done;
+  int     last_outcome;
+  int     zero_symbols;
+  int     alternative_symbols;
+  int     done_slot;
+  int     done_symbol;
+  bit     vector_missing;
+
+  localparam int OUTCOME_PRIMARY     = 0;
+  localparam int OUTCOME_ALTERNATIVE = 1;
+  localparam int OUTCOME_ZERO        = 2;
+  localparam int OUTCOME_BAD         = 3;
+
+  function automatic void start_symbol(int slot, int symbol);
+    int primary;
+    int alternative;
+    run_slot = slot;
+    run_symbol = symbol;
+    run_cycle = 0;
+    run_cp = (symbol == 0) ? 44 : 36;
+    run_period = (symbol == 0) ? SYMBOL0_CYCLES : SYMBOL_CYCLES;
+    symbol_start_cycle = smp_cycles;
+    primary = plan_primary[slot][symbol];
+    alternative = plan_alternative[slot][symbol];
+    primary_any = (primary == PLAN_ANY);
+    primary_offset = (primary >= 0) ? block_offset(primary, slot, symbol) : -1;
+    alternative_used = (alternative >= 0 || alternative == PLAN_ZERO);
+    alternative_offset = (alternative >= 0) ? block_offset(alternative, slot, symbol) : -1;
+    underrun_ok = plan_underrun_ok[slot][symbol];
+    vector_missing = 1'b0;
+    primary_offset = (primary >= 0) ? block_offset(primary, slot, symbol) : -1;
+    alternative_offset = (alternative >= 0) ? block_offset(alternative, slot, symbol) : -1;
+    match_primary = 1'b1;
+    match_alternative = 1'b1;
+    all_zero = 1'b1;
+    first_mismatch = "";
+    symbols_started++;
+  endfunction
+
+  function automatic void finish_symbol();
+    if (vector_missing && !primary_any) begin
+      fail($sformatf("no expected stream for slot %0d symbol %0d", run_slot, run_symbol));
+    end
+    if (primary_any || match_primary) begin
+      last_outcome = OUTCOME_PRIMARY;
+    end else if (alternative_used && match_alternative) begin
+      last_outcome = OUTCOME_ALTERNATIVE;
+      alternative_symbols++;
+    end else if (underrun_ok && all_zero) begin
+      last_outcome = OUTCOME_ZERO;
+      zero_symbols++;
+    end else begin
+      last_outcome = OUTCOME_BAD;
+      fail($sformatf("slot %0d symbol %0d (started at cycle %0d): %s", run_slot, run_symbol,
+                     symbol_start_cycle, first_mismatch));
+    end
+    done_slot = run_slot;
+    done_symbol = run_symbol;
+    symbols_done++;
+  endfunction
+
+  function automatic logic [23:0] expected_word(int offset, int layer, int word);
+    if (offset < 0) begin
+      return 24'd0;
+    end
+    return case_memory[offset + 512 * layer + word][23:0];
+  endfunction
+
+  function automatic void check_sample();
+    int layer;
+    int word;
+    logic [23:0] sample;
+    logic [23:0] expected;
+    layer = run_cycle % 4;
+    word = (512 - run_cp + run_cycle / 4) % 512;
+    sample = {tx_q, tx_i};
+    if (tx_layer !== 2'(layer)) begin
+      fail($sformatf("tx_layer %0d at cycle %0d of slot %0d symbol %0d, expected %0d", tx_layer, run_cycle,
+                     run_slot, run_symbol, layer));
+    end
+    if (tx_sym !== (run_cycle == 0)) begin
+      fail($sformatf("tx_sym %0d at cycle %0d of slot %0d symbol %0d", tx_sym, run_cycle, run_slot, run_symbol));
+    end
+    if (sample !== 24'd0) begin
+      all_zero = 1'b0;
+    end
+    expected = expected_word(primary_offset, layer, word);
+    if (sample !== expected) begin
+      if (match_primary) begin
+        first_mismatch = $sformatf("cycle %0d layer %0d word %0d: expected I %0d Q %0d, got I %0d Q %0d",
+                                   run_cycle, layer, word, $signed(expected[11:0]), $signed(expected[23:12]),
+                                   $signed(tx_i), $signed(tx_q));
+      end
+      match_primary = 1'b0;
+    end
+    if (alternative_used && sample !== expected_word(alternative_offset, layer, word)) begin
+      match_alternative = 1'b0;
+    end
+    run_cycle++;
+    if (run_cycle == run_period) begin
+      finish_symbol();
+    end
+  endfunction
+
+  function automatic bit output_idle();
+    return tx_i == 12'd0 && tx_q == 12'd0 && tx_layer == 2'd0 && !tx_sym;
+  endfunction
+
+  always @(negedge clk_smp) begin
+    longint since;
+    if (!scan_mode) begin
+      case (check_state)
+        CHECK_IDLE: begin
+          if (!output_idle()) begin
+            fail($sformatf("sample bus not idle while unaligned: I %0d Q %0d layer %0d sym %0d", $signed(tx_i),
+                           $signed(tx_q), tx_layer, tx_sym));
+            check_state = CHECK_OFF;
+          end
+        end
+
+        CHECK_ALIGN: begin
+          since = smp_cycles - pps_pin_cycle;
+          if (tx_sym && since >= align_early_window) begin
+            if (since < TX_SYM_AFTER_PPS_MIN || since > TX_SYM_AFTER_PPS_MAX) begin
+              fail($sformatf("first tx_sym %0d cycles after the PPS pin, expected %0d or %0d", since,
+                             TX_SYM_AFTER_PPS_MIN, TX_SYM_AFTER_PPS_MAX));
+            end
+            check_state = CHECK_RUN;
+            start_symbol(0, 1);
+            check_sample();
+          end else if (align_from_idle && (tx_i != 12'd0 || tx_q != 12'd0)) begin
+            fail($sformatf("sample I %0d Q %0d before the first symbol after alignment", $signed(tx_i),
+                           $signed(tx_q)));
+            align_from_idle = 1'b0;
+          end else if (since > TX_SYM_AFTER_PPS_MAX + 2) begin
+            fail($sformatf("no tx_sym within %0d cycles of the aligning PPS", since));
+            check_state = CHECK_OFF;
+          end
+        end
+
+        CHECK_RUN: begin
+          if (run_may_stop && output_idle() && run_cycle < run_period && (tx_layer !== 2'(run_cycle % 4))) begin
+            check_state = CHECK_IDLE;
+          end else if (run_cycle == run_period) begin
+            if (!tx_sym) begin
+              if (run_may_stop && output_idle()) begin
+                check_state = CHECK_IDLE;
+              end else begin
+                fail($sformatf("no tx_sym after slot %0d symbol %0d", run_slot, run_symbol));
+                check_state = CHECK_OFF;
+              end
+            end else if (run_symbol == 13) begin
+              start_symbol((run_slot + 1) % 20, 0);
+              check_sample();
+            end else begin
+              start_symbol(run_slot, run_symbol + 1);
+              check_sample();
+            end
+          end else begin
+            check_sample();
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // AXI master
+  bit ctrl_enable;
+
+  task automatic axi_idle();
+    s_axi_awaddr = 12'd0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata = 32'd0;
+    s_axi_wstrb = 4'd0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_araddr = 12'd0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+  endtask
+
+  // The bench samples DUT outputs at a clock edge and drives its inputs one nanosecond after it.
+  // Nonblocking assignments in initial processes run as blocking ones in this simulator, so
+  // driving on the edge itself would race with the registers that sample there.
+  task automatic settle();
+    #1.0;
+  endtask
+
+  // AXI master: one process serves the requests of the test, so the transfer code is built once.
+  // A transfer cut by rst_cfg_n returns done = 0.
+  int          requests_posted;
+  int          requests_served;
+  bit          request_write;
+  logic [11:0] request_address;
+  logic [31:0] request_data;
+  logic [3:0]  request_strobe;
+  logic [1:0]  request_response;
+  bit          request_done;
+
+  task automatic serve_write();
+    int cycles;
+    request_done = 1'b0;
+    request_response = 2'b11;
+    @(posedge clk_cfg);
+    settle();
+    s_axi_awaddr = request_address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = request_data;
+    s_axi_wstrb = request_strobe;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    cycles = 0;
+    forever begin
+      @(posedge clk_cfg);
+      if (!rst_cfg_n) begin
+        settle();
+        axi_idle();
+        return;
+      end
+      if (s_axi_awready && s_axi_wready) begin
+        break;
+      end
+      cycles++;
+      if (cycles > 200) begin
+        fail($sformatf("write to %h not accepted", request_address));
+        settle();
+        axi_idle();
+        return;
+      end
+    end
+    settle();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    @(posedge clk_cfg);
+    if (!rst_cfg_n) begin
+      settle();
+      axi_idle();
+      return;
+    end
+    if (!s_axi_bvalid) begin
+      fail($sformatf("no write response in the cycle after the write to %h", request_address));
+      cycles = 0;
+      while (!s_axi_bvalid && cycles < 50) begin
+        @(posedge clk_cfg);
+        cycles++;
+      end
+    end
+    request_response = s_axi_bresp;
+    request_done = s_axi_bvalid;
+    settle();
+    s_axi_bready = 1'b0;
+  endtask
+
+  task automatic serve_read();
+    int cycles;
+    request_done = 1'b0;
+    request_response = 2'b11;
+    request_data = 32'd0;
+    @(posedge clk_cfg);
+    settle();
+    s_axi_araddr = request_address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    cycles = 0;
+    forever begin
+      @(posedge clk_cfg);
+      if (!rst_cfg_n) begin
+        settle();
+        axi_idle();
+        return;
+      end
+      if (s_axi_arready) begin
+        break;
+      end
+      cycles++;
+      if (cycles > 200) begin
+        fail($sformatf("read of %h not accepted", request_address));
+        settle();
+        axi_idle();
+        return;
+      end
+    end
+    settle();
+    s_axi_arvalid = 1'b0;
+    @(posedge clk_cfg);
+    if (!rst_cfg_n) begin
+      settle();
+      axi_idle();
+      return;
+    end
+    if (!s_axi_rvalid) begin
+      fail($sformatf("no read data in the cycle after the read of %h", request_address));
+      cycles = 0;
+      while (!s_axi_rvalid && cycles < 50) begin
+        @(posedge clk_cfg);
+        cycles++;
+      end
+    end
+    request_data = s_axi_rdata;
+    request_response = s_axi_rresp;
+    request_done = s_axi_rvalid;
+    settle();
+    s_axi_rready = 1'b0;
+  endtask
+
+  initial begin
+    requests_posted = 0;
+    requests_served = 0;
+    forever begin
+      wait (requests_posted != requests_served);
+      if (request_write) begin
+        serve_write();
+      end else begin
+        serve_read();
+      end
+      requests_served++;
+    end
+  end
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, output bit done);
+    request_write = 1'b1;
+    request_address = address;
+    request_data = data;
+    request_strobe = strobe;
+    requests_posted++;
+    wait (requests_served == requests_posted);
+    response = request_response;
+    done = request_done;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                          output bit done);
+    request_write = 1'b0;
+    request_address = address;
+    requests_posted++;
+    wait (requests_served == requests_posted);
+    data = request_data;
+    response = request_response;
+    done = request_done;
+  endtask
+
+  task automatic write_expect(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                              input logic [1:0] expected);
+    logic [1:0] response;
+    bit done;
+    axi_write(address, data, strobe, response, done);
+    if (done && response !== expected) begin
+      fail($sformatf("write %h to %h with strobes %b: response %b, expected %b", data, address, strobe, response,
+                     expected));
+    end
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    write_expect(address, data, 4'hF, OKAY);
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, output logic [31:0] data, input logic [1:0] expected);
+    logic [1:0] response;
+    bit done;
+    axi_read(address, data, response, done);
+    if (done && response !== expected) begin
+      fail($sformatf("read of %h: response %b, expected %b", address, response, expected));
+    end
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    read_expect(address, data, OKAY);
+  endtask
+
+  task automatic check_register(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+    end
+  endtask
+
+  task automatic write_ctrl(input logic [31:0] bits);
+    write_register(REG_CTRL, bits | (ctrl_enable ? CTRL_ENABLE : 32'd0));
+  endtask
+
+  task automatic set_enable(input bit enable);
+    ctrl_enable = enable;
+    write_ctrl(32'd0);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    read_register(REG_STATUS, status);
+  endtask
+
+  task automatic wait_write_accept();
+    do begin
+      @(posedge clk_cfg);
+    end while (!(s_axi_awready && s_axi_wready));
+  endtask
+
+  task automatic wait_write_response();
+    do begin
+      @(posedge clk_cfg);
+    end while (!s_axi_bvalid);
+  endtask
+
+  task automatic wait_read_accept();
+    do begin
+      @(posedge clk_cfg);
+    end while (!s_axi_arready);
+  endtask
+
+  task automatic wait_status(input int bit_index, input bit value, input int reads, input string what);
+    logic [31:0] status;
+    for (int attempt = 0; attempt < reads; attempt++) begin
+      read_status(status);
+      if (status[bit_index] == value) begin
+        return;
+      end
+      repeat (4) @(posedge clk_cfg);
+    end
+    fail($sformatf("%s: STATUS bit %0d did not become %0d", what, bit_index, value));
+  endtask
+
+  task automatic check_status_bit(input int bit_index, input bit value, input string what);
+    logic [31:0] status;
+    read_status(status);
+    if (status[bit_index] !== value) begin
+      fail($sformatf("%s: STATUS bit %0d is %0d, expected %0d (STATUS %h)", what, bit_index, status[bit_index],
+                     value, status));
+    end
+  endtask
+
+  // waits
+  task automatic wait_smp(input int cycles);
+    repeat (cycles) @(posedge clk_smp);
+    settle();
+  endtask
+
+  task automatic wait_cfg(input int cycles);
+    repeat (cycles) @(posedge clk_cfg);
+    settle();
+  endtask
+
+  task automatic wait_until_cycle(input longint cycle);
+    while (smp_cycles < cycle) begin
+      @(posedge clk_smp);
+    end
+    settle();
+  endtask
+
+  task automatic give_up_if_stopped(input string what);
+    if (check_state == CHECK_OFF) begin
+      fail($sformatf("scoreboard stopped while waiting for %s", what));
+      finish_bench();
+    end
+  endtask
+
+  task automatic wait_symbols(input int count);
+    int target;
+    target = symbols_started + count;
+    wait (symbols_started >= target || check_state == CHECK_OFF);
+    give_up_if_stopped("symbols");
+  endtask
+
+  task automatic wait_symbol_done(input int slot, input int symbol);
+    int start;
+    start = symbols_done;
+    wait ((symbols_done > start && done_slot == slot && done_symbol == symbol) || check_state == CHECK_OFF);
+    give_up_if_stopped($sformatf("slot %0d symbol %0d", slot, symbol));
+  endtask
+
+  task automatic wait_aligned();
+    wait (check_state == CHECK_RUN || check_state == CHECK_OFF);
+    give_up_if_stopped("alignment");
+  endtask
+
+  task automatic wait_idle();
+    wait (check_state == CHECK_IDLE || check_state == CHECK_OFF);
+    give_up_if_stopped("the end of traffic");
+  endtask
+
+  // clear ENABLE and let the scoreboard follow the bus to idle
+  task automatic stop_traffic();
+    run_may_stop = 1'b1;
+    set_enable(1'b0);
+    if (check_state == CHECK_RUN) begin
+      wait_idle();
+    end else begin
+      wait_smp(20);
+      check_state = CHECK_IDLE;
+    end
+  endtask
+
+  function automatic longint next_boundary();
+    return symbol_start_cycle - TX_LAT + run_period;
+  endfunction
+
+  // resets at their minimum length, asserted and released after a clock edge
+  task automatic pulse_rst_core(input int cycles);
+    rst_core_n = 1'b0;
+    wait_smp(cycles);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic pulse_rst_smp(input int cycles);
+    rst_smp_n = 1'b0;
+    wait_smp(cycles);
+    rst_smp_n = 1'b1;
+  endtask
+
+  task automatic pulse_rst_cfg(input int cycles);
+    @(posedge clk_cfg);
+    settle();
+    rst_cfg_n = 1'b0;
+    axi_idle();
+    wait_cfg(cycles);
+    rst_cfg_n = 1'b1;
+  endtask
+
+  // PPS, driven on clk_core
+  longint last_pps_cycle;
+  int     pps_spacing;
+
+  task automatic pps_pulse(input int high_cycles);
+    longint earliest;
+    earliest = last_pps_cycle + pps_spacing;
+    wait_until_cycle(earliest);
+    @(posedge clk_core);
+    settle();
+    ptp_pps = 1'b1;
+    last_pps_cycle = smp_cycles;
+    if (high_cycles > 0) begin
+      fork
+        begin
+          repeat (high_cycles) @(posedge clk_core);
+          settle();
+          ptp_pps = 1'b0;
+        end
+      join_none
+    end
+  endtask
+
+  task automatic pps_at_time(input realtime when, input int high_cycles);
+    if (when > $realtime) begin
+      #(when - $realtime);
+    end
+    @(posedge clk_core);
+    settle();
+    ptp_pps = 1'b1;
+    last_pps_cycle = smp_cycles;
+    fork
+      begin
+        repeat (high_cycles) @(posedge clk_core);
+        settle();
+        ptp_pps = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic align(input bit from_idle, input int early_window);
+    pps_pulse(100);
+    pps_pin_cycle = last_pps_cycle;
+    align_from_idle = from_idle;
+    align_early_window = early_window;
+    run_may_stop = 1'b0;
+    check_state = CHECK_ALIGN;
+  endtask
+
+  // strobes
+  // In the data runs only the aligning PPS arrives, so the DPLL declares a loss of reference
+  // 1.5 PPS_PERIOD later and sends one more strobe, which a window may include.
+  function automatic int loss_strobes(longint from, longint to);
+    longint due;
+    due = last_pps_cycle + (3 * longint'(dpll_period)) / 2;
+    return (due >= from - 40 && due <= to + 40) ? 1 : 0;
+  endfunction
+
+  task automatic expect_strobes(input int count_before, input int count, input logic [23:0] value,
+                                input int window, input string what);
+    longint start;
+    int extra;
+    start = smp_cycles;
+    wait_smp(window);
+    extra = loss_strobes(start - window - 400, smp_cycles);
+    if (strobe_count - count_before < count || strobe_count - count_before > count + extra) begin
+      fail($sformatf("%s: %0d strobes, expected %0d", what, strobe_count - count_before, count));
+    end else if (count > 0 && strobe_value !== value) begin
+      fail($sformatf("%s: strobe with %0d, expected %0d", what, strobe_value, value));
+    end
+  endtask
+
+  // configuration helpers
+  int dpll_kp;
+  int dpll_ki;
+  int dpll_shift;
+  int dpll_average;
+  int dpll_nominal;
+  int dpll_period;
+
+  task automatic write_dpll(input int kp, input int ki, input int shift, input int average, input int nominal,
+                            input int period);
+    dpll_kp = kp;
+    dpll_ki = ki;
+    dpll_shift = shift;
+    dpll_average = average;
+    dpll_nominal = nominal;
+    dpll_period = period;
+    write_register(REG_DPLL_KP, kp);
+    write_register(REG_DPLL_KI, ki);
+    write_register(REG_DPLL_SHIFT, shift);
+    write_register(REG_DPLL_AVG_SHIFT, average);
+    write_register(REG_FCW_NOM, nominal);
+    write_register(REG_PPS_PERIOD, period);
+    write_register(REG_PPS_LAT, PPS_LAT);
+  endtask
+
+  task automatic commit_dpll();
+    write_ctrl(CTRL_DPLL_COMMIT);
+    wait_status(STATUS_DPLL_PENDING, 1'b0, 40, "DPLL commit");
+  endtask
+
+  task automatic stage_set(input int set_index);
+    for (int layer = 0; layer < 4; layer++) begin
+      for (int field = 0; field < 5; field++) begin
+        write_register(REG_LAYER + 12'(32 * layer + 4 * field), set_register(set_index, layer, field));
+      end
+    end
+  endtask
+
+  task automatic commit_at_once(input string what);
+    write_ctrl(CTRL_COMMIT);
+    wait_status(STATUS_COMMIT_PENDING, 1'b0, 20, what);
+    check_status_bit(STATUS_CONFIG_ERROR, 1'b0, what);
+  endtask
+
+  // bench start: every reset asserted, then released
+  task automatic start_bench();
+    rst_core_n = 1'b0;
+    rst_smp_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = 8'd0;
+    ptp_pps = 1'b0;
+    ptp_tod = case_tod;
+    axi_idle();
+    wait_smp(20);
+
+    // Two-state simulation starts the synchronisers at 0, so their outputs never
+    // fall. Release them once and assert again, so that every flop sees the edge.
+    rst_cfg_n = 1'b1;
+    rst_core_n = 1'b1;
+    rst_smp_n = 1'b1;
+    wait_cfg(4);
+    rst_cfg_n = 1'b0;
+    rst_core_n = 1'b0;
+    rst_smp_n = 1'b0;
+    wait_cfg(8);
+
+    @(posedge clk_cfg);
+    settle();
+    rst_cfg_n = 1'b1;
+    @(posedge clk_core);
+    settle();
+    rst_core_n = 1'b1;
+    @(posedge clk_smp);
+    settle();
+    rst_smp_n = 1'b1;
+    wait_smp(10);
+    check_state = CHECK_IDLE;
+    check_register(REG_ID, 32'h50525401, "ID");
+  endtask
+
+  // data runs: fixed clk_smp, short PPS_PERIOD, zero gains
+  task automatic start_data_run(input int set_index);
+    start_bench();
+    write_dpll(0, 0, 16, 8, FCW_CENTER, DATA_PERIOD);
+    commit_dpll();
+    stage_set(set_index);
+    commit_at_once("first commit");
+    set_enable(1'b1);
+  endtask
+
+  task automatic check_underruns(input int expected, input string what);
+    logic [31:0] count;
+    wait_cfg(30);
+    read_register(REG_UNDERRUN_COUNT, count);
+    if (count !== expected) begin
+      fail($sformatf("%s: UNDERRUN_COUNT %0d, expected %0d", what, count, expected));
+    end
+  endtask
+
+  // workload: comb 2 on four layers through a slot boundary, a commit while aligned
+  task automatic test_workload();
+    logic [31:0] value;
+    load_case("workload");
+    start_data_run(0);
+    plan_fill(PLAN_ZERO, PLAN_NONE, 1'b0);
+    plan_slot(0, 0);
+    plan_slot(1, 1);
+    align(1'b1, 0);
+    wait_symbol_done(0, 1);
+    $display("FIGURE traffic_start_ns %0d", $time);
+
+    // second set while aligned, copied at the request for symbol 0 of slot 1
+    stage_set(1);
+    write_ctrl(CTRL_COMMIT);
+    check_status_bit(STATUS_COMMIT_PENDING, 1'b1, "commit while aligned");
+    wait_symbol_done(1, 2);
+    $display("FIGURE traffic_end_ns %0d", $time);
+    check_status_bit(STATUS_COMMIT_PENDING, 1'b0, "commit copied at slot 1");
+
+    read_register(REG_FEED_MAX, value);
+    $display("FIGURE feed_cycles %0d", value);
+    if (value != 2048) begin
+      fail($sformatf("FEED_MAX %0d: the 2,048 bins of a build did not stream without a gap", value));
+    end
+    read_status(value);
+    if (value[STATUS_UNDERRUN] || value[STATUS_SATURATION] || value[STATUS_CONFIG_ERROR]) begin
+      fail($sformatf("STATUS %h after the workload: underrun, saturation or configuration error", value));
+    end
+    if (!value[STATUS_ALIGNED]) begin
+      fail("STATUS.ALIGNED low during traffic");
+    end
+    check_underruns(0, "workload");
+    check_register(REG_SATURATION_COUNT, 0, "SATURATION_COUNT");
+    read_register(REG_TIME, value);
+    if (value[9:0] != 10'(case_sfn) || value[20:16] != 5'd1 || value[27:24] > 4'd3) begin
+      fail($sformatf("TIME %h, expected SFN %0d in slot 1 symbol 2 or 3", value, case_sfn));
+    end
+  endtask
+
+  // mixed configurations: combs 4, 6 and 12, offsets, muting, a disabled layer
+  task automatic test_mixed();
+    load_case("mixed");
+    start_data_run(0);
+    plan_fill(PLAN_ZERO, PLAN_NONE, 1'b0);
+    plan_slot(0, 0);
+    plan_slot(1, 1);
+    align(1'b1, 0);
+    wait_symbol_done(0, 2);
+    stage_set(1);
+    write_ctrl(CTRL_COMMIT);
+    check_status_bit(STATUS_CONFIG_ERROR, 1'b0, "mixed set");
+    wait_symbol_done(1, 2);
+    check_underruns(0, "mixed");
+  endtask
+
+  // DPLL model for checking each update against the registers and the strobe
+  longint model_integrator;
+  longint model_accumulator;
+  int     model_fcw;
+  int     model_fcw_avg;
+  bit     model_seeded;
+
+  localparam longint INTEGRATOR_MAX = (64'sd1 <<< 47) - 1;
+
+  function automatic int model_word(int e, longint integrator);
+    longint value;
+    value = longint'(dpll_nominal) + ((longint'(dpll_kp) * e + integrator) >>> dpll_shift);
+    if (value < 0) begin
+      value = 0;
+    end
+    if (value > 24'hFFFFFF) begin
+      value = 24'hFFFFFF;
+    end
+    return int'(value);
+  endfunction
+
+  function automatic void model_average(int fcw, bit first);
+    if (first) begin
+      model_accumulator = longint'(fcw) <<< dpll_average;
+    end else begin
+      model_accumulator = model_accumulator + fcw - (model_accumulator >>> dpll_average);
+    end
+    model_fcw_avg = int'((model_accumulator + ((64'sd1 <<< dpll_average) >>> 1)) >>> dpll_average);
+    model_accumulator = model_accumulator & ((64'sd1 <<< 40) - 1);
+  endfunction
+
+  function automatic void model_update(int e);
+    model_integrator = model_integrator + longint'(dpll_ki) * e;
+    if (model_integrator > INTEGRATOR_MAX) begin
+      model_integrator = INTEGRATOR_MAX;
+    end
+    if (model_integrator < -INTEGRATOR_MAX) begin
+      model_integrator = -INTEGRATOR_MAX;
+    end
+    model_fcw = model_word(e, model_integrator);
+    model_average(model_fcw, !model_seeded);
+    model_seeded = 1'b1;
+  endfunction
+
+  function automatic void model_exit_holdover(int e);
+    model_integrator = (longint'(model_fcw_avg - dpll_nominal) <<< dpll_shift) - longint'(dpll_kp) * e;
+    model_fcw = model_word(e, model_integrator);
+    model_average(model_fcw, 1'b0);
+  endfunction
+
+  function automatic void model_align();
+    model_integrator = 0;
+    model_seeded = 1'b0;
+  endfunction
+
+  // one PPS that must update the loop; returns e
+  task automatic loop_pps(input realtime when, input string what, output int e);
+    int strobes_before;
+    logic [31:0] value;
+    strobes_before = strobe_count;
+    pps_at_time(when, 100);
+    wait_smp(64);
+    if (strobe_count != strobes_before + 1) begin
+      fail($sformatf("%s: %0d strobes after the PPS, expected 1", what, strobe_count - strobes_before));
+    end
+    wait_cfg(40);
+    read_register(REG_PHASE_ERROR, value);
+    e = int'(value);
+    model_update(e);
+    if (strobe_value !== 24'(model_fcw)) begin
+      fail($sformatf("%s: e %0d, FCW %0d, expected %0d", what, e, strobe_value, model_fcw));
+    end
+    check_register(REG_FCW, model_fcw, {what, " FCW"});
+    check_register(REG_FCW_AVG, model_fcw_avg, {what, " FCW_AVG"});
+    check_status_bit(STATUS_LOCKED, 1'b1, what);
+  endtask
+
+  task automatic quiet_pps(input realtime when, input string what);
+    int strobes_before;
+    strobes_before = strobe_count;
+    pps_at_time(when, 100);
+    wait_smp(64);
+    if (strobe_count != strobes_before) begin
+      fail($sformatf("%s: strobe after a PPS that must not update the loop", what));
+    end
+  endtask
+
+  // loss of reference: one strobe about 1.5 PPS_PERIOD after the last accepted PPS
+  task automatic expect_loss(input longint last_pin, input logic [23:0] value, input string what);
+    int strobes_before;
+    longint due;
+    longint late;
+    strobes_before = strobe_count;
+    due = last_pin + (dpll_period * 3) / 2;
+    late = due + 24;
+    wait_until_cycle(due - 8);
+    if (strobe_count != strobes_before) begin
+      fail($sformatf("%s: strobe before 1.5 PPS_PERIOD", what));
+      strobes_before = strobe_count;
+    end
+    wait_until_cycle(late);
+    if (strobe_count != strobes_before + 1) begin
+      fail($sformatf("%s: %0d strobes at 1.5 PPS_PERIOD, expected 1", what, strobe_count - strobes_before));
+    end else if (strobe_value !== value) begin
+      fail($sformatf("%s: strobe with %0d, expected %0d", what, strobe_value, value));
+    end
+  endtask
+
+  // closed loop from a frequency offset, spurious PPS, holdover and its exit
+  task automatic test_dpll_loop();
+    realtime second;
+    realtime first;
+    int e;
+    int e_first;
+    int fcw_settled;
+    logic [31:0] value;
+    int strobes_before;
+
+    load_case("dpll");
+    synth_follow = 1'b1;
+    synth_error = SYNTH_ERROR;
+    start_bench();
+    wait_smp(100);
+    if (strobe_count != 0 || syn_fcw !== 24'd0) begin
+      fail("strobe or nonzero syn_fcw before the first DPLL commit");
+    end
+    stage_set(0);
+    commit_at_once("quiet set");
+    write_dpll(LOOP_KP, LOOP_KI, LOOP_SHIFT, LOOP_AVERAGE, FCW_CENTER, LOOP_PERIOD);
+    strobes_before = strobe_count;
+    commit_dpll();
+    expect_strobes(strobes_before, 1, FCW_CENTER, 20, "DPLL commit before lock");
+    set_enable(1'b1);
+    check_state = CHECK_OFF;
+
+    second = real'(LOOP_PERIOD) * 2.0 * SMP_HALF_PS * 0.001;
+    first = $realtime + 2000.0;
+    model_align();
+    quiet_pps(first, "aligning PPS");
+    check_status_bit(STATUS_ALIGNED, 1'b1, "aligning PPS");
+
+    for (int k = 2; k <= 10; k++) begin
+      loop_pps(first + (k - 1) * second, $sformatf("PPS %0d", k), e);
+      $display("PPS %0d: e %0d FCW %0d FCW_AVG %0d", k, e, model_fcw - FCW_CENTER, model_fcw_avg - FCW_CENTER);
+      if (k == 2) begin
+        e_first = e;
+      end
+      if (k >= 9) begin
+        if (e < -1 || e > 1) begin
+          fail($sformatf("PPS %0d: phase error %0d after convergence", k, e));
+        end
+        if (model_fcw - (FCW_CENTER - SYNTH_ERROR) < -2 || model_fcw - (FCW_CENTER - SYNTH_ERROR) > 2) begin
+          fail($sformatf("PPS %0d: FCW %0d has not settled near %0d", k, model_fcw, FCW_CENTER - SYNTH_ERROR));
+        end
+      end
+      if (k == 6) begin
+        quiet_pps(first + 5.3 * second, "spurious PPS");
+        check_register(REG_PPS_SPURIOUS, 1, "spurious PPS");
+      end
+    end
+    if (e_first > -5) begin
+      fail($sformatf("first phase error %0d: the frequency offset was not seen", e_first));
+    end
+    fcw_settled = model_fcw;
+
+    // reference lost after lock
+    expect_loss(last_pps_cycle, 24'(model_fcw_avg), "holdover after lock");
+    if (model_fcw_avg - fcw_settled < -1 || model_fcw_avg - fcw_settled > 1) begin
+      fail($sformatf("holdover word %0d not within 1 LSB of the settled %0d", model_fcw_avg, fcw_settled));
+    end
+    model_fcw = model_fcw_avg;
+    wait_cfg(40);
+    check_status_bit(STATUS_HOLDOVER, 1'b1, "holdover");
+
+    // two good PPS end holdover with the first word equal to FCW_AVG
+    quiet_pps(first + 11 * second, "first PPS in holdover");
+    strobes_before = strobe_count;
+    pps_at_time(first + 12 * second, 100);
+    wait_smp(64);
+    if (strobe_count != strobes_before + 1) begin
+      fail($sformatf("holdover exit: %0d strobes, expected 1", strobe_count - strobes_before));
+    end else if (strobe_value !== 24'(model_fcw_avg)) begin
+      fail($sformatf("holdover exit: FCW step from %0d to %0d", model_fcw_avg, strobe_value));
+    end
+    wait_cfg(40);
+    read_register(REG_PHASE_ERROR, value);
+    model_exit_holdover(int'(value));
+    check_register(REG_FCW_AVG, model_fcw_avg, "FCW_AVG after holdover");
+    check_status_bit(STATUS_HOLDOVER, 1'b0, "holdover exit");
+    loop_pps(first + 13 * second, "PPS after holdover", e);
+  endtask
+
+  // strobe rules, exact alignment, loss before and right after the first lock
+  task automatic test_dpll_edges();
+    realtime second;
+    realtime first;
+    int strobes_before;
+    int e;
+    logic [31:0] value;
+
+    load_case("dpll");
+    synth_follow = 1'b1;
+    synth_error = 0.0;
+    start_bench();
+    stage_set(0);
+    commit_at_once("quiet set");
+
+    // nothing is sent before the first DPLL commit
+    write_dpll(0, 0, 16, 8, FCW_CENTER + 5, LOOP_PERIOD);
+    wait_smp(200);
+    if (strobe_count != 0 || syn_fcw !== 24'd0) begin
+      fail("strobe before the first DPLL commit");
+    end
+    strobes_before = strobe_count;
+    commit_dpll();
+    expect_strobes(strobes_before, 1, FCW_CENTER + 5, 20, "first DPLL commit");
+
+    // rst_smp_n sends the committed FCW_NOM again
+    strobes_before = strobe_count;
+    wait_smp(1);
+    pulse_rst_smp(8);
+    expect_strobes(strobes_before, 1, FCW_CENTER + 5, 40, "release of rst_smp_n");
+
+    // rst_cfg_n after an even and an odd number of commits reloads nothing
+    write_register(REG_FCW_NOM, FCW_CENTER + 7);
+    strobes_before = strobe_count;
+    commit_dpll();
+    expect_strobes(strobes_before, 1, FCW_CENTER + 7, 20, "second DPLL commit");
+    strobes_before = strobe_count;
+    pulse_rst_cfg(8);
+    ctrl_enable = 1'b0;
+    expect_strobes(strobes_before, 0, 0, 200, "rst_cfg_n after two commits");
+    check_register(REG_FCW_NOM, 0, "FCW_NOM after rst_cfg_n");
+    check_register(REG_PPS_PERIOD, 61440000, "PPS_PERIOD after rst_cfg_n");
+    write_dpll(LOOP_KP, LOOP_KI, LOOP_SHIFT, LOOP_AVERAGE, FCW_CENTER, LOOP_PERIOD);
+    strobes_before = strobe_count;
+    wait_smp(100);
+    if (strobe_count != strobes_before) begin
+      fail("strobe after rst_cfg_n before a DPLL commit");
+    end
+    commit_dpll();
+    expect_strobes(strobes_before, 1, FCW_CENTER, 20, "DPLL commit after rst_cfg_n");
+    strobes_before = strobe_count;
+    pulse_rst_cfg(8);
+    expect_strobes(strobes_before, 0, 0, 200, "rst_cfg_n after one commit");
+    if (syn_fcw !== 24'(FCW_CENTER)) begin
+      fail($sformatf("syn_fcw %0d after rst_cfg_n", syn_fcw));
+    end
+
+    // loss before the first lock sends FCW_NOM; the DPLL keeps the committed PPS_PERIOD
+    set_enable(1'b1);
+    check_state = CHECK_OFF;
+    second = real'(LOOP_PERIOD) * 2.0 * SMP_HALF_PS * 0.001;
+    first = $realtime + 2000.0;
+    quiet_pps(first, "aligning PPS before a loss");
+    expect_loss(last_pps_cycle, FCW_CENTER, "loss before the first lock");
+    wait_cfg(40);
+    read_status(value);
+    if (value[STATUS_HOLDOVER] || value[STATUS_LOCKED]) begin
+      fail($sformatf("STATUS %h after a loss before the first lock", value));
+    end
+    set_enable(1'b0);
+
+    // the first PPS aligns so that the second reads e = 0 with an exact clock
+    set_enable(1'b1);
+    model_align();
+    quiet_pps(first + 3 * second, "aligning PPS");
+    loop_pps(first + 4 * second, "second PPS with an exact clock", e);
+    if (e != 0) begin
+      fail($sformatf("phase error %0d at the second PPS with an exact clock", e));
+    end
+
+    // REALIGN with a frequency offset, one update, then loss: FCW_AVG is the seed
+    synth_error = SYNTH_ERROR;
+    write_ctrl(CTRL_REALIGN);
+    model_align();
+    quiet_pps(first + 5 * second, "realigning PPS");
+    wait_cfg(40);
+    check_status_bit(STATUS_LOCKED, 1'b0, "LOCKED after realignment");
+    loop_pps(first + 6 * second, "first update after REALIGN", e);
+    if (model_fcw == FCW_CENTER) begin
+      fail("the frequency offset did not move the first FCW");
+    end
+    expect_loss(last_pps_cycle, 24'(model_fcw), "loss right after the first lock");
+    wait_cfg(40);
+    check_status_bit(STATUS_HOLDOVER, 1'b1, "holdover right after the first lock");
+  endtask
+
+  // each reset alone in traffic, an access right after it, resets together, long PPS pulses
+  task automatic test_resets_alone();
+    logic [31:0] value;
+    logic [31:0] spurious;
+    logic [31:0] underruns;
+    logic [1:0] response;
+    bit done;
+    int strobes_before;
+    longint target;
+    int order [$];
+    int pick;
+    int delay;
+
+    load_case("resets");
+    start_data_run(0);
+    plan_fill(0, PLAN_NONE, 1'b0);
+    align(1'b1, 0);
+    wait_symbol_done(0, 3);
+
+    // rst_cfg_n: AXI held off, ENABLE cleared, the active set and the DPLL kept
+    wait_symbols(1);
+    target = symbol_start_cycle + 700;
+    wait_until_cycle(target);
+    strobes_before = strobe_count;
+    run_may_stop = 1'b1;
+    wait_cfg(1);
+    rst_cfg_n = 1'b0;
+    ctrl_enable = 1'b0;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_awaddr = REG_DPLL_KP;
+    s_axi_wdata = 32'h1234;
+    s_axi_wstrb = 4'hF;
+    s_axi_bready = 1'b1;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = REG_ID;
+    s_axi_rready = 1'b1;
+    wait_cfg(8);
+    rst_cfg_n = 1'b1;
+    axi_idle();
+    axi_write(REG_CTRL, CTRL_ENABLE, 4'hF, response, done);
+    if (!done || response !== OKAY) begin
+      fail("write in the first cycle after rst_cfg_n failed");
+    end
+    ctrl_enable = 1'b1;
+    check_register(REG_DPLL_KP, 0, "DPLL_KP presented while rst_cfg_n was asserted");
+    wait_smp(100);
+    if (check_state != CHECK_IDLE) begin
+      fail("traffic went on after rst_cfg_n cleared ENABLE");
+      check_state = CHECK_IDLE;
+    end
+    expect_strobes(strobes_before, 0, 0, 10, "rst_cfg_n alone");
+    write_dpll(0, 0, 16, 8, FCW_CENTER, DATA_PERIOD);
+    commit_dpll();
+    expect_strobes(strobes_before, 1, FCW_CENTER, 10, "DPLL commit after rst_cfg_n alone");
+    align(1'b1, 0);
+    wait_symbol_done(0, 2);
+
+    // rst_core_n: the symbol on air goes on, the next is an underrun, the active set is cleared
+    wait_symbols(1);
+    target = symbol_start_cycle + 900;
+    plan_fill(PLAN_ZERO, PLAN_NONE, 1'b0);
+    wait_until_cycle(target);
+    pulse_rst_core(8);
+    read_register(REG_FEED_MAX, value);
+    if (value != 0) begin
+      fail($sformatf("FEED_MAX %0d in the first cycle after rst_core_n", value));
+    end
+    wait_symbols(3);
+    check_underruns(1, "rst_core_n in traffic");
+    check_status_bit(STATUS_UNDERRUN, 1'b1, "rst_core_n in traffic");
+    write_register(REG_STATUS, 32'h1 << STATUS_UNDERRUN);
+    check_status_bit(STATUS_UNDERRUN, 1'b0, "UNDERRUN cleared");
+
+    // rst_smp_n: outputs zero at once, FCW_NOM sent again, alignment lost
+    stop_traffic();
+    commit_at_once("commit after rst_core_n");
+    set_enable(1'b1);
+    plan_fill(0, PLAN_NONE, 1'b0);
+    align(1'b1, 0);
+    wait_symbol_done(0, 2);
+    wait_symbols(1);
+    target = symbol_start_cycle + 1100;
+    wait_until_cycle(target);
+    strobes_before = strobe_count;
+    check_state = CHECK_IDLE;
+    pulse_rst_smp(8);
+    read_expect(REG_STATUS, value, OKAY);
+    expect_strobes(strobes_before, 1, FCW_CENTER, 40, "release of rst_smp_n in traffic");
+    wait_cfg(30);
+    check_status_bit(STATUS_ALIGNED, 1'b0, "after rst_smp_n");
+    read_register(REG_UNDERRUN_COUNT, underruns);
+    align(1'b1, 0);
+    wait_symbol_done(0, 3);
+    check_underruns(underruns, "realigned after rst_smp_n");
+
+    // a long PPS pulse with rst_core_n in its high phase, past PPS_PERIOD / 2, makes no PPS event
+    read_register(REG_PPS_SPURIOUS, spurious);
+    pps_pulse(0);
+    wait_smp(DATA_PERIOD / 2 + 100);
+    plan_fill(PLAN_ZERO, PLAN_NONE, 1'b0);
+    strobes_before = strobe_count;
+    pulse_rst_core(8);
+    wait_smp(100);
+    ptp_pps = 1'b0;
+    expect_strobes(strobes_before, 0, 0, 10, "rst_core_n inside a PPS pulse");
+    check_register(REG_PPS_SPURIOUS, spurious, "rst_core_n inside a PPS pulse");
+    wait_symbols(3);
+
+    // the same with rst_smp_n early in the pulse: no alignment until the next real PPS
+    stop_traffic();
+    commit_at_once("commit after rst_core_n");
+    set_enable(1'b1);
+    plan_fill(0, PLAN_NONE, 1'b0);
+    align(1'b1, 0);
+    wait_symbol_done(0, 1);
+    pps_pulse(0);
+    wait_smp(100);
+    strobes_before = strobe_count;
+    check_state = CHECK_IDLE;
+    pulse_rst_smp(8);
+    expect_strobes(strobes_before, 1, FCW_CENTER, 40, "rst_smp_n inside a PPS pulse");
+    wait_smp(300);
+    ptp_pps = 1'b0;
+    wait_smp(SYMBOL0_CYCLES + 100);
+    if (check_state != CHECK_IDLE) begin
+      fail("false PPS event from rst_smp_n inside a PPS pulse");
+    end
+    check_register(REG_PPS_SPURIOUS, spurious, "rst_smp_n inside a PPS pulse");
+    align(1'b1, 0);
+    wait_symbol_done(0, 2);
+
+    // two more DPLL commits, then rst_cfg_n after the even count: no reload
+    strobes_before = strobe_count;
+    commit_dpll();
+    commit_dpll();
+    expect_strobes(strobes_before, 2, FCW_CENTER, 20, "two DPLL commits before lock");
+    strobes_before = strobe_count;
+    run_may_stop = 1'b1;
+    pulse_rst_cfg(8);
+    ctrl_enable = 1'b0;
+    expect_strobes(strobes_before, 0, 0, 200, "rst_cfg_n after two DPLL commits");
+    wait_idle();
+    write_dpll(0, 0, 16, 8, FCW_CENTER, DATA_PERIOD);
+    commit_dpll();
+    set_enable(1'b1);
+    align(1'b1, 0);
+    wait_symbol_done(0, 2);
+
+    // all three resets from a random point in traffic, released in a random order
+    delay = $urandom_range(3 * SYMBOL_CYCLES, 0);
+    wait_smp(delay);
+    $display("resets together after %0d cycles", delay);
+    check_state = CHECK_OFF;
+    strobes_before = strobe_count;
+    rst_core_n = 1'b0;
+    rst_smp_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    axi_idle();
+    ctrl_enable = 1'b0;
+    wait_cfg(8);
+    order = '{0, 1, 2};
+    fork
+      begin
+        for (int index = 0; index < 3; index++) begin
+          wait_smp($urandom_range(12, 0));
+          pick = $urandom_range(order.size() - 1, 0);
+          case (order[pick])
+            0: rst_core_n = 1'b1;
+            1: rst_smp_n = 1'b1;
+            default: rst_cfg_n = 1'b1;
+          endcase
+          $display("released %s at %0t ns", (order[pick] == 0) ? "rst_core_n" : (order[pick] == 1) ? "rst_smp_n" : "rst_cfg_n",
+                   $time);
+          order.delete(pick);
+        end
+      end
+      begin
+        wait (rst_cfg_n === 1'b1);
+        write_register(REG_DPLL_KP, 0);
+      end
+    join
+    wait_smp(20);
+    check_state = CHECK_IDLE;
+    expect_strobes(strobes_before, 0, 0, 200, "resets together, before a DPLL commit");
+    write_dpll(0, 0, 16, 8, FCW_CENTER, DATA_PERIOD);
+    commit_dpll();
+    expect_strobes(strobes_before, 1, FCW_CENTER, 20, "DPLL commit after resets together");
+    stage_set(0);
+    commit_at_once("commit after resets together");
+    set_enable(1'b1);
+    wait_cfg(30);
+    read_register(REG_UNDERRUN_COUNT, underruns);
+    align(1'b1, 0);
+    wait_symbol_done(0, 3);
+    check_underruns(underruns, "traffic after resets together");
+  endtask
+
+  // rst_core_n in each cycle around the request crossing and across the build
+  task automatic test_resets_core();
+    int offsets [$];
+    int expected_min;
+    int expected_max;
+    int total;
+    logic [31:0] count;
+    longint boundary;
+    int offset;
+
+    load_case("resets");
+    start_data_run(0);
+    plan_fill(0, PLAN_NONE, 1'b0);
+    align(1'b1, 0);
+    wait_symbol_done(0, 2);
+
+    for (int value = -4; value <= 4; value++) begin
+      offsets.push_back(value);
+    end
+    offsets.push_back(1000);
+    offsets.push_back(2050);
+    offsets.push_back(2175);
+
+    total = 0;
+    wait_symbols(1);
+    foreach (offsets[index]) begin
+      offset = offsets[index];
+      boundary = next_boundary();
+      if (index == 0) begin
+        plan_fill(PLAN_ZERO, PLAN_NONE, 1'b0);
+        plan_alternative[0][run_symbol + 1] = 0;
+      end
+      wait_until_cycle(boundary + offset);
+      pulse_rst_core(8);
+      if (offset <= -4) begin
+        expected_min = 2;
+        expected_max = 2;
+      end else if (offset <= 1 || offset >= SYMBOL_CYCLES - 16) begin
+        expected_min = 1;
+        expected_max = 2;
+      end else begin
+        expected_min = 1;
+        expected_max = 1;
+      end
+      wait_symbols(2);
+      wait_cfg(30);
+      read_register(REG_UNDERRUN_COUNT, count);
+      if (int'(count) - total < expected_min || int'(count) - total > expected_max) begin
+        fail($sformatf("rst_core_n at %0d cycles from a boundary: %0d underruns, expected %0d to %0d", offset,
+                       int'(count) - total, expected_min, expected_max));
+      end
+      $display("rst_core_n at %0d cycles from a boundary: %0d underruns", offset, int'(count) - total);
+      total = count;
+    end
+
+    // the handshake recovers: a new set is built and sent
+    stop_traffic();
+    commit_at_once("commit after the rst_core_n sweep");
+    set_enable(1'b1);
+    plan_fill(0, PLAN_NONE, 1'b0);
+    align(1'b1, 0);
+    wait_symbol_done(0, 3);
+    check_underruns(total, "after the rst_core_n sweep");
+  endtask
+
+  // rst_smp_n in each cycle of a build handshake; each reset in each cycle of a DPLL commit
+  task automatic test_resets_smp();
+    int offsets [$];
+    longint boundary;
+    int strobes_before;
+    int offset;
+    logic [31:0] value;
+    logic [1:0] response;
+    bit done;
+    int word;
+
+    load_case("resets");
+    start_data_run(0);
+    plan_fill(0, PLAN_NONE, 1'b0);
+    align(1'b1, 0);
+    wait_symbol_done(0, 2);
+
+    for (int item = -2; item <= 3; item++) begin
+      offsets.push_back(item);
+    end
+    offsets.push_back(1000);
+    offsets.push_back(2050);
+    offsets.push_back(2170);
+
+    foreach (offsets[index]) begin
+      offset = offsets[index];
+      wait_symbols(1);
+      boundary = next_boundary();
+      wait_until_cycle(boundary + offset);
+      strobes_before = strobe_count;
+      check_state = CHECK_IDLE;
+      pulse_rst_smp(8);
+      expect_strobes(strobes_before, 1, FCW_CENTER, 40, $sformatf("rst_smp_n at %0d cycles from a boundary", offset));
+      align(1'b1, 0);
+      wait_symbol_done(0, 1);
+    end
+
+    // rst_smp_n in each cycle of a DPLL commit: the new word is the last one sent
+    check_state = CHECK_OFF;
+    for (int item = 0; item <= 12; item++) begin
+      word = FCW_CENTER + 16 + item;
+      write_register(REG_FCW_NOM, word);
+      strobes_before = strobe_count;
+      fork
+        begin
+          write_ctrl(CTRL_DPLL_COMMIT);
+        end
+        begin
+          wait (s_axi_awvalid && s_axi_wvalid);
+          wait_write_accept();
+          wait_smp(item);
+          pulse_rst_smp(8);
+        end
+      join
+      wait_smp(60);
+      if (strobe_count - strobes_before < 1 || strobe_count - strobes_before > 2 || strobe_value !== 24'(word)) begin
+        fail($sformatf("rst_smp_n %0d cycles into a DPLL commit: %0d strobes, last %0d, expected %0d", item,
+                       strobe_count - strobes_before, strobe_value, word));
+      end
+      wait_status(STATUS_DPLL_PENDING, 1'b0, 20, $sformatf("rst_smp_n %0d cycles into a DPLL commit", item));
+    end
+
+    // rst_cfg_n in each cycle of a DPLL commit: all or nothing, then a commit works again
+    for (int item = 0; item <= 8; item++) begin
+      word = FCW_CENTER + 48 + item;
+      write_dpll(0, 0, 16, 8, word, DATA_PERIOD);
+      strobes_before = strobe_count;
+      fork
+        begin
+          axi_write(REG_CTRL, CTRL_DPLL_COMMIT, 4'hF, response, done);
+        end
+        begin
+          wait (s_axi_awvalid && s_axi_wvalid);
+          wait_write_accept();
+          wait_cfg(item);
+          rst_cfg_n = 1'b0;
+          wait_cfg(8);
+          rst_cfg_n = 1'b1;
+        end
+      join
+      axi_idle();
+      ctrl_enable = 1'b0;
+      wait_smp(100);
+      if (strobe_count - strobes_before > 1 || (strobe_count != strobes_before && strobe_value !== 24'(word))) begin
+        fail($sformatf("rst_cfg_n %0d cycles into a DPLL commit: %0d strobes, last %0d, expected none or %0d",
+                       item, strobe_count - strobes_before, strobe_value, word));
+      end
+      check_status_bit(STATUS_DPLL_PENDING, 1'b0, "DPLL_PENDING after rst_cfg_n");
+      word = FCW_CENTER + 80 + item;
+      write_dpll(0, 0, 16, 8, word, DATA_PERIOD);
+      strobes_before = strobe_count;
+      commit_dpll();
+      expect_strobes(strobes_before, 1, word, 20, $sformatf("DPLL commit after rst_cfg_n at %0d", item));
+    end
+  endtask
+
+  // REALIGN beside a boundary and at several phases of a build
+  task automatic test_resets_realign();
+    int offsets [$];
+    longint boundary;
+    int offset;
+    int strobes_before;
+
+    load_case("realign");
+    start_data_run(0);
+    plan_fill(0, PLAN_NONE, 1'b0);
+    align(1'b1, 0);
+    wait_symbol_done(0, 2);
+
+    // a PPS without REALIGN changes nothing on the bus
+    pps_pulse(100);
+    wait_symbol_done(0, 3);
+    wait_symbols(2);
+
+    for (int item = -2; item <= 2; item++) begin
+      offsets.push_back(item);
+    end
+    offsets.push_back(40);
+    offsets.push_back(1300);
+    offsets.push_back(2100);
+
+    check_underruns(0, "before the realignments");
+    foreach (offsets[index]) begin
+      offset = offsets[index];
+      wait_symbols(1);
+      boundary = next_boundary();
+      wait_until_cycle(boundary - 200 + 7 * index);
+      write_ctrl(CTRL_REALIGN);
+      wait_until_cycle(boundary + offset - PPS_LAT);
+      align(1'b0, 12);
+      wait_symbol_done(0, 1);
+    end
+    check_underruns(0, "after the realignments");
+
+    // the REALIGN write itself on a boundary
+    wait_symbols(1);
+    boundary = next_boundary();
+    wait_until_cycle(boundary - 2);
+    write_ctrl(CTRL_REALIGN);
+    wait_smp(300);
+    align(1'b0, 12);
+    wait_symbol_done(0, 1);
+    check_underruns(0, "after a REALIGN write on a boundary");
+  endtask
+
+  // configuration commit: at once while unaligned, refusals, pending, rst_cfg_n around the copy
+  task automatic test_config();
+    logic [31:0] value;
+    logic [31:0] saved;
+    logic [1:0] response;
+    bit done;
+    int active;
+    int staged;
+    int refused_layer [$];
+    int refused_field [$];
+    logic [31:0] refused_value [$];
+    string refused_what [$];
+    logic [11:0] address;
+
+    load_case("config");
+    start_data_run(0);
+
+    // commit before enable and with no PPS completes at once
+    stage_set(1);
+    commit_at_once("commit while enabled without a PPS");
+
+    // each refused check leaves everything unchanged, other CTRL bits act
+    refused_layer = '{0, 1, 2, 3, 0, 1, 2};
+    refused_field = '{0, 0, 0, 0, 2, 2, 2};
+    refused_value = '{32'h00000023, 32'h00000017, 32'h00060025, 32'h00000331, 32'h00000001, 32'h0000000D,
+                      32'h00080003};
+    refused_what = '{"comb 4 with 6 symbols", "comb 12 with 4 symbols", "k_off 6 with comb 6",
+                     "l_start 3 with 12 symbols", "P 1", "P 13", "OFFSET 8 with P 3"};
+    foreach (refused_layer[index]) begin
+      address = REG_LAYER + 12'(32 * refused_layer[index] + 4 * refused_field[index]);
+      read_register(address, saved);
+      write_register(address, refused_value[index]);
+      if (index == 0) begin
+        write_register(REG_CTRL, CTRL_COMMIT);
+        check_register(REG_CTRL, 0, "ENABLE written with a refused COMMIT");
+        ctrl_enable = 1'b0;
+      end else begin
+        write_ctrl(CTRL_COMMIT);
+      end
+      wait_cfg(10);
+      read_status(value);
+      if (!value[STATUS_CONFIG_ERROR] || value[STATUS_COMMIT_PENDING]) begin
+        fail($sformatf("%s: STATUS %h, expected CONFIG_ERROR and no COMMIT_PENDING", refused_what[index], value));
+      end
+      write_register(REG_STATUS, 32'h1 << STATUS_CONFIG_ERROR);
+      check_status_bit(STATUS_CONFIG_ERROR, 1'b0, "CONFIG_ERROR cleared");
+      write_register(address, saved);
+    end
+    set_enable(1'b1);
+
+    // the set committed at once is on air
+    plan_fill(1, PLAN_NONE, 1'b0);
+    align(1'b1, 0);
+    wait_symbol_done(0, 2);
+
+    // while aligned the commit waits: layer writes and a second COMMIT are refused
+    stage_set(0);
+    write_ctrl(CTRL_COMMIT);
+    check_status_bit(STATUS_COMMIT_PENDING, 1'b1, "commit while aligned");
+    read_register(REG_LAYER + 12'h04, saved);
+    write_expect(REG_LAYER + 12'h04, 32'h00000ABC, 4'hF, SLVERR);
+    check_register(REG_LAYER + 12'h04, saved, "layer write during COMMIT_PENDING");
+    write_expect(REG_CTRL, CTRL_COMMIT, 4'hF, SLVERR);
+    check_register(REG_CTRL, CTRL_ENABLE, "COMMIT during COMMIT_PENDING");
+    write_register(REG_DPLL_KP, 0);
+    wait_symbols(1);
+    check_status_bit(STATUS_COMMIT_PENDING, 1'b1, "commit waits for symbol 0");
+
+    // clearing ENABLE leaves the unit unaligned and the copy goes ahead
+    stop_traffic();
+    wait_status(STATUS_COMMIT_PENDING, 1'b0, 40, "copy once unaligned");
+    set_enable(1'b1);
+    plan_fill(0, PLAN_NONE, 1'b0);
+    align(1'b1, 0);
+    wait_symbol_done(0, 2);
+
+    // rst_cfg_n in each cycle around the copy leaves a whole old or new set
+    active = 0;
+    for (int item = -1; item <= 4; item++) begin
+      stop_traffic();
+      staged = 1 - active;
+      stage_set(staged);
+      fork
+        begin
+          axi_write(REG_CTRL, CTRL_COMMIT, 4'hF, response, done);
+        end
+        begin
+          wait (s_axi_awvalid && s_axi_wvalid);
+          if (item < 0) begin
+            wait_cfg(1);
+          end else begin
+            wait_write_accept();
+            wait_cfg(item);
+          end
+          rst_cfg_n = 1'b0;
+          wait_cfg(8);
+          rst_cfg_n = 1'b1;
+        end
+      join
+      axi_idle();
+      wait_cfg(4);
+      read_status(value);
+      if (value[STATUS_COMMIT_PENDING] || value[STATUS_CONFIG_ERROR]) begin
+        fail($sformatf("STATUS %h after rst_cfg_n around a copy", value));
+      end
+      set_enable(1'b1);
+      plan_fill(staged, active, 1'b0);
+      align(1'b1, 0);
+      wait_symbol_done(0, 1);
+      if (last_outcome == OUTCOME_PRIMARY) begin
+        active = staged;
+      end
+      $display("rst_cfg_n %0d cycles after the COMMIT: %s set on air", item,
+               (last_outcome == OUTCOME_PRIMARY) ? "new" : "old");
+    end
+  endtask
+
+  // AXI errors, strobes, same-cycle access and back-pressure
+  task automatic test_axi();
+    logic [31:0] value;
+    logic [1:0] response;
+    bit done;
+    longint read_accept;
+    longint write_accept;
+    bit write_seen;
+    bit read_seen;
+    bit data_seen;
+    bit response_seen;
+    int cycles;
+    logic [11:0] unmapped [$];
+    logic [11:0] resets_address [$];
+    logic [31:0] resets_value [$];
+    logic [11:0] mask_address [$];
+    logic [31:0] mask_value [$];
+
+    load_case("axi");
+    start_bench();
+    check_state = CHECK_IDLE;
+
+    // reset values
+    resets_address = '{REG_ID, REG_CTRL, REG_STATUS, REG_UNDERRUN_COUNT, REG_SATURATION_COUNT, REG_PPS_SPURIOUS,
+                       REG_TIME, REG_FEED_MAX, REG_DPLL_KP, REG_DPLL_KI, REG_DPLL_SHIFT, REG_DPLL_AVG_SHIFT,
+                       REG_FCW_NOM, REG_PPS_PERIOD, REG_PPS_LAT, REG_PHASE_ERROR, REG_FCW, REG_FCW_AVG};
+    resets_value = '{32'h50525401, 0, 0, 0, 0, 0, 0, 0, 0, 0, 16, 8, 0, 61440000, 4, 0, 0, 0};
+    foreach (resets_address[index]) begin
+      check_register(resets_address[index], resets_value[index], "reset value");
+    end
+
+    // writable bits
+    mask_address = '{REG_DPLL_KP, REG_DPLL_KI, REG_DPLL_SHIFT, REG_DPLL_AVG_SHIFT, REG_FCW_NOM, REG_PPS_PERIOD,
+                     REG_PPS_LAT, REG_LAYER + 12'h60, REG_LAYER + 12'h64, REG_LAYER + 12'h68, REG_LAYER + 12'h6C,
+                     REG_LAYER + 12'h70};
+    mask_value = '{32'hFFFF, 32'hFFFF, 32'h1F, 32'hF, 32'hFFFFFF, 32'h3FFFFFF, 32'hF, 32'h000F0F37, 32'hFFF,
+                   32'h0FFF000F, 32'hFFFFFFFF, 32'hFFF};
+    foreach (mask_address[index]) begin
+      write_register(mask_address[index], 32'hFFFFFFFF);
+      check_register(mask_address[index], mask_value[index], "writable bits");
+    end
+    write_register(REG_ID, 32'h0);
+    check_register(REG_ID, 32'h50525401, "ID after a write");
+
+    // unmapped and misaligned addresses
+    write_register(REG_DPLL_KP, 32'h1111);
+    unmapped = '{12'h020, 12'h03C, 12'h05C, 12'h06C, 12'h0FC, 12'h114, 12'h17C, 12'h180, 12'h840, 12'hFFC,
+                 12'h041, 12'h042, 12'h043, 12'h101};
+    foreach (unmapped[index]) begin
+      read_expect(unmapped[index], value, SLVERR);
+      if (value !== 32'd0) begin
+        fail($sformatf("SLVERR read of %h returned %h", unmapped[index], value));
+      end
+      write_expect(unmapped[index], 32'h2222, 4'hF, SLVERR);
+    end
+    check_register(REG_DPLL_KP, 32'h1111, "DPLL_KP after writes to unmapped addresses");
+
+    // byte strobes
+    write_register(REG_LAYER + 12'h0C, 32'h11223344);
+    write_expect(REG_LAYER + 12'h0C, 32'hAABBCCDD, 4'b0101, OKAY);
+    check_register(REG_LAYER + 12'h0C, 32'h11BB33DD, "strobes 0101");
+    write_expect(REG_LAYER + 12'h0C, 32'h55667788, 4'b1000, OKAY);
+    check_register(REG_LAYER + 12'h0C, 32'h55BB33DD, "strobe 1000");
+    write_expect(REG_DPLL_KP, 32'hABCD, 4'b0001, OKAY);
+    check_register(REG_DPLL_KP, 32'h11CD, "strobe 0001");
+    write_expect(REG_DPLL_KP, 32'h0000, 4'b0000, OKAY);
+    check_register(REG_DPLL_KP, 32'h11CD, "no strobe");
+
+    // W1 and W1C bits under a low strobe
+    write_register(REG_LAYER + 12'h20, 32'h0);
+    write_register(REG_LAYER + 12'h40, 32'h0);
+    write_register(REG_LAYER + 12'h00, 32'h000F0F37);
+    write_expect(REG_CTRL, CTRL_COMMIT, 4'b1110, OKAY);
+    wait_cfg(10);
+    read_status(value);
+    if (value[STATUS_CONFIG_ERROR] || value[STATUS_COMMIT_PENDING]) begin
+      fail($sformatf("COMMIT acted with its byte strobe low: STATUS %h", value));
+    end
+    write_register(REG_CTRL, CTRL_COMMIT);
+    wait_cfg(10);
+    check_status_bit(STATUS_CONFIG_ERROR, 1'b1, "refused commit");
+    write_expect(REG_STATUS, 32'h1 << STATUS_CONFIG_ERROR, 4'b1101, OKAY);
+    check_status_bit(STATUS_CONFIG_ERROR, 1'b1, "W1C with its byte strobe low");
+    write_expect(REG_STATUS, 32'h1 << STATUS_CONFIG_ERROR, 4'b0010, OKAY);
+    check_status_bit(STATUS_CONFIG_ERROR, 1'b0, "W1C");
+
+    // read and write of one register presented in one cycle
+    write_register(REG_DPLL_KI, 32'h1111);
+    @(posedge clk_cfg);
+    settle();
+    s_axi_awaddr = REG_DPLL_KI;
+    s_axi_wdata = 32'h2222;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_araddr = REG_DPLL_KI;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    read_accept = -1;
+    write_accept = -1;
+    value = 32'hDEAD;
+    cycles = 0;
+    while ((s_axi_awvalid || s_axi_arvalid || s_axi_rready || s_axi_bready) && cycles < 100) begin
+      @(posedge clk_cfg);
+      cycles++;
+      write_seen = s_axi_awready && s_axi_wready && s_axi_awvalid;
+      read_seen = s_axi_arready && s_axi_arvalid;
+      data_seen = s_axi_rvalid && s_axi_rready;
+      response_seen = s_axi_bvalid && s_axi_bready;
+      if (data_seen) begin
+        value = s_axi_rdata;
+      end
+      settle();
+      if (write_seen) begin
+        write_accept = cfg_cycles;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+      end
+      if (read_seen) begin
+        read_accept = cfg_cycles;
+        s_axi_arvalid = 1'b0;
+      end
+      if (data_seen) begin
+        s_axi_rready = 1'b0;
+      end
+      if (response_seen) begin
+        s_axi_bready = 1'b0;
+      end
+    end
+    axi_idle();
+    if (read_accept < 0 || write_accept < 0) begin
+      fail("read and write presented together were not both served");
+    end else if (read_accept <= write_accept && value !== 32'h1111) begin
+      fail($sformatf("read accepted with or before the write returned %h, expected the old 1111", value));
+    end else if (read_accept > write_accept && value !== 32'h2222) begin
+      fail($sformatf("read accepted after the write returned %h", value));
+    end
+    $display("read accepted %0d cycles after the write", read_accept - write_accept);
+
+    // no write without both address and data
+    @(posedge clk_cfg);
+    settle();
+    s_axi_awaddr = REG_DPLL_KI;
+    s_axi_awvalid = 1'b1;
+    repeat (6) begin
+      @(posedge clk_cfg);
+      if (s_axi_awready) begin
+        fail("write address accepted without write data");
+      end
+    end
+    settle();
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata = 32'h3333;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    repeat (6) begin
+      @(posedge clk_cfg);
+      if (s_axi_wready) begin
+        fail("write data accepted without a write address");
+      end
+    end
+    settle();
+    s_axi_wvalid = 1'b0;
+    check_register(REG_DPLL_KI, 32'h2222, "DPLL_KI after half requests");
+
+    // back-pressure on B: the response holds and no other write is accepted
+    @(posedge clk_cfg);
+    settle();
+    s_axi_awaddr = REG_DPLL_KI;
+    s_axi_wdata = 32'h4444;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b0;
+    wait_write_accept();
+    settle();
+    s_axi_wdata = 32'h5555;
+    repeat (12) begin
+      @(posedge clk_cfg);
+      if (s_axi_awready) begin
+        fail("write accepted while a write response was pending");
+      end
+    end
+    if (!s_axi_bvalid || s_axi_bresp !== OKAY) begin
+      fail("write response not held under back-pressure");
+    end
+    settle();
+    s_axi_bready = 1'b1;
+    wait_write_accept();
+    settle();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    wait_write_response();
+    settle();
+    s_axi_bready = 1'b0;
+    check_register(REG_DPLL_KI, 32'h5555, "writes under back-pressure");
+
+    // back-pressure on R
+    @(posedge clk_cfg);
+    settle();
+    s_axi_araddr = REG_ID;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b0;
+    wait_read_accept();
+    settle();
+    s_axi_arvalid = 1'b0;
+    repeat (12) @(posedge clk_cfg);
+    if (!s_axi_rvalid || s_axi_rdata !== 32'h50525401 || s_axi_rresp !== OKAY) begin
+      fail("read data not held under back-pressure");
+    end
+    settle();
+    s_axi_rready = 1'b1;
+    @(posedge clk_cfg);
+    settle();
+    s_axi_rready = 1'b0;
+
+    // DPLL_COMMIT while the previous one is pending: SLVERR and the whole write ignored
+    write_dpll(0, 0, 16, 8, FCW_CENTER, DATA_PERIOD);
+    write_register(REG_CTRL, CTRL_DPLL_COMMIT);
+    write_expect(REG_CTRL, CTRL_DPLL_COMMIT | CTRL_ENABLE, 4'hF, SLVERR);
+    check_register(REG_CTRL, 0, "CTRL after a refused DPLL_COMMIT");
+    wait_status(STATUS_DPLL_PENDING, 1'b0, 20, "DPLL commit");
+    write_register(REG_CTRL, CTRL_DPLL_COMMIT);
+    wait_status(STATUS_DPLL_PENDING, 1'b0, 20, "DPLL commit after a refusal");
+  endtask
+
+  // OCC: shift on scan_clk, two capture pulses per fall of scan_en, no strobe in test modes
+  realtime layer_change_time [$];
+
+  always @(tx_layer) begin
+    if (scan_mode) begin
+      layer_change_time.push_back($realtime);
+    end
+  end
+
+  task automatic stop_clocks();
+    core_clock_run = 1'b0;
+    smp_clock_run = 1'b0;
+    scan_clock_run = 1'b0;
+    #100.0;
+  endtask
+
+  task automatic start_functional_clocks();
+    core_clock_run = 1'b1;
+    smp_clock_run = 1'b1;
+  endtask
+
+  task automatic check_capture(input string what);
+    realtime gap;
+    layer_change_time.delete();
+    scan_en = 1'b0;
+    #(40 * 2.0 * SMP_HALF_PS * 0.001);
+    if (layer_change_time.size() != 2) begin
+      fail($sformatf("%s: tx_layer changed %0d times in capture, expected 2", what, layer_change_time.size()));
+    end else begin
+      gap = layer_change_time[1] - layer_change_time[0];
+      if (gap < 16.0 || gap > 16.6) begin
+        fail($sformatf("%s: capture pulses %0.3f ns apart, expected one clk_smp period", what, gap));
+      end
+    end
+  endtask
+
+  task automatic test_occ();
+    logic [1:0] layer;
+    int strobes_before;
+
+    load_case("occ");
+    start_data_run(0);
+    plan_fill(PLAN_ZERO, PLAN_NONE, 1'b0);
+    align(1'b1, 0);
+    wait_symbol_done(0, 1);
+
+    // a DPLL commit in flight when the clocks stop would strobe during shift
+    write_register(REG_FCW_NOM, FCW_CENTER + 3);
+    strobes_before = strobe_count;
+    wait_cfg(1);
+    s_axi_awaddr = REG_CTRL;
+    s_axi_wdata = CTRL_DPLL_COMMIT | CTRL_ENABLE;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    wait_write_accept();
+    settle();
+    axi_idle();
+    check_state = CHECK_OFF;
+    stop_clocks();
+
+    // shift: the sample clock domain steps once per scan_clk
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    scan_in = 8'hA5;
+    #20.0;
+    start_functional_clocks();
+    scan_clock_run = 1'b1;
+    @(negedge scan_clk);
+    layer = tx_layer;
+    repeat (24) begin
+      @(negedge scan_clk);
+      if (tx_layer !== layer + 2'd1) begin
+        fail($sformatf("tx_layer went from %0d to %0d in one scan_clk cycle", layer, tx_layer));
+      end
+      layer = tx_layer;
+    end
+    scan_clock_run = 1'b0;
+    #100.0;
+    check_capture("first capture");
+
+    // back to shift, a few scan_clk cycles, a second capture
+    scan_en = 1'b1;
+    #100.0;
+    scan_clock_run = 1'b1;
+    repeat (5) @(negedge scan_clk);
+    scan_clock_run = 1'b0;
+    #100.0;
+    check_capture("second capture");
+    if (strobe_count != strobes_before) begin
+      fail("strobe counted in test modes");
+    end
+
+    // functional again after a reset
+    stop_clocks();
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    fcw_previous = syn_fcw;
+    #20.0;
+    start_functional_clocks();
+    wait_smp(4);
+    ctrl_enable = 1'b0;
+    start_bench();
+    write_dpll(0, 0, 16, 8, FCW_CENTER, DATA_PERIOD);
+    strobes_before = strobe_count;
+    commit_dpll();
+    expect_strobes(strobes_before, 1, FCW_CENTER, 20, "DPLL commit after test modes");
+    stage_set(0);
+    commit_at_once("commit after test modes");
+    set_enable(1'b1);
+    align(1'b1, 0);
+    wait_symbol_done(0, 2);
+  endtask
+
+  // watchdog
+  initial begin
+    realtime limit;
+    limit = 30.0e6;
+    if ($test$plusargs("test=dpll")) begin
+      limit = 60.0e6;
+    end
+    #(limit);
+    fail($sformatf("watchdog: run still going at %0t ns", $time));
+    finish_bench();
+  end
+
+  initial begin
+    $timeformat(-9, 1, "", 0);
+    error_count = 0;
+    first_error = "";
+    check_state = CHECK_OFF;
+    smp_cycles = 0;
+    cfg_cycles = 0;
+    strobe_count = 0;
+    fcw_previous = 24'd0;
+    last_pps_cycle = -1000000;
+    pps_spacing = DATA_PERIOD;
+    ctrl_enable = 1'b0;
+    symbols_started = 0;
+    symbols_done = 0;
+    synth_follow = 1'b0;
+    scan_clock_run = 1'b0;
+    rst_core_n = 1'b0;
+    rst_smp_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = 8'd0;
+    ptp_pps = 1'b0;
+    ptp_tod = 48'd0;
+    test_name = "";
+    part_name = "";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("part=%s", part_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    plan_fill(PLAN_ZERO, PLAN_NONE, 1'b0);
+
+    run_selected = 1'b1;
+    wait_smp(2);
+    if (!run_known) begin
+      fail($sformatf("unknown run test=%s part=%s", test_name, part_name));
+      finish_bench();
+    end
+  end
+
+  // one process per run keeps each compiled coroutine small
+  task automatic end_run();
+    wait_smp(50);
+    finish_bench();
+  endtask
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "workload") begin
+      run_known = 1'b1;
+      test_workload();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "mixed") begin
+      run_known = 1'b1;
+      test_mixed();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "dpll" && part_name == "loop") begin
+      run_known = 1'b1;
+      test_dpll_loop();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "dpll" && part_name == "edges") begin
+      run_known = 1'b1;
+      test_dpll_edges();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "resets" && part_name == "alone") begin
+      run_known = 1'b1;
+      test_resets_alone();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "resets" && part_name == "core") begin
+      run_known = 1'b1;
+      test_resets_core();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "resets" && part_name == "smp") begin
+      run_known = 1'b1;
+      test_resets_smp();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "resets" && part_name == "realign") begin
+      run_known = 1'b1;
+      test_resets_realign();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "config") begin
+      run_known = 1'b1;
+      test_config();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "axi") begin
+      run_known = 1'b1;
+      test_axi();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "occ") begin
+      run_known = 1'b1;
+      test_occ();
+      end_run();
+    end
+  end
+
+endmodule
