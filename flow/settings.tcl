@@ -1,0 +1,76 @@
+# Flow settings for prs_tx, by stage. Each name starts with the stage that reads it,
+# so that make can rerun only the stages whose settings changed.
+
+# design
+set design_top prs_tx
+
+# kit
+set kit_cells_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set kit_sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set kit_tech_lef $kit_cells_dir/techlef/sky130_fd_sc_hd__nom.tlef
+set kit_cell_lef $kit_cells_dir/lef/sky130_fd_sc_hd.lef
+set kit_slow_corner ss_100C_1v60
+set kit_fast_corner ff_n40C_1v95
+set kit_srams {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+set kit_sram_corner TT_1p8V_25C
+set kit_site unithd
+set kit_tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set kit_tap_distance 14
+set kit_tie_cell sky130_fd_sc_hd__conb_1
+set kit_dont_use {*probe* *lpflow* *__xor3_* *__xnor3_* *__fa_4 *__mux4_4 *__buf_16 *_0}
+set kit_routing_layers {met1 met4}
+# layer, x offset, x pitch, y offset, y pitch
+set kit_tracks {
+  {li1 0.23 0.46 0.17 0.34}
+  {met1 0.17 0.34 0.17 0.34}
+  {met2 0.23 0.46 0.23 0.46}
+  {met3 0.34 0.68 0.34 0.68}
+  {met4 0.46 0.92 0.46 0.92}
+  {met5 1.70 3.40 1.70 3.40}
+}
+
+# synth
+set synth_delay_target_ps 12820
+set synth_driver sky130_fd_sc_hd__buf_2
+set synth_load_ff 5
+# Clock, delay and gate cells are kept for the clock tree and hold repair, and the
+# enable and scan flops are left to scan_replace, which would turn an edfxtp into
+# the slower sedfxtp.
+set synth_dont_use {*clkbuf* *clkinv* *clkdly* *dlygate* *dlymetal* *dlclkp* *sdf* *sedf* *edf* *einv* *ebuf* *dl?x* *dlr* *dfbb*}
+
+# floorplan
+set floorplan_utilization 0.46
+set floorplan_aspect 1.2
+set floorplan_core_margin 10.0
+set floorplan_channel 60.0
+set floorplan_halo 4.0
+set floorplan_sram_grid 6.9
+set floorplan_sram_top_window {0.8 1.5}
+set floorplan_pin_layer_vertical_edges met3
+set floorplan_pin_layer_horizontal_edges met2
+set floorplan_ifft_macros {u_fft.u_dl256.u_macro u_fft.u_dl128.u_macro}
+# CP buffers by column from west to east, each from south to north
+set floorplan_cp_columns {
+  {u_cp.u_ram_l0a.u_macro u_cp.u_ram_l0b.u_macro u_cp.u_ram_l2a.u_macro u_cp.u_ram_l2b.u_macro}
+  {u_cp.u_ram_l1a.u_macro u_cp.u_ram_l1b.u_macro u_cp.u_ram_l3a.u_macro u_cp.u_ram_l3b.u_macro}
+}
+
+# pdn
+set pdn_power_net VPWR
+set pdn_ground_net VGND
+set pdn_rail_width 0.48
+set pdn_strap_width 1.6
+set pdn_strap_pitch 27.6
+set pdn_strap_offset 13.8
+set pdn_sram_halo 20.0
+set pdn_ring_width 1.6
+set pdn_ring_spacing 1.7
+# The SRAM rings stand beyond the row halo, so that the rails under them join them.
+set pdn_ring_offset 4.5
+
+# place
+set place_density 0.60
+set place_max_displacement 200
+set place_port_buffer sky130_fd_sc_hd__buf_4
+set place_clock_layers {met3 met4}
+set place_congestion_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
