@@ -9,6 +9,7 @@ SETTINGS := flow/settings.tcl
 BUILD := build
 
 export TMPDIR := /tmp
+export PDK_ROOT ?= /opt/pdk
 export NUM_THREADS
 export SDC
 
@@ -35,7 +36,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn place check_floorplan clean FORCE
+.PHONY: all synth floorplan pdn place check_floorplan model bench early ci clean FORCE
 all: place
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -85,6 +86,20 @@ $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
 
 check_floorplan: $(BUILD)/place/$(TOP).odb
 	openroad -no_init -python -exit scripts/check_floorplan.py $<
+
+# checks
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+model:
+	python3 -m pytest -q model
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_THREADS)
+
+early: $(BUILD)/place/$(TOP).odb
+	signoff run $(SIGNOFF_CONFIG) --early $< -j $(NUM_THREADS)
+
+ci: model bench place early check_floorplan
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/kit

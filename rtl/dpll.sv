@@ -410,7 +410,15 @@ module dpll (
       OFFSET_SHIFT: work_next = work <<< shift;
       SCALE:        work_next = work >>> shift;
       CLAMP:        work_next = WIDE'(fcw_new);
-      default:      work_next[slice * SLICE +: SLICE] = slice_sum[SLICE-1:0];
+      default: begin
+        // Slices are written by a compare per slice, because Yosys mis-reads an
+        // indexed part-select on the left of a combinational assignment.
+        for (int index = 0; index < SLICES; index++) begin
+          if (slice == 3'(index)) begin
+            work_next[index * SLICE +: SLICE] = slice_sum[SLICE-1:0];
+          end
+        end
+      end
     endcase
   end
 

@@ -235,6 +235,11 @@ module prs_tx_tb;
       clk_smp = ~clk_smp;
       if (synth_follow && (synth_word != FCW_CENTER || synth_error != 0.0)) begin
         half_ps = SMP_HALF_PS / (1.0 + (2.0 ** -13) * (real'(synth_word - FCW_CENTER) + synth_error));
+        // The synthesizer tunes over +-10% at most; a word beyond that stops the run.
+        if (half_ps < 0.9 * SMP_HALF_PS || half_ps > 1.1 * SMP_HALF_PS) begin
+          fail($sformatf("syn_fcw %0d is outside the synthesizer's tuning range", synth_word));
+          half_ps = SMP_HALF_PS;
+        end
       end else begin
         half_ps = SMP_HALF_PS;
       end
