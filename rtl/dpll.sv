@@ -411,8 +411,8 @@ module dpll (
       SCALE:        work_next = work >>> shift;
       CLAMP:        work_next = WIDE'(fcw_new);
       default: begin
-        // Slices are written by a compare per slice, because Yosys mis-reads an
-        // indexed part-select on the left of a combinational assignment.
+        // One compare per slice, because Yosys's proc reading of an indexed
+        // part-select written here gives zeros in simulation.
         for (int index = 0; index < SLICES; index++) begin
           if (slice == 3'(index)) begin
             work_next[index * SLICE +: SLICE] = slice_sum[SLICE-1:0];
