@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second set of cases came from a later reading of the
 plan. Each fault below gives the failing case, its severity, the fix that is now
 in the specification, and the bench run or flow run that covers it. Bench runs
-are named by their ``+test`` argument, and are described in the verification
-plan.
+are named by their ``+test`` and ``+part`` arguments and are described in the
+verification plan.
 
 First review
 ------------
@@ -28,7 +28,7 @@ First review
      - x2 is loaded from c_init through a fixed 31 x 31 GF(2) jump matrix in one
        cycle, and x1 after 1,600 steps is a constant. The build takes about
        2,630 cycles.
-     - ``workload`` (comb 2 on four layers over long- and short-CP symbols, fails
+     - ``test=workload`` (comb 2 on four layers over long- and short-CP symbols, fails
        on any underrun)
    * - R2
      - The phase error had the wrong sign. With e = count - PPS_LAT a fast
@@ -37,7 +37,7 @@ First review
      - serious
      - e = PPS_LAT - count, positive gains, and a larger FCW raises the
        frequency.
-     - ``dpll`` (closed loop with the bench's ``clk_smp`` following the FCW, from
+     - ``test=dpll part=loop`` (closed loop with the bench's ``clk_smp`` following the FCW, from
        a frequency offset)
    * - R3
      - Holdover exit loaded the integrator with FCW_AVG, which is in other units.
@@ -46,7 +46,7 @@ First review
      - serious
      - The integrator is loaded with ((FCW_AVG - FCW_NOM) << SHIFT) - KP e, so
        the first word after holdover equals FCW_AVG.
-     - ``dpll`` (holdover exit with no FCW step)
+     - ``test=dpll part=loop`` (holdover exit with no FCW step)
    * - R4
      - The average truncated each update, so an offset of 200 LSB with AVG_SHIFT 8
        never reached it, and it started from its reset value.
@@ -54,13 +54,14 @@ First review
      - A 40-bit accumulator keeps AVG_SHIFT fraction bits, FCW_AVG is rounded,
        and the accumulator is seeded at the first update. Holdover before the
        first lock sends FCW_NOM.
-     - ``dpll`` (holdover word within 1 LSB of the settled FCW, loss before lock)
+     - ``test=dpll part=loop`` (holdover word within 1 LSB of the settled FCW),
+       ``test=dpll part=edges`` (loss before lock)
    * - R5
      - The first PPS loaded the counters PPS_LAT cycles late, so the next PPS read
        e = -PPS_LAT with an exact clock.
      - minor
      - The first PPS loads the counters with PPS_LAT.
-     - ``dpll`` (e = 0 at the second PPS with an exact clock)
+     - ``test=dpll part=edges`` (e = 0 at the second PPS with an exact clock)
    * - R6
      - The CP macro pin edges were wrong. Clock, select and address pins sit on
        the left and right edges, so columns flush with the core edge leave pins
@@ -68,7 +69,8 @@ First review
      - serious
      - Vertical channels west of, between and east of the two macro columns,
        every channel at least 60 um.
-     - floorplan check and global route with no overflow at the macro edges
+     - ``scripts/check_floorplan.py`` and the global-route estimate of run
+       place_03 (no overflow)
    * - R7
      - The 4.0 ns insertion cap fails with a stock tree from the southwest
        corner: 1.37 ns before the trunk plus about 3.2 ns of buffered trunk.
@@ -76,14 +78,15 @@ First review
      - Hand-placed trunk per fast clock with clkbuf_16 about every 1 mm under a
        double-width, double-spacing rule, the tree builder only below the taps,
        cloned clock gates.
-     - insertion and skew script after the clock tree, at every corner
+     - insertion and skew script after the clock tree, at every corner (not
+       yet run, since the trees are not built)
    * - R8
      - The logic budget per stage left out clock-to-output and setup, so nine
        full adders missed by about 0.2 ns.
      - serious
      - About 10.5 ns of logic a stage, eight full-adder levels, with the
        multipliers pipelined to that.
-     - placed timing at ss_100C_1v60 within 5% of each period
+     - placed timing at ss_100C_1v60 within 5% of each period (run place_03)
    * - R9
      - The locked cell limit is twice the planned size.
      - minor
@@ -98,8 +101,9 @@ First review
      - Buffer index and tag with each request, valid only on its own tag, valid
        cleared during the other domain's reset, toggles masked during a foreign
        reset and taken as reference after it, REALIGN merged into the next PPS.
-     - ``resets`` (each reset alone in each cycle of a build and of a DPLL
-       commit, REALIGN beside a boundary)
+     - ``test=resets`` parts ``core``, ``smp`` and ``realign`` (each reset alone
+       around a boundary and inside a build and a DPLL commit, REALIGN beside a
+       boundary)
    * - R11
      - A layer set could be torn between the commit check and the copy, for
        example comb 12 with two symbols for a whole slot.
@@ -107,14 +111,15 @@ First review
      - COMMIT_PENDING from commit to copy with layer writes refused, the pending
        flag registered on ``clk_core`` before the copy, staging registers without
        reset.
-     - ``config`` (SLVERR during pending, ``rst_cfg_n`` around the copy)
+     - ``test=config`` (SLVERR during pending, ``rst_cfg_n`` around the copy)
    * - R12
      - In test modes the strobe took scan patterns, so the synthesizer moved
        ``clk_smp`` during capture. After a reset it kept a stale word.
      - serious
      - ``syn_fcw_stb`` low while ``scan_mode`` is 1, FCW_NOM with one strobe after a
        commit and after ``rst_smp_n`` until the first lock.
-     - ``resets`` (no strobe in shift, FCW_NOM after reset), ``occ``
+     - ``test=occ`` (no strobe in shift), ``test=dpll part=edges`` (FCW_NOM
+       after reset)
 
 Second review
 -------------
@@ -134,37 +139,37 @@ Second review
        update, and a loss soon after lock sends that word.
      - serious
      - The seed is FCW << AVG_SHIFT in a 40-bit accumulator.
-     - ``dpll`` (loss of PPS right after the first lock)
+     - ``test=dpll part=edges`` (loss right after one update)
    * - S2
      - A domain reset during a long PPS pulse created a false PPS edge, either
        from the cleared ``clk_core`` register or from the cleared synchroniser.
      - serious
      - The ``clk_core`` PPS and ToD registers have no reset, and the ``clk_smp``
        synchroniser and edge detector reset to 1.
-     - ``resets`` (100-cycle-scale PPS pulse with each reset inside it)
+     - ``test=resets part=alone`` (long PPS pulse with each reset inside it)
    * - S3
      - A REALIGN in the middle of a build issued a request that changed the held
        fields under the running build.
      - serious
      - The sequencer copies the fields on acceptance, and a new request aborts
        the running build and drops its samples in the IFFT.
-     - ``resets`` (REALIGN at several phases of a build)
+     - ``test=resets part=realign`` (REALIGN at several phases of a build)
    * - S4
      - ``rst_cfg_n`` alone cleared the DPLL commit toggle, so the DPLL reloaded
        reset values after an odd number of commits.
      - serious
      - ``clk_smp`` ignores the commit toggle while ``rst_cfg_n`` is seen asserted
        and takes its level as the reference afterwards.
-     - ``resets`` (after odd and even commit counts)
+     - ``test=dpll part=edges`` (after odd and even commit counts)
    * - S5
      - Releasing ``rst_smp_n`` sent FCW_NOM before software had written it.
      - serious
      - No strobe until a DPLL commit since ``rst_cfg_n``, and the committed set is
        sent again after later ``rst_smp_n`` releases.
-     - ``dpll`` and ``resets`` (bench ``clk_smp`` follows the control word)
+     - ``test=dpll part=edges`` (bench ``clk_smp`` follows the control word)
    * - S6
      - A COMMIT before timing starts never completed, because the copy waited
        for a slot boundary.
      - serious
      - The copy happens at once while the timing unit is not aligned.
-     - ``config`` (commit before enable and without PPS)
+     - ``test=config`` (commit without PPS)

@@ -517,3 +517,116 @@ There are eight scan chains of equal length within 10%. A chain that passes from
 one OCC domain to another does so through a lockup latch (``dlxtn``). No chain ends
 on a synchroniser's first stage, and ``scan_out`` is driven only while
 ``scan_mode`` is 1.
+
+Floorplan
+---------
+
+The outline follows from 46% starting utilisation, counted as standard cells,
+taps and macros over the core area. The ten macros cover 2,657,733 um² (eight
+CP buffers of 683.1 um x 416.54 um and two IFFT delay lines of 479.78 um x
+397.5 um). The first synthesis gave 357,273 um² of cells, and taps take
+1.6% of the free row area (one 0.46 um tap every 28 um of row), about
+66,400 um². So the core is (357,273 + 2,657,733 + 66,400) / 0.46, or
+6.70 mm². At an aspect ratio of 1.2 (width over height) this is a core of
+2,835.44 um x 2,363.68 um inside a die of 2,855.68 um x 2,385.44 um. The outline
+is fixed at RTL freeze.
+
+.. list-table:: Macro placement (lower left corner, um)
+   :header-rows: 1
+
+   * - instances
+     - orientation
+     - x
+     - y
+   * - ``u_cp.u_ram_l0a``, ``u_cp.u_ram_l1a``
+     - R0
+     - 1,358.84 and 2,102.20
+     - 447.11
+   * - ``u_cp.u_ram_l0b``, ``u_cp.u_ram_l1b``
+     - MX
+     - 1,358.84 and 2,102.20
+     - 930.11
+   * - ``u_cp.u_ram_l2a``, ``u_cp.u_ram_l3a``
+     - R0
+     - 1,358.84 and 2,102.20
+     - 1,413.11
+   * - ``u_cp.u_ram_l2b``, ``u_cp.u_ram_l3b``
+     - MX
+     - 1,358.84 and 2,102.20
+     - 1,896.11
+   * - ``u_fft.u_dl256``, ``u_fft.u_dl128``
+     - R0
+     - 144.44 and 684.22
+     - 997.45
+
+The CP buffers stand in two columns of four on the east side, layers 0 and 2 in
+the west column and layers 1 and 3 in the east one. A CP macro has its write
+port's data on the bottom edge and its read port's data and clock on the top
+edge, with select and address pins on the left (write) and right (read) edges.
+Buffers a stand in R0 and buffers b in MX, so each layer's pair faces one shared
+read channel and each pair of layers faces one write channel. Vertical channels
+run west of the first column, between the columns and east of the second, for
+the side pins. Every channel is 60 um or more (66.46 um between rows, 60.26 um
+between and beside the columns), and each macro's top edge sits 1.15 um above a
+multiple of 6.9 um, where the router reaches the pins cleanly. The channels
+carry soft placement blockages so that the placer keeps logic out of them,
+while their mouths stay open for the write and read registers. The block
+spans 1,547 um by 1,990 um. The read channels open east onto the ``tx_`` pins.
+
+The IFFT delay lines stand side by side in the middle of the west region, with
+a 60 um channel between them, because both their ports are used by the IFFT
+stages around them. The register file sits against the west edge with the AXI
+pins, and the timing unit and DPLL below the CP block near the ``syn_`` pins
+and the ``clk_smp`` sinks.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - group
+     - edge
+     - layer
+   * - ``s_axi_*``
+     - west, north half
+     - met3
+   * - ``ptp_*``
+     - west, south half
+     - met3
+   * - ``tx_*``
+     - east, between the read-channel mouths
+     - met3
+   * - ``syn_*``
+     - east, below the CP block
+     - met3
+   * - clocks, resets, then ``scan_*``
+     - south, from the west end
+     - met2
+
+Signals route on met1 to met4, and met5 is left to the SoC grid.
+
+Power
+-----
+
+There is one 1.8 V domain (VPWR and VGND, which the SRAMs call vccd1 and
+vssd1). The rows get met1 followpins, and met4 straps 1.6 um wide run
+vertically every 27.6 um. The SRAM rings are reached through met4 straps laid
+on their own met4 bars and a met3 and met4 ring in a 20 um halo, which the row
+rails join. The block's supply pins are its met4 straps. For the IR check each
+macro draws 4 mW, and the supply is fed where an assumed SoC met5 grid crosses
+the met4 straps.
+
+Clock plan
+----------
+
+The four clocks enter at the south edge's west end, beside the SoC clock
+controller. The OCCs and the ``clk_cfg`` mux sit at the pins. The farthest sinks
+are the read clocks of ``u_ram_l2b`` and ``u_ram_l3b`` in the northeast, about
+2.8 mm east and 2.3 mm north of the pins, so about 5.1 mm away by Manhattan
+distance. At ss_100C_1v60 the port buffer, OCC mux and clock gate take about
+1.4 ns, and a leaf level about 0.8 ns with its local buffer. A stock tree with
+buffers every 0.5 mm costs about 0.65 ns/mm, which gives 1.4 + 3.3 + 0.8 =
+5.5 ns against the 4.0 ns cap. We therefore place each fast clock's trunk by
+hand, with clkbuf_16 about every 1 mm (about 0.35 ns/mm) on met3 and met4 under
+a double-width, double-spacing rule, and let the tree builder work only below
+the trunk taps. The budget per clock is 1.4 ns to the trunk, 1.8 ns of trunk
+and 0.8 ns of leaf tree. Clock gates are cloned per leaf cluster rather than
+placed once in front of a whole unit.

@@ -1,0 +1,96 @@
+# prs_tx: PRS transmit baseband
+
+`prs_tx` is the PRS transmit baseband of a positioning beacon in sky130hd. It builds four PRS
+layers to TS 38.211 on a 78 MHz core clock, turns each symbol into the time domain with one shared
+512-point IFFT, and sends the layers with their cyclic prefix to the RF neighbours at 15.36 Msps
+each on the 61.44 MHz sample clock. A timing unit aligns the frame count to the SoC's PPS and time
+of day, and its DPLL steers the RF synthesizer. The block is flat, with ten SRAM macros, and is
+configured over AXI4-Lite.
+
+![Placed prs_tx](doc/images/prs_tx_placed.png)
+
+The picture shows the placed design (run place_03): the eight CP buffers in two columns on the
+east side with their channels, the two IFFT delay lines mid-west, and the standard cells.
+
+**Status: not signed off.** The design is placed at its real clocks. Scan stitching, the clock
+trees, routing and the full sign-off run are not done yet.
+
+## Targets
+
+Figures come from commit `1fb576f` (runs named in `runs/runs.csv`). Placement figures are at
+ss_100C_1v60 with 5% OCV before the clock tree; SRAM timing rests on the typical-only view, so
+those figures are estimates.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| setup, func and capture, ss_100C_1v60 | slack >= 0 after routing | clk_core +0.216 ns, clk_smp +3.60 ns, clk_cfg +6.81 ns at placement (func) | place_03 |
+| hold, every mode, ss and ff_n40C_1v95 | slack >= 0 after routing | not measured (no clock tree) | |
+| skew within clk_core and within clk_smp | <= 0.6 ns | not measured (no clock tree) | |
+| insertion, corner pin through OCC to any sink | <= 4.0 ns | not measured; budget in the specification | |
+| static IR drop per rail | <= 2.5% | not measured | |
+| scan: 8 chains within 10%, lockup latch at each OCC domain change | yes | not stitched | |
+| OCC capture: two pulses at the functional period | yes | RTL assertion passes in `test=occ`; netlist simulation not run | bench |
+| throughput, FIGURE feed_cycles | <= 2,048 | 2,048 | bench |
+| placed cells | about 38,000 | 38,281 standard cells, 53,095 taps | place_03 |
+| starting utilisation, aspect | 46%, 1.0 to 1.4 | 45.98%, 1.20 | place_03 |
+| macro area | >= 2,657,000 um² | 2,657,733 um² | floorplan |
+
+## What is closed and what is open
+
+Closed:
+
+- Specification, interface, review table and verification plan (`doc/`).
+- Bit-exact Python model (`model/`), 51 checks.
+- Full RTL at `IFFT_W` = 14, chosen from the measured cell count (`runs/size_ifft_w.rst`).
+- Self-checking bench, 11 runs, passing on the RTL, with `FIGURE feed_cycles 2048`.
+- Constraints for `func`, `shift` and `capture`. `signoff run --early` passes on the placed design.
+- Flow through detailed placement: synthesis, floorplan from the data flow, power grid, taps, scan
+  flop replacement, timing-driven placement at the slow and fast corners.
+
+Open (each with its figure in `signoff/pending` or the run records):
+
+- Scan chains are not stitched: every flop is a scan flop, but its scan input and enable are still
+  open (17,110 pins), so the structure check would fail and no scan simulation has run.
+- Clock trees, routing, GDS and the full sign-off run are not done, so hold after the tree, skew,
+  insertion, IR drop, DRC and LVS are not measured.
+- Coverage is not yet measured; it joins CI at RTL freeze.
+- At placement 3 nets exceed the 0.75 ns slew limit by up to 0.02 ns, and SRAM read-data pins
+  exceed their 0.03 pF load limit by 0.01 pF on 10 pins.
+- The four-state Icarus simulation and the netlist simulations of the OCCs are not written yet.
+- The bench shows one same-address read and write in each IFFT delay line while the IFFT is idle
+  after reset (`SRAM COLLISION` in every run). The data is not used, but the plan says the read
+  address always leads.
+- `signoff/prs_tx.toml` adds clock and port entries for `shift` mode, because the OCC controllers
+  run on the functional clocks there and the locked limits give those clocks no `shift` entry.
+
+## Using it
+
+The project needs these tools, all installed on the build machine: `signoff` (the sign-off
+command), Yosys with read_slang, OpenROAD, Verilator 5, Python 3.11 with pytest, GNU make, and the
+sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT` (default `/opt/pdk`).
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: model tests, bench and mutants, flow through placement, early sign-off, floorplan check |
+| `make place` | synthesis, floorplan, power grid and placement into `build/` |
+| `make bench` | `signoff run signoff/prs_tx.toml --only lock,design,bench,mutants` |
+| `make early` | `signoff run signoff/prs_tx.toml --early build/place/prs_tx.odb` |
+| `make check_floorplan` | holds the placed design to the floorplan targets |
+
+`make ci` is what CI runs (`.ci/run`). It takes about 25 minutes on 8 threads. Each flow stage saves
+its database under `build/` and reruns only when the content of its inputs changes.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, top `prs_tx` |
+| `tb/` | the top-level testbench and the SRAM models it uses |
+| `model/` | the bit-exact reference model, its tests and the case generator |
+| `tests/cases/` | vectors written by `model/gen_cases.py` |
+| `constraints/` | one SDC per mode and the shared environment |
+| `flow/` | synthesis, floorplan, power grid and placement scripts with their settings |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and pending items |
+| `doc/` | specification, interface, design review, verification plan |
+| `runs/` | run table and records |
