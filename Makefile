@@ -36,7 +36,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn place check_floorplan model bench early ci clean FORCE
+.PHONY: all synth floorplan pdn place check_floorplan model bench four_state early ci clean FORCE
 all: place
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -99,7 +99,10 @@ bench:
 early: $(BUILD)/place/$(TOP).odb
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(NUM_THREADS)
 
-ci: model bench place early check_floorplan
+four_state:
+	scripts/four_state_reset.sh
+
+ci: model bench four_state place early check_floorplan
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/kit

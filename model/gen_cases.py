@@ -10,6 +10,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import prs_model as model  # noqa: E402
 
 MAGIC = 0x50525343
+SATURATION_BASE = 8
 SET_BASE = 16
 MAX_SETS = 8
 DESCRIPTOR_BASE = 192
@@ -81,8 +82,17 @@ def mixed():
         layer(comb=4, nsym=12, l_start=1, k_off=2, n_id=99, period_log2=4, offset=slot_offset(4, sfn, 1),
               amp=700),
     ]
-    blocks = [(0, 0, symbol) for symbol in range(1, 14)] + [(1, 1, symbol) for symbol in range(0, 3)]
-    return tod, [first, second], blocks
+    # n_ID 2987 and 1902 saturate positive in symbol 1, 3157 negative in symbol 11
+    full_scale = [
+        layer(comb=2, nsym=12, l_start=1, k_off=0, n_id=2987, offset=slot_offset(2, sfn, 0), amp=4095),
+        layer(comb=2, nsym=12, l_start=1, k_off=1, n_id=3157, offset=slot_offset(2, sfn, 0), amp=4095),
+        layer(comb=2, nsym=12, l_start=1, k_off=0, n_id=1902, offset=slot_offset(2, sfn, 0), amp=4095),
+        layer(comb=4, nsym=12, l_start=1, k_off=1, n_id=3158, offset=slot_offset(2, sfn, 0), amp=4095),
+    ]
+    blocks = ([(0, 0, symbol) for symbol in range(1, 14)] + [(1, 1, symbol) for symbol in range(0, 3)]
+              + [(2, 0, symbol) for symbol in range(1, 14)])
+    unchecked = [(1, 1, symbol) for symbol in range(3, 14)] + [(2, 1, symbol) for symbol in range(0, 3)]
+    return tod, [first, second, full_scale], blocks, unchecked
 
 
 def config():
@@ -140,7 +150,8 @@ SCENARIOS = {
 
 def build_case(name):
     scenario, no_saturation = SCENARIOS[name]
-    tod, sets, blocks = scenario()
+    tod, sets, blocks, *rest = scenario()
+    unchecked = rest[0] if rest else []
     sfn = model.sfn_from_tod(tod)
     assert len(sets) <= MAX_SETS and len(blocks) <= MAX_BLOCKS
 
@@ -156,12 +167,20 @@ def build_case(name):
         words = [word for fields in layers for word in registers(fields)]
         header[SET_BASE + 20 * set_index:SET_BASE + 20 * (set_index + 1)] = words
 
+    # A run may stop before or after an unchecked build, so such a build must not
+    # saturate for the count of its set to be exact.
+    for set_index, slot, symbol in unchecked:
+        cfgs = [model.LayerConfig.from_registers(*registers(fields)) for fields in sets[set_index]]
+        if model.build_symbol(cfgs, sfn, slot, symbol).saturations:
+            raise SystemExit(f"{name}: unchecked set {set_index} slot {slot} symbol {symbol} saturates")
+
     data = []
     for block_index, (set_index, slot, symbol) in enumerate(blocks):
         cfgs = [model.LayerConfig.from_registers(*registers(fields)) for fields in sets[set_index]]
         build = model.build_symbol(cfgs, sfn, slot, symbol)
         if no_saturation and build.saturations:
             raise SystemExit(f"{name}: set {set_index} slot {slot} symbol {symbol} saturates")
+        header[SATURATION_BASE + set_index] += build.saturations
         words = [model.pack_word(build.buffer_i[n][w], build.buffer_q[n][w])
                  for n in range(model.NUM_LAYERS) for w in range(model.FFT_SIZE)]
         zero = not any(words)

@@ -63,10 +63,17 @@ module cp_write #(
     end
   end
 
+  logic [8:0] reversed_index;
+
+  always_comb begin
+    for (int k = 0; k < 9; k++)
+      reversed_index[k] = out_index[8 - k];
+  end
+
   always_ff @(posedge clk) begin
     wr_layer  <= out_frame;
     wr_buffer <= build_buffer;
-    wr_addr   <= {<<{out_index}};
+    wr_addr   <= reversed_index;
     wr_data   <= {imag_part[11:0], real_part[11:0]};
   end
 

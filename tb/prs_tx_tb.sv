@@ -41,11 +41,12 @@ module prs_tx_tb;
 
   // expected-stream file layout, as model/gen_cases.py writes it
   localparam logic [31:0] CASE_MAGIC = 32'h50525343;
+  localparam int SATURATION_BASE = 8;
   localparam int SET_BASE        = 16;
   localparam int DESCRIPTOR_BASE = 192;
   localparam int DATA_BASE       = 1024;
   localparam int BLOCK_WORDS     = 2048;
-  localparam int CASE_WORDS      = DATA_BASE + 24 * BLOCK_WORDS;
+  localparam int CASE_WORDS      = DATA_BASE + 32 * BLOCK_WORDS;
 
   // air interface and latencies
   localparam int SYMBOL_CYCLES  = 2192;
@@ -374,6 +375,25 @@ module prs_tx_tb;
 
   function automatic logic [31:0] set_register(int set_index, int layer, int field);
     return case_memory[SET_BASE + 20 * set_index + 5 * layer + field];
+  endfunction
+
+  // saturations of every build made with a set, and of the checked symbols first to last of a slot
+  function automatic int set_saturations(int set_index);
+    return int'(case_memory[SATURATION_BASE + set_index]);
+  endfunction
+
+  function automatic int block_saturations(int set_index, int slot, int first, int last);
+    int total;
+    logic [31:0] key;
+    total = 0;
+    for (int block = 0; block < int'(case_memory[2]); block++) begin
+      key = case_memory[DESCRIPTOR_BASE + 4 * block];
+      if (int'(key[31:16]) == set_index && int'(key[15:8]) == slot && int'(key[7:0]) >= first
+          && int'(key[7:0]) <= last) begin
+        total += int'(case_memory[DESCRIPTOR_BASE + 4 * block + 3]);
+      end
+    end
+    return total;
   endfunction
 
   // data offset of a block, -1 for an all-zero block
@@ -1170,8 +1190,9 @@ module prs_tx_tb;
     end
   endtask
 
-  // mixed configurations: combs 4, 6 and 12, offsets, muting, a disabled layer
+  // mixed configurations: combs 4, 6 and 12, offsets, muting, a disabled layer, then full-scale symbols
   task automatic test_mixed();
+    int saturations;
     load_case("mixed");
     start_data_run(0);
     plan_fill(PLAN_ZERO, PLAN_NONE, 1'b0);
@@ -1184,6 +1205,44 @@ module prs_tx_tb;
     check_status_bit(STATUS_CONFIG_ERROR, 1'b0, "mixed set");
     wait_symbol_done(1, 2);
     check_underruns(0, "mixed");
+
+    // The last build requested before ENABLE falls still runs, so wait for it before reading the count.
+    stop_traffic();
+    wait_smp(3000);
+    saturations = set_saturations(0) + set_saturations(1);
+    check_saturations(saturations, saturations, "mixed sets");
+
+    // full-scale comb 2: saturated symbols, counts and the sticky bit
+    stage_set(2);
+    commit_at_once("full-scale set");
+    set_enable(1'b1);
+    plan_fill(PLAN_ZERO, PLAN_NONE, 1'b0);
+    plan_slot(0, 2);
+    align(1'b1, 0);
+    wait_symbol_done(0, 2);
+    check_saturations(saturations + block_saturations(2, 0, 1, 3), saturations + block_saturations(2, 0, 1, 4),
+                      "full-scale symbols 1 to 3");
+    wait_symbol_done(0, 13);
+    stop_traffic();
+    wait_smp(3000);
+    saturations += set_saturations(2);
+    check_saturations(saturations, saturations, "full-scale set");
+    write_expect(REG_STATUS, 32'h1 << STATUS_SATURATION, 4'b1101, OKAY);
+    check_status_bit(STATUS_SATURATION, saturations != 0, "SATURATION W1C with its byte strobe low");
+    write_register(REG_STATUS, 32'h1 << STATUS_SATURATION);
+    check_status_bit(STATUS_SATURATION, 1'b0, "SATURATION cleared");
+    check_register(REG_SATURATION_COUNT, saturations, "SATURATION_COUNT after the W1C of SATURATION");
+    check_underruns(0, "full-scale set");
+  endtask
+
+  // SATURATION_COUNT is one of two values when a build that may saturate can be running
+  task automatic check_saturations(input int expected, input int other, input string what);
+    logic [31:0] value;
+    read_register(REG_SATURATION_COUNT, value);
+    if (value !== expected && value !== other) begin
+      fail($sformatf("%s: SATURATION_COUNT %0d, expected %0d", what, value, expected));
+    end
+    check_status_bit(STATUS_SATURATION, value != 0, what);
   endtask
 
   // DPLL model for checking each update against the registers and the strobe
@@ -2016,6 +2075,12 @@ module prs_tx_tb;
     logic [31:0] resets_value [$];
     logic [11:0] mask_address [$];
     logic [31:0] mask_value [$];
+    logic [11:0] held_address [$];
+    logic [31:0] held_value [$];
+    logic [31:0] held_mask [$];
+    logic [31:0] update;
+    logic [3:0] strobe;
+    int other;
 
     load_case("axi");
     start_bench();
@@ -2224,6 +2289,60 @@ module prs_tx_tb;
     wait_status(STATUS_DPLL_PENDING, 1'b0, 20, "DPLL commit");
     write_register(REG_CTRL, CTRL_DPLL_COMMIT);
     wait_status(STATUS_DPLL_PENDING, 1'b0, 20, "DPLL commit after a refusal");
+
+    // staging and DPLL registers hold their values through traffic on the others
+    held_address = '{REG_DPLL_KP, REG_DPLL_KI, REG_DPLL_SHIFT, REG_DPLL_AVG_SHIFT, REG_FCW_NOM, REG_PPS_PERIOD,
+                     REG_PPS_LAT};
+    held_mask = '{32'hFFFF, 32'hFFFF, 32'h1F, 32'hF, 32'hFFFFFF, 32'h3FFFFFF, 32'hF};
+    for (int layer = 0; layer < 4; layer++) begin
+      for (int field = 0; field < 5; field++) begin
+        held_address.push_back(REG_LAYER + 12'(32 * layer + 4 * field));
+        held_mask.push_back(mask_value[7 + field]);
+      end
+    end
+    foreach (held_address[index]) begin
+      held_value.push_back(register_pattern(index));
+      write_register(held_address[index], held_value[index]);
+    end
+    foreach (held_address[index]) begin
+      write_expect(held_address[index], ~held_value[index], 4'b0000, OKAY);
+      other = (index + 7) % held_address.size();
+      check_register(held_address[other], held_value[other] & held_mask[other], "read between writes");
+      write_register(REG_ID, held_value[index] ^ 32'h5A5A5A5A);
+      write_expect(12'h0FC, ~held_value[index], 4'hF, SLVERR);
+      write_register(REG_CTRL, 32'd0);
+      read_register(REG_STATUS, value);
+    end
+    check_held(held_address, held_value, held_mask, "after traffic on other registers");
+
+    // byte strobes 0001 to 1111 in turn across the registers
+    foreach (held_address[index]) begin
+      strobe = 4'((index % 15) + 1);
+      update = register_pattern(index + held_address.size());
+      write_expect(held_address[index], update, strobe, OKAY);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (strobe[lane]) begin
+          held_value[index][8 * lane +: 8] = update[8 * lane +: 8];
+        end
+      end
+    end
+    check_held(held_address, held_value, held_mask, "after byte-strobe writes");
+  endtask
+
+  // a distinct byte for every register and lane
+  function automatic logic [31:0] register_pattern(int index);
+    logic [31:0] value;
+    for (int lane = 0; lane < 4; lane++) begin
+      value[8 * lane +: 8] = 8'((4 * index + lane) * 37 + 11);
+    end
+    return value;
+  endfunction
+
+  task automatic check_held(input logic [11:0] address [$], input logic [31:0] value [$],
+                            input logic [31:0] mask [$], input string what);
+    foreach (address[index]) begin
+      check_register(address[index], value[index] & mask[index], what);
+    end
   endtask
 
   // OCC: shift on scan_clk, two capture pulses per fall of scan_en, no strobe in test modes

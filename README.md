@@ -42,7 +42,9 @@ Closed:
 - Specification, interface, review table and verification plan (`doc/`).
 - Bit-exact Python model (`model/`), 51 checks.
 - Full RTL at `IFFT_W` = 14, chosen from the measured cell count (`runs/size_ifft_w.rst`).
-- Self-checking bench, 11 runs, passing on the RTL, with `FIGURE feed_cycles 2048`.
+- Self-checking bench, 11 runs, passing on the RTL, with `FIGURE feed_cycles 2048`, and the
+  mutant check passing (26 of 30, 16 of 20 in control logic).
+- Four-state Icarus reset simulation: no control output unknown after reset.
 - Constraints for `func`, `shift` and `capture`. `signoff run --early` passes on the placed design.
 - Flow through detailed placement: synthesis, floorplan from the data flow, power grid, taps, scan
   flop replacement, timing-driven placement at the slow and fast corners.
@@ -56,10 +58,12 @@ Open (each with its figure in `signoff/pending` or the run records):
 - Coverage is not yet measured; it joins CI at RTL freeze.
 - At placement 3 nets exceed the 0.75 ns slew limit by up to 0.02 ns, and SRAM read-data pins
   exceed their 0.03 pF load limit by 0.01 pF on 10 pins.
-- The four-state Icarus simulation and the netlist simulations of the OCCs are not written yet.
-- The bench shows one same-address read and write in each IFFT delay line while the IFFT is idle
-  after reset (`SRAM COLLISION` in every run). The data is not used, but the plan says the read
-  address always leads.
+- The netlist simulations of the OCCs and of the scan chains are not written yet. The four-state
+  reset simulation runs on the RTL only (`make four_state`).
+- Three mutants of the first draw and four of the control draw survive, above both bars (26 of 30
+  and 16 of 20). One of them, a missed negative saturation at IFFT stage 7, cannot be reached by
+  PRS symbols: over 12,288 full-scale comb-2 symbols in the model, stage 7 peaked at 5,579 of
+  8,191.
 - `signoff/prs_tx.toml` adds clock and port entries for `shift` mode, because the OCC controllers
   run on the functional clocks there and the locked limits give those clocks no `shift` entry.
 
@@ -71,7 +75,7 @@ sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT` (defau
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench and mutants, flow through placement, early sign-off, floorplan check |
+| `make ci` | the test command: model tests, bench and mutants, four-state reset simulation, flow through placement, early sign-off, floorplan check |
 | `make place` | synthesis, floorplan, power grid and placement into `build/` |
 | `make bench` | `signoff run signoff/prs_tx.toml --only lock,design,bench,mutants` |
 | `make early` | `signoff run signoff/prs_tx.toml --early build/place/prs_tx.odb` |
