@@ -9,7 +9,7 @@ configured over AXI4-Lite.
 
 ![Placed prs_tx](doc/images/prs_tx_placed.png)
 
-The picture shows the placed design (run place_03): the eight CP buffers in two columns on the
+The picture shows the placed design (run place_04): the eight CP buffers in two columns on the
 east side with their channels, the two IFFT delay lines mid-west, and the standard cells.
 
 **Status: not signed off.** The design is placed at its real clocks. Scan stitching, the clock
@@ -17,13 +17,13 @@ trees, routing and the full sign-off run are not done yet.
 
 ## Targets
 
-Figures come from commit `1fb576f` (runs named in `runs/runs.csv`). Placement figures are at
+Figures come from commit `407b078` (runs named in `runs/runs.csv`). Placement figures are at
 ss_100C_1v60 with 5% OCV before the clock tree; SRAM timing rests on the typical-only view, so
 those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, func and capture, ss_100C_1v60 | slack >= 0 after routing | clk_core +0.216 ns, clk_smp +3.60 ns, clk_cfg +6.81 ns at placement (func) | place_03 |
+| setup, func and capture, ss_100C_1v60 | slack >= 0 after routing | clk_core -0.104 ns (1 endpoint, within the 5% allowed at placement), clk_smp +1.76 ns, clk_cfg +6.93 ns at placement (func) | place_04 |
 | hold, every mode, ss and ff_n40C_1v95 | slack >= 0 after routing | not measured (no clock tree) | |
 | skew within clk_core and within clk_smp | <= 0.6 ns | not measured (no clock tree) | |
 | insertion, corner pin through OCC to any sink | <= 4.0 ns | not measured; budget in the specification | |
@@ -31,8 +31,8 @@ those figures are estimates.
 | scan: 8 chains within 10%, lockup latch at each OCC domain change | yes | not stitched | |
 | OCC capture: two pulses at the functional period | yes | RTL assertion passes in `test=occ`; netlist simulation not run | bench |
 | throughput, FIGURE feed_cycles | <= 2,048 | 2,048 | bench |
-| placed cells | about 38,000 | 38,281 standard cells, 53,095 taps | place_03 |
-| starting utilisation, aspect | 46%, 1.0 to 1.4 | 45.98%, 1.20 | place_03 |
+| placed cells | about 38,000 | 38,100 standard cells without taps | place_04 |
+| starting utilisation, aspect | 46%, 1.0 to 1.4 | 45.98% (47.06% placed), 1.20 | place_04 |
 | macro area | >= 2,657,000 um² | 2,657,733 um² | floorplan |
 
 ## What is closed and what is open
@@ -56,14 +56,19 @@ Open (each with its figure in `signoff/pending` or the run records):
 - Clock trees, routing, GDS and the full sign-off run are not done, so hold after the tree, skew,
   insertion, IR drop, DRC and LVS are not measured.
 - Coverage is not yet measured; it joins CI at RTL freeze.
-- At placement 3 nets exceed the 0.75 ns slew limit by up to 0.02 ns, and SRAM read-data pins
-  exceed their 0.03 pF load limit by 0.01 pF on 10 pins.
+- At placement clk_core misses by 0.104 ns on one IFFT stage-5 endpoint, and the global-route
+  estimate shows one overflow on met2. The run before, on the same RTL apart from a rewritten bit
+  reverse, met by 0.216 ns with no overflow (place_03), so the margin is thin.
+- At placement the worst slew is 0.87 ns against the 0.75 ns limit, and SRAM read-data pins
+  exceed their 0.03 pF load limit by about 0.01 pF.
 - The netlist simulations of the OCCs and of the scan chains are not written yet. The four-state
   reset simulation runs on the RTL only (`make four_state`).
 - Three mutants of the first draw and four of the control draw survive, above both bars (26 of 30
   and 16 of 20). One of them, a missed negative saturation at IFFT stage 7, cannot be reached by
   PRS symbols: over 12,288 full-scale comb-2 symbols in the model, stage 7 peaked at 5,579 of
-  8,191.
+  8,191. Three others point at handshake corners that no run reaches yet and need better tests:
+  a done that also marks the other buffer valid, an aborted build's outputs still written, and
+  done raised before the last write of a build.
 - `signoff/prs_tx.toml` adds clock and port entries for `shift` mode, because the OCC controllers
   run on the functional clocks there and the locked limits give those clocks no `shift` entry.
 
