@@ -86,7 +86,7 @@ sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT` (defau
 | `make early` | `signoff run signoff/prs_tx.toml --early build/place/prs_tx.odb` |
 | `make check_floorplan` | holds the placed design to the floorplan targets |
 
-`make ci` is what CI runs (`.ci/run`). It takes about 25 minutes on 8 threads. Each flow stage saves
+`make ci` is what CI runs (`.ci/run`). It took 17 minutes on 8 threads from a clean clone. Each flow stage saves
 its database under `build/` and reruns only when the content of its inputs changes.
 
 ## Layout of the repository
