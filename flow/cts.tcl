@@ -10,7 +10,6 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set gate_master [$db findMaster $cts_gate_cell]
 set cluster_master [$db findMaster $cts_cluster_buffer]
-set trunk_master [$db findMaster $cts_trunk_buffer]
 set port_buffer_master [$db findMaster $cts_port_buffer]
 
 proc sink_location {iterm} {
@@ -21,6 +20,15 @@ proc sink_location {iterm} {
     set box [$inst getBBox]
   }
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc output_net_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "cts: [$inst getName] has no output"
 }
 
 proc output_net {inst} {
@@ -105,6 +113,7 @@ proc place_at {inst location} {
 # bare port net.
 foreach port $cts_buffered_ports {
   set net [[$block findBTerm $port] getNet]
+  $net setSigType CLOCK
   set loads [clock_loads $net]
   set buffer [odb::dbInst_create $block $port_buffer_master "${port}_port_buffer"]
   lassign [sink_location [lindex $loads 0]] x y
@@ -114,6 +123,7 @@ foreach port $cts_buffered_ports {
   }
   [$buffer findITerm A] connect $net
   set buffered [odb::dbNet_create $block "${port}_buffered"]
+  $buffered setSigType CLOCK
   [$buffer findITerm X] connect $buffered
   foreach iterm $loads {
     $iterm connect $buffered
@@ -139,6 +149,7 @@ foreach {clock mux} $cts_roots {
       continue
     }
     set gated_net [[$inst findITerm GCLK] getNet]
+    $gated_net setSigType CLOCK
     set clusters [cluster_sinks [clock_loads $gated_net] $cts_cluster_size $span]
     lassign [lindex $clusters 0] center
     place_at $inst $center
@@ -153,6 +164,7 @@ foreach {clock mux} $cts_roots {
       [$clone findITerm GATE] connect [[$inst findITerm GATE] getNet]
       [$clone findITerm SCE] connect [[$inst findITerm SCE] getNet]
       set net [odb::dbNet_create $block "${name}_gclk"]
+      $net setSigType CLOCK
       [$clone findITerm GCLK] connect $net
       move_sinks $sinks $net
       incr index
@@ -167,6 +179,7 @@ foreach {clock mux} $cts_roots {
     place_at $buffer $center
     [$buffer findITerm A] connect $root_net
     set net [odb::dbNet_create $block "${name}_clk"]
+    $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     move_sinks $sinks $net
     incr index
@@ -175,18 +188,18 @@ foreach {clock mux} $cts_roots {
   puts "cts: $clock drives $gates clock gates and $buffers leaf buffers"
 }
 
-# Trunks
-# Each fast clock runs from its OCC to the centre of its clusters through large
-# buffers, the first beside the OCC and the last at the centre, at most a trunk step
-# apart, under a double-width, double-spacing rule. The tree builder works only below
-# the trunk's last buffer.
+# Trees
+# Each clock gets its own tree from its mux to the leaf cells, with the same number of
+# clkbuf_16 levels to every leaf. A node splits its leaves into groups by bisection and
+# places one buffer per group part of the way toward the group's centre, so the trees
+# reach the far macros in long steps while the last level sits among its leaves.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
     lappend macro_boxes [$inst getBBox]
   }
 }
-set halo [expr {round($cts_trunk_macro_clearance * $dbu)}]
+set halo [expr {round($cts_tree_macro_clearance * $dbu)}]
 
 proc clear_of_macros {x y} {
   global macro_boxes halo
@@ -207,96 +220,283 @@ proc clear_of_macros {x y} {
   list $x $y
 }
 
-create_ndr -name clock_trunk -width $cts_trunk_width -spacing $cts_trunk_spacing
-
-set tap_nets {}
-foreach {clock mux} $cts_roots {
-  if {$clock ni $cts_trunk_clocks} {
-    lappend tap_nets [[output_net [$block findInst $mux]] getName]
-    continue
+# count groups by bisection at the median of the longer side, sizes in proportion
+proc split_groups {entries count} {
+  if {$count <= 1 || [llength $entries] <= 1} {
+    return [list $entries]
   }
+  set xs [lsort -integer [lmap entry $entries {lindex $entry 0}]]
+  set ys [lsort -integer [lmap entry $entries {lindex $entry 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $entries]
+  set first [expr {$count / 2}]
+  set cut [expr {max(1, round(double([llength $sorted]) * $first / $count))}]
+  concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [split_groups [lrange $sorted $cut end] [expr {$count - $first}]]
+}
+
+proc centre {entries} {
+  set sx 0
+  set sy 0
+  foreach entry $entries {
+    incr sx [lindex $entry 0]
+    incr sy [lindex $entry 1]
+  }
+  list [expr {$sx / [llength $entries]}] [expr {$sy / [llength $entries]}]
+}
+
+# Level 1 stands beside the mux. A deeper level goes 1/(levels left) of the way from its
+# parent to the centre of its leaves, so the last level lands on that centre.
+proc node_location {parent_location entries level levels} {
+  lassign $parent_location px py
+  lassign [centre $entries] cx cy
+  set fraction [expr {$level == 1 ? 0.0 : 1.0 / ($levels - $level + 1)}]
+  clear_of_macros [expr {round($px + ($cx - $px) * $fraction)}] [expr {round($py + ($cy - $py) * $fraction)}]
+}
+
+proc child_groups {entries level levels} {
+  global cts_tree_leaf_fanout cts_tree_max_fanout
+  set count [expr {round(pow(double([llength $entries]) / $cts_tree_leaf_fanout, 1.0 / ($levels - $level)))}]
+  split_groups $entries [expr {max(1, min($cts_tree_max_fanout, $count, [llength $entries]))}]
+}
+
+# load of a node: its pins, and a Steiner estimate of its wire as a share of the star
+proc node_load {location entries level levels} {
+  global dbu cts_tree_steiner_share tree_wire_cap tree_pin_cap leaf_pin_cap
+  lassign $location x y
+  set length 0
+  if {$level == $levels} {
+    set pins [expr {[llength $entries] * $leaf_pin_cap}]
+    foreach entry $entries {
+      incr length [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
+    }
+  } else {
+    set groups [child_groups $entries $level $levels]
+    if {$level + 1 == $levels} {
+      set groups [fit_groups $location $groups [expr {$level + 1}] $levels]
+    }
+    set pins [expr {[llength $groups] * $tree_pin_cap}]
+    foreach group $groups {
+      lassign [node_location $location $group [expr {$level + 1}] $levels] gx gy
+      incr length [expr {abs($gx - $x) + abs($gy - $y)}]
+    }
+  }
+  expr {$pins + $cts_tree_steiner_share * $length / $dbu * $tree_wire_cap}
+}
+
+# A group whose buffer would carry more than the load limit is halved, so its parent gets
+# one more child rather than the tree another level. The top levels keep their count.
+proc fit_groups {parent_location groups level levels} {
+  global cts_tree_max_load
+  set fitted {}
+  foreach group $groups {
+    set location [node_location $parent_location $group $level $levels]
+    if {[llength $group] > 1 && [node_load $location $group $level $levels] > $cts_tree_max_load} {
+      set fitted [concat $fitted [fit_groups $parent_location [split_groups $group 2] $level $levels]]
+    } else {
+      lappend fitted $group
+    }
+  }
+  return $fitted
+}
+
+# one tree node: a buffer on the parent net for these leaves, then its children
+proc build_node {clock parent_net parent_location entries level} {
+  global block tree_master tree_levels tree_nodes tree_nets tree_outputs cts_tree_fixed_levels
+  set levels [dict get $tree_levels $clock]
+  lassign [node_location $parent_location $entries $level $levels] x y
+  dict incr tree_nodes "$clock $level"
+  set index [dict get $tree_nodes "$clock $level"]
+  set name "${clock}_tree_${level}_$index"
+  set buffer [odb::dbInst_create $block $tree_master $name]
+  place_at $buffer [list $x $y]
+  [$buffer findITerm A] connect $parent_net
+  set net [odb::dbNet_create $block "${name}_clk"]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  lappend tree_nets [$net getName]
+  set outputs {}
+  if {$level == $levels} {
+    foreach entry $entries {
+      set iterm [lindex $entry 2]
+      $iterm connect $net
+      set leaf [$iterm getInst]
+      lappend outputs "[string map {\\ {}} [$leaf getName]]/[[[output_net_iterm $leaf] getMTerm] getName]"
+    }
+  } else {
+    set next [expr {$level + 1}]
+    set groups [child_groups $entries $level $levels]
+    if {$next > $cts_tree_fixed_levels} {
+      set groups [fit_groups [list $x $y] $groups $next $levels]
+    }
+    foreach group $groups {
+      set outputs [concat $outputs [build_node $clock $net [list $x $y] $group $next]]
+    }
+  }
+  dict set tree_outputs $name [list $clock $level $outputs]
+  return $outputs
+}
+
+create_ndr -name clock_tree -width $cts_tree_width -spacing $cts_tree_spacing
+set tree_master [$db findMaster $cts_tree_buffer]
+set tree_wire_cap [lindex $place_clock_rc 1]
+set tree_pin_cap 0.0075
+set leaf_pin_cap 0.004
+set tree_levels $cts_tree_levels
+set tree_nodes [dict create]
+set tree_nets {}
+set tree_outputs [dict create]
+foreach {clock mux} $cts_roots {
   set mux_inst [$block findInst $mux]
   set root_net [output_net $mux_inst]
-  set loads [clock_loads $root_net]
-
-  # The tree builder roots its tree at the centre of the box around its sinks.
-  set xs {}
-  set ys {}
-  foreach iterm $loads {
-    lassign [sink_location $iterm] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  lassign [clear_of_macros [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] \
-    [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]] cx cy
-  lassign [sink_location [$mux_inst findITerm X]] mx my
-
-  # east along the south edge, then north
-  set length [expr {abs($cx - $mx) + abs($cy - $my)}]
-  set stages [expr {int(ceil(double($length) / ($cts_trunk_step * $dbu))) + 1}]
-  foreach iterm $loads {
+  $root_net setSigType CLOCK
+  set entries {}
+  foreach iterm [clock_loads $root_net] {
+    lappend entries [concat [sink_location $iterm] [list $iterm]]
     $iterm disconnect
   }
-  set input_net $root_net
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    set travelled [expr {$length * ($stage - 1) / ($stages - 1)}]
-    set east [expr {abs($cx - $mx)}]
-    if {$travelled <= $east} {
-      set x [expr {$mx + ($cx > $mx ? 1 : -1) * $travelled}]
-      set y $my
-    } else {
-      set x $cx
-      set y [expr {$my + ($cy > $my ? 1 : -1) * ($travelled - $east)}]
-    }
-    lassign [clear_of_macros $x $y] x y
-    set buffer [odb::dbInst_create $block $trunk_master "${clock}_trunk_$stage"]
-    place_at $buffer [list $x $y]
-    [$buffer findITerm A] connect $input_net
-    assign_ndr -ndr clock_trunk -net [$input_net getName]
-    if {$stage < $stages} {
-      set input_net [odb::dbNet_create $block "${clock}_trunk_net_$stage"]
-    } else {
-      set input_net [odb::dbNet_create $block "${clock}_tap"]
-    }
-    [$buffer findITerm X] connect $input_net
-    puts [format "cts: %s trunk buffer %d at %.1f %.1f um" $clock $stage [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  build_node $clock $root_net [sink_location [$mux_inst findITerm X]] $entries 1
+  set counts {}
+  for {set level 1} {$level <= [dict get $tree_levels $clock]} {incr level} {
+    lappend counts [dict get $tree_nodes "$clock $level"]
   }
-  foreach iterm $loads {
-    $iterm connect $input_net
-  }
-  lappend tap_nets [$input_net getName]
+  puts "cts: $clock tree of [llength $entries] leaves, buffers per level $counts"
+}
+foreach name $tree_nets {
+  assign_ndr -ndr clock_tree -net $name
 }
 
-# legal sites for the new cells before the tree builder reads their locations
-detailed_placement -max_displacement $place_max_displacement
-
-# The tree builder moves the driver of each net that it builds to its root. The OCCs,
-# the clk_cfg mux and the trunk stay where they stand, all but the trunk's last buffer.
-foreach name [concat $cts_fixed_cells [lmap port $cts_buffered_ports {string cat $port _port_buffer}]] {
+# legal sites for the new cells, the OCCs and the clk_cfg mux held
+foreach name $cts_fixed_cells {
   [$block findInst $name] setPlacementStatus FIRM
 }
-foreach inst [$block getInsts] {
-  if {[regexp {^clk_\w+_trunk_(\d+)$} [$inst getName]] && [[output_net $inst] getName] ni $tap_nets} {
-    $inst setPlacementStatus FIRM
-  }
-}
-
-# Trees from the taps to the cluster drivers
-set_wire_rc -clock -layer met4
-# The tree builder splits its net list at spaces, so the names go in unquoted.
-clock_tree_synthesis \
-  -clk_nets [join $tap_nets " "] \
-  -root_buf $cts_trunk_buffer \
-  -buf_list $cts_buffers \
-  -sink_clustering_enable \
-  -dont_use_dummy_load \
-  -repair_clock_nets
-
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 detailed_placement -max_displacement $place_max_displacement
 set_routing_layers -signal [join $kit_routing_layers -] -clock [join $place_clock_layers -]
+
+# Balance
+# The branches that reach their leaves early get smaller buffers, level by level from the
+# top, one size a round, until their latest leaf output is within the balance window of
+# the clock's latest. A size that passes the slew limit is taken back, and a branch that
+# is still early gets a chain of small buffers in front. A swapped master
+# drops its nets' estimated parasitics, so every round estimates again. clk_cfg is
+# balanced to the latest clk_core leaf, since its paths to clk_core are timed as
+# synchronous and scan_clk drives both trees in shift.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+proc latest_output {pins} {
+  set latest 0.0
+  foreach name $pins {
+    set latest [expr {max($latest, [get_property [sta::find_pin $name] arrival_max_rise])}]
+  }
+  return $latest
+}
+
+# one size a round until no node moves, every node measured before any is swapped
+proc size_rounds {nodes target} {
+  global block db sizes tree_outputs cts_balance_rounds cts_balance_max_slew cts_balance_window
+  set held {}
+  for {set round 0} {$round < $cts_balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set moves {}
+    foreach name $nodes {
+      set size [lsearch $sizes [[[$block findInst $name] getMaster] getName]]
+      set latest [latest_output [lindex [dict get $tree_outputs $name] 2]]
+      set slew [get_property [sta::find_pin $name/X] slew_max_rise]
+      if {$size > 0 && ($slew > $cts_balance_max_slew || $latest > $target)} {
+        lappend moves $name [expr {$size - 1}]
+        lappend held $name
+      } elseif {$name ni $held && $size < [llength $sizes] - 1 && $target - $latest > $cts_balance_window} {
+        lappend moves $name [expr {$size + 1}]
+      }
+    }
+    foreach {name size} $moves {
+      [$block findInst $name] swapMaster [$db findMaster [lindex $sizes $size]]
+    }
+    if {[llength $moves] == 0} {
+      break
+    }
+  }
+}
+
+# A chain of small buffers in front of a node, for a branch that no size slows enough.
+# Each edit drops the estimate of the nets it touches, so every count is taken first.
+proc pad_node {name count} {
+  global block db cts_balance_pad_cell
+  set inst [$block findInst $name]
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set location [$inst getLocation]
+  $input disconnect
+  for {set index 1} {$index <= $count} {incr index} {
+    set pad [odb::dbInst_create $block [$db findMaster $cts_balance_pad_cell] "${name}_pad_$index"]
+    place_at $pad $location
+    [$pad findITerm A] connect $net
+    set net [odb::dbNet_create $block "${name}_pad_${index}_clk"]
+    $net setSigType CLOCK
+    [$pad findITerm X] connect $net
+  }
+  $input connect $net
+}
+
+set sizes [concat [list $cts_tree_buffer] $cts_balance_buffers]
+set balanced [dict create]
+foreach {clock mux} $cts_roots {
+  set resized 0
+  set padded 0
+  set all {}
+  dict for {name record} $tree_outputs {
+    if {[lindex $record 0] eq $clock} {
+      set all [concat $all [lindex $record 2]]
+    }
+  }
+  estimate_parasitics -placement
+  set target [latest_output [lsort -unique $all]]
+  if {[dict exists $cts_balance_follow $clock]} {
+    set target [expr {max($target, [dict get $balanced [dict get $cts_balance_follow $clock]])}]
+  }
+  for {set level 2} {$level <= [dict get $tree_levels $clock]} {incr level} {
+    set nodes {}
+    dict for {name record} $tree_outputs {
+      lassign $record node_clock node_level
+      if {$node_clock eq $clock && $node_level == $level} {
+        lappend nodes $name
+      }
+    }
+    size_rounds $nodes $target
+    estimate_parasitics -placement
+    set counts {}
+    foreach name $nodes {
+      lappend counts [expr {int(($target - [latest_output [lindex [dict get $tree_outputs $name] 2]]) / $cts_balance_pad_step)}]
+    }
+    set short {}
+    foreach name $nodes count $counts {
+      if {$count > 0} {
+        pad_node $name $count
+        lappend short $name
+        incr padded $count
+      }
+    }
+    if {[llength $short]} {
+      size_rounds $short $target
+    }
+  }
+  estimate_parasitics -placement
+  set outputs {}
+  dict for {name record} $tree_outputs {
+    if {[lindex $record 0] eq $clock} {
+      set outputs [concat $outputs [lindex $record 2]]
+      if {[[[$block findInst $name] getMaster] getName] ne $cts_tree_buffer} {
+        incr resized
+      }
+    }
+  }
+  set arrivals [lsort -real [lmap name [lsort -unique $outputs] {get_property [sta::find_pin $name] arrival_max_rise}]]
+  dict set balanced $clock [lindex $arrivals end]
+  puts [format "cts: %s balanced, %d buffers resized, %d added, leaf outputs from %.3f to %.3f ns" $clock $resized $padded [lindex $arrivals 0] [lindex $arrivals end]]
+}
+detailed_placement -max_displacement $place_max_displacement
 
 write_db build/cts/${design_top}_tree.odb
 

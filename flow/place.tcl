@@ -17,6 +17,10 @@ scan_replace
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 
 # global placement
+# scan_clk is no clock in func, so the placer's timing repair would buffer it toward the
+# OCC muxes while they stand away from the pins. It is held until the muxes are back
+# beside the pins, and the clock stage gives it its port buffer.
+set_dont_touch [get_nets scan_clk]
 global_placement -timing_driven -density $place_density
 
 # clock control cells
@@ -58,11 +62,9 @@ foreach port [all_inputs] {
   }
 }
 estimate_parasitics -placement
-# scan_clk is no clock in func, so it is kept from the port buffers by hand.
-set_dont_touch [get_nets scan_clk]
 buffer_ports -inputs -outputs -buffer_cell $place_port_buffer
-unset_dont_touch [get_nets scan_clk]
 repair_design
+unset_dont_touch [get_nets scan_clk]
 foreach {port value} $held_ports {
   set_case_analysis $value $port
 }

@@ -76,6 +76,15 @@ set place_density 0.60
 set place_max_displacement 200
 set place_port_buffer sky130_fd_sc_hd__buf_4
 set place_clock_layers {met3 met4}
+# wire estimates fitted to extraction: layer, kohm/um, pF/um; then signal and clock wires
+set place_layer_rc {
+  met1 8.93e-4 1.68e-4
+  met2 8.93e-4 1.66e-4
+  met3 1.57e-4 1.94e-4
+  met4 1.57e-4 1.71e-4
+}
+set place_signal_rc {7.2e-4 2.08e-4}
+set place_clock_rc {1.8e-4 1.8e-4}
 set place_congestion_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set place_scan_lockup_cell sky130_fd_sc_hd__dlxtn_1
 set place_scan_out_gate_cell sky130_fd_sc_hd__and2_1
@@ -93,7 +102,6 @@ set place_clock_cells {
 
 # cts
 set cts_roots {clk_core u_occ_core.u_mux.u_cell clk_smp u_occ_smp.u_mux.u_cell clk_cfg u_cfg_clkmux.u_cell}
-set cts_trunk_clocks {clk_core clk_smp clk_cfg}
 set cts_buffered_ports {clk_core clk_smp clk_cfg scan_clk}
 set cts_port_buffer sky130_fd_sc_hd__clkbuf_8
 set cts_fixed_cells {u_occ_core.u_gate.u_cell u_occ_core.u_mux.u_cell u_occ_smp.u_gate.u_cell u_occ_smp.u_mux.u_cell u_cfg_clkmux.u_cell}
@@ -101,12 +109,28 @@ set cts_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set cts_cluster_buffer sky130_fd_sc_hd__clkbuf_8
 set cts_cluster_size 14
 set cts_cluster_span 70.0
-set cts_trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set cts_trunk_step 1400.0
-set cts_trunk_macro_clearance 8.0
-set cts_trunk_width {met3 0.6 met4 0.6}
-set cts_trunk_spacing {met3 0.6 met4 0.6}
-set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# buffer levels from each mux to its leaf cells, leaf cells per last-level buffer
+set cts_tree_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_tree_levels {clk_core 4 clk_smp 4 clk_cfg 4}
+set cts_tree_leaf_fanout 10
+set cts_tree_max_fanout 6
+# pF per buffer, and the share of the star length that a Steiner route takes
+set cts_tree_max_load 0.25
+set cts_tree_fixed_levels 2
+set cts_tree_steiner_share 0.75
+# smaller buffers for early branches in order, the window in ns and the slew they may reach
+set cts_balance_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
+set cts_balance_window 0.10
+set cts_balance_max_slew 0.70
+set cts_balance_rounds 10
+# padding for branches that no size slows enough, and the delay it is counted at in ns
+set cts_balance_pad_cell sky130_fd_sc_hd__clkbuf_2
+set cts_balance_pad_step 0.35
+# a clock balanced to the latest leaf of another
+set cts_balance_follow {clk_cfg clk_core}
+set cts_tree_macro_clearance 8.0
+set cts_tree_width {met3 0.6 met4 0.6}
+set cts_tree_spacing {met3 0.6 met4 0.6}
 set cts_setup_margin 0.05
 set cts_hold_margin 0.10
 
@@ -127,3 +151,9 @@ set hold_margin 0.05
 set power_soc_pitch 180.0
 set power_soc_power_offset 45.0
 set power_soc_ground_offset 135.0
+
+# eco
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+set eco_drive_buffer sky130_fd_sc_hd__buf_8
+set eco_congestion_iterations 20

@@ -24,20 +24,25 @@ foreach view $views {
 }
 read_db $database
 
+# constraints with propagated clocks
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+
 # parasitics
+# The estimate follows the SDC, since only nets that it knows as clock nets take the
+# clock wire values.
 if {$spef ne ""} {
   read_spef $spef
   set parasitics "extracted, $spef"
 } else {
-  set_wire_rc -signal -layer met2
-  set_wire_rc -clock -layer met4
+  foreach {layer resistance capacitance} $place_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  set_wire_rc -signal -resistance [lindex $place_signal_rc 0] -capacitance [lindex $place_signal_rc 1]
+  set_wire_rc -clock -resistance [lindex $place_clock_rc 0] -capacitance [lindex $place_clock_rc 1]
   estimate_parasitics -placement
   set parasitics "estimated from placement, no SPEF given"
 }
-
-# constraints with propagated clocks
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
 sta::worst_slack -max
 
 # clock control outputs

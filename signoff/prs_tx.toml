@@ -1,10 +1,14 @@
 include = ["signoff/prs_tx.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# The ECO stage extracts its routed database before it is final (-D layout=build/route).
+[vars]
+layout = "build/final"
+
 [files]
 synth = "build/synth/prs_tx.v"
-odb = "build/final/prs_tx.odb"
-gds = "build/final/prs_tx.gds"
+odb = "$layout/prs_tx.odb"
+gds = "$layout/prs_tx.gds"
 
 # Power from the workload run, with each SRAM drawing the 4 mW assumed for IR analysis
 [power]
