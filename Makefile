@@ -151,7 +151,7 @@ checks: $(BUILD)/final/$(TOP).odb
 	scripts/clock_tree.sh $< $(BUILD)/signoff/$(TOP)/parasitics $(BUILD)/checks/clock_tree
 	python3 scripts/scan_chains.py $(BUILD)/final/$(TOP).v
 	SCAN_SHIFT_BUILD=$(BUILD)/checks/scan_shift scripts/scan_shift.sh $(BUILD)/final/$(TOP).v
-	OCC_CAPTURE_BUILD=$(BUILD)/checks/occ_capture scripts/occ_capture.sh $(BUILD)/final/$(TOP).v
+	OCC_CAPTURE_BUILD=$(BUILD)/checks/occ_capture scripts/occ_capture.sh $(BUILD)/final/$(TOP).v $< $(BUILD)/signoff/$(TOP)/parasitics
 	scripts/four_state_reset.sh
 
 # IR feed points where the assumed SoC met5 grid crosses the met4 straps

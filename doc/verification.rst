@@ -179,12 +179,21 @@ Runs
      - The four disabled layers get OFFSET 4,095, and a ToD whose low byte is 0
        aligns to SFN 0, so every slot index lies below OFFSET. The bus carries
        zeros and TIME reads SFN 0 in slot 0. Then, with a DPLL commit in flight,
-       the clocks stop and shift starts: the sample
-       domain steps once per ``scan_clk`` and no strobe appears. Two falls of
-       ``scan_en`` with the functional clocks running each give exactly two
-       ``clk_smp`` pulses one period apart, seen on ``tx_layer``. The RTL's own
-       assertions in ``occ`` check the pulses of both OCCs. After a reset the
-       block runs again.
+       the clocks stop and shift starts with ``scan_clk`` stopped. While the
+       functional clocks run there, no output may change. Two falls of
+       ``scan_en`` from that state each give exactly two ``clk_smp`` pulses one
+       period apart, seen on ``tx_layer``, and the outputs are quiet again after
+       each rise. Then ``scan_clk`` runs with ``scan_in`` inverted every cycle.
+       Outputs change only on its rising edges, and the sample bus, the control
+       word or ``scan_out`` must change within 4,096 cycles. A third capture
+       from the shifted state may change the ``clk_smp`` outputs on at most two
+       consecutive ``clk_smp`` edges, ``scan_out`` on at most two edges of each
+       functional clock, and AXI not at all. No strobe appears. The RTL's own
+       assertions in ``occ`` check the pulses of both OCCs. The resets are
+       asserted through the test-mode bypass before ``scan_mode`` falls, and the
+       block then runs again. Every check holds on the RTL, where the sample
+       domain steps on ``scan_clk`` in shift, and on a scan-inserted netlist,
+       where the chains shift instead.
      - R12, OCC
 
 Coverage of the review findings R6 to R9 comes from the flow, not the bench.
@@ -263,11 +272,17 @@ seen to fail on a damaged copy of its input.
    * - ``scripts/occ_capture.sh``
      - Icarus on the netlist in capture, three captures back to back: exactly two
        pulses at the functional period (within 1%), each phase at least 40% of the
-       period, nothing else until ``scan_en`` rises, then ``scan_clk`` pulses only
+       period, nothing else until ``scan_en`` rises, then ``scan_clk`` pulses only.
+       It runs once with zero delay and once with the SDF of each of
+       ss_100C_1v60 and ff_n40C_1v95, written by ``scripts/occ_sdf.tcl`` from the
+       routed database and the sign-off extraction
 
 The scan shift simulation has no clock skew, so it passes with a lockup latch
-removed; only the structural check finds that. The OCC capture run judges runts only
-when it is given an SDF, and that run has not been made on the routed netlist.
+removed; only the structural check finds that. The SDF runs annotate the OCCs, the
+logic that drives them and the buffers from each mux to one leaf register, and
+judge the pulses at the mux outputs and at that leaf. A runt behind a gate in
+another branch of the tree would not be seen, and Icarus filters pulses narrower
+than a cell delay.
 
 Regenerating the vectors
 ------------------------

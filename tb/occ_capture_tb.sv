@@ -72,8 +72,16 @@ module occ_capture_tb;
     .scan_out      (scan_out)
   );
 
-`ifdef SDF_FILE
-  initial $sdf_annotate(`SDF_FILE, dut);
+`ifdef SDF_RUN
+  string sdf_file;
+
+  initial begin
+    if (!$value$plusargs("sdf=%s", sdf_file)) begin
+      $display("OCC CAPTURE FAIL: no +sdf=FILE for an SDF run");
+      $finish;
+    end
+    $sdf_annotate(sdf_file, dut);
+  end
 `endif
 
   // shift and capture windows, and the scan_clk pulses sent
@@ -106,13 +114,17 @@ module occ_capture_tb;
     end
   endtask
 
-  occ_probe #(.NAME(`CORE_MUX_NAME), .PERIOD(CORE_PERIOD)) core_mux (.clk(`CORE_MUX));
-  occ_probe #(.NAME(`SMP_MUX_NAME), .PERIOD(SMP_PERIOD)) smp_mux (.clk(`SMP_MUX));
+  // The first rising edge of each functional clock at its port, from which the probes measure insertion
+  localparam realtime CORE_FIRST_RISE = CORE_PERIOD / 2;
+  localparam realtime SMP_FIRST_RISE = SMP_PHASE + SMP_PERIOD / 2;
+
+  occ_probe #(.NAME(`CORE_MUX_NAME), .PERIOD(CORE_PERIOD), .FIRST_RISE(CORE_FIRST_RISE)) core_mux (.clk(`CORE_MUX));
+  occ_probe #(.NAME(`SMP_MUX_NAME), .PERIOD(SMP_PERIOD), .FIRST_RISE(SMP_FIRST_RISE)) smp_mux (.clk(`SMP_MUX));
 `ifdef CORE_LEAF
-  occ_probe #(.NAME(`CORE_LEAF_NAME), .PERIOD(CORE_PERIOD)) core_leaf (.clk(`CORE_LEAF));
+  occ_probe #(.NAME(`CORE_LEAF_NAME), .PERIOD(CORE_PERIOD), .FIRST_RISE(CORE_FIRST_RISE)) core_leaf (.clk(`CORE_LEAF));
 `endif
 `ifdef SMP_LEAF
-  occ_probe #(.NAME(`SMP_LEAF_NAME), .PERIOD(SMP_PERIOD)) smp_leaf (.clk(`SMP_LEAF));
+  occ_probe #(.NAME(`SMP_LEAF_NAME), .PERIOD(SMP_PERIOD), .FIRST_RISE(SMP_FIRST_RISE)) smp_leaf (.clk(`SMP_LEAF));
 `endif
 
   // Resets and mode changes fall between clock edges, away from the scan_clk edges.
@@ -174,7 +186,8 @@ endmodule
 // Edge record of one OCC clock net, checked against the windows at the end of the run
 module occ_probe #(
   parameter NAME = "",
-  parameter real PERIOD = 10.0
+  parameter real PERIOD = 10.0,
+  parameter real FIRST_RISE = 0.0
 ) (
   input logic clk
 );
@@ -225,6 +238,7 @@ module occ_probe #(
     realtime high_second;
     realtime low;
     realtime spacing;
+    realtime insertion;
 
     pass = 1'b1;
     times = "";
@@ -273,8 +287,18 @@ module occ_probe #(
           high_first = falls[first] - rises[first];
           low = rises[first + 1] - falls[first];
           high_second = falls[first + 1] - rises[first + 1];
-          $display("  %s: capture pulses at %0.3f and %0.3f ns, %0.3f ns apart, high %0.3f and %0.3f ns, low %0.3f ns",
-                   NAME, rises[first], rises[first + 1], spacing, high_first, high_second, low);
+          insertion = rises[first] - FIRST_RISE;
+          insertion = insertion - PERIOD * $floor(insertion / PERIOD + 0.0001);
+          insertion = (insertion < 0.0) ? 0.0 : insertion;
+          $display("  %s: capture pulses at %0.3f and %0.3f ns, %0.3f ns apart, high %0.3f and %0.3f ns, low %0.3f ns, %0.3f ns after the port edge",
+                   NAME, rises[first], rises[first + 1], spacing, high_first, high_second, low, insertion);
+`ifdef SDF_RUN
+          // A pulse on the port edge itself means that the SDF did not reach this clock path.
+          if (insertion < 0.01) begin
+            $display("  %s: no delay from the clock port, the SDF did not annotate this path", NAME);
+            pass = 1'b0;
+          end
+`endif
           if (spacing < PERIOD * (1.0 - SPACING_TOLERANCE) || spacing > PERIOD * (1.0 + SPACING_TOLERANCE)) begin
             $display("  %s: pulses %0.3f ns apart, expected the period %0.3f ns", NAME, spacing, PERIOD);
             pass = 1'b0;

@@ -2396,13 +2396,71 @@ module prs_tx_tb;
   endtask
 
   // OCC: shift on scan_clk, two capture pulses per fall of scan_en, no strobe in test modes
+  // The RTL runs the clk_smp logic on scan_clk in shift, while a scan-inserted netlist shifts its
+  // chains there instead. The checks in shift therefore judge only when outputs change, and the
+  // capture pulses are counted on tx_layer only from the functional state, before any scan_clk edge.
+  localparam realtime OCC_WINDOW = 40 * 2.0 * SMP_HALF_PS * 0.001;
+
   realtime layer_change_time [$];
+  realtime sample_change_time [$];
+  realtime axi_change_time [$];
+  realtime scan_out_change_time [$];
+  realtime scan_rise_time [$];
+  realtime smp_rise_time [$];
+  realtime core_rise_time [$];
 
   always @(tx_layer) begin
     if (scan_mode) begin
       layer_change_time.push_back($realtime);
     end
   end
+
+  always @(tx_i or tx_q or tx_layer or tx_sym or syn_fcw or syn_fcw_stb) begin
+    if (scan_mode) begin
+      sample_change_time.push_back($realtime);
+    end
+  end
+
+  always @(s_axi_awready or s_axi_wready or s_axi_bresp or s_axi_bvalid or s_axi_arready or s_axi_rdata
+           or s_axi_rresp or s_axi_rvalid) begin
+    if (scan_mode) begin
+      axi_change_time.push_back($realtime);
+    end
+  end
+
+  always @(scan_out) begin
+    if (scan_mode) begin
+      scan_out_change_time.push_back($realtime);
+    end
+  end
+
+  always @(posedge scan_clk) begin
+    if (scan_mode) begin
+      scan_rise_time.push_back($realtime);
+    end
+  end
+
+  always @(posedge clk_smp) begin
+    if (scan_mode) begin
+      smp_rise_time.push_back($realtime);
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (scan_mode) begin
+      core_rise_time.push_back($realtime);
+    end
+  end
+
+  task automatic clear_activity();
+    layer_change_time.delete();
+    sample_change_time.delete();
+    axi_change_time.delete();
+    scan_out_change_time.delete();
+    scan_rise_time.delete();
+    smp_rise_time.delete();
+    core_rise_time.delete();
+  endtask
 
   task automatic stop_clocks();
     core_clock_run = 1'b0;
@@ -2416,11 +2474,126 @@ module prs_tx_tb;
     smp_clock_run = 1'b1;
   endtask
 
-  task automatic check_capture(input string what);
+  function automatic int edge_index(input realtime edges [$], input realtime when);
+    foreach (edges[index]) begin
+      if (edges[index] == when) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Changes of one group lie on the rising edges of its clock. A capture limit (most >= 0) also
+  // holds them to that many edges, and to consecutive ones, as the pulses of one OCC arrive.
+  function automatic void check_edges(input string what, input realtime changes [$], input realtime edges [$],
+                                      input int most);
+    int first;
+    int last;
+    int index;
+    int distinct;
+    realtime previous;
+    first = -1;
+    last = -1;
+    distinct = 0;
+    previous = -1.0;
+    foreach (changes[change]) begin
+      index = edge_index(edges, changes[change]);
+      if (index < 0) begin
+        fail($sformatf("%s: a change at %0.3f ns off the clock edges", what, changes[change]));
+        return;
+      end
+      if (changes[change] != previous) begin
+        distinct++;
+        previous = changes[change];
+      end
+      first = (first < 0 || index < first) ? index : first;
+      last = (index > last) ? index : last;
+    end
+    if (most < 0) begin
+      return;
+    end
+    if (distinct > most) begin
+      fail($sformatf("%s: changes at %0d clock edges, expected at most %0d", what, distinct, most));
+    end else if (distinct > 0 && last - first + 1 != distinct) begin
+      fail($sformatf("%s: changes at %0d clock edges that are not consecutive", what, distinct));
+    end
+  endfunction
+
+  // shift with scan_clk stopped: no register of any domain may move while the functional clocks run
+  task automatic check_quiet(input string what);
+    clear_activity();
+    #(OCC_WINDOW);
+    if (smp_rise_time.size() == 0 || core_rise_time.size() == 0) begin
+      fail($sformatf("%s: functional clocks not running", what));
+    end
+    if (sample_change_time.size() != 0 || axi_change_time.size() != 0 || scan_out_change_time.size() != 0) begin
+      fail($sformatf("%s: outputs changed %0d times with scan_clk stopped (sample bus and control word %0d, AXI %0d, scan_out %0d)",
+                     what, sample_change_time.size() + axi_change_time.size() + scan_out_change_time.size(),
+                     sample_change_time.size(), axi_change_time.size(), scan_out_change_time.size()));
+    end
+  endtask
+
+  // Shift with scan_clk running: outputs change on its rising edges alone, and the sample bus, the
+  // control word or scan_out must move, since AXI alone runs on the clk_cfg mux. The RTL steps its
+  // clk_smp logic there. A netlist shifts its chains, and with scan_in inverted every cycle each
+  // scan_out bit toggles once its chain is flushed, so the shift goes on without a change for at most
+  // SHIFT_LIMIT cycles, well above the longest chain of this design (about 1,100 flops).
+  localparam int SHIFT_LIMIT = 4096;
+
+  task automatic check_shift(input string what, input int cycles);
+    int sent;
+    clear_activity();
+    scan_clock_run = 1'b1;
+    sent = 0;
+    while (sent < cycles || (sent < SHIFT_LIMIT && sample_change_time.size() == 0
+                             && scan_out_change_time.size() == 0)) begin
+      @(negedge scan_clk);
+      scan_in = ~scan_in;
+      sent++;
+    end
+    scan_clock_run = 1'b0;
+    #100.0;
+    if (scan_rise_time.size() < sent) begin
+      fail($sformatf("%s: %0d scan_clk edges seen, expected %0d", what, scan_rise_time.size(), sent));
+    end
+    if (sample_change_time.size() == 0 && scan_out_change_time.size() == 0) begin
+      fail($sformatf("%s: neither the sample bus, the control word nor scan_out changed in %0d scan_clk cycles",
+                     what, sent));
+    end
+    check_edges({what, ", sample bus and control word"}, sample_change_time, scan_rise_time, -1);
+    check_edges({what, ", AXI"}, axi_change_time, scan_rise_time, -1);
+    check_edges({what, ", scan_out"}, scan_out_change_time, scan_rise_time, -1);
+    $display("%s: %0d scan_clk edges, output changes: sample bus and control word %0d, AXI %0d, scan_out %0d", what,
+             scan_rise_time.size(), sample_change_time.size(), axi_change_time.size(), scan_out_change_time.size());
+  endtask
+
+  // Every capture may move the clk_smp outputs on two consecutive clk_smp edges and nothing on
+  // scan_clk. From the functional state tx_layer steps on both pulses.
+  task automatic check_capture(input string what, input bit from_functional_state);
     realtime gap;
-    layer_change_time.delete();
+    realtime core_changes [$];
+    realtime smp_changes [$];
+    clear_activity();
     scan_en = 1'b0;
-    #(40 * 2.0 * SMP_HALF_PS * 0.001);
+    #(OCC_WINDOW);
+    check_edges({what, ", sample bus and control word"}, sample_change_time, smp_rise_time, 2);
+    if (axi_change_time.size() != 0) begin
+      fail($sformatf("%s: AXI outputs changed %0d times with scan_clk stopped", what, axi_change_time.size()));
+    end
+    foreach (scan_out_change_time[change]) begin
+      if (edge_index(core_rise_time, scan_out_change_time[change]) >= 0) begin
+        core_changes.push_back(scan_out_change_time[change]);
+      end else begin
+        smp_changes.push_back(scan_out_change_time[change]);
+      end
+    end
+    check_edges({what, ", scan_out on clk_core"}, core_changes, core_rise_time, 2);
+    check_edges({what, ", scan_out on clk_smp"}, smp_changes, smp_rise_time, 2);
+    $display("%s: output changes: sample bus and control word %0d, tx_layer %0d, scan_out %0d on clk_core and %0d on clk_smp",
+             what, sample_change_time.size(), layer_change_time.size(), core_changes.size(), smp_changes.size());
+    if (!from_functional_state) begin
+      return;
+    end
     if (layer_change_time.size() != 2) begin
       fail($sformatf("%s: tx_layer changed %0d times in capture, expected 2", what, layer_change_time.size()));
     end else begin
@@ -2432,7 +2605,6 @@ module prs_tx_tb;
   endtask
 
   task automatic test_occ();
-    logic [1:0] layer;
     logic [31:0] value;
     int strobes_before;
 
@@ -2470,44 +2642,45 @@ module prs_tx_tb;
     check_state = CHECK_OFF;
     stop_clocks();
 
-    // shift: the sample clock domain steps once per scan_clk
+    // shift entered with scan_clk stopped, so the state stays the functional one
     scan_mode = 1'b1;
     scan_en = 1'b1;
     scan_in = 8'hA5;
     #20.0;
     start_functional_clocks();
-    scan_clock_run = 1'b1;
-    @(negedge scan_clk);
-    layer = tx_layer;
-    repeat (24) begin
-      @(negedge scan_clk);
-      if (tx_layer !== layer + 2'd1) begin
-        fail($sformatf("tx_layer went from %0d to %0d in one scan_clk cycle", layer, tx_layer));
-      end
-      layer = tx_layer;
-    end
-    scan_clock_run = 1'b0;
-    #100.0;
-    check_capture("first capture");
+    check_quiet("shift");
 
-    // back to shift, a few scan_clk cycles, a second capture
+    // two captures from that state, each with a clean return to shift
+    check_capture("first capture", 1'b1);
     scan_en = 1'b1;
-    #100.0;
-    scan_clock_run = 1'b1;
-    repeat (5) @(negedge scan_clk);
-    scan_clock_run = 1'b0;
-    #100.0;
-    check_capture("second capture");
+    check_quiet("shift after the first capture");
+    check_capture("second capture", 1'b1);
+    scan_en = 1'b1;
+    check_quiet("shift after the second capture");
+
+    // shift on scan_clk, and a capture from whatever state it leaves
+    check_shift("shift on scan_clk", 24);
+    check_quiet("shift with scan_clk stopped again");
+    check_capture("capture after shift", 1'b0);
+    scan_en = 1'b1;
+    check_quiet("shift after the capture after shift");
+    check_shift("second shift on scan_clk", 5);
     if (strobe_count != strobes_before) begin
       fail("strobe counted in test modes");
     end
 
-    // functional again after a reset
+    // Reset through the test-mode bypass before leaving shift, since a netlist holds chain data.
+    rst_core_n = 1'b0;
+    rst_smp_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    #20.0;
     stop_clocks();
     scan_mode = 1'b0;
     scan_en = 1'b0;
     fcw_previous = syn_fcw;
     #20.0;
+
+    // functional again
     start_functional_clocks();
     wait_smp(4);
     ctrl_enable = 1'b0;
