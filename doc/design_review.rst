@@ -75,12 +75,15 @@ First review
      - The 4.0 ns insertion cap fails with a stock tree from the southwest
        corner: 1.37 ns before the trunk plus about 3.2 ns of buffered trunk.
      - serious
-     - Hand-placed trunk per fast clock with clkbuf_16 at most 1.4 mm apart under
-       a double-width, double-spacing rule, the tree builder only below the trunk,
-       one cloned clock gate or buffer per cluster of registers.
-     - ``scripts/clock_tree.sh`` at every corner. On route_01 with extracted
-       parasitics the cap still fails at ss_100C_1v60 (5.68 ns) and holds at tt
-       and ff (runs/cts_01_structure.rst, runs/signoff_01.rst)
+     - One cloned clock gate or buffer per cluster of registers, and a tree of
+       four clkbuf_16 levels per clock, built by the flow, whose levels step toward
+       their leaves from the mux, with a load limit and a balancing pass. The
+       first fix, a hand trunk with the tree builder below it, missed by 1.7 ns
+       once extracted.
+     - ``scripts/clock_tree.sh`` at every corner. With the hand trunk, route_02
+       extracted: 5.68 ns at ss_100C_1v60. With the flow's own trees, run cts_06 on
+       placement parasitics: 4.09 to 4.21 ns at ss, still over; tt and ff hold
+       (runs/cts_01_structure.rst, runs/cts_02_own_tree.rst)
    * - R8
      - The logic budget per stage left out clock-to-output and setup, so nine
        full adders missed by about 0.2 ns.

@@ -621,51 +621,61 @@ Clock plan
 ----------
 
 The four clocks enter at the south edge's west end, beside the SoC clock
-controller. The OCCs, their controllers
-and the ``clk_cfg`` mux sit at the pins. The farthest sinks are the read clocks of
-``u_ram_l2b`` and ``u_ram_l3b`` in the northeast, about 5.1 mm away by Manhattan
-distance. A tree built by the tree builder from the OCC took 4.93 ns at
-ss_100C_1v60, against the 4.0 ns cap, and had most of its skew where a cluster
-held a macro pin (runs/cts_01_structure.rst).
+controller. Each clock pin has a clkbuf_8 beside it, and the OCCs, their
+controllers and the ``clk_cfg`` mux sit next to those buffers. The farthest sinks
+are the read clocks of ``u_ram_l2b`` and ``u_ram_l3b`` in the northeast, about
+5.1 mm away by Manhattan distance. With the wire capacitance that extraction
+shows (0.17 to 0.19 fF/um, runs/wire_rc_01.rst) a clkbuf_16 stage takes about
+0.45 ns at ss_100C_1v60 when it drives 0.25 pF, so the tree has room for only a
+few stages between the OCC and the registers.
 
-The trees are therefore built in three parts.
+Each tree is built by the flow's own script in three parts.
 
 - Every register and macro clock pin hangs one cell below the tree. That cell is a
   clone of the register's own clock gate, with the enable shared, or a clock buffer
-  where the register has no gate. A cluster holds at most 20 registers within
-  100 um, or one macro clock pin, so no leaf net needs a tree of its own and every
-  leaf is one cell deep.
-- Each fast clock has a trunk of clkbuf_16 from its OCC to the centre of its
-  clusters, at most 1.4 mm apart, east along the south edge and then north, under a
-  double-width, double-spacing rule on met3 and met4.
-- The tree builder balances the cluster drivers below the trunk's last buffer.
-  ``clk_cfg`` has no trunk and its tree starts at its mux.
+  where the register has no gate. A cluster holds at most 14 registers within
+  70 um, or one macro clock pin, so no leaf net needs a tree of its own.
+- Four levels of clkbuf_16 run from each mux to those cells. The first stands
+  beside the mux. Every node splits its leaf cells into groups by bisection at the
+  median of the longer side, and places one buffer per group a fraction 1/(levels
+  left) of the way from itself to the group's centre, so a branch to the northeast
+  covers the distance in long steps and the last level lands among its leaves. The
+  heaviest group is halved while its buffer would drive more than 0.25 pF, up to
+  six children for the first buffer and without limit below it. The tree nets are
+  the only clock nets for the router. They run on met3 and met4 under a
+  double-width, double-spacing rule, while the leaf nets reach the register pins
+  as ordinary nets.
+- A balancing pass times the trees on placement parasitics and slows every branch
+  whose latest leaf is more than 0.1 ns ahead of its clock's latest, level by level
+  from the top: first with smaller buffers, down to clkdlybuf4s50_2 as long as the
+  slew stays under 0.7 ns, then with clkbuf_2 cells in front. The ``clk_cfg`` tree
+  is balanced to the latest ``clk_core`` leaf, because the two clocks are timed as
+  synchronous and ``scan_clk`` drives both trees in shift.
 
-The OCCs, the ``clk_cfg`` mux and the trunk are held in place while the tree is
-built, because the tree builder otherwise moves each net's driver to the tree root.
-
-.. list-table:: Insertion budget at ss_100C_1v60, latest clk_core register (cts_05)
+.. list-table:: Clock path to u_cpr.read_word[7] at ss_100C_1v60, placement parasitics (run cts_06)
    :header-rows: 1
 
    * - part
      - delay (ns)
-   * - clock pin
-     - 0.12
+   * - clock pin and port buffer
+     - 0.32
    * - OCC gate and mux
-     - 0.58
-   * - trunk, three buffers
-     - 0.87
-   * - tree, five levels
-     - 1.86
-   * - cluster gate
-     - 0.38
-   * - total with 5% derate
-     - 4.11
+     - 0.57
+   * - four tree levels
+     - 2.59
+   * - cluster buffer
+     - 0.33
+   * - sum, early edge without derate
+     - 3.81
+   * - latest edge with the 5% derate, as ``scripts/clock_tree.sh`` measures it
+     - 4.21
 
-That budget rests on placement parasitics. Extracted from the routed design (run
-signoff_02) the same trees take 5.68 ns at ss_100C_1v60, because the trunk and the
-upper tree levels carry more wire capacitance than the estimate gave, so
-the cap is met at tt_025C_1v80 (3.17 ns) and ff_n40C_1v95 (2.08 ns) but not yet at ss.
+The 4.0 ns cap is met at tt_025C_1v80 (2.39 ns) and ff_n40C_1v95 (1.64 ns) but
+not at ss, where cts_06 gives 4.10 ns for ``clk_core``, 4.21 ns for ``clk_smp``
+and 4.10 ns for ``clk_cfg``, with 0.42, 0.44 and 0.33 ns of skew. Each tree level
+costs 0.5 to 0.85 ns at ss, and five levels were slower than four, so the cap
+would need a faster OCC path or fewer, stronger levels than sky130hd's largest
+clock buffer allows.
 
 In shift mode ``scan_clk`` reaches every tree through its mux, so hold between the
 leaves of different trees is repaired in a pass of its own with the shift

@@ -149,7 +149,6 @@ foreach {clock mux} $cts_roots {
       continue
     }
     set gated_net [[$inst findITerm GCLK] getNet]
-    $gated_net setSigType CLOCK
     set clusters [cluster_sinks [clock_loads $gated_net] $cts_cluster_size $span]
     lassign [lindex $clusters 0] center
     place_at $inst $center
@@ -164,7 +163,6 @@ foreach {clock mux} $cts_roots {
       [$clone findITerm GATE] connect [[$inst findITerm GATE] getNet]
       [$clone findITerm SCE] connect [[$inst findITerm SCE] getNet]
       set net [odb::dbNet_create $block "${name}_gclk"]
-      $net setSigType CLOCK
       [$clone findITerm GCLK] connect $net
       move_sinks $sinks $net
       incr index
@@ -179,7 +177,6 @@ foreach {clock mux} $cts_roots {
     place_at $buffer $center
     [$buffer findITerm A] connect $root_net
     set net [odb::dbNet_create $block "${name}_clk"]
-    $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     move_sinks $sinks $net
     incr index
@@ -284,25 +281,37 @@ proc node_load {location entries level levels} {
   expr {$pins + $cts_tree_steiner_share * $length / $dbu * $tree_wire_cap}
 }
 
-# A group whose buffer would carry more than the load limit is halved, so its parent gets
-# one more child rather than the tree another level. The top levels keep their count.
+# The heaviest group is halved while its buffer would carry more than the load limit and
+# the parent has room, so the parent gets one more child rather than the tree another
+# level. Below the second level there is always room.
 proc fit_groups {parent_location groups level levels} {
-  global cts_tree_max_load
-  set fitted {}
-  foreach group $groups {
-    set location [node_location $parent_location $group $level $levels]
-    if {[llength $group] > 1 && [node_load $location $group $level $levels] > $cts_tree_max_load} {
-      set fitted [concat $fitted [fit_groups $parent_location [split_groups $group 2] $level $levels]]
-    } else {
-      lappend fitted $group
+  global cts_tree_max_load cts_tree_max_fanout
+  set room [expr {$level == 2 ? $cts_tree_max_fanout : 1000000}]
+  while {[llength $groups] < $room} {
+    set heaviest -1
+    set heaviest_load $cts_tree_max_load
+    set index 0
+    foreach group $groups {
+      if {[llength $group] > 1} {
+        set load [node_load [node_location $parent_location $group $level $levels] $group $level $levels]
+        if {$load > $heaviest_load} {
+          set heaviest $index
+          set heaviest_load $load
+        }
+      }
+      incr index
     }
+    if {$heaviest < 0} {
+      break
+    }
+    set groups [concat [lreplace $groups $heaviest $heaviest] [split_groups [lindex $groups $heaviest] 2]]
   }
-  return $fitted
+  return $groups
 }
 
 # one tree node: a buffer on the parent net for these leaves, then its children
 proc build_node {clock parent_net parent_location entries level} {
-  global block tree_master tree_levels tree_nodes tree_nets tree_outputs cts_tree_fixed_levels
+  global block tree_master tree_levels tree_nodes tree_nets tree_outputs
   set levels [dict get $tree_levels $clock]
   lassign [node_location $parent_location $entries $level $levels] x y
   dict incr tree_nodes "$clock $level"
@@ -311,6 +320,8 @@ proc build_node {clock parent_net parent_location entries level} {
   set buffer [odb::dbInst_create $block $tree_master $name]
   place_at $buffer [list $x $y]
   [$buffer findITerm A] connect $parent_net
+  # Only the tree's own nets are clock nets, so that they route on met3 and met4 and are
+  # estimated as such. The leaf nets reach register pins on met1 and stay signal nets.
   set net [odb::dbNet_create $block "${name}_clk"]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
@@ -326,9 +337,7 @@ proc build_node {clock parent_net parent_location entries level} {
   } else {
     set next [expr {$level + 1}]
     set groups [child_groups $entries $level $levels]
-    if {$next > $cts_tree_fixed_levels} {
-      set groups [fit_groups [list $x $y] $groups $next $levels]
-    }
+    set groups [fit_groups [list $x $y] $groups $next $levels]
     foreach group $groups {
       set outputs [concat $outputs [build_node $clock $net [list $x $y] $group $next]]
     }
@@ -434,7 +443,6 @@ proc pad_node {name count} {
     place_at $pad $location
     [$pad findITerm A] connect $net
     set net [odb::dbNet_create $block "${name}_pad_${index}_clk"]
-    $net setSigType CLOCK
     [$pad findITerm X] connect $net
   }
   $input connect $net

@@ -116,7 +116,6 @@ set cts_tree_leaf_fanout 10
 set cts_tree_max_fanout 6
 # pF per buffer, and the share of the star length that a Steiner route takes
 set cts_tree_max_load 0.25
-set cts_tree_fixed_levels 2
 set cts_tree_steiner_share 0.75
 # smaller buffers for early branches in order, the window in ns and the slew they may reach
 set cts_balance_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
@@ -139,6 +138,7 @@ set grt_layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set grt_setup_margin 0.05
 set grt_hold_margin 0.10
 set grt_antenna_margin 30
+set grt_congestion_iterations 3
 
 # route
 set route_antenna_rounds 3
@@ -156,4 +156,4 @@ set power_soc_ground_offset 135.0
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set eco_drive_buffer sky130_fd_sc_hd__buf_8
-set eco_congestion_iterations 20
+set eco_reroute_limit 500

@@ -13,3 +13,5 @@ route_01,5bd9ff4 with the route.tcl of 6753384,route,44223,,47.79,,,,,,0,0 route
 signoff_01,6753384 on route_01,signoff (whole),44223,479973,47.79,-0.800,-11.2,,,-0.048 (ff),0,0 DRC; LVS clean,signoff_01.rst
 route_02,c8b80cf,route,44762,,47.89,,,,,,0,0 router; 0 antenna,signoff_02.rst
 signoff_02,1f8da22 on route_02,signoff (whole),44762,486731,47.89,-1.844,-16.3,,,-0.012 (shift ff),0,0 DRC; LVS clean,signoff_02.rst
+place_08,f4e02da,place,43366,3219368,48,-0.839,-1.222,0.487,5.619,met (ideal clocks),0 (estimate),not routed,wire_rc_01.rst
+cts_06,working tree after 8bf0be9,cts,45152,3252806,49,0.097,0.000,0.535,5.172,+0.087 (ff),,not routed,cts_02_own_tree.rst
