@@ -26,7 +26,7 @@ repair_design_all_nets
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $grt_hold_margin
 detailed_placement -max_displacement $place_max_displacement
-global_route -end_incremental -congestion_report_file build/grt/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file build/grt/congestion_repair.rpt
 
 # antennas
 repair_antennas -iterations 5 -ratio_margin $grt_antenna_margin

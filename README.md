@@ -12,10 +12,13 @@ configured over AXI4-Lite.
 The picture shows the routed design (run route_02): the eight CP buffers in two columns on the
 east side with their channels, the two IFFT delay lines mid-west, and the standard cells.
 
-**Status: not signed off.** The design is routed and streamed to GDS, and the whole sign-off run
-has been made twice. In the latest (signoff_02) 23 checks pass, among them DRC, LVS, equivalence,
-routing, antennas, crossings, IR drop and power. Setup timing, the clock trees, electrical limits
-and one gate-level run are open.
+**Status: not signed off.** The design has been routed and streamed to GDS (route_02), and the
+whole sign-off run has been made twice. In the latest (signoff_02) 23 checks pass, among them DRC,
+LVS, equivalence, routing, antennas, crossings, IR drop and power. Setup timing, the clock trees
+and electrical limits are open there. Since then the flow estimates wires with values fitted to
+the extraction, builds its own clock trees, and has a scripted ECO stage on the routed database.
+The new flow has run through the clock stage (cts_06). Its global routing keeps about a thousand
+overflows and stops in antenna repair, so no routed database of it exists yet.
 
 ## RTL freeze
 
@@ -38,26 +41,28 @@ specification's floorplan section, and is held in `flow/settings.tcl`.
 
 Figures come from run signoff_02, the whole sign-off run of commit `1f8da22` on the routed
 database route_02 (built by the flow of `c8b80cf`), unless the run column says otherwise (runs in
-`runs/runs.csv` and `runs/signoff.csv`, records in `runs/`). SRAM timing rests on the typical-only
-view with a 10% derate, so those figures are estimates.
+`runs/runs.csv` and `runs/signoff.csv`, records in `runs/`). cts_06 is the clock stage of the
+current flow (working tree after `8bf0be9`, committed as `78e8e2e`), timed on placement
+parasitics with the fitted wire values. SRAM timing rests on the typical-only view with a 10%
+derate, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | setup, every mode, ss_100C_1v60 with 5% OCV | slack >= 0 | func and capture -1.844 ns (64 endpoints, behind nets that run around a macro); shift +3.916 ns | signoff_02 |
 | hold, every mode, ss and ff_n40C_1v95 | slack >= 0 | func +0.034 ns at ff; shift -0.012 ns at ff (2 endpoints); capture +0.055 ns at ff | signoff_02 |
-| skew within clk_core and within clk_smp | <= 0.6 ns | ss 0.736 and 0.943 ns; tt 0.444 and 0.544 ns; ff 0.285 and 0.341 ns | route_02, `scripts/clock_tree.sh` with the signoff_02 SPEF |
-| insertion, corner pin through OCC to any sink | <= 4.0 ns | ss 5.684 ns (clk_core), 5.701 ns (clk_smp), 5.350 ns (scan_clk in shift); tt 3.174 ns; ff 2.078 ns | same |
+| skew within clk_core and within clk_smp | <= 0.6 ns | current trees: ss 0.422 and 0.440 ns, tt 0.213 and 0.285 ns, ff 0.158 and 0.218 ns on placement parasitics; route_02 extracted: ss 0.736 and 0.943 ns | cts_06; route_02 with the signoff_02 SPEF, `scripts/clock_tree.sh` |
+| insertion, corner pin through OCC to any sink | <= 4.0 ns | current trees: ss 4.095 ns (clk_core), 4.214 ns (clk_smp), 4.097 ns (clk_cfg), 4.100 ns (scan_clk in shift); tt 2.385 ns; ff 1.635 ns on placement parasitics; route_02 extracted: ss 5.701 ns | same |
 | static IR drop per rail | <= 2.5% | 0.80% VPWR, 0.61% VGND, fed at the assumed SoC met5 crossings | signoff_02 |
 | scan: 8 chains within 10%, lockup latch at each OCC domain change | yes | 8 chains of 1,068 to 1,069 registers (0.1%), 2 lockup latches; shift simulation passes through every chain | route_02 netlist, `scripts/scan_chains.py`, `scripts/scan_shift.sh` |
-| OCC capture: two pulses at the functional period, no runt, clean return to shift | yes | passes for both OCCs in a zero-delay simulation of the routed netlist; the SDF-annotated run was not made | route_02 netlist, `scripts/occ_capture.sh` |
+| OCC capture: two pulses at the functional period, no runt, clean return to shift | yes | passes for both OCCs with zero delay and with the ss_100C_1v60 and ff_n40C_1v95 SDF of the sign-off extraction | route_02, `scripts/occ_capture.sh` |
 | no control output unknown after reset (Icarus, four-state) | yes | passes: 9 control outputs, 312 samples | `make four_state` |
 | throughput, FIGURE feed_cycles | <= 2,048 | 2,048 | signoff_02 bench |
 | DRC and LVS | clean | 0 DRC markers; LVS clean | signoff_02 |
 | antenna | none | none | signoff_02 |
 | power, workload at tt_025C_1v80 | reported | 140.8 mW, 76.9 mW of it in the macros | signoff_02 |
-| placed cells | about 38,000 | 38,292 at placement, 44,762 at sign-off | place_07, signoff_02 |
+| placed cells | about 38,000 | 43,366 at placement with the fitted wire values (38,292 before), 45,152 after the clock stage; 44,762 at sign-off of route_02 | place_08, cts_06, signoff_02 |
 | starting utilisation, aspect | 46%, 1.0 to 1.4 | 45.98% at the start, 47.89% at sign-off; 1.20 | place_07, signoff_02 |
-| coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.68% lines, 99.26% branches; 26 of 30, 17 of 20 | signoff_02 |
+| coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.68% lines, 99.08% branches; 26 of 30, 17 of 20 | `make bench` at `8bf0be9` |
 
 ## What is closed and what is open
 
@@ -68,42 +73,48 @@ Closed:
 - Bit-exact Python model (`model/`), 51 checks.
 - Full RTL at `IFFT_W` = 14, frozen (see above).
 - Self-checking bench, 11 runs, passing on the RTL, with `FIGURE feed_cycles 2048`; mutants
-  26 of 30 and 17 of 20, coverage 99.68% of lines and 99.26% of branches, both in CI.
+  26 of 30 and 17 of 20, coverage 99.68% of lines and 99.08% of branches, both in CI. The OCC
+  run holds on the RTL and on scan netlists: it passes in a gate-level run of the route_02
+  netlist.
 - Four-state Icarus reset simulation: no control output unknown after reset.
 - Constraints for `func`, `shift` and `capture`; `signoff run --early` passes on the placed design.
 - Flow to GDS: synthesis, floorplan from the data flow, power grid with IR feed points, scan
-  replacement and stitching by location, timing-driven placement, clock trees with cloned gates and
-  hand-placed trunks, shift-mode hold repair, global routing with repair and antenna repair,
-  detailed routing and fill, the GDS with the kit's layers, and the hand-off views.
+  replacement and stitching by location, timing-driven placement with wire estimates fitted to
+  the extraction (runs/wire_rc_01.rst), clock trees built by the flow with cloned gates, a load
+  limit and a balancing pass (runs/cts_02_own_tree.rst), shift-mode hold repair, global routing
+  with repair and antenna repair, detailed routing and fill, the GDS with the kit's layers, and
+  the hand-off views.
 - On route_02: DRC and LVS clean, equivalence proved, no routing or antenna violation, crossings
   and IR drop within limits.
-- Own checks: scan chain structure, scan shift and OCC capture simulations, clock insertion and
-  skew per corner; each was seen to fail on a damaged input.
+- Own checks: scan chain structure, scan shift, OCC capture with zero delay and with the ss and ff
+  SDF, clock insertion and skew per corner; each was seen to fail on a damaged input.
 
 Open (each with its figure in `signoff/pending` or the run records):
 
-- Setup misses by 1.844 ns at ss in func and capture. The worst nets run around a macro between
-  a driver and a register on opposite sides of it (549 fF, 6.1 ns of slew), and repair at global
-  routing judged them on estimates. A scripted ECO on the routed database with the sign-off
-  parasitics has not been written yet. Shift hold misses by 0.012 ns on two endpoints at ff.
-- The clock trees miss the 4.0 ns insertion at ss by about 1.7 ns and the 0.6 ns skew by up to
-  0.34 ns once the wires are extracted; at placement the estimate was 4.1 ns. tt and ff meet both.
-  Clock-pin slew is over 150 ps at tt on 68 pins, and the port-register skew is over its limit
-  for clk_smp (0.608 ns against 0.5 ns) and for scan_clk in shift (1.62 ns against 1.5 ns)
-  (runs/cts_01_structure.rst, runs/signoff_02.rst).
-- Electrical: 8,614 pins over the slew limit and 178 over capacitance at ss, SRAM read pins up to
-  86 fF against 27.6 fF.
-- The clock-pin buffers (with the OCC controllers behind them) and the repair after the tree with
-  case analysis lifted were committed after route_02 was built (`17dfa35`), so the bare clock pins
-  are still reported; they have been run only as far as the tree build.
-- Gate-level simulation: test=occ fails on the final netlist, because its shift check expects the
-  clk_smp logic to count on scan_clk, which holds in the RTL but not once the registers form scan
-  chains. It stays as a listed miss until that run has a check that holds for both.
-- The OCC capture simulation has not been run with SDF delays, so runt pulses are not yet judged.
+- Global routing of the current placement keeps about 1,000 overflows (0.04%) in a band beside
+  the IFFT macros and in the DPLL after three extra rounds, where route_02's placement had none,
+  and the stage stops inside antenna repair with GRT-0232 (runs/grt_03_congestion.rst). The
+  placement now carries 5,000 more repair buffers, because its estimates see 2.6 times the wire
+  that they saw before. A placement that removes the overflow has not been tried.
+- The current clock trees miss the 4.0 ns insertion at ss by 0.10 to 0.21 ns on placement
+  parasitics, and meet it at tt and ff. Skew is within 0.6 ns at every corner. They have not
+  been routed and extracted yet, so the extracted figures in `signoff/pending` are still those
+  of route_02 (5.70 ns, skew 0.94 ns).
+- Setup misses by 1.844 ns at ss in func and capture on route_02, on nets that run around a
+  macro and that repair had judged on the old estimates; shift hold misses by 0.012 ns on two
+  endpoints at ff. The ECO stage that repairs them on the sign-off extraction is being wired
+  into the Makefile and has not run on a database of the current flow.
+- Electrical on route_02: 8,614 pins over the slew limit and 178 over capacitance at ss, SRAM read
+  pins up to 86 fF against 27.6 fF. Clock pins: slew over 150 ps at tt on 68 pins, port-register
+  skew over its limit for clk_smp (0.608 ns against 0.5 ns) and for scan_clk in shift.
+- The OCC controllers of route_02 sit on bare clock pins; the current flow puts a buffer at each
+  clock pin, with the controllers behind it.
 - `signoff/prs_tx.toml` adds clock and port entries for `shift` mode, because the OCC controllers
   run on the functional clocks there and the locked limits give those clocks no `shift` entry.
 - Seven mutants survive, each with a written reason in runs/bench_02_mutants.rst; one, a missed
-  negative saturation at IFFT stage 7, cannot be reached by PRS symbols.
+  negative saturation at IFFT stage 7, cannot be reached by PRS symbols. The new OCC run no longer
+  reaches the `else if (running)` branch of `rtl/ifft512.sv` line 89, which the old shift phase
+  covered.
 
 ## Using it
 
