@@ -28,8 +28,9 @@ repair_timing -hold -hold_margin $grt_hold_margin
 detailed_placement -max_displacement $place_max_displacement
 global_route -end_incremental -allow_congestion -congestion_report_file build/grt/congestion_repair.rpt
 
-# antennas
-repair_antennas -iterations 5 -ratio_margin $grt_antenna_margin
+# Antennas are left to the route stage, since the incremental routes inside
+# repair_antennas stop on the remaining overflow (GRT-0232) even where the other
+# incremental routes allow it.
 check_placement -verbose
 global_connect
 

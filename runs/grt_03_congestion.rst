@@ -58,6 +58,10 @@ clock nets out, shows none. Since place_07 the placement carries about 5,000 mor
 buffers (43,366 cells against 38,292), because its estimates now see the wire that the
 extraction finds, and the clock stage adds about 400 tree buffers and 1,700 clock nets.
 
+With antenna repair moved to the route stage, whose rounds follow the detailed router, the
+stage completes in 8 minutes on 4 threads, with slack at global-route estimates of
++0.024 ns (clk_core setup) and +0.028 ns (clk_core hold) and about 1,000 overflows left.
+
 What comes next
 ---------------
 
@@ -69,5 +73,6 @@ route stage already repeats for up to three rounds.
 What was not checked
 --------------------
 
-Whether the detailed router resolves these overflows was not tried, nor how the
-congestion map changes with the placement density.
+Whether the detailed router resolves these overflows, and whether three antenna rounds
+after it suffice without the global-route repair, was not known when this record was
+written. How the congestion map changes with the placement density was not tried.

@@ -16,3 +16,4 @@ signoff_02,1f8da22 on route_02,signoff (whole),44762,486731,47.89,-1.844,-16.3,,
 place_08,f4e02da,place,43366,3219368,48,-0.839,-1.222,0.487,5.619,met (ideal clocks),0 (estimate),not routed,wire_rc_01.rst
 cts_06,working tree after 8bf0be9,cts,45152,3252806,49,0.097,0.000,0.535,5.172,+0.087 (ff),,not routed,cts_02_own_tree.rst
 grt_03,78e8e2e with -allow_congestion on the incremental route,grt,45007,,,,,,,,about 1000 (stopped in antenna repair: GRT-0232),not routed,grt_03_congestion.rst
+grt_04,working tree after 58e1a2f (antenna repair left to route),grt,45465,,,0.024,0.000,0.198,4.352,+0.028 (ff),about 1000 (allowed),not routed,grt_03_congestion.rst
