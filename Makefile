@@ -37,7 +37,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: power_sources all synth floorplan pdn place cts hold grt route final gds handoff signoff checks check_floorplan model bench four_state early ci clean FORCE
+.PHONY: power_sources all synth floorplan pdn place cts hold grt route eco final gds handoff signoff checks check_floorplan model bench four_state early ci clean FORCE
 all: place
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -48,6 +48,7 @@ cts: $(BUILD)/cts/$(TOP).odb
 hold: $(BUILD)/hold/$(TOP).odb
 grt: $(BUILD)/grt/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
+eco: $(BUILD)/eco/$(TOP).odb
 final: $(BUILD)/final/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
 handoff: $(BUILD)/handoff/SHA256SUMS $(BUILD)/final/$(TOP).gds
@@ -131,6 +132,15 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	@grep -E "Total number of violations|Number of violations" $(@D)/route.log | tail -1
 	PICTURE_DB=$@ PICTURE_PNG=$(@D)/$(TOP).png QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/picture.tcl > $(@D)/picture.log 2>&1
 
+# ECO on the routed database with its sign-off extraction, not yet feeding the final stage
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
+	$(call stamp,flow/eco.tcl flow/repair.tcl flow/corners.tcl $(wildcard constraints/*.sdc) $<,design|kit|place|eco)
+
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD)/route --only parasitics --out $(@D)/extracted -j $(NUM_THREADS) > $(@D)/extracted.log 2>&1 || { tail -20 $(@D)/extracted.log; exit 1; }
+	ECO_SPEF_DIR=$(@D)/extracted/parasitics $(TIMED) $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(@D)/eco.log; exit 1; }
+	@grep -E "^eco: " $(@D)/eco.log | tail -12
+
 # final database, netlist and GDS
 $(BUILD)/final/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
 	$(call stamp,flow/final.tcl $<,design|kit)
@@ -185,4 +195,4 @@ four_state:
 ci: model bench four_state place early check_floorplan
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/hold $(BUILD)/grt $(BUILD)/route $(BUILD)/final $(BUILD)/handoff $(BUILD)/checks $(BUILD)/kit
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/hold $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/handoff $(BUILD)/checks $(BUILD)/kit

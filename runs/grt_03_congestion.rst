@@ -73,6 +73,8 @@ route stage already repeats for up to three rounds.
 What was not checked
 --------------------
 
-Whether the detailed router resolves these overflows, and whether three antenna rounds
-after it suffice without the global-route repair, was not known when this record was
-written. How the congestion map changes with the placement density was not tried.
+The detailed router (route_03, from grt_04) brought its violations from 35,141 after the
+first pass to 3,413 after the third optimization round and 180 after the fortieth, then
+rose again to 221 in the forty-first, about 90 minutes in. It was stopped there, so the
+antenna rounds never ran and no routed database of the current flow exists. How the
+congestion map changes with the placement density was not tried.

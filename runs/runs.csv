@@ -17,3 +17,4 @@ place_08,f4e02da,place,43366,3219368,48,-0.839,-1.222,0.487,5.619,met (ideal clo
 cts_06,working tree after 8bf0be9,cts,45152,3252806,49,0.097,0.000,0.535,5.172,+0.087 (ff),,not routed,cts_02_own_tree.rst
 grt_03,78e8e2e with -allow_congestion on the incremental route,grt,45007,,,,,,,,about 1000 (stopped in antenna repair: GRT-0232),not routed,grt_03_congestion.rst
 grt_04,working tree after 58e1a2f (antenna repair left to route),grt,45465,,,0.024,0.000,0.198,4.352,+0.028 (ff),about 1000 (allowed),not routed,grt_03_congestion.rst
+route_03,6a2601f,route (stopped),45465,,,,,,,,about 1000 at grt,221 router violations after 41 rounds,grt_03_congestion.rst

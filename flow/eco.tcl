@@ -1,0 +1,284 @@
+# Timing and electrical ECO of the routed prs_tx on its sign-off parasitics
+source flow/settings.tcl
+set odb_in [expr {[info exists ::env(ECO_ODB_IN)] ? $::env(ECO_ODB_IN) : "build/route/$design_top.odb"}]
+set odb_out [expr {[info exists ::env(ECO_ODB_OUT)] ? $::env(ECO_ODB_OUT) : "build/eco/$design_top.odb"}]
+if {![info exists ::env(ECO_SPEF_DIR)]} {
+  error "eco: set ECO_SPEF_DIR to the folder of sign-off's SPEF files for $odb_in"
+}
+set spef_dir $::env(ECO_SPEF_DIR)
+set reports [file dirname $odb_out]
+file mkdir $reports
+
+read_db $odb_in
+source flow/corners.tcl
+set ::clock_tree_built 1
+set_dont_use $kit_dont_use
+set_routing_layers -signal [join $kit_routing_layers -] -clock [join $place_clock_layers -]
+set block [ord::get_db_block]
+
+# Modes
+# OpenROAD times one mode at a time here: the modes' SDCs set input delays against
+# reference pins, which its multi-mode scenes mistime or crash on. Each mode is therefore
+# loaded on its own after clearing the timer, with the SPEF read again. Nets that the ECO
+# has changed so far get their estimates back in place of the stale SPEF.
+proc load_mode {mode} {
+  global spef_dir kit_slow_corner kit_fast_corner
+  sta::clear_sta
+  # The port budget helper refuses a second reference-pin input delay on a port, and it
+  # remembers them across modes, so its record is emptied first.
+  if {[namespace exists ::clock_arrival]} {
+    set ::clock_arrival::referenced {}
+  }
+  uplevel #0 [list read_sdc constraints/$mode.sdc]
+  sta::redirect_string_begin
+  foreach {corner name} [list slow $kit_slow_corner fast $kit_fast_corner] {
+    read_spef -corner $corner $spef_dir/$name.spef
+  }
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  est::set_parasitics_src placement
+  foreach name [changed_nets] {
+    est::estimate_parasitic_net [get_nets $name]
+  }
+  hold_clock_network
+  puts "eco: $mode mode"
+  regexp -all -line {^\[WARNING STA} $messages
+}
+
+# Pins of every net, with the masters and places of their cells
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+proc changed_nets {} {
+  global original_pins
+  set changed {}
+  dict for {name terms} [net_pins] {
+    if {![dict exists $original_pins $name] || [dict get $original_pins $name] ne $terms} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+# Clock network
+# Clock nets and the buffers that only pass them on are dont_touch, since the clock stage
+# owns them. Clock gates and muxes stay free, so that their enable and select nets can be
+# buffered, and the check after placement covers them.
+set touched_nets {}
+set touched_insts {}
+set clock_cells {}
+proc hold_clock_network {} {
+  global touched_nets touched_insts clock_cells original_cells
+  set clock_nets [sta::find_all_clk_nets]
+  foreach net $clock_nets {
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend touched_nets $net
+    }
+  }
+  foreach net $clock_nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      dict set clock_cells $name [expr {[dict exists $original_cells $name] ? [dict get $original_cells $name] : "new"}]
+      set passes 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isDoNotTouch]} {
+          set passes 0
+        }
+      }
+      if {$passes && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend touched_insts $inst
+      }
+    }
+  }
+}
+
+# Timing summary, with the worst and total slack and the electrical violators
+proc report_mode {label} {
+  foreach {corner delay} {slow max fast min} {
+    set worst [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1 -sort_by_slack]
+    set wns [expr {[llength $worst] ? [format %.3f [get_property [lindex $worst 0] slack]] : "none"}]
+    set failing [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max 0.0]
+    set tns 0.0
+    foreach path $failing {
+      set tns [expr {$tns + [get_property $path slack]}]
+    }
+    puts [format "eco: %-14s %s %s WNS %s ns, TNS %.3f ns, %d failing endpoints" \
+      $label $corner $delay $wns $tns [llength $failing]]
+  }
+  foreach kind {max_slew max_capacitance max_fanout} {
+    puts "eco: [format %-14s $label] slow $kind [llength [violators $kind]] pins"
+  }
+}
+
+proc violators {kind} {
+  sta::redirect_string_begin
+  report_check_types -$kind -violators -scenes slow -max_count 1000000 -no_line_splits
+  set text [sta::redirect_string_end]
+  lsort -unique [regexp -all -inline -line {^\S+(?=[ \t].*VIOLATED)} $text]
+}
+
+# Shift mode hold
+# Shift times the cross-domain paths that scan_clk clocks from one pin, so its hold misses
+# are mended first, while every net still has its extracted parasitics.
+set original_pins [net_pins]
+set original_cells {}
+foreach inst [$block getInsts] {
+  dict set original_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+# A SPEF from another database leaves pins on the wrong nets.
+set mismatches [load_mode shift]
+if {$mismatches > 0} {
+  error "eco: $spef_dir does not match $odb_in ($mismatches warnings from read_spef)"
+}
+report_mode "shift before"
+remove_fillers
+repair_timing -hold -hold_margin $eco_hold_margin
+report_mode "shift after"
+
+# Functional mode
+# The case analysis on scan_en and scan_mode is lifted for the electrical repair, so that
+# their nets and the clock-gate enables behind them are buffered too.
+load_mode func
+report_mode "func before"
+source flow/repair.tcl
+repair_design_all_nets
+
+# Routed nets that still break a limit run far from the straight line between their pins,
+# which the repair's estimate does not see. Each gets a strong buffer at its driver.
+set micron [$block getDbUnitsPerMicron]
+set buffered {}
+foreach name [lsort -unique [concat [violators max_slew] [violators max_capacitance] [violators max_fanout]]] {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || [set iterm [sta::sta_to_db_pin $pin]] eq "NULL"} continue
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net isDoNotTouch] || [$net getName] in $buffered} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $eco_drive_buffer -location [list $x $y] \
+      -buffer_name eco_drive -net_name eco_drive
+    lappend buffered [$net getName]
+  }
+}
+puts "eco: [llength $buffered] nets buffered at their drivers"
+
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin
+report_mode "func after"
+report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow > $reports/electrical.rpt
+
+# Capture mode
+load_mode capture
+report_mode "capture before"
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin
+report_mode "capture after"
+
+# Placement
+# Only new and resized cells may move: the others are locked around the legaliser and
+# placed again after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $original_cells $name]
+      && [dict get $original_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters $kit_tie_cell -left 1 -right 1
+detailed_placement -max_displacement $place_max_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+# The tie cells' padding serves the legaliser only. Left in force, it would fail the last
+# placement check wherever antenna repair puts a diode beside one, as the route stage
+# has no padding to check.
+set_placement_padding -masters $kit_tie_cell -left 0 -right 0
+
+# The clock stage owns the clock network: none of its cells may have changed.
+dict for {name cell} $clock_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [list [[$inst getMaster] getName] [$inst getLocation]] ne $cell} {
+    error "eco: clock cell $name was removed, resized or moved"
+  }
+}
+
+# Routing
+# Every net whose pins changed or moved loses its wires and guides, and global routing
+# then routes just the nets without wires. Clock nets are among them where a register
+# was resized. A large ECO routes every other signal net again too: around the kept
+# wires, 3,500 changed nets overflowed the global routes by 14,800 tracks, and the
+# detailed router stalled near 5,000 violations.
+set changed [changed_nets]
+if {[llength $changed] > $eco_reroute_limit} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      lappend changed [$net getName]
+    }
+  }
+  set changed [lsort -unique $changed]
+}
+set rerouted 0
+set clock_nets 0
+foreach name $changed {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  $net clearGuides
+  if {[$net isDoNotTouch]} {
+    incr clock_nets
+  }
+}
+puts "eco: [llength $changed] nets to route, $rerouted with wires, $clock_nets in the clock network"
+
+# Antenna repair may put diodes on clock nets too, so their dont_touch ends here.
+foreach net $touched_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $touched_insts {
+  $inst setDoNotTouch 0
+}
+
+foreach {layer adjustment} $grt_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
+detailed_route -output_drc $reports/drc.rpt -verbose 1
+
+# Antennas
+for {set round 0} {$round < $route_antenna_rounds} {incr round} {
+  if {![repair_antennas -ratio_margin $grt_antenna_margin]} {
+    break
+  }
+  detailed_route -output_drc $reports/drc.rpt -verbose 1
+}
+check_antennas -report_file $reports/antenna.rpt
+
+# fill, decap first
+filler_placement $route_fill_cells
+global_connect
+check_placement -verbose
+
+write_db $odb_out

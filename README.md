@@ -17,8 +17,9 @@ whole sign-off run has been made twice. In the latest (signoff_02) 23 checks pas
 LVS, equivalence, routing, antennas, crossings, IR drop and power. Setup timing, the clock trees
 and electrical limits are open there. Since then the flow estimates wires with values fitted to
 the extraction, builds its own clock trees, and has a scripted ECO stage on the routed database.
-The new flow has run through the clock stage (cts_06). Its global routing keeps about a thousand
-overflows and stops in antenna repair, so no routed database of it exists yet.
+The new flow has run through global routing (grt_04), which keeps about a thousand overflows.
+Its detailed routing came down to about 200 violations after 41 rounds and was stopped, so no
+routed database of it exists yet.
 
 ## RTL freeze
 
@@ -92,8 +93,9 @@ Closed:
 Open (each with its figure in `signoff/pending` or the run records):
 
 - Global routing of the current placement keeps about 1,000 overflows (0.04%) in a band beside
-  the IFFT macros and in the DPLL after three extra rounds, where route_02's placement had none,
-  and the stage stops inside antenna repair with GRT-0232 (runs/grt_03_congestion.rst). The
+  the IFFT macros and in the DPLL after three extra rounds, where route_02's placement had none
+  (runs/grt_03_congestion.rst). The detailed router then stalled near 200 violations (route_03,
+  stopped), and antenna repair, now only after it, never ran. The
   placement now carries 5,000 more repair buffers, because its estimates see 2.6 times the wire
   that they saw before. A placement that removes the overflow has not been tried.
 - The current clock trees miss the 4.0 ns insertion at ss by 0.10 to 0.21 ns on placement
@@ -102,8 +104,10 @@ Open (each with its figure in `signoff/pending` or the run records):
   of route_02 (5.70 ns, skew 0.94 ns).
 - Setup misses by 1.844 ns at ss in func and capture on route_02, on nets that run around a
   macro and that repair had judged on the old estimates; shift hold misses by 0.012 ns on two
-  endpoints at ff. The ECO stage that repairs them on the sign-off extraction is being wired
-  into the Makefile and has not run on a database of the current flow.
+  endpoints at ff. `make eco` repairs them on the sign-off extraction of the routed database.
+  On route_02 its trials reached func setup +0.052 ns, 55 slew pins and no capacitance pin on its
+  own timing before rerouting, but its rerouting step has not yet finished cleanly, so the final
+  stage does not read it.
 - Electrical on route_02: 8,614 pins over the slew limit and 178 over capacitance at ss, SRAM read
   pins up to 86 fF against 27.6 fF. Clock pins: slew over 150 ps at tt on 68 pins, port-register
   skew over its limit for clk_smp (0.608 ns against 0.5 ns) and for scan_clk in shift.
@@ -127,14 +131,15 @@ sky130_sram_macros under `$PDK_ROOT` (default `/opt/pdk`).
 |---|---|
 | `make ci` | the test command: model tests, bench, mutants and coverage, four-state reset simulation, flow through placement with scan stitching, early sign-off, floorplan and scan chain checks |
 | `make place` | synthesis, floorplan, power grid, scan stitching and placement into `build/` |
-| `make cts`, `make hold`, `make grt`, `make route` | clock trees with repair, shift-mode hold repair, global routing with repair and antenna repair, detailed routing and fill |
+| `make cts`, `make hold`, `make grt`, `make route` | clock trees with repair, shift-mode hold repair, global routing with repair, detailed routing with antenna repair and fill |
+| `make eco` | sign-off extraction of the routed database, then `flow/eco.tcl`: slew, capacitance, setup and hold repair on it and incremental rerouting, into `build/eco/` (the final stage does not read it yet) |
 | `make final`, `make gds`, `make handoff` | final database and netlist, GDS, hand-off views (netlists, abstract LEF, SPEF, Liberty per mode and corner, SDC, pin order) |
 | `make checks` | the project's own checks on the final design: clock-tree insertion and skew per corner, scan chains, scan shift and OCC capture simulations, four-state reset |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/prs_tx.toml` and `make checks` |
 | `make bench` | `signoff run signoff/prs_tx.toml --only lock,design,bench,mutants,coverage` |
 | `make early` | `signoff run signoff/prs_tx.toml --early build/place/prs_tx.odb` |
 
-`make ci` is what CI runs (`.ci/run`). It took 18 minutes on 8 threads from a clean clone of 17dfa35.
+`make ci` is what CI runs (`.ci/run`). It took 15 minutes on 8 threads from a clean clone of 58e1a2f.
 From a clean checkout `make signoff` takes about an hour and a half on 8 threads (placement 10
 minutes, detailed routing with its antenna rounds 38, the sign-off run 27 on 12 cores). Each flow stage saves its database under
 `build/` and reruns only when the content of its inputs changes.
