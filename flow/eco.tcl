@@ -174,7 +174,7 @@ foreach name [lsort -unique [concat [violators max_slew] [violators max_capacita
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
     insert_buffer -net [get_nets [$net getName]] -buffer_cell $eco_drive_buffer -location [list $x $y] \
-      -buffer_name eco_drive -net_name eco_drive
+      -buffer_name eco_drive -net_name eco_drive_net
     lappend buffered [$net getName]
   }
 }

@@ -12,21 +12,23 @@ foreach {layer adjustment} $grt_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_placement_padding -masters $kit_tie_cell -left 1 -right 1
-# A band of gcells beside the IFFT macros and in the DPLL stays a few hundred overflows
-# over after extra rounds, which take two minutes each here, so the detailed router is
-# left to resolve them. The incremental rounds after repair must allow them too.
+# The macro rows leave a few narrow gaps for nets that cross them. After three extra
+# rounds about fifty nets still ran straight over a macro, where no layer is free (579
+# gcells); after fifteen, 12 gcells stayed over. The few left, and those of the
+# incremental rounds after repair, are left to the detailed router.
 global_route -verbose -congestion_iterations $grt_congestion_iterations -allow_congestion \
   -congestion_report_file build/grt/congestion.rpt
 
 # repair on the routed wire lengths
 estimate_parasitics -global_routing
-global_route -start_incremental -allow_congestion
+global_route -start_incremental -allow_congestion -congestion_iterations $grt_incremental_iterations
 source flow/repair.tcl
 repair_design_all_nets
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $grt_hold_margin
 detailed_placement -max_displacement $place_max_displacement
-global_route -end_incremental -allow_congestion -congestion_report_file build/grt/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations $grt_incremental_iterations \
+  -congestion_report_file build/grt/congestion_repair.rpt
 
 # Antennas are left to the route stage, since the incremental routes inside
 # repair_antennas stop on the remaining overflow (GRT-0232) even where the other

@@ -138,7 +138,9 @@ set grt_layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set grt_setup_margin 0.05
 set grt_hold_margin 0.10
 set grt_antenna_margin 30
-set grt_congestion_iterations 3
+set grt_congestion_iterations 15
+# extra rounds of the incremental routes after repair (the command's default is 50)
+set grt_incremental_iterations 5
 
 # route
 set route_antenna_rounds 3
@@ -154,6 +156,6 @@ set power_soc_ground_offset 135.0
 
 # eco
 set eco_setup_margin 0.05
-set eco_hold_margin 0.05
+set eco_hold_margin 0.10
 set eco_drive_buffer sky130_fd_sc_hd__buf_8
 set eco_reroute_limit 500
