@@ -137,7 +137,7 @@ reason = "in capture the clk_cfg flops run on scan_clk, so these paths, synchron
 
 [[crossing]]
 scheme = "other"
-from = ["u_cpr.stage2_aligned", "u_fft.u_line32.line[863]", "u_fft.u_line64.line", "u_fft.u_twiddle128.pair_im[6]", "u_fft.u_twiddle32.saved_sum_re[23]", "u_fft.u_twiddle512.pair_re[3]", "u_fft.u_twiddle512.saved_sum_im[4]"]
+from = ["u_cpr.read_word[173]", "u_fft.u_line32.line[232]", "u_fft.u_line64.line", "u_fft.u_twiddle128.saved_sum_re[15]", "u_fft.u_twiddle32.lower_im[2]", "u_fft.u_twiddle512.pair_sum[5]", "u_fft.u_twiddle512.sine_negated[3]"]
 to = ["scan_out"]
 modes = ["capture"]
 reason = "the last register of each scan chain reaches scan_out, which runs on scan_clk; in capture the tester does not strobe scan_out, and the SDC bounds the path to 30 ns"
