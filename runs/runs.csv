@@ -18,3 +18,6 @@ cts_06,working tree after 8bf0be9,cts,45152,3252806,49,0.097,0.000,0.535,5.172,+
 grt_03,78e8e2e with -allow_congestion on the incremental route,grt,45007,,,,,,,,about 1000 (stopped in antenna repair: GRT-0232),not routed,grt_03_congestion.rst
 grt_04,working tree after 58e1a2f (antenna repair left to route),grt,45465,,,0.024,0.000,0.198,4.352,+0.028 (ff),about 1000 (allowed),not routed,grt_03_congestion.rst
 route_03,6a2601f,route (stopped),45465,,,,,,,,about 1000 at grt,221 router violations after 41 rounds,grt_03_congestion.rst
+grt_05,b49f7b2,grt,,3263600,49,0.038,0.000,0.157,4.327,+0.033 (ff),244 in the layer table; 20 gcells in the report,not routed,route_04.rst
+route_04,b49f7b2,route,,,,,,,,,244 at grt,0 router; 1 antenna net in OpenROAD's check,route_04.rst
+signoff_03,b49f7b2 on route_04,signoff (whole),48485,546890,48.79,-0.435,-0.774,,,-0.346 (ss),244 at grt,0 DRC; LVS clean; 1 antenna net,signoff_03.rst
