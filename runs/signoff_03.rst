@@ -102,7 +102,13 @@ Failed items
 - **gatesim**: ``final/test=occ`` fails in seeds 1 to 3 and ``ones``. Both captures
   pass their checks. Then, at 80,912 ns, the bench's SRAM model reports that
   ``u_ram_l3a`` was written while it was being read. The synthesized netlist passes this
-  run, and so did route_02's final netlist. The cause has not been found. Both items are
-  in ``signoff/pending`` with their figures.
+  run, and so did route_02's final netlist. The cause has not been found. One reading,
+  which no run has confirmed: the model flags any write within 100 ns of a read on the
+  other port once both ports have been idle. In shift and in a capture from shifted data,
+  the SRAMs are clocked with their selects driven by chain registers (the scan shift run
+  on route_04 notes 135 SRAM model reports during shift). A different chain order can
+  then put a read and a write that close together. Whether the bench should judge that
+  in test modes, or the design should hold the selects off there, is open. Both items
+  are in ``signoff/pending`` with their figures.
 
 Figures written to ``runs/signoff.csv`` by ``--record`` come from this run.
