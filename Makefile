@@ -134,7 +134,7 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 
 # ECO on the routed database with its sign-off extraction, not yet feeding the final stage
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
-	$(call stamp,flow/eco.tcl flow/repair.tcl flow/corners.tcl $(wildcard constraints/*.sdc) $<,design|kit|place|eco)
+	$(call stamp,flow/eco.tcl flow/repair.tcl $(wildcard constraints/*.sdc) $<,design|kit|place|grt|route|eco)
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD)/route --only parasitics --out $(@D)/extracted -j $(NUM_THREADS) > $(@D)/extracted.log 2>&1 || { tail -20 $(@D)/extracted.log; exit 1; }

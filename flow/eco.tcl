@@ -10,7 +10,22 @@ set reports [file dirname $odb_out]
 file mkdir $reports
 
 read_db $odb_in
-source flow/corners.tcl
+
+# Views and wire estimates at the slow, typical and fast corners
+# Sign-off times hold at the typical corner too, where route_04 missed in shift mode, so
+# the ECO loads all three where the earlier stages load two.
+define_corners {*}[dict keys $eco_corners]
+dict for {corner name} $eco_corners {
+  read_liberty -corner $corner $kit_cells_dir/lib/sky130_fd_sc_hd__${name}.lib
+  foreach sram $kit_srams {
+    read_liberty -corner $corner build/kit/${sram}_${kit_sram_corner}.lib
+  }
+}
+foreach {layer resistance capacitance} $place_layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+set_wire_rc -signal -resistance [lindex $place_signal_rc 0] -capacitance [lindex $place_signal_rc 1]
+set_wire_rc -clock -resistance [lindex $place_clock_rc 0] -capacitance [lindex $place_clock_rc 1]
 set ::clock_tree_built 1
 set_dont_use $kit_dont_use
 set_routing_layers -signal [join $kit_routing_layers -] -clock [join $place_clock_layers -]
@@ -22,7 +37,7 @@ set block [ord::get_db_block]
 # loaded on its own after clearing the timer, with the SPEF read again. Nets that the ECO
 # has changed so far get their estimates back in place of the stale SPEF.
 proc load_mode {mode} {
-  global spef_dir kit_slow_corner kit_fast_corner
+  global spef_dir eco_corners
   sta::clear_sta
   # The port budget helper refuses a second reference-pin input delay on a port, and it
   # remembers them across modes, so its record is emptied first.
@@ -31,7 +46,7 @@ proc load_mode {mode} {
   }
   uplevel #0 [list read_sdc constraints/$mode.sdc]
   sta::redirect_string_begin
-  foreach {corner name} [list slow $kit_slow_corner fast $kit_fast_corner] {
+  dict for {corner name} $eco_corners {
     read_spef -corner $corner $spef_dir/$name.spef
   }
   set messages [sta::redirect_string_end]
@@ -109,7 +124,7 @@ proc hold_clock_network {} {
 
 # Timing summary, with the worst and total slack and the electrical violators
 proc report_mode {label} {
-  foreach {corner delay} {slow max fast min} {
+  foreach {corner delay} {slow max slow min typical min fast min} {
     set worst [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1 -sort_by_slack]
     set wns [expr {[llength $worst] ? [format %.3f [get_property [lindex $worst 0] slack]] : "none"}]
     set failing [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1000000 \
@@ -209,11 +224,11 @@ detailed_placement -max_displacement $place_max_displacement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-check_placement -verbose
-# The tie cells' padding serves the legaliser only. Left in force, it would fail the last
-# placement check wherever antenna repair puts a diode beside one, as the route stage
-# has no padding to check.
+# The tie cells' padding serves the legaliser only. Left in force, it fails the placement
+# check wherever the route stage's antenna repair has put a diode beside one (four on
+# route_04), as the route stage has no padding to check.
 set_placement_padding -masters $kit_tie_cell -left 0 -right 0
+check_placement -verbose
 
 # The clock stage owns the clock network: none of its cells may have changed.
 dict for {name cell} $clock_cells {

@@ -155,6 +155,7 @@ set power_soc_power_offset 45.0
 set power_soc_ground_offset 135.0
 
 # eco
+set eco_corners {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
 set eco_setup_margin 0.05
 set eco_hold_margin 0.10
 set eco_drive_buffer sky130_fd_sc_hd__buf_8
