@@ -279,15 +279,49 @@ foreach inst $touched_insts {
 foreach {layer adjustment} $grt_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# The detailed router stops with DRT-1231 where a kept wire leaves a pin beside a new or
+# moved cell without an access point. The nets on the pins that it names lose their wires
+# and are routed again with the rest.
+proc route_details {} {
+  global reports
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/drc.rpt -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$message ne "DRT-1231" || [llength $pins] == 0} {
+      error $message
+    }
+    set block [ord::get_db_block]
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: $pin without an access point, [$net getName] routed again"
+    }
+    global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
+  }
+  error "eco: pins without access points after five attempts"
+}
+
 global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
-detailed_route -output_drc $reports/drc.rpt -verbose 1
+route_details
 
 # Antennas
 for {set round 0} {$round < $route_antenna_rounds} {incr round} {
   if {![repair_antennas -ratio_margin $grt_antenna_margin]} {
     break
   }
-  detailed_route -output_drc $reports/drc.rpt -verbose 1
+  route_details
 }
 check_antennas -report_file $reports/antenna.rpt
 

@@ -21,3 +21,8 @@ route_03,6a2601f,route (stopped),45465,,,,,,,,about 1000 at grt,221 router viola
 grt_05,b49f7b2,grt,,3263600,49,0.038,0.000,0.157,4.327,+0.033 (ff),244 in the layer table; 20 gcells in the report,not routed,route_04.rst
 route_04,b49f7b2,route,,,,,,,,,244 at grt,0 router; 1 antenna net in OpenROAD's check,route_04.rst
 signoff_03,b49f7b2 on route_04,signoff (whole),48485,546890,48.79,-0.435,-0.774,,,-0.346 (ss),244 at grt,0 DRC; LVS clean; 1 antenna net,signoff_03.rst
+eco_01,534f047 on route_04,eco (stopped),,,,0.218 (own estimate before routing),0.000,,,-0.039 (ff shift; own estimate),none reported,1 router violation before the antenna rounds; stopped in the second detailed route,eco_01.rst
+eco_02,working copy of 534f047 with a clock balance,eco (failed),,,,,,,,+0.169 (ss func after the balance; own estimate),congested,DRT-0352 after the first antenna round,eco_01.rst
+eco_03,working copy of 534f047 with a reroute limit of 2000,eco (failed),,,,0.218 (own estimate before routing),0.000,,,-0.039 (ff shift; own estimate),congested,DRT-1231 (pin without access point),eco_01.rst
+eco_04,working copy of eco_03 with a retry,eco (failed),,,,,,,,,,DRT-1231 (retry found no pin in the log),eco_01.rst
+eco_05,working copy of eco_03 with the committed retry,eco (stopped),,,,0.218 (own estimate before routing),0.000,,,-0.039 (ff shift; own estimate),congested,3541 router violations after 64 rounds,eco_01.rst

@@ -16,8 +16,9 @@ east side with their channels, the two IFFT delay lines mid-west, and the standa
 (route_04, commit `b49f7b2`) and streamed it to GDS, and the whole sign-off run has been made on it
 (signoff_03). DRC, LVS, equivalence, routing, IR drop and power pass. Setup misses by 0.435 ns on two SRAM read paths, hold misses at
 every corner on a few dozen endpoints, and 512 pins break the slew limit at ss; one net breaks an
-antenna rule, and the OCC run fails on the final netlist. The ECO stage that repairs timing on the
-extracted parasitics has not yet run on route_04.
+antenna rule, and the OCC run fails on the final netlist. Five trials of the ECO stage on route_04
+(runs/eco_01.rst, from commit `534f047` and working copies of it) repaired setup, hold and slew on
+the extracted parasitics but produced no routed database, so the final stage still reads route_04.
 
 ## RTL freeze
 
@@ -91,12 +92,14 @@ Closed:
 Open (each with its figure in `signoff/pending` or the run records):
 
 - Timing on route_04: setup -0.435 ns at ss on two SRAM read paths whose repair buffer drives
-  747 fF round the macro row; hold -0.346 ns at ss into the u_dl256 write data (the flow repairs
-  hold at ff only), and -0.195 ns at tt and -0.151 ns at ff on scan-data pins. `make eco` repairs
-  on the sign-off extraction; on route_02 its trial reached func setup +0.052 ns on its own
-  timing and +0.045 ns in a sign-off run that also found 8 nets with partial parasitics
-  (unrouted or open), but it has not run on route_04 and the final stage does not
-  read it.
+  747 fF round the macro row; hold -0.346 ns at ss into the u_dl256 write data, where the extracted clock
+  reaches the macro later than the estimate, and -0.195 ns at tt and -0.151 ns at ff on scan-data pins. The ECO stage
+  (`make eco`) now repairs at ss, tt and ff on the sign-off extraction. On route_04 its own
+  report before routing reads func setup +0.218 ns, hold met at every corner in func and
+  capture, one shift hold endpoint 0.039 ns short at ff, and 51 slew pins (runs/eco_01.rst).
+  Routing the change failed in every trial: a full reroute (eco_01) was still in its antenna
+  rounds after 2 h 50 min, and routing only the 756 changed nets around the kept wires left
+  3,541 router violations (eco_05). The final stage does not read the ECO.
 - Electrical on route_04: 512 pins over the slew limit at ss (61 at tt, 43 at ff), 7 over
   capacitance, SRAM read pins up to 33.7 fF against 27.56 fF. The worst sit on nets that global
   routing had first run over a macro and the detailed router took round it.
@@ -104,11 +107,18 @@ Open (each with its figure in `signoff/pending` or the run records):
   (clk_cfg), 4.39 ns (scan_clk) against 4.0 ns; skew at ss 1.37 ns (clk_core) and 0.76 ns
   (clk_smp), at tt 0.70 ns (clk_core), against 0.6 ns; ff within both. Sign-off adds clk_core
   port-register skew 0.543 ns against 0.5 ns and 89 clock pins over 150 ps at tt. The trees were
-  balanced on placement estimates, and some branch nets detour round the macro rows.
+  balanced on placement estimates, which give clk_core 0.444 ns of skew at ss on the same
+  database; a few branch nets detour round the macro row. A trial balance on the extracted
+  parasitics (eco_02) brought the clk_core registers within 3.694 to 4.210 ns before routing,
+  but its rerouted clock nets congested the global route, and it is not in the repository.
 - One antenna net (net22912, ratio 1,232 against 400) left after the route stage's three rounds.
 - The bench's OCC run (test=occ) fails on the final netlist of route_04 in four of its runs: the
-  SRAM model reports a CP buffer written while it is read, after both captures passed. It passes
-  on the synthesized netlist and passed on route_02's final netlist; the cause has not been found.
+  SRAM model reports a CP buffer written while it is read. The stop falls in the first shift on
+  `scan_clk` after the two captures, whose checks print and pass, while the shift's own message
+  does not. In shift the chain registers drive the CP macros' selects with shifted data, and
+  `scan_clk` clocks both ports. The synthesized netlist has no chains yet and passes. The planned
+  change holds the CP selects off while `scan_mode` is 1, with a model check that fails without
+  it; it touches the frozen RTL and needs the whole flow again, so it is not in this commit.
 - Antenna repair after detailed routing took three reroutes, 82 of the route stage's 154
   minutes. With the global routes nearly free of overflow it can move back ahead of the detailed
   router; that has not been tried.
