@@ -518,6 +518,21 @@ one OCC domain to another does so through a lockup latch (``dlxtn``). No chain e
 on a synchroniser's first stage, and ``scan_out`` is driven only while
 ``scan_mode`` is 1.
 
+While ``scan_mode`` is 1 both select pins of every CP buffer (``csb0`` and
+``csb1``) are held high, so the eight buffers are neither written nor read in
+``shift`` or ``capture``. In those modes their select registers hold chain
+data, and in capture the write and read ports would take pulses from two
+unrelated OCCs. The hold is an OR with ``scan_mode`` at each select pin, which
+adds no timed path because ``scan_mode`` is constant in every mode. A read
+register behind a CP buffer (``u_cpr.read_word``) therefore captures undefined
+data, and patterns must treat it as unknown. The buffers themselves are not
+tested by scan.
+
+The two IFFT delay lines keep running in both test modes. Their ports share
+the ``clk_core`` tree, so a shift or capture can only leave them with arbitrary
+contents. That is no different from their state at power-up, and the IFFT
+uses no word of a delay line that the running build has not written.
+
 Floorplan
 ---------
 

@@ -40,7 +40,10 @@ Other checks run in every run:
   ``awready`` equals ``wready``, and B and R hold until they are taken.
 - The SRAM models return undefined data for a read and a write of one address
   in one cycle and print ``SRAM COLLISION``. A CP buffer read within 100 ns of
-  a write to it, or written within 100 ns of a read, is an error.
+  a write to it, or written within 100 ns of a read, is an error, and so is a
+  CP buffer port selected at its clock edge while ``scan_mode`` is 1. The model
+  reads ``scan_mode`` through the top module's name, which holds in the RTL and
+  in every netlist.
 - A watchdog ends the run at 30 ms of simulated time (60 ms for the DPLL runs).
 
 The bench samples the DUT at a clock edge and drives its inputs 1 ns after it.
@@ -178,22 +181,22 @@ Runs
    * - ``+test=occ``
      - The four disabled layers get OFFSET 4,095, and a ToD whose low byte is 0
        aligns to SFN 0, so every slot index lies below OFFSET. The bus carries
-       zeros and TIME reads SFN 0 in slot 0. Then, with a DPLL commit in flight,
-       the clocks stop and shift starts with ``scan_clk`` stopped. While the
-       functional clocks run there, no output may change. Two falls of
-       ``scan_en`` from that state each give exactly two ``clk_smp`` pulses one
-       period apart, seen on ``tx_layer``, and the outputs are quiet again after
-       each rise. Then ``scan_clk`` runs with ``scan_in`` inverted every cycle.
-       Outputs change only on its rising edges, and the sample bus, the control
-       word or ``scan_out`` must change within 4,096 cycles. A third capture
-       from the shifted state may change the ``clk_smp`` outputs on at most two
-       consecutive ``clk_smp`` edges, ``scan_out`` on at most two edges of each
-       functional clock, and AXI not at all. No strobe appears. The RTL's own
-       assertions in ``occ`` check the pulses of both OCCs. The resets are
-       asserted through the test-mode bypass before ``scan_mode`` falls, and the
-       block then runs again. Every check holds on the RTL, where the sample
-       domain steps on ``scan_clk`` in shift, and on a scan-inserted netlist,
-       where the chains shift instead.
+       zeros and TIME reads SFN 0 in slot 0. Then, while the next build writes the
+       CP buffers and with a DPLL commit in flight, the clocks stop and shift
+       starts with ``scan_clk`` stopped. While the functional clocks run there, no
+       output may change. Two falls of ``scan_en`` from that state each give
+       exactly two ``clk_smp`` pulses one period apart, seen on ``tx_layer``, and
+       the outputs are quiet again after each rise. Then ``scan_clk`` runs with
+       ``scan_in`` inverted every cycle. Outputs change only on its rising edges,
+       and the sample bus, the control word or ``scan_out`` must change within
+       4,096 cycles. A third capture from the shifted state may change the
+       ``clk_smp`` outputs on at most two consecutive ``clk_smp`` edges,
+       ``scan_out`` on at most two edges of each functional clock, and AXI not at
+       all. No strobe appears. The RTL's own assertions in ``occ`` check the
+       pulses of both OCCs. The resets are asserted through the test-mode bypass
+       before ``scan_mode`` falls, and the block then runs again. Every check
+       holds on the RTL, where the sample domain steps on ``scan_clk`` in shift,
+       and on a scan-inserted netlist, where the chains shift instead.
      - R12, OCC
 
 Coverage of the review findings R6 to R9 comes from the flow, not the bench.

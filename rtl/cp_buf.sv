@@ -2,6 +2,7 @@
 module cp_buf (
   input  logic             clk_core,
   input  logic             clk_smp,
+  input  logic             scan_mode,
 
   input  logic             wr_en,
   input  logic [1:0]       wr_layer,
@@ -14,7 +15,9 @@ module cp_buf (
   output logic [7:0][23:0] rd_data
 );
 
+  logic [7:0]       write_decode_n;
   logic [7:0]       write_select_n;
+  logic [7:0]       read_select_n;
   logic [31:0]      write_word;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0][31:0] read_word;
@@ -23,9 +26,14 @@ module cp_buf (
   // Write decode, macro index 2 x layer + buffer
   always_comb begin
     for (int m = 0; m < 8; m++) begin
-      write_select_n[m] = !(wr_en && wr_layer == 2'(m >> 1) && wr_buffer == m[0]);
+      write_decode_n[m] = !(wr_en && wr_layer == 2'(m >> 1) && wr_buffer == m[0]);
     end
   end
+
+  // Both ports are held deselected while scan_mode is 1, because in shift and capture the select
+  // registers hold scan data and would write and read the buffers at random.
+  assign write_select_n = write_decode_n | {8{scan_mode}};
+  assign read_select_n  = rd_select_n | {8{scan_mode}};
 
   assign write_word = {8'd0, wr_data};
 
@@ -35,7 +43,7 @@ module cp_buf (
     .write_addr     (wr_addr),
     .write_data     (write_word),
     .read_clk       (clk_smp),
-    .read_select_n  (rd_select_n[0]),
+    .read_select_n  (read_select_n[0]),
     .read_addr      (rd_addr),
     .read_data      (read_word[0])
   );
@@ -46,7 +54,7 @@ module cp_buf (
     .write_addr     (wr_addr),
     .write_data     (write_word),
     .read_clk       (clk_smp),
-    .read_select_n  (rd_select_n[1]),
+    .read_select_n  (read_select_n[1]),
     .read_addr      (rd_addr),
     .read_data      (read_word[1])
   );
@@ -57,7 +65,7 @@ module cp_buf (
     .write_addr     (wr_addr),
     .write_data     (write_word),
     .read_clk       (clk_smp),
-    .read_select_n  (rd_select_n[2]),
+    .read_select_n  (read_select_n[2]),
     .read_addr      (rd_addr),
     .read_data      (read_word[2])
   );
@@ -68,7 +76,7 @@ module cp_buf (
     .write_addr     (wr_addr),
     .write_data     (write_word),
     .read_clk       (clk_smp),
-    .read_select_n  (rd_select_n[3]),
+    .read_select_n  (read_select_n[3]),
     .read_addr      (rd_addr),
     .read_data      (read_word[3])
   );
@@ -79,7 +87,7 @@ module cp_buf (
     .write_addr     (wr_addr),
     .write_data     (write_word),
     .read_clk       (clk_smp),
-    .read_select_n  (rd_select_n[4]),
+    .read_select_n  (read_select_n[4]),
     .read_addr      (rd_addr),
     .read_data      (read_word[4])
   );
@@ -90,7 +98,7 @@ module cp_buf (
     .write_addr     (wr_addr),
     .write_data     (write_word),
     .read_clk       (clk_smp),
-    .read_select_n  (rd_select_n[5]),
+    .read_select_n  (read_select_n[5]),
     .read_addr      (rd_addr),
     .read_data      (read_word[5])
   );
@@ -101,7 +109,7 @@ module cp_buf (
     .write_addr     (wr_addr),
     .write_data     (write_word),
     .read_clk       (clk_smp),
-    .read_select_n  (rd_select_n[6]),
+    .read_select_n  (read_select_n[6]),
     .read_addr      (rd_addr),
     .read_data      (read_word[6])
   );
@@ -112,7 +120,7 @@ module cp_buf (
     .write_addr     (wr_addr),
     .write_data     (write_word),
     .read_clk       (clk_smp),
-    .read_select_n  (rd_select_n[7]),
+    .read_select_n  (read_select_n[7]),
     .read_addr      (rd_addr),
     .read_data      (read_word[7])
   );
@@ -121,7 +129,7 @@ module cp_buf (
   // No macro is read while its write port is active
   always_ff @(posedge clk_smp) begin
     for (int m = 0; m < 8; m++) begin
-      assert (rd_select_n[m] || write_select_n[m]) else $error("CP buffer %0d read while written", m);
+      assert (read_select_n[m] || write_select_n[m]) else $error("CP buffer %0d read while written", m);
     end
   end
 `endif

@@ -396,6 +396,7 @@ module prs_tx #(
   cp_buf u_cp (
     .clk_core    (core_clk),
     .clk_smp     (smp_clk),
+    .scan_mode   (scan_mode),
     .wr_en       (wr_en),
     .wr_layer    (wr_layer),
     .wr_buffer   (wr_buffer),

@@ -2626,6 +2626,10 @@ module prs_tx_tb;
       fail($sformatf("TIME %h after alignment to ToD %h, expected SFN 0 in slot 0", value, ptp_tod));
     end
 
+    // The clocks stop about 1,000 clk_smp cycles after the boundary, while the next build writes
+    // the CP buffers, so that the test modes begin with both ports of the macros in use.
+    wait_smp(1000);
+
     // a DPLL commit in flight when the clocks stop would strobe during shift
     write_register(REG_FCW_NOM, FCW_CENTER + 3);
     strobes_before = strobe_count;

@@ -79,6 +79,22 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     #(HOLD) dout1 = $urandom;
   end
 
+  // no access in the test modes
+  // A CP buffer keeps both ports deselected while the block's scan_mode pin is 1. The pin is named
+  // through the top module, prs_tx, because the RTL and the flat netlists share that name and port
+  // but not the instance path of this macro.
+  always @(negedge clk0) begin
+    if (!csb0_q && prs_tx.scan_mode) begin
+      $error("%m: port 0 selected at %0t while scan_mode is 1", $time);
+    end
+  end
+
+  always @(negedge clk1) begin
+    if (!csb1_q && prs_tx.scan_mode) begin
+      $error("%m: port 1 selected at %0t while scan_mode is 1", $time);
+    end
+  end
+
   // port 0 write or read on the falling edge
   always @(negedge clk0) begin
     if (!csb0_q && !web0_q) begin
