@@ -346,7 +346,6 @@ proc build_node {clock parent_net parent_location entries level} {
   return $outputs
 }
 
-create_ndr -name clock_tree -width $cts_tree_width -spacing $cts_tree_spacing
 set tree_master [$db findMaster $cts_tree_buffer]
 set tree_wire_cap [lindex $place_clock_rc 1]
 set tree_pin_cap 0.0075
@@ -371,9 +370,10 @@ foreach {clock mux} $cts_roots {
   }
   puts "cts: $clock tree of [llength $entries] leaves, buffers per level $counts"
 }
-foreach name $tree_nets {
-  assign_ndr -ndr clock_tree -net $name
-}
+# The tree nets keep the default width and spacing. With a non-default rule of double
+# width and spacing, every detailed route after the first, which reads the drawn trees
+# back from the database, counted thousands of spacing violations on them, and an ECO's
+# route of route_04 left 21 tree nets open where it had redrawn them (runs/eco_02.rst).
 
 # legal sites for the new cells, the OCCs and the clk_cfg mux held
 foreach name $cts_fixed_cells {

@@ -1,7 +1,7 @@
 # Timing and electrical ECO of the routed prs_tx on its sign-off parasitics
 source flow/settings.tcl
 set odb_in [expr {[info exists ::env(ECO_ODB_IN)] ? $::env(ECO_ODB_IN) : "build/route/$design_top.odb"}]
-set odb_out [expr {[info exists ::env(ECO_ODB_OUT)] ? $::env(ECO_ODB_OUT) : "build/eco/$design_top.odb"}]
+set odb_out [expr {[info exists ::env(ECO_ODB_OUT)] ? $::env(ECO_ODB_OUT) : "build/eco/${design_top}_grt.odb"}]
 if {![info exists ::env(ECO_SPEF_DIR)]} {
   error "eco: set ECO_SPEF_DIR to the folder of sign-off's SPEF files for $odb_in"
 }
@@ -163,6 +163,19 @@ if {$mismatches > 0} {
 }
 report_mode "shift before"
 remove_fillers
+
+# Incremental global routing
+# The global router counts every kept wire as used capacity. Started before the first
+# edit, it then routes only the nets that the edits touch, and takes their old wires'
+# usage back as it destroys them. A plain global route after the edits routed every
+# net again on top of the kept wires: on route_04 that congested (GRT-0115) and gave
+# the unchanged nets guides apart from their wires, and the detailed router stalled
+# at 3,541 violations (runs/eco_01.rst).
+foreach {layer adjustment} $grt_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
 repair_timing -hold -hold_margin $eco_hold_margin
 report_mode "shift after"
 
@@ -239,34 +252,17 @@ dict for {name cell} $clock_cells {
 }
 
 # Routing
-# Every net whose pins changed or moved loses its wires and guides, and global routing
-# then routes just the nets without wires. Clock nets are among them where a register
-# was resized. A large ECO routes every other signal net again too: around the kept
-# wires, 3,500 changed nets overflowed the global routes by 14,800 tracks, and the
-# detailed router stalled near 5,000 violations.
+# Nets whose pins changed or moved are dirty in the incremental route, which destroys
+# their wires and routes them again; the others keep their wires and guides. A changed
+# net that still has its wire afterwards was missed by the router's bookkeeping and is
+# an error, as is a routable signal net with neither wire nor guide.
 set changed [changed_nets]
-if {[llength $changed] > $eco_reroute_limit} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND CLOCK}} {
-      lappend changed [$net getName]
-    }
-  }
-  set changed [lsort -unique $changed]
-}
-set rerouted 0
 set clock_nets 0
 foreach name $changed {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-  $net clearGuides
-  if {[$net isDoNotTouch]} {
+  if {[[$block findNet $name] isDoNotTouch]} {
     incr clock_nets
   }
 }
-puts "eco: [llength $changed] nets to route, $rerouted with wires, $clock_nets in the clock network"
 
 # Antenna repair may put diodes on clock nets too, so their dont_touch ends here.
 foreach net $touched_nets {
@@ -276,58 +272,30 @@ foreach inst $touched_insts {
   $inst setDoNotTouch 0
 }
 
-foreach {layer adjustment} $grt_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-# The detailed router stops with DRT-1231 where a kept wire leaves a pin beside a new or
-# moved cell without an access point. The nets on the pins that it names lose their wires
-# and are routed again with the rest.
-proc route_details {} {
-  global reports
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/drc.rpt -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      return
+global_route -end_incremental -allow_congestion -congestion_iterations $grt_incremental_iterations \
+  -congestion_report_file $reports/congestion.rpt
+proc unrouted_nets {} {
+  set missing {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getTermCount] < 2} continue
+    if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+      lappend missing [$net getName]
     }
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {$message ne "DRT-1231" || [llength $pins] == 0} {
-      error $message
-    }
-    set block [ord::get_db_block]
-    foreach {line pin} $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco: no instance for pin $pin"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "eco: $pin without an access point, [$net getName] routed again"
-    }
-    global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
   }
-  error "eco: pins without access points after five attempts"
+  return $missing
 }
-
-global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
-route_details
-
-# Antennas
-for {set round 0} {$round < $route_antenna_rounds} {incr round} {
-  if {![repair_antennas -ratio_margin $grt_antenna_margin]} {
-    break
+set kept {}
+foreach name $changed {
+  if {[[$block findNet $name] getWire] ne "NULL"} {
+    lappend kept $name
   }
-  route_details
 }
-check_antennas -report_file $reports/antenna.rpt
+set missing [unrouted_nets]
+puts "eco: [llength $changed] changed nets, $clock_nets in the clock network, [llength $kept] still with their wires, [llength $missing] nets with neither wire nor guide"
+if {[llength $kept] || [llength $missing]} {
+  error "eco: incremental global route left nets unrouted: [lrange [concat $kept $missing] 0 9]"
+}
 
-# fill, decap first
-filler_placement $route_fill_cells
-global_connect
-check_placement -verbose
-
+# The detailed route runs in a session of its own (flow/eco_route.tcl), so that a retry
+# after DRT-1231 starts again from this database.
 write_db $odb_out

@@ -128,8 +128,6 @@ set cts_balance_pad_step 0.35
 # a clock balanced to the latest leaf of another
 set cts_balance_follow {clk_cfg clk_core}
 set cts_tree_macro_clearance 8.0
-set cts_tree_width {met3 0.6 met4 0.6}
-set cts_tree_spacing {met3 0.6 met4 0.6}
 set cts_setup_margin 0.05
 set cts_hold_margin 0.10
 
@@ -159,4 +157,3 @@ set eco_corners {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
 set eco_setup_margin 0.05
 set eco_hold_margin 0.10
 set eco_drive_buffer sky130_fd_sc_hd__buf_8
-set eco_reroute_limit 500

@@ -1,0 +1,69 @@
+# Detailed routing, antennas and fill of the ECO's globally routed prs_tx
+# The nets that the ECO touched have guides and no wires; every other net keeps its wires.
+# The detailed router can stop with DRT-1231 where a kept wire leaves a pin without an
+# access point beside a new or moved cell. The nets on the pins that it names are then
+# written to a file and the session ends with an error; flow/eco_unroute.tcl destroys
+# their wires in the globally routed database, keeping their guides, and the route runs
+# again from there. After a failed detailed route the session's own database is not used
+# again: on route_04 the second attempt inside one session routed every net afresh.
+source flow/settings.tcl
+set odb_in [expr {[info exists ::env(ECO_ODB_IN)] ? $::env(ECO_ODB_IN) : "build/eco/${design_top}_grt.odb"}]
+set odb_out [expr {[info exists ::env(ECO_ODB_OUT)] ? $::env(ECO_ODB_OUT) : "build/eco/$design_top.odb"}]
+set reports [file dirname $odb_out]
+set no_access $reports/no_access.txt
+read_db $odb_in
+set_routing_layers -signal [join $kit_routing_layers -] -clock [join $place_clock_layers -]
+foreach {layer adjustment} $grt_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+file delete $no_access
+
+proc route_details {} {
+  global reports no_access
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/drc.rpt -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$message ne "DRT-1231" || [llength $pins] == 0} {
+    error $message
+  }
+  set block [ord::get_db_block]
+  set names {}
+  foreach {line pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    lappend names [$net getName]
+    puts "eco: $pin without an access point, on [$net getName]"
+  }
+  set file [open $no_access w]
+  puts $file [join [lsort -unique $names] \n]
+  close $file
+  error "eco: DRT-1231 on [llength [lsort -unique $names]] nets, listed in $no_access"
+}
+
+route_details
+
+# Antennas
+# A round after the first detailed route cannot start from a saved database, so a
+# DRT-1231 there ends the stage.
+for {set round 0} {$round < $route_antenna_rounds} {incr round} {
+  if {![repair_antennas -ratio_margin $grt_antenna_margin]} {
+    break
+  }
+  route_details
+}
+check_antennas -report_file $reports/antenna.rpt
+
+# fill, decap first
+filler_placement $route_fill_cells
+global_connect
+check_placement -verbose
+
+write_db $odb_out
