@@ -41,9 +41,9 @@ Other checks run in every run:
 - The SRAM models return undefined data for a read and a write of one address
   in one cycle and print ``SRAM COLLISION``. A CP buffer read within 100 ns of
   a write to it, or written within 100 ns of a read, is an error, and so is a
-  CP buffer port selected at its clock edge while ``scan_mode`` is 1. The model
-  reads ``scan_mode`` through the top module's name, which holds in the RTL and
-  in every netlist.
+  CP buffer port selected at its clock edge while ``scan_mode`` is 1. The bench
+  copies its own ``scan_mode`` into a variable of the 512x32 model's file, so the
+  model needs no path into the design and still builds alone.
 - A watchdog ends the run at 30 ms of simulated time (60 ms for the DPLL runs).
 
 The bench samples the DUT at a clock edge and drives its inputs 1 ns after it.

@@ -135,9 +135,11 @@ from = ["stage_cfg", "commit_pending", "commit_ack", "sat_count", "feed_max"]
 modes = ["capture"]
 reason = "in capture the clk_cfg flops run on scan_clk, so these paths, synchronous between clk_cfg and clk_core in func, meet unrelated clocks; the test program captures no path between scan_clk and an OCC clock"
 
+# The eight chain ends of the current stitching, as the place stage reports them
+# (build/place/scan_chains.rpt); they move whenever the placement does.
 [[crossing]]
 scheme = "other"
-from = ["u_cpr.read_word[173]", "u_fft.u_line32.line[232]", "u_fft.u_line64.line", "u_fft.u_twiddle128.saved_sum_re[15]", "u_fft.u_twiddle32.lower_im[2]", "u_fft.u_twiddle512.pair_sum[5]", "u_fft.u_twiddle512.sine_negated[3]"]
+from = ["u_fft.u_twiddle512.u_rom.octant_cosine[14]", "u_fft.u_line64.line[332]", "u_fft.u_line32.line[512]", "u_fft.u_dl128.write_data_q[18]", "u_fft.u_line64.line[1038]", "u_fft.u_twiddle128.upper_re[4]", "u_fft.u_line4.line[7]", "u_cpr.read_word[172]"]
 to = ["scan_out"]
 modes = ["capture"]
 reason = "the last register of each scan chain reaches scan_out, which runs on scan_clk; in capture the tester does not strobe scan_out, and the SDC bounds the path to 30 ns"

@@ -106,6 +106,8 @@ module prs_tx_tb;
   logic        syn_fcw_stb;
   logic        scan_en;
   logic        scan_mode;
+  // The 512x32 SRAM model reports a CP port selected while this is 1 (see its file).
+  always @(scan_mode) sram_scan_probe::scan_mode = scan_mode;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 

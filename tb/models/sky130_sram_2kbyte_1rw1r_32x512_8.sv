@@ -1,4 +1,12 @@
 // Behavioural model of the 512 x 32 OpenRAM macro for RTL simulation
+
+// A bench that drives the block's scan_mode pin copies it here. While it is 1 no port of a CP
+// buffer may be selected at its clock edge, since the CP buffers hold both selects off in the
+// test modes. Left unset, as in a model built alone, the check is idle.
+package sram_scan_probe;
+  logic scan_mode;
+endpackage
+
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
   input  logic        clk0,
   input  logic        csb0,
@@ -80,17 +88,14 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   end
 
   // no access in the test modes
-  // A CP buffer keeps both ports deselected while the block's scan_mode pin is 1. The pin is named
-  // through the top module, prs_tx, because the RTL and the flat netlists share that name and port
-  // but not the instance path of this macro.
   always @(negedge clk0) begin
-    if (!csb0_q && prs_tx.scan_mode) begin
+    if (!csb0_q && sram_scan_probe::scan_mode) begin
       $error("%m: port 0 selected at %0t while scan_mode is 1", $time);
     end
   end
 
   always @(negedge clk1) begin
-    if (!csb1_q && prs_tx.scan_mode) begin
+    if (!csb1_q && sram_scan_probe::scan_mode) begin
       $error("%m: port 1 selected at %0t while scan_mode is 1", $time);
     end
   end
