@@ -26,3 +26,12 @@ eco_02,working copy of 534f047 with a clock balance,eco (failed),,,,,,,,+0.169 (
 eco_03,working copy of 534f047 with a reroute limit of 2000,eco (failed),,,,0.218 (own estimate before routing),0.000,,,-0.039 (ff shift; own estimate),congested,DRT-1231 (pin without access point),eco_01.rst
 eco_04,working copy of eco_03 with a retry,eco (failed),,,,,,,,,,DRT-1231 (retry found no pin in the log),eco_01.rst
 eco_05,working copy of eco_03 with the committed retry,eco (stopped),,,,0.218 (own estimate before routing),0.000,,,-0.039 (ff shift; own estimate),congested,3541 router violations after 64 rounds,eco_01.rst
+eco_06a,working copy before fe637f4 (retry inside one session) on route_04,eco (stopped),,,,0.218 (own estimate before routing),0.000,,,-0.039 (ff shift; own estimate),none in the check after the incremental route,DRT-1231; the retry routed every net afresh (37136 violations after round 0),eco_02.rst
+eco_06b,working copy before fe637f4 (retry in a new session) on route_04,eco (stopped),,,,0.218 (own estimate before routing),0.000,,,-0.039 (ff shift; own estimate),none in the check,3994 router violations after round 2 (met3 spacing on tree nets with the non-default rule),eco_02.rst
+eco_06e,working copy before fe637f4 with the rule taken off route_04's drawn trees,eco,,,,0.218 (own estimate before routing),0.000,,,-0.039 (ff shift; own estimate),none in the check,0 router; 0 antenna in OpenROAD's check; sign-off extraction found 21 tree nets open,eco_02.rst
+place_09,f792307,place,,3212123,48,-1.118,-18.839,0.407,4.954,met (ideal clocks),0 (estimate),not routed,route_05.rst
+cts_07,fe637f4,cts,,3245961,48,0.077,0.000,0.193,4.631,+0.093 (ff),,not routed,route_05.rst
+grt_06,fe637f4,grt,,3251243,49,0.056,0.000,0.073,4.269,+0.089 (ff),361 in the layer table,not routed,route_05.rst
+route_05,fe637f4,route,,,,,,,,,361 at grt,0 router; 0 antenna in OpenROAD's check,route_05.rst
+eco_07,fe637f4 on route_05,eco,,,,0.349 (own estimate on the extraction),0.000,,,+0.057 (ff shift; own estimate),none in the check after the incremental route,0 router; 0 antenna in OpenROAD's check,route_05.rst
+signoff_04,65aa64c on route_05 with eco_07 (flow fe637f4),signoff (whole),48552,537098,48.65,0.349,0.000,,,+0.067 (ff shift),361 at grt,0 DRC; LVS clean; 0 antenna,signoff_04.rst
