@@ -97,5 +97,7 @@ What the flow took from this
   new session, five attempts at most (``make eco``).
 - The clock stage no longer gives the tree nets a non-default rule (``flow/cts.tcl``). The
   rule's benefit, lower resistance on the trunks, is smaller than the cost of trees that no
-  later route can read back. The trials of this record used route_04, which has the rule, so
-  the ECO without it is first tried on the layout of the current flow.
+  later route can read back. The trials of this record used route_04, which has the rule. On
+  route_05, drawn without it, the ECO routed 496 changed nets to no router or antenna
+  violation in 20 minutes, and sign-off's extraction found every net whole (runs/route_05.rst,
+  runs/signoff_04.rst). Global routing of the trees also fell from 24 minutes to under one.
