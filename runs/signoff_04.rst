@@ -83,3 +83,89 @@ insertion 4.731 ns. The latest clk_core sink is ``u_fft.u_twiddle128.saved_sum_r
 ``make checks`` stops at the clock check's failure, so its other checks were run one by one.
 The scan chain, scan shift, OCC capture and four-state checks pass on this database (8 chains of 1,068 to 1,069 registers, 1,197 shift cycles, pulse pairs of both OCCs at
 zero delay and with the ss and ff SDF, 312 samples of 9 control outputs).
+
+Worst paths
+-----------
+
+The worst setup and hold path of each mode and corner, from the run's slack items (slack in
+ns, 5% OCV; SRAM paths rest on the typical-only view):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - check
+     - slack
+     - path
+   * - func, ss_100C_1v60
+     - setup
+     - +0.349
+     - ``u_fft.twiddle32_im[1]/Q to u_fft.stage7_im[0]/D``
+   * - func, ss_100C_1v60
+     - hold
+     - +0.292
+     - ``u_cp.u_ram_l0a.write_addr[8]/Q to u_cp.u_ram_l0b.u_macro/addr0[8]``
+   * - func, tt_025C_1v80
+     - setup
+     - +3.532
+     - ``u_fft.u_dl128.u_macro/dout1[3] to u_fft.line128_data[3]/D``
+   * - func, tt_025C_1v80
+     - hold
+     - +0.159
+     - ``u_cp.u_ram_l0a.write_addr[8]/Q to u_cp.u_ram_l0b.u_macro/addr0[8]``
+   * - func, ff_n40C_1v95
+     - setup
+     - +4.300
+     - ``u_fft.u_dl128.u_macro/dout1[3] to u_fft.line128_data[3]/D``
+   * - func, ff_n40C_1v95
+     - hold
+     - +0.096
+     - ``u_fft.u_line32.line[317]/Q to u_fft.u_line32.line[457]/SCD``
+   * - shift, ss_100C_1v60
+     - setup
+     - +3.977
+     - ``rst_smp_n to ANTENNA_2675/DIODE``
+   * - shift, ss_100C_1v60
+     - hold
+     - +0.292
+     - ``u_cp.u_ram_l0a.write_addr[8]/Q to u_cp.u_ram_l0b.u_macro/addr0[8]``
+   * - shift, tt_025C_1v80
+     - setup
+     - +8.111
+     - ``rst_smp_n to ANTENNA_2675/DIODE``
+   * - shift, tt_025C_1v80
+     - hold
+     - +0.154
+     - ``held_pps_period[4]/Q to pps_period[4]/D``
+   * - shift, ff_n40C_1v95
+     - setup
+     - +9.816
+     - ``rst_smp_n to ANTENNA_2675/DIODE``
+   * - shift, ff_n40C_1v95
+     - hold
+     - +0.067
+     - ``held_pps_period[4]/Q to pps_period[4]/D``
+   * - capture, ss_100C_1v60
+     - setup
+     - +0.349
+     - ``u_fft.twiddle32_im[1]/Q to u_fft.stage7_im[0]/D``
+   * - capture, ss_100C_1v60
+     - hold
+     - +0.292
+     - ``u_cp.u_ram_l0a.write_addr[8]/Q to u_cp.u_ram_l0b.u_macro/addr0[8]``
+   * - capture, tt_025C_1v80
+     - setup
+     - +3.532
+     - ``u_fft.u_dl128.u_macro/dout1[3] to u_fft.line128_data[3]/D``
+   * - capture, tt_025C_1v80
+     - hold
+     - +0.159
+     - ``u_cp.u_ram_l0a.write_addr[8]/Q to u_cp.u_ram_l0b.u_macro/addr0[8]``
+   * - capture, ff_n40C_1v95
+     - setup
+     - +4.300
+     - ``u_fft.u_dl128.u_macro/dout1[3] to u_fft.line128_data[3]/D``
+   * - capture, ff_n40C_1v95
+     - hold
+     - +0.096
+     - ``u_fft.u_line32.line[317]/Q to u_fft.u_line32.line[457]/SCD``
