@@ -153,8 +153,8 @@ sky130_sram_macros under `$PDK_ROOT` (default `/opt/pdk`).
 | `make bench` | `signoff run signoff/prs_tx.toml --only lock,design,bench,mutants,coverage` |
 | `make early` | `signoff run signoff/prs_tx.toml --early build/place/prs_tx.odb` |
 
-`make ci` is what CI runs (`.ci/run`). It took 27 minutes on 3 threads from a clean clone of
-`fe637f4`, beside a sign-off run. From a clean checkout `make signoff` takes about two and a half
+`make ci` is what CI runs (`.ci/run`). It took 19 minutes on 8 threads from a clean clone of
+`c7be164` with an empty HOME. From a clean checkout `make signoff` takes about two and a half
 hours (runs/route_05.rst: placement 10 minutes, clock stage 6, global routing 4, detailed routing
 with its antenna rounds 56 on 10 threads, the ECO 26 on 8, the sign-off run 33 on 12). Each
 flow stage saves its database under `build/` and reruns only when the content of its inputs
