@@ -12,13 +12,13 @@ max_delay_ns = 12.82                # longest bound on a crossing or an asynchro
 # Clocks. Each entry names the modes in which the clock runs at that period.
 [[timing.clock]]
 name = "clk_core"
-modes = ["func", "capture"]
+modes = ["func", "shift", "capture"]      # in shift it clocks only the OCC controller
 period_ns = 12.82                   # 78 MHz
 uncertainty_ns = [0.05, 0.35]
 
 [[timing.clock]]
 name = "clk_smp"
-modes = ["func", "capture"]
+modes = ["func", "shift", "capture"]      # in shift it clocks only the OCC controller
 period_ns = 16.276                  # 61.44 MHz, asynchronous to clk_core
 uncertainty_ns = [0.05, 0.45]
 
@@ -81,3 +81,8 @@ max = 2048                          # one subcarrier per core cycle
 [[goal]]
 figure = "macro_area_um2"           # two 256x32 and eight 512x32 SRAM macros
 min = 2657000
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at RTL freeze: 2,855.68 um x 2,385.44 um from 46% starting utilisation
+min = 6812000
+max = 6812100

@@ -29,19 +29,6 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
-# The functional clocks keep running in shift, where they clock only the OCC controllers.
-[[timing.clock]]
-name = "clk_core"
-modes = ["shift"]
-period_ns = 12.82
-uncertainty_ns = [0.05, 0.35]
-
-[[timing.clock]]
-name = "clk_smp"
-modes = ["shift"]
-period_ns = 16.276
-uncertainty_ns = [0.05, 0.45]
-
 # In shift every port register runs on scan_clk, against which the smallest functional
 # budgets are held.
 [[timing.port]]

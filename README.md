@@ -122,8 +122,9 @@ Open (each with its figure in `signoff/pending` or the run records):
   and the repair after it stopped with EST-0104, so it is not in the flow. The specification
   already states that the 4.0 ns cap needs a faster OCC path or fewer, stronger levels than
   sky130hd's largest clock buffer allows.
-- `signoff/prs_tx.toml` adds clock and port entries for `shift` mode, because the OCC controllers
-  run on the functional clocks there and the locked limits give those clocks no `shift` entry.
+- `signoff/prs_tx.toml` adds port entries for `shift` mode, where every port register runs on
+  `scan_clk`, against the smallest functional budgets. The locked limits give the functional
+  clocks their `shift` entries.
 - Seven mutants survive, each with a written reason in runs/bench_02_mutants.rst; one, a missed
   negative saturation at IFFT stage 7, cannot be reached by PRS symbols. The OCC run no longer
   reaches the `else if (running)` branch of `rtl/ifft512.sv` line 89, which an older shift phase
