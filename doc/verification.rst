@@ -5,8 +5,9 @@ The top-level testbench ``prs_tx_tb`` drives ``prs_tx`` only through its ports
 and checks every sample on the sample bus against the reference model. It is
 written from the specification and the interface document, and runs under
 Verilator in eleven runs, each selected by its ``+test`` and ``+part``
-arguments. Every run ends with ``BENCH PASS``, or ``BENCH FAIL`` and the first
-error.
+arguments. Three more runs of the same bench sweep the resets across the
+handshakes between clocks (see Reset matrix below). Every run ends with
+``BENCH PASS``, or ``BENCH FAIL`` and the first error.
 
 Bench structure
 ---------------
@@ -34,6 +35,10 @@ differing cycle, layer, word and values.
 Other checks run in every run:
 
 - ``syn_fcw`` changes only with ``syn_fcw_stb`` and is 0 during ``rst_smp_n``.
+  This rule and the next are judged from the bench's second assertion of the
+  resets on. A start from random flops can hold a reset synchroniser at 0 from
+  time zero, and a two-state simulator then sees no reset edge until that
+  second assertion.
 - ``syn_fcw_stb`` is never high while ``scan_mode`` is 1.
 - ``scan_out`` is 0 while ``scan_mode`` is 0.
 - The AXI ready and valid outputs are low while ``rst_cfg_n`` is asserted,
@@ -44,6 +49,12 @@ Other checks run in every run:
   CP buffer port selected at its clock edge while ``scan_mode`` is 1. The bench
   copies its own ``scan_mode`` into a variable of the 512x32 model's file, so the
   model needs no path into the design and still builds alone.
+- The IFFT's clock gate holds both delay-line macros still while no build runs.
+  The 256x32 model counts the clock edges at its pins in a package of its own
+  file, and the count must not move between the reset and the first request of
+  every data run, nor after the last build of the first part of
+  ``+test=mixed``. The specification does not state this; the bench takes it
+  from the plan's clock gate on the IFFT between builds.
 - A watchdog ends the run at 30 ms of simulated time (60 ms for the DPLL runs).
 
 The bench samples the DUT at a clock edge and drives its inputs 1 ns after it.
@@ -201,11 +212,13 @@ Runs
 
 Coverage of the review findings R6 to R9 comes from the flow, not the bench.
 
-PRS symbols cannot make stages 6 and 7 saturate. Over 12,288 comb-2 symbols at
-AMP 4,095 (every eighth n_ID, both k_off parities, symbols 1 to 12 of slot 0)
-the model's largest stage 7 value is 5,579 against the limit of 8,191, while
-stage 8 reaches 8,102 and saturates in a few symbols. The saturation logic of
-those two stages is therefore checked by no run.
+PRS symbols cannot make stages 6 and 7, or the W128 and W32 multipliers,
+saturate. ``tb/ifft_stage_bound.py`` computes the model's IFFT without rounding
+for every c_init that the n_ID, slot and symbol ranges give, every comb and
+offset, at AMP 4,095, and adds the largest rounding error of each stage. The
+largest stage 7 part is 6,519.4 plus at most 30 LSB of rounding, against the
+limit of 8,191, while stage 8 reaches 8,102 in the model and saturates in a few
+symbols. The saturation logic of those stages is therefore checked by no run.
 
 The sweeps are limited by the time budget of 40 s for all runs. The eleven runs
 simulate about 11.1 ms together and take 25 s to 35 s one after another,
@@ -217,12 +230,125 @@ at the ports, so ``resets +part=core`` accepts one or two underruns for a reset
 that starts within three cycles of a boundary or ends within 16 cycles of the
 next, and exactly one elsewhere.
 
+Reset matrix
+------------
+
+The specification gives ``rst_core_n`` and ``rst_smp_n`` a minimum length of 8
+``clk_smp`` cycles and ``rst_cfg_n`` one of 8 ``clk_cfg`` cycles. Every reset in
+the bench is held for exactly that length unless stated otherwise. The three
+runs below belong to the same bench and are listed under ``[[extra_bench]]`` in
+the sign-off configuration, because the eleven runs already take 26 s to 36 s
+of the 40 s budget. The coverage and mutant checks run them, but the sign-off
+bench check runs only the eleven, so they are not part of its verdict.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - run
+     - checks
+     - covers
+   * - ``+test=resets +part=done``
+     - ``rst_smp_n`` and then ``rst_core_n`` at each of 12 consecutive cycles
+       from 2,055 to 2,066 cycles after a boundary. Done toggles 2,059 or 2,060
+       cycles after the boundary and is taken by ``clk_smp`` one or two cycles
+       later, so the sweep runs from about three cycles before the toggle to
+       about six after the take. After ``rst_smp_n`` the bus is idle at once,
+       one FCW_NOM strobe follows the release, and after realignment symbol 1
+       is exact with no underrun. After ``rst_core_n`` exactly one underrun is counted and every
+       later symbol is zeros. The handshake then builds a committed set again.
+     - R10
+   * - ``+test=resets +part=snapshot``
+     - The status snapshot runs one round in six or seven ``clk_smp`` cycles and
+       starts again after either reset. ``rst_cfg_n`` at 12 consecutive
+       ``clk_cfg`` cycles from a fixed point after the previous release: a STATUS
+       read in the first cycle after it shows DPLL_PENDING and not ALIGNED, and
+       14 cycles later UNDERRUN_COUNT, PPS_SPURIOUS, FCW and TIME read the values
+       that ``clk_smp`` kept (1, 1, FCW_NOM and the last symbol). The snapshot
+       registers read 0 during a long ``rst_smp_n``. ``rst_smp_n`` at 12
+       consecutive ``clk_smp`` cycles, each after a DPLL commit of a new FCW_NOM:
+       DPLL_PENDING in the first cycle after it, one strobe with the committed
+       word, then FCW with that word and the counts and TIME at 0.
+     - R10
+   * - ``+test=resets +part=together``
+     - The pairs ``rst_core_n`` and ``rst_smp_n``, ``rst_core_n`` and
+       ``rst_cfg_n``, ``rst_smp_n`` and ``rst_cfg_n``, and all three, each pair
+       twice, asserted together at a random point of a symbol and a random
+       fraction of a cycle and each released at its own minimum length. ID read
+       in the first cycle after the last release, the bus idle, one FCW_NOM
+       strobe at the release of ``rst_smp_n`` unless ``rst_cfg_n`` was part of
+       it, UNDERRUN_COUNT 0 after ``rst_smp_n``, then the staged set (kept
+       through ``rst_cfg_n``) committed again and three exact symbols with no
+       underrun.
+     - R10, R12, S5
+
+Together with the eleven runs this gives the following matrix. The build
+request and the DPLL commit are swept by the existing runs, the done and the
+status snapshot by the new ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - case
+     - ``rst_core_n``
+     - ``rst_smp_n``
+     - ``rst_cfg_n``
+   * - alone at minimum length, in traffic, access after it
+     - resets alone
+     - resets alone
+     - resets alone
+   * - each cycle of a build request
+     - resets core (-4 to 4)
+     - resets smp (-2 to 3)
+     - not involved
+   * - each cycle of a done
+     - resets done
+     - resets done
+     - not involved
+   * - each cycle of a DPLL commit
+     - not involved
+     - resets smp (13 cycles)
+     - resets smp (9 cycles)
+   * - each cycle of a status snapshot
+     - not involved
+     - resets snapshot
+     - resets snapshot
+   * - around a layer set copy
+     - not swept
+     - not swept
+     - config (-1 to 4)
+   * - in pairs and all three, random point
+     - resets together
+     - resets together
+     - resets together
+   * - all three, random release order
+     - resets alone
+     - resets alone
+     - resets alone
+
+A random start state comes from three sources. The runs reset the block at
+random points of traffic (``resets alone`` and ``resets together``, drawn from
+``+seed``). All fourteen runs also pass on the RTL from random flop and
+variable states (Verilator ``+verilator+rand+reset+2`` with seeds 2, 3 and 4),
+and the sign-off netlist runs start the eleven from three random states and
+from all ones, while the mutant runs start from all ones. A ``rst_core_n``
+during a pending layer commit is not swept.
+
+The done sweep showed one behaviour that the specification does not describe.
+After a release of ``rst_smp_n`` the timing unit restarts its done reference at
+0, so a done toggle that stands at 1 is taken as a done, and the returned tag is
+compared with the request tag 0. Buffer 0 can then be marked valid, but the
+flag is cleared by the second request after the reset and never read before
+it, so nothing at the ports changes.
+
 Coverage and mutants
 --------------------
 
 Over the eleven runs the bench reaches 99.7% of the RTL's lines (1,237 of
-1,241) and 99.3% of its branches (539 of 543), against bars of 90%. The four
-branches that no run reaches are these:
+1,241) and 99.1% of its branches (538 of 543), against bars of 90%. The three
+reset matrix runs add nothing to either. The five branches that no run reaches
+are these:
 
 .. list-table::
    :header-rows: 1
@@ -241,15 +367,23 @@ branches that no run reaches are these:
    * - ``timing_unit``, the request after slot 19 symbol 13
      - Alignment always starts at slot 0, and slot 19 ends 10 ms later, which
        is nearly all of the 11.1 ms that the runs simulate together.
+   * - ``ifft512``, a datapath clock edge with no bin, no running build and no
+       clear
+     - The clock gate opens only for a bin or a running build, and a bin with
+       no running build either launches one or meets a clear. Only the gate's
+       test enable gives such an edge.
 
 The occasion wrap in ``numerology_occasion`` (a slot index below OFFSET) is
 reached by ``+test=occ``, but it has no effect at the ports. It needs
 s < OFFSET < 2^P, and then (s - OFFSET) mod 2^P is never 0, so the slot is no
 occasion with or without the wrap.
 
-Seven mutants of the mutant check survive the bench. Six of them change no
-output under any input, and the seventh is the stage 7 saturation above. The
-run record of the second mutant run gives the reason for each.
+Six mutants of the mutant check survive the bench, and the check passes with
+27 of 30 over all modules and 17 of 20 in control logic. Five of them (4, 30,
+90, 100 and 107) change no output in functional mode, and the sixth (13) sits in
+the stage 7 saturation that no PRS symbol reaches. The records of the second and third mutant runs give
+the reason or proof for each. Mutant 14, which holds the IFFT clock gate's test
+enable at 1, is caught by the delay-line clock check.
 
 Netlist checks
 --------------

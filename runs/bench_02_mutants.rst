@@ -72,16 +72,21 @@ Survivors without an effect
      - ``input_frames`` is loaded at every launch, and read only while the
        IFFT runs or sends outputs, which both follow a launch.
    * - 100
-     - The ENABLE synchroniser's output keeps its value through ``rst_smp_n``
-       and is wrong only in the first cycle after the release. In that cycle
-       ``aligned`` is 0 and the PPS edge detector, which resets to 1, cannot
-       flag an edge, so alignment, updates and ``realign_pending`` are as in the
-       correct design.
+     - The ENABLE synchroniser's output keeps its value until the first
+       ``clk_smp`` edge of ``rst_smp_n`` (or, in the test modes, where the reset
+       synchroniser is bypassed, into the first cycle after the release). While
+       it differs, ``aligned`` is 0 and the PPS edge detector, which resets to 1,
+       cannot flag an edge, so alignment, updates and ``realign_pending`` are as
+       in the correct design. The third mutant run record corrects the first
+       wording of this reason.
    * - 107
      - ``done_tag`` loads the build's tag when the drain starts instead of at
        the last write. ``done_toggle`` is not affected, and clk_smp reads the
-       tag only within a few cycles after a toggle, when both designs hold the
-       same tag. The next drain starts more than 2,048 cycles later.
+       tag within a few cycles after a toggle, when both designs hold the
+       same tag. The next drain starts more than 2,048 cycles later. It also
+       reads the tag after a release of ``rst_smp_n`` while the toggle is 1,
+       which this reason first missed. The third mutant run record shows that
+       this read cannot change an output either.
 
 The check's rule for clock-gate test pins did not set mutant 14 aside.
 

@@ -54,6 +54,14 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
+# Reset matrix runs of the same bench: each reset in each cycle of the done and snapshot
+# handshakes, and resets two and three at a time. They count for coverage and mutants.
+[[extra_bench]]
+top = "prs_tx_tb"
+files = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv", "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv",
+         "tb/prs_tx_tb.sv"]
+plusargs = ["+test=resets +part=done", "+test=resets +part=snapshot", "+test=resets +part=together"]
+
 # Crossings
 # The eight CP buffer macros, written on clk_core and read on clk_smp, carry the sample
 # crossing under the ping-pong schedule. Crossings inside a macro are not traced, so they
@@ -153,3 +161,4 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces the flops with scan flops and stitches the eight chains after synthesis"
+

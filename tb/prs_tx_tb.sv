@@ -269,6 +269,10 @@ module prs_tx_tb;
     end
   end
 
+  // A start from random flops can hold a reset synchroniser at 0 from time zero, which gives the
+  // flops behind it no reset edge, so the reset rules are judged from start_bench's second assertion on.
+  bit resets_acted;
+
   // cycle counts and the control-word monitor
   longint      smp_cycles;
   longint      cfg_cycles;
@@ -285,7 +289,7 @@ module prs_tx_tb;
     smp_cycles++;
     if (!scan_mode) begin
       if (!rst_smp_n) begin
-        if (syn_fcw !== 24'd0) begin
+        if (resets_acted && syn_fcw !== 24'd0) begin
           fail($sformatf("syn_fcw is %0d during rst_smp_n", syn_fcw));
         end
       end else if (syn_fcw_stb) begin
@@ -330,7 +334,7 @@ module prs_tx_tb;
   always @(posedge clk_cfg) begin
     if (!scan_mode) begin
       if (!rst_cfg_n) begin
-        if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
+        if (resets_acted && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)) begin
           fail("AXI ready or valid high while rst_cfg_n is asserted");
         end
       end else begin
@@ -1117,7 +1121,9 @@ module prs_tx_tb;
     rst_cfg_n = 1'b0;
     rst_core_n = 1'b0;
     rst_smp_n = 1'b0;
-    wait_cfg(8);
+    wait_cfg(2);
+    resets_acted = 1'b1;
+    wait_cfg(6);
 
     @(posedge clk_cfg);
     settle();
@@ -1133,13 +1139,25 @@ module prs_tx_tb;
     check_register(REG_ID, 32'h50525401, "ID");
   endtask
 
+  // The IFFT's clock gate holds both delay lines still while no build runs. The 256x32 model
+  // counts the clock edges at its pins, so the count must not move over such a stretch.
+  task automatic check_delay_lines_idle(input longint edges, input string what);
+    if (sram_clock_probe::edges != edges) begin
+      fail($sformatf("%s: the IFFT delay lines took %0d clock edges while no build ran", what,
+                     sram_clock_probe::edges - edges));
+    end
+  endtask
+
   // data runs: fixed clk_smp, short PPS_PERIOD, zero gains
   task automatic start_data_run(input int set_index);
+    longint edges;
     start_bench();
+    edges = sram_clock_probe::edges;
     write_dpll(0, 0, 16, 8, FCW_CENTER, DATA_PERIOD);
     commit_dpll();
     stage_set(set_index);
     commit_at_once("first commit");
+    check_delay_lines_idle(edges, "before the first request");
     set_enable(1'b1);
   endtask
 
@@ -1195,6 +1213,7 @@ module prs_tx_tb;
   // mixed configurations: combs 4, 6 and 12, offsets, muting, a disabled layer, then full-scale symbols
   task automatic test_mixed();
     int saturations;
+    longint edges;
     load_case("mixed");
     start_data_run(0);
     plan_fill(PLAN_ZERO, PLAN_NONE, 1'b0);
@@ -1211,8 +1230,10 @@ module prs_tx_tb;
     // The last build requested before ENABLE falls still runs, so wait for it before reading the count.
     stop_traffic();
     wait_smp(3000);
+    edges = sram_clock_probe::edges;
     saturations = set_saturations(0) + set_saturations(1);
     check_saturations(saturations, saturations, "mixed sets");
+    check_delay_lines_idle(edges, "after the last build");
 
     // full-scale comb 2: saturated symbols, counts and the sticky bit
     stage_set(2);
@@ -1993,6 +2014,296 @@ module prs_tx_tb;
     check_underruns(0, "after a REALIGN write on a boundary");
   endtask
 
+  // rst_smp_n and rst_core_n in each cycle of the done handshake. Done toggles 2,059 or 2,060 cycles
+  // after the boundary that requested the build, and clk_smp takes it one or two cycles later, so
+  // the sweep runs from about three cycles before the toggle to about six after the take.
+  localparam int DONE_FIRST = 2055;
+  localparam int DONE_LAST  = 2066;
+
+  task automatic test_resets_done();
+    longint boundary;
+    int strobes_before;
+    int total;
+    logic [31:0] count;
+
+    load_case("resets");
+    start_data_run(0);
+    plan_fill(0, PLAN_NONE, 1'b0);
+    align(1'b1, 0);
+    wait_aligned();
+
+    // rst_smp_n: outputs zero at once, FCW_NOM again, and after realignment symbol 1 is exact with
+    // no underrun counted
+    for (int offset = DONE_FIRST; offset <= DONE_LAST; offset++) begin
+      boundary = next_boundary();
+      check_underruns(0, $sformatf("realigned before rst_smp_n at %0d cycles from a boundary", offset));
+      wait_until_cycle(boundary + offset);
+      strobes_before = strobe_count;
+      check_state = CHECK_IDLE;
+      pulse_rst_smp(8);
+      expect_strobes(strobes_before, 1, FCW_CENTER, 40, $sformatf("rst_smp_n at %0d cycles from a boundary", offset));
+      align(1'b1, 0);
+      wait_aligned();
+    end
+
+    // rst_core_n: the symbol on air goes on, the next one is an underrun, and the active set is
+    // cleared, so every later symbol is zeros
+    total = 0;
+    for (int offset = DONE_FIRST; offset <= DONE_LAST; offset++) begin
+      boundary = next_boundary();
+      if (offset == DONE_FIRST) begin
+        check_underruns(0, "realigned after the rst_smp_n sweep");
+        plan_fill(PLAN_ZERO, PLAN_NONE, 1'b0);
+        plan_alternative[run_slot][run_symbol + 1] = 0;
+      end
+      wait_until_cycle(boundary + offset);
+      pulse_rst_core(8);
+      wait_symbols(1);
+      wait_cfg(30);
+      read_register(REG_UNDERRUN_COUNT, count);
+      if (int'(count) - total != 1) begin
+        fail($sformatf("rst_core_n at %0d cycles from a boundary: %0d underruns, expected 1", offset,
+                       int'(count) - total));
+      end
+      $display("rst_core_n at %0d cycles from a boundary: %0d underruns", offset, int'(count) - total);
+      total = count;
+    end
+    wait_symbols(2);
+    check_underruns(total, "builds after the rst_core_n sweep");
+
+    // the handshake builds a set again
+    stop_traffic();
+    commit_at_once("commit after the rst_core_n sweep");
+    set_enable(1'b1);
+    plan_fill(0, PLAN_NONE, 1'b0);
+    align(1'b1, 0);
+    wait_symbol_done(0, 2);
+    check_underruns(total, "traffic after the rst_core_n sweep");
+  endtask
+
+  // rst_cfg_n and rst_smp_n in each cycle of the status snapshot handshake. The handshake runs all
+  // the time, one round in six or seven clk_smp cycles, and starts again after either reset, so
+  // resets at twelve consecutive cycles from a fixed point after the last release meet every cycle
+  // of a round.
+  task automatic check_snapshot(input logic [31:0] underruns, input logic [31:0] spurious, input logic [31:0] fcw,
+                                input logic [31:0] time_value, input string what);
+    check_register(REG_UNDERRUN_COUNT, underruns, what);
+    check_register(REG_PPS_SPURIOUS, spurious, what);
+    check_register(REG_FCW, fcw, what);
+    check_register(REG_TIME, time_value, what);
+  endtask
+
+  task automatic test_resets_snapshot();
+    logic [31:0] status;
+    logic [31:0] underruns;
+    logic [31:0] spurious;
+    logic [31:0] time_value;
+    longint anchor;
+    int strobes_before;
+    int word;
+    string what;
+
+    load_case("resets");
+    start_data_run(0);
+    plan_fill(0, PLAN_NONE, 1'b0);
+    align(1'b1, 0);
+
+    // clk_smp counts that are not zero: a spurious PPS and one underrun, then traffic stops
+    wait_smp(1000);
+    @(posedge clk_core);
+    settle();
+    ptp_pps = 1'b1;
+    repeat (100) @(posedge clk_core);
+    settle();
+    ptp_pps = 1'b0;
+    wait_symbol_done(0, 2);
+    wait_symbols(1);
+    wait_until_cycle(symbol_start_cycle + 900);
+    plan_fill(PLAN_ZERO, PLAN_NONE, 1'b0);
+    pulse_rst_core(8);
+    wait_symbols(2);
+    stop_traffic();
+    wait_cfg(30);
+    read_register(REG_UNDERRUN_COUNT, underruns);
+    read_register(REG_PPS_SPURIOUS, spurious);
+    read_register(REG_TIME, time_value);
+    if (underruns != 1 || spurious != 1) begin
+      fail($sformatf("UNDERRUN_COUNT %0d and PPS_SPURIOUS %0d before the snapshot sweeps, expected 1 and 1",
+                     underruns, spurious));
+    end
+    check_snapshot(underruns, spurious, FCW_CENTER, time_value, "before the snapshot sweeps");
+
+    // rst_cfg_n: an access in the first cycle after it, then the clk_smp values again
+    anchor = cfg_cycles;
+    for (int offset = 0; offset < 12; offset++) begin
+      what = $sformatf("rst_cfg_n at %0d cycles into the snapshot sweep", offset);
+      if (cfg_cycles > anchor + 48 + offset) begin
+        fail($sformatf("%s: the sweep point has passed", what));
+      end
+      while (cfg_cycles < anchor + 48 + offset) begin
+        @(posedge clk_cfg);
+      end
+      settle();
+      rst_cfg_n = 1'b0;
+      axi_idle();
+      wait_cfg(8);
+      rst_cfg_n = 1'b1;
+      anchor = cfg_cycles;
+      ctrl_enable = 1'b0;
+      read_register(REG_STATUS, status);
+      if (!status[STATUS_DPLL_PENDING] || status[STATUS_ALIGNED]) begin
+        fail($sformatf("%s: STATUS %h in the first cycle after it, expected DPLL_PENDING and not ALIGNED", what,
+                       status));
+      end
+      wait_cfg(14);
+      check_snapshot(underruns, spurious, FCW_CENTER, time_value, what);
+    end
+    write_dpll(0, 0, 16, 8, FCW_CENTER, DATA_PERIOD);
+    commit_dpll();
+
+    // the snapshot registers read 0 while clk_smp is in reset
+    rst_smp_n = 1'b0;
+    wait_cfg(12);
+    check_snapshot(0, 0, 0, 0, "while rst_smp_n is asserted");
+    rst_smp_n = 1'b1;
+    wait_cfg(10);
+
+    // rst_smp_n: FCW_NOM again at the release, an access in the first cycle after it, and the
+    // counts read 0 once the snapshot has come back
+    anchor = smp_cycles;
+    for (int offset = 0; offset < 12; offset++) begin
+      what = $sformatf("rst_smp_n at %0d cycles into the snapshot sweep", offset);
+      word = FCW_CENTER + 16 + offset;
+      write_register(REG_FCW_NOM, word);
+      commit_dpll();
+      wait_cfg(14);
+      check_register(REG_FCW, word, $sformatf("DPLL commit before %s", what));
+      if (smp_cycles > anchor + 400 + offset) begin
+        fail($sformatf("%s: the sweep point has passed", what));
+      end
+      wait_until_cycle(anchor + 400 + offset);
+      strobes_before = strobe_count;
+      pulse_rst_smp(8);
+      anchor = smp_cycles;
+      read_register(REG_STATUS, status);
+      if (!status[STATUS_DPLL_PENDING]) begin
+        fail($sformatf("%s: STATUS %h in the first cycle after it, expected DPLL_PENDING", what, status));
+      end
+      expect_strobes(strobes_before, 1, word, 40, what);
+      wait_cfg(14);
+      check_snapshot(0, 0, word, 0, what);
+    end
+
+    // traffic again
+    write_dpll(0, 0, 16, 8, FCW_CENTER, DATA_PERIOD);
+    commit_dpll();
+    commit_at_once("commit after the snapshot sweeps");
+    set_enable(1'b1);
+    plan_fill(0, PLAN_NONE, 1'b0);
+    align(1'b1, 0);
+    wait_symbol_done(0, 2);
+    check_underruns(0, "traffic after the snapshot sweeps");
+  endtask
+
+  // two and three resets together, each at its minimum length, from random points in traffic
+  task automatic test_resets_together();
+    int masks [$];
+    int mask;
+    int delay;
+    int strobes_before;
+    logic [31:0] value;
+    logic [31:0] underruns;
+    logic [1:0] response;
+    bit done;
+    string names;
+
+    load_case("resets");
+    start_data_run(0);
+    plan_fill(0, PLAN_NONE, 1'b0);
+    align(1'b1, 0);
+    wait_symbol_done(0, 2);
+
+    // bit 0 rst_core_n, bit 1 rst_smp_n, bit 2 rst_cfg_n
+    masks = '{3, 5, 6, 7, 3, 5, 6, 7};
+    foreach (masks[index]) begin
+      mask = masks[index];
+      names = {mask[0] ? " rst_core_n" : "", mask[1] ? " rst_smp_n" : "", mask[2] ? " rst_cfg_n" : ""};
+      delay = $urandom_range(SYMBOL_CYCLES + 200, 0);
+      wait_smp(delay);
+      $display("resets%s together after %0d cycles", names, delay);
+      check_state = CHECK_OFF;
+      strobes_before = strobe_count;
+      #($urandom_range(15000, 0) * 0.001);
+      if (mask[0]) begin
+        rst_core_n = 1'b0;
+      end
+      if (mask[1]) begin
+        rst_smp_n = 1'b0;
+      end
+      if (mask[2]) begin
+        rst_cfg_n = 1'b0;
+        axi_idle();
+        ctrl_enable = 1'b0;
+      end
+      fork
+        begin
+          if (mask[0]) begin
+            wait_smp(8);
+            rst_core_n = 1'b1;
+          end
+        end
+        begin
+          if (mask[1]) begin
+            wait_smp(8);
+            rst_smp_n = 1'b1;
+          end
+        end
+        begin
+          if (mask[2]) begin
+            wait_cfg(8);
+            rst_cfg_n = 1'b1;
+          end
+        end
+      join
+
+      // an access in the first cycle after the last release
+      axi_read(REG_ID, value, response, done);
+      if (!done || response !== OKAY || value !== 32'h50525401) begin
+        fail($sformatf("resets%s: ID read in the first cycle after them: done %0d, response %b, data %h", names,
+                       done, response, value));
+      end
+
+      // ENABLE falls with rst_cfg_n and alignment with rst_smp_n, so the bus is idle now.
+      wait_smp(20);
+      check_state = CHECK_IDLE;
+      run_may_stop = 1'b0;
+      if (mask[1] && !mask[2]) begin
+        expect_strobes(strobes_before, 1, FCW_CENTER, 40, {"release of", names});
+      end else begin
+        expect_strobes(strobes_before, 0, 0, 40, {"release of", names});
+      end
+      if (mask[2]) begin
+        write_dpll(0, 0, 16, 8, FCW_CENTER, DATA_PERIOD);
+        strobes_before = strobe_count;
+        commit_dpll();
+        expect_strobes(strobes_before, 1, FCW_CENTER, 20, {"DPLL commit after", names});
+      end
+
+      // The staging registers have no reset, so the set staged at the start is committed again.
+      commit_at_once({"commit after", names});
+      set_enable(1'b1);
+      wait_cfg(30);
+      read_register(REG_UNDERRUN_COUNT, underruns);
+      if (mask[1] && underruns != 0) begin
+        fail($sformatf("resets%s: UNDERRUN_COUNT %0d after rst_smp_n", names, underruns));
+      end
+      plan_fill(0, PLAN_NONE, 1'b0);
+      align(1'b1, 0);
+      wait_symbol_done(0, 3);
+      check_underruns(underruns, {"traffic after", names});
+    end
+  endtask
+
   // configuration commit: at once while unaligned, refusals, pending, rst_cfg_n around the copy
   task automatic test_config();
     logic [31:0] value;
@@ -2719,6 +3030,7 @@ module prs_tx_tb;
     error_count = 0;
     first_error = "";
     check_state = CHECK_OFF;
+    resets_acted = 1'b0;
     smp_cycles = 0;
     cfg_cycles = 0;
     strobe_count = 0;
@@ -2829,6 +3141,33 @@ module prs_tx_tb;
     if (test_name == "resets" && part_name == "realign") begin
       run_known = 1'b1;
       test_resets_realign();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "resets" && part_name == "done") begin
+      run_known = 1'b1;
+      test_resets_done();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "resets" && part_name == "snapshot") begin
+      run_known = 1'b1;
+      test_resets_snapshot();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "resets" && part_name == "together") begin
+      run_known = 1'b1;
+      test_resets_together();
       end_run();
     end
   end

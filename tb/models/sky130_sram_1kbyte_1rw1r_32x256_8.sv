@@ -1,4 +1,12 @@
 // Behavioural model of the 256 x 32 OpenRAM macro for RTL simulation
+
+// Clock edges taken at clk0 by every copy of the macro. A bench reads the count to see that the
+// IFFT's clock gate stops both delay lines while no build runs, since it may not look inside the
+// design. Nothing in the model depends on it.
+package sram_clock_probe;
+  longint edges;
+endpackage
+
 module sky130_sram_1kbyte_1rw1r_32x256_8 (
   input  logic        clk0,
   input  logic        csb0,
@@ -54,6 +62,7 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
 
   // input registers, output undefined after the hold time
   always @(posedge clk0) begin
+    sram_clock_probe::edges++;
     csb0_q   <= csb0;
     web0_q   <= web0;
     wmask0_q <= wmask0;
