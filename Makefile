@@ -163,10 +163,18 @@ $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py
 	$(TIMED) python3 flow/gds.py $< $@
 
-# hand-off views
+# hand-off views from the final database and its sign-off extraction
 $(BUILD)/handoff/SHA256SUMS: $(BUILD)/final/$(TOP).odb flow/handoff.tcl flow/handoff_views.sh $(SRAM_LIBS) $(wildcard constraints/*.sdc)
 	@mkdir -p $(@D)
-	$(TIMED) flow/handoff_views.sh $< $(@D)
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD)/final --only parasitics --out $(@D)/extracted -j $(NUM_THREADS) > $(@D)/extracted.log 2>&1 || { tail -20 $(@D)/extracted.log; exit 1; }
+	$(TIMED) flow/handoff_views.sh $< $(@D) $(@D)/extracted/parasitics
+
+# Released views: the LEF, the Liberty models and the pin order of the last hand-off build
+# are copied into views/ to be committed. Sign-off compares them with the rebuilt ones.
+.PHONY: release_views
+release_views: $(BUILD)/handoff/SHA256SUMS
+	cp $(BUILD)/handoff/$(TOP).lef $(BUILD)/handoff/$(TOP)_pins.csv $(BUILD)/handoff/$(TOP)_*_*.lib views/
+	cd views && sha256sum -c --quiet --ignore-missing $(abspath $(BUILD))/handoff/SHA256SUMS
 
 # the project's own checks on the final design, with the parasitics of the last sign-off run
 checks: $(BUILD)/final/$(TOP).odb

@@ -1,0 +1,457 @@
+PRS transmit baseband integration notes
+=======================================
+
+``prs_tx`` is a flat hard block in sky130hd of 2,855.68 um x 2,385.44 um with ten
+SRAM macros. It routes on met1 to met4 and leaves met5 to the SoC, whose met5 grid
+feeds the block's met4 supply straps. The SoC reads it by its abstract LEF and by
+one Liberty model for each mode and corner. Four clocks and three domain resets
+enter at the southwest corner, the AXI4-Lite slave and the PTP reference face
+west, the sample bus and the synthesizer control face east, and the scan ports
+sit on the south edge.
+
+The figures in these notes come from route_05 with its ECO eco_07 and the
+extraction of the sign-off run signoff_04 (runs/signoff_04.rst), the current
+best layout. That layout is not signed off, and the Open items section lists
+what is missing. Figures that pass through an SRAM rest on its typical-only
+view and are estimates.
+
+Views
+-----
+
+``make handoff`` writes every view from the final database
+(``build/final/prs_tx.odb``) into ``build/handoff``. It first runs the sign-off
+command's own extraction of that database, so the SPEF files and the timing
+models use the parasitics that sign-off judges. Each timing view is written in
+an OpenROAD session of its own with only its corner loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - notes
+   * - layout
+     - ``build/final/prs_tx.gds`` (``make gds``)
+     - the kit's layers, SRAMs included
+   * - abstract
+     - ``prs_tx.lef``
+     - pins on met2 and met3 at the die edge, met1 to met4 obstructed, VPWR and
+       VGND as their met4 straps (USE POWER and GROUND)
+   * - timing models
+     - ``prs_tx_MODE_CORNER.lib``
+     - ``func``, ``shift`` and ``capture`` at ss_100C_1v60, tt_025C_1v80 and
+       ff_n40C_1v95, VPWR and VGND as pg_pins
+   * - constraints
+     - ``prs_tx_MODE_CORNER.sdc``
+     - clocks, mode select and port budgets at the ports, for the SoC, one set
+       for each corner
+   * - netlists
+     - ``prs_tx.v``, ``prs_tx.power.v``
+     - without supplies (taps, fill and decap left out), and with supplies for
+       LVS
+   * - parasitics
+     - ``prs_tx_CORNER.spef``
+     - max RC at ss, nominal at tt, min RC at ff
+   * - pin order
+     - ``prs_tx_pins.csv``
+     - every signal pin with its edge, layer and centre
+
+The LEF, the Liberty models and the pin order are also kept under version
+control in ``views/``. ``make release_views`` copies them there from the last
+hand-off build, and sign-off compares the committed copies with the rebuilt ones
+(within 1% or 0.5 ps for Liberty figures). Each generated file names its
+generator in its first line.
+
+Pins
+----
+
+The pins follow the specification's pin table. Every pin is a met2 or met3
+rectangle that touches the die edge. ``prs_tx_pins.csv`` gives each pin's centre.
+
+.. list-table:: Pin groups (positions in um along the edge, from the south or west end)
+   :header-rows: 1
+
+   * - group
+     - edge
+     - layer
+     - pins
+     - from
+     - to
+   * - ``clk_core``, ``clk_smp``, ``clk_cfg``, ``scan_clk``, ``rst_core_n``,
+       ``rst_smp_n``, ``rst_cfg_n``, in this order
+     - south
+     - met2
+     - 7
+     - 39.79
+     - 99.59
+   * - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``, each bus
+       from bit 7
+     - south
+     - met2
+     - 18
+     - 119.83
+     - 289.57
+   * - ``ptp_tod[47:0]``, ``ptp_pps``
+     - west
+     - met3
+     - 49
+     - 39.78
+     - 1,182.18
+   * - ``s_axi_*``
+     - west
+     - met3
+     - 106
+     - 1,202.58
+     - 2,344.98
+   * - ``syn_fcw[23:0]``, ``syn_fcw_stb``
+     - east
+     - met3
+     - 25
+     - 39.78
+     - 377.06
+   * - ``tx_i``, ``tx_q``, ``tx_layer``, ``tx_sym``
+     - east
+     - met3
+     - 27
+     - 896.58
+     - 1,862.86
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - frequency
+     - driven by
+     - inside the block
+   * - ``clk_core``
+     - 78 MHz
+     - SoC PLL from the 26 MHz TCXO
+     - clkbuf_8 at the pin, then its OCC (clock gate and mux) and a tree of four
+       clkbuf_16 levels
+   * - ``clk_smp``
+     - 61.44 MHz
+     - RF synthesizer, asynchronous to ``clk_core``
+     - the same, with its own OCC
+   * - ``clk_cfg``
+     - 39 MHz
+     - ``clk_core`` divided by 2 in the SoC PLL, edge-aligned with it
+     - clkbuf_8 at the pin, then a mux that selects ``scan_clk`` while
+       ``scan_mode`` is 1
+   * - ``scan_clk``
+     - 20 MHz
+     - tester pin
+     - reaches every tree through the muxes in ``shift``, and the ``clk_cfg``
+       tree in ``capture``
+
+The block times ``clk_cfg`` as a clock generated from ``clk_core``, so the SoC
+must deliver the two edge-aligned, with the rising edges of ``clk_cfg`` on
+every second rising edge of ``clk_core``. ``clk_core`` and ``clk_smp`` meet only
+through synchronisers and the dual-clock buffers inside the block, and no path
+at the ports runs between them. In ``shift`` the functional clocks keep running,
+because they clock the OCC controllers (five flops each, beside the pins).
+
+The insertion below runs from each clock pin to the clock pins of the
+flip-flops and SRAMs behind the clock control, as ``scripts/clock_tree.sh``
+measures it: latest edge with the 5% late derate, and a buf_2 driving the pin.
+``scan_clk`` is measured in ``shift``, the others in ``func``.
+
+.. list-table:: Clock insertion in ns, route_05 with eco_07, signoff_04 extraction
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core`` min / mean / max
+     - ``clk_smp``
+     - ``clk_cfg``
+     - ``scan_clk``
+   * - ss_100C_1v60
+     - 3.523 / 3.849 / 4.532
+     - 3.825 / 4.092 / 4.416
+     - 3.650 / 4.051 / 4.239
+     - 3.185 / 3.587 / 4.259
+   * - tt_025C_1v80
+     - 1.894 / 2.069 / 2.449
+     - 2.059 / 2.213 / 2.394
+     - 1.977 / 2.172 / 2.268
+     - 1.730 / 1.945 / 2.285
+   * - ff_n40C_1v95
+     - 1.250 / 1.352 / 1.584
+     - 1.342 / 1.438 / 1.554
+     - 1.290 / 1.406 / 1.470
+     - 1.147 / 1.272 / 1.480
+
+The specification's limit is 4.0 ns, which ss misses (see Open items). The
+Liberty models carry the same trees without on-chip variation and with an ideal
+edge at the pin. Each model states them in its header comment: the minimum,
+mean and maximum over all clock pins, and the mean over the flip-flops that the
+port budgets count from. The ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs of each clock pin give the earliest and latest sink, and every
+clock-to-output arc includes the insertion. The minimum of 0.1 to 0.2 ns in the
+models belongs to the OCC controller flops beside the pins.
+
+.. list-table:: Budget reference of the models in ns (mean insertion over the flip-flops, no on-chip variation)
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core``
+     - ``clk_smp``
+     - ``clk_cfg``
+     - ``scan_clk`` in ``shift``
+     - ``scan_clk`` in ``capture``
+   * - ss_100C_1v60
+     - 3.572
+     - 3.776
+     - 3.755
+     - 3.331
+     - 3.793
+   * - tt_025C_1v80
+     - 1.921
+     - 2.043
+     - 2.014
+     - 1.807
+     - 2.035
+   * - ff_n40C_1v95
+     - 1.256
+     - 1.328
+     - 1.304
+     - 1.183
+     - 1.317
+
+The SoC balances its own registers on these interfaces to the block's mean
+insertion, since the port budgets assume that its launching and capturing
+registers see the clock at about the same time as the block's.
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival at the block's registers. In the
+hand-off SDC they count from the clock pin instead, because the SoC cannot name
+the block's registers: each input delay is raised and each output delay lowered
+by the budget reference of its corner. For example, at ss_100C_1v60 the ``ptp_``
+inputs may arrive 7.0 + 3.572 = 10.572 ns after the ``clk_core`` edge at the pin,
+and the ``tx_`` outputs have an output delay of 6.5 - 3.776 = 2.724 ns against
+``clk_smp``. The minimum delays become 3.572 ns and -3.776 ns alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock in ``func`` and ``capture``
+     - input delay max
+     - output delay max
+     - min
+   * - ``s_axi_*``
+     - ``clk_cfg``, ``scan_clk`` in ``capture``
+     - 11.5 ns
+     - 11.5 ns
+     - 0
+   * - ``ptp_*``
+     - ``clk_core``
+     - 7.0 ns
+     -
+     - 0
+   * - ``tx_*``
+     - ``clk_smp``
+     -
+     - 6.5 ns
+     - 0
+   * - ``syn_*``
+     - ``clk_smp``
+     -
+     - 5.7 ns
+     - 0
+   * - ``scan_*``
+     - ``scan_clk``
+     - 20 ns
+     - 20 ns
+     - 0
+
+In ``shift`` every port register runs on ``scan_clk`` and keeps its functional
+budget against it. The specification assumes a ``sky130_fd_sc_hd__buf_2`` on
+every input and 20 fF on every output. The SDC sets them, but no driver on a
+clock pin, and the models are written without them, so the SoC's own drivers
+and loads apply. The reset pins are bounded to 12.82 ns from the pin and have no
+hold check.
+
+The models were compared with the flat block at every corner and mode
+(``scripts/liberty_check.py``, runs/handoff_01.rst). Setup and hold agree to the
+picosecond. Each clock-to-output arc lies within 6.2 ps of the latest path to its
+port and within 16.3 ps of the earliest, so the arcs serve hold at the SoC's
+receivers too. Four properties of the models matter at the SoC:
+
+- They carry no on-chip variation. The block was closed with 5% early and late
+  derates, which move its port figures by up to 0.64 ns at ss (the OCV column of
+  the comparison). The SoC adds its own derate or the equivalent margin.
+- They hold the block's clock insertion as clock tree paths. OpenSTA leaves it
+  out of the clock-to-output arcs while the clock is ideal (a ``syn_fcw_stb`` arc
+  of 10.34 ns read as 6.32 ns at ss in a trial), so the SoC times the block with
+  propagated clocks, as the hand-off SDC sets.
+- Setup and hold arcs are scalars for an ideal edge at the pins. A slow input or
+  clock edge from the SoC adds its own delay: the buf_2 that the SDC puts on the
+  inputs cost 25 to 40 ps of setup in the same trial.
+- Each model holds one mode. The SoC switches between them with the mode.
+
+Test modes and scan
+-------------------
+
+``scan_mode`` and ``scan_en`` select the mode. They change only while the clocks
+are stopped, since the clock muxes have no glitch protection. The only exception
+is the fall of ``scan_en`` that starts a capture, which the OCC controllers
+expect while the functional clocks run and ``scan_clk`` is stopped low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - ``clk_core`` and ``clk_smp`` registers
+     - ``clk_cfg`` registers
+   * - ``func``
+     - 0
+     - 0
+     - functional clock
+     - ``clk_cfg``
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk``
+     - ``scan_clk``
+   * - ``capture``
+     - 1
+     - 0
+     - two pulses of the functional clock
+     - ``scan_clk``
+
+A test runs as follows:
+
+1. With all clocks stopped, set ``scan_mode`` to 1 and ``scan_en`` to 1. From
+   here on the reset pins drive every flop directly, because the reset
+   synchronisers are bypassed.
+2. Start ``clk_core`` and ``clk_smp`` at their functional frequencies and leave
+   them running.
+3. Shift with ``scan_clk`` for 1,069 cycles, the length of the longest chain,
+   and stop it low.
+4. Drop ``scan_en``. Each OCC controller samples the fall through two flops on
+   its functional clock and then opens its gate for exactly two cycles, launch
+   and capture, from the fourth rising edge after the fall. Keep ``scan_en`` low
+   for at least 8 ``clk_smp`` cycles (130 ns) so that both OCCs have finished.
+   The ``clk_cfg`` registers capture on a ``scan_clk`` pulse that the tester gives
+   in that window.
+5. Raise ``scan_en`` and shift the result out while the next pattern goes in.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chain
+     - in, out
+     - registers
+     - domains in shift order
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 1,068
+     - ``clk_cfg`` 737, lockup latch, ``clk_core`` 331
+   * - 1 to 6
+     - ``scan_in[k]``, ``scan_out[k]``
+     - 1,068 each
+     - ``clk_core``
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 1,069
+     - ``clk_core`` 115, lockup latch, ``clk_smp`` 954
+
+``scan_out`` is the last register of its chain ANDed with ``scan_mode``, so it is
+0 in ``func``. While ``scan_mode`` is 1, ``syn_fcw_stb`` is held low, so the
+synthesizer never loads a scan pattern, and the eight CP buffers are deselected.
+Their read registers (``u_cpr.read_word``) then capture undefined data and must
+be masked in every pattern. The ten OCC controller flops stay off the chains.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released
+by a two-flop synchroniser on the domain's clock, two cycles after the pin. The
+clocks must run during a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - domain
+     - minimum length
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 8 ``clk_smp`` cycles (130.2 ns)
+   * - ``rst_smp_n``
+     - ``clk_smp``
+     - 8 ``clk_smp`` cycles (130.2 ns)
+   * - ``rst_cfg_n``
+     - ``clk_cfg``
+     - 8 ``clk_cfg`` cycles (205.1 ns)
+
+The lengths cover the synchronisers of every domain that watches the reset.
+The resets may be asserted and released in any order and in any cycle, alone or
+together. A reset of one domain leaves the others running, as the specification
+describes. No port accepts a transfer while the logic behind it is in reset, so
+the AXI ready signals stay low while ``rst_cfg_n`` is asserted. After power-up
+all three are held for their lengths with the clocks running. Each pin reaches
+its synchronisers within one ``clk_core`` period (12.82 ns).
+
+Power
+-----
+
+There is one 1.8 V domain. The block's supply pins are its met4 straps, 1.6 um
+wide and 27.6 um apart for each net: VPWR from x = 36.92 um and VGND from
+x = 23.12 um, from y = 10.64 um to 2,374.8 um, and interrupted at the SRAMs. The
+abstract lists every strap segment as a pin shape. The SRAMs' own supplies (vccd1 and vssd1) are joined to VPWR and VGND
+inside the block.
+
+The SoC feeds the straps from its met5 grid. The block's IR analysis assumed
+horizontal met5 straps, one VPWR and one VGND in every 180 um, with VPWR at
+45 um and VGND at 135 um above the die's lower edge in each pitch, and a via
+stack at every crossing with a met4 strap: 776 VPWR and 705 VGND feed points
+(``signoff/power_sources.toml``). The SoC's grid must give at least these
+crossings. With 4 mW assumed for each SRAM and the workload's activity, the
+block draws 146.7 mW at tt_025C_1v80, and its static drop is 1.06% on VPWR and
+0.66% on VGND against the specification's 2.5% per rail. The drops of the SoC's
+grid come on top, so the SoC's share of the 2.5% is what the block leaves.
+
+What rests on the typical-only SRAM view
+----------------------------------------
+
+The SRAM macros have only a typical view (TT, 1.8 V, 25 C). Sign-off and the
+hand-off models use it at every corner, with a 10% derate in sign-off. No port
+arc passes through an SRAM, since every macro output feeds a register, but
+these figures rest on it and are estimates:
+
+- the block's internal setup and hold at each macro, signed off with the 10%
+  derate;
+- the clock insertion and skew at the SRAM clock pins, which load the trees with
+  the typical view's pin capacitance;
+- the 4 mW per macro of the IR analysis and the block's power.
+
+Open items
+----------
+
+The block is not signed off. The whole sign-off run on the current layout
+(signoff_04) ends open with these misses, and the README lists them with their
+causes:
+
+- 27 pins over the 0.75 ns slew limit at ss, 22 of them on the clock trees, and
+  one SRAM read pin 0.17 fF over its capacitance limit.
+- 88 of 8,557 clock pins over 150 ps of slew at tt.
+- ``clk_core`` skew at ss of 1.010 ns against 0.6 ns, and insertion at ss of 4.24
+  to 4.53 ns against 4.0 ns (every clock within at tt and ff).
+
+For the hand-off itself:
+
+- The released copies in ``views/`` come from route_05 with eco_07. After any
+  new layout they are rebuilt with ``make handoff release_views``, and the
+  figures in these notes are renewed from that run.
+- The models' limits above: no on-chip variation, insertion that counts only
+  with propagated clocks, and scalar arcs for ideal edges.
+- The hand-off SDC carries the port budgets at one corner each. The block's
+  internal exceptions (crossings, derates, the SRAM pin limits) stay inside the
+  block and are not in it.
