@@ -138,7 +138,7 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 # nets that it names lose their wires in the saved database and the route runs again,
 # five attempts at most.
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
-	$(call stamp,flow/eco.tcl flow/eco_route.tcl flow/eco_unroute.tcl flow/repair.tcl $(wildcard constraints/*.sdc) $<,design|kit|place|grt|route|eco)
+	$(call stamp,flow/eco.tcl flow/clock_eco.tcl flow/eco_route.tcl flow/eco_unroute.tcl flow/repair.tcl $(wildcard constraints/*.sdc) $<,design|kit|place|cts|grt|route|eco)
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD)/route --only parasitics --out $(@D)/extracted -j $(NUM_THREADS) > $(@D)/extracted.log 2>&1 || { tail -20 $(@D)/extracted.log; exit 1; }

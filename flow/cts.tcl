@@ -281,11 +281,14 @@ proc node_load {location entries level levels} {
   expr {$pins + $cts_tree_steiner_share * $length / $dbu * $tree_wire_cap}
 }
 
-# The heaviest group is halved while its buffer would carry more than the load limit and
-# the parent has room, so the parent gets one more child rather than the tree another
-# level. Below the second level there is always room.
+# The heaviest group is halved while its buffer would carry more than the load limit, so
+# the parent gets one more child rather than the tree another level. A split stops where
+# the parent itself would pass its own limit, or at the fanout limit below the first level.
+# The parents of the last level may carry more, since their long nets gain little from a
+# further child close to the others while a loaded last level slows every leaf below it.
 proc fit_groups {parent_location groups level levels} {
-  global cts_tree_max_load cts_tree_max_fanout
+  global cts_tree_max_load cts_tree_max_fanout cts_tree_max_parent_load cts_tree_max_last_parent_load
+  set parent_limit [expr {$level == $levels ? $cts_tree_max_last_parent_load : $cts_tree_max_parent_load}]
   set room [expr {$level == 2 ? $cts_tree_max_fanout : 1000000}]
   while {[llength $groups] < $room} {
     set heaviest -1
@@ -304,14 +307,30 @@ proc fit_groups {parent_location groups level levels} {
     if {$heaviest < 0} {
       break
     }
-    set groups [concat [lreplace $groups $heaviest $heaviest] [split_groups [lindex $groups $heaviest] 2]]
+    set split [concat [lreplace $groups $heaviest $heaviest] [split_groups [lindex $groups $heaviest] 2]]
+    if {$level > 2 && [parent_load $parent_location $split $level $levels] > $parent_limit} {
+      break
+    }
+    set groups $split
   }
   return $groups
 }
 
+# load of a parent at these child groups: their input pins and its share of the star
+proc parent_load {parent_location groups level levels} {
+  global dbu cts_tree_steiner_share tree_wire_cap tree_pin_cap
+  lassign $parent_location x y
+  set length 0
+  foreach group $groups {
+    lassign [node_location $parent_location $group $level $levels] gx gy
+    incr length [expr {abs($gx - $x) + abs($gy - $y)}]
+  }
+  expr {[llength $groups] * $tree_pin_cap + $cts_tree_steiner_share * $length / $dbu * $tree_wire_cap}
+}
+
 # one tree node: a buffer on the parent net for these leaves, then its children
 proc build_node {clock parent_net parent_location entries level} {
-  global block tree_master tree_levels tree_nodes tree_nets tree_outputs
+  global block tree_master tree_levels tree_nodes tree_nets tree_outputs leaf_names
   set levels [dict get $tree_levels $clock]
   lassign [node_location $parent_location $entries $level $levels] x y
   dict incr tree_nodes "$clock $level"
@@ -333,6 +352,7 @@ proc build_node {clock parent_net parent_location entries level} {
       $iterm connect $net
       set leaf [$iterm getInst]
       lappend outputs "[string map {\\ {}} [$leaf getName]]/[[[output_net_iterm $leaf] getMTerm] getName]"
+      dict set leaf_names [lindex $outputs end] [$leaf getName]
     }
   } else {
     set next [expr {$level + 1}]
@@ -348,12 +368,13 @@ proc build_node {clock parent_net parent_location entries level} {
 
 set tree_master [$db findMaster $cts_tree_buffer]
 set tree_wire_cap [lindex $place_clock_rc 1]
-set tree_pin_cap 0.0075
-set leaf_pin_cap 0.004
+set tree_pin_cap [get_property [lindex [get_lib_pins */$cts_tree_buffer/A] 0] capacitance]
+set leaf_pin_cap [get_property [lindex [get_lib_pins */$cts_gate_cell/CLK] 0] capacitance]
 set tree_levels $cts_tree_levels
 set tree_nodes [dict create]
 set tree_nets {}
 set tree_outputs [dict create]
+set leaf_names [dict create]
 foreach {clock mux} $cts_roots {
   set mux_inst [$block findInst $mux]
   set root_net [output_net $mux_inst]
@@ -435,6 +456,9 @@ proc pad_node {name count} {
   global block db cts_balance_pad_cell
   set inst [$block findInst $name]
   set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
   set net [$input getNet]
   set location [$inst getLocation]
   $input disconnect
@@ -490,6 +514,27 @@ foreach {clock mux} $cts_roots {
       size_rounds $short $target
     }
   }
+
+  # Leaf cells differ in delay by type and load, a clock gate taking about 0.15 ns more
+  # than a buffer, so each leaf that ends early gets its own padding too.
+  estimate_parasitics -placement
+  set leaf_pads {}
+  dict for {name record} $tree_outputs {
+    lassign $record node_clock node_level outputs
+    if {$node_clock eq $clock && $node_level == [dict get $tree_levels $clock]} {
+      foreach output $outputs {
+        set count [expr {int(($target - [latest_output [list $output]]) / $cts_balance_pad_step)}]
+        if {$count > 0} {
+          lappend leaf_pads [dict get $leaf_names $output] $count
+        }
+      }
+    }
+  }
+  foreach {name count} $leaf_pads {
+    pad_node $name $count
+    incr padded $count
+  }
+
   estimate_parasitics -placement
   set outputs {}
   dict for {name record} $tree_outputs {

@@ -26,6 +26,10 @@ foreach {layer resistance capacitance} $place_layer_rc {
 }
 set_wire_rc -signal -resistance [lindex $place_signal_rc 0] -capacitance [lindex $place_signal_rc 1]
 set_wire_rc -clock -resistance [lindex $place_clock_rc 0] -capacitance [lindex $place_clock_rc 1]
+# The estimator sets itself up on its first whole-design run. Estimating single nets
+# before that crashed it (signal 11 in computeAverageCutResistance), so it runs once here,
+# and each mode's SPEF then replaces its figures.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 set_dont_use $kit_dont_use
 set_routing_layers -signal [join $kit_routing_layers -] -clock [join $place_clock_layers -]
@@ -148,20 +152,20 @@ proc violators {kind} {
   lsort -unique [regexp -all -inline -line {^\S+(?=[ \t].*VIOLATED)} $text]
 }
 
-# Shift mode hold
-# Shift times the cross-domain paths that scan_clk clocks from one pin, so its hold misses
-# are mended first, while every net still has its extracted parasitics.
 set original_pins [net_pins]
-set original_cells {}
-foreach inst [$block getInsts] {
-  dict set original_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+proc cell_records {} {
+  set records {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set records [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $records
 }
+set original_cells [cell_records]
 # A SPEF from another database leaves pins on the wrong nets.
-set mismatches [load_mode shift]
+set mismatches [load_mode func]
 if {$mismatches > 0} {
   error "eco: $spef_dir does not match $odb_in ($mismatches warnings from read_spef)"
 }
-report_mode "shift before"
 remove_fillers
 
 # Incremental global routing
@@ -176,6 +180,16 @@ foreach {layer adjustment} $grt_layer_adjustments {
 }
 global_route -start_incremental
 
+# Clock trees
+report_mode "clock before"
+source flow/clock_eco.tcl
+set original_cells [cell_records]
+
+# Shift mode hold
+# Shift times the cross-domain paths that scan_clk clocks from one pin, so its hold misses
+# are mended first.
+load_mode shift
+report_mode "shift before"
 repair_timing -hold -hold_margin $eco_hold_margin
 report_mode "shift after"
 
@@ -185,7 +199,9 @@ report_mode "shift after"
 load_mode func
 report_mode "func before"
 source flow/repair.tcl
-repair_design_all_nets
+# The repair aims inside the limits by the margin that a new extraction has been seen to
+# add to the nets it changes.
+repair_design_all_nets -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # Routed nets that still break a limit run far from the straight line between their pins,
 # which the repair's estimate does not see. Each gets a strong buffer at its driver.

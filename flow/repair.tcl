@@ -2,7 +2,7 @@
 # Inputs held by case analysis (scan_en and scan_mode in func) are constants to the
 # timer, so repair_design would pass over their nets and the clock-gate enables behind
 # them. The case analysis is lifted for the repair and put back after it.
-proc repair_design_all_nets {} {
+proc repair_design_all_nets {args} {
   set held {}
   foreach port [all_inputs] {
     set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
@@ -11,7 +11,7 @@ proc repair_design_all_nets {} {
       unset_case_analysis $port
     }
   }
-  repair_design
+  repair_design {*}$args
   foreach {port value} $held {
     set_case_analysis $value $port
   }

@@ -103,28 +103,30 @@ set place_clock_cells {
 # cts
 set cts_roots {clk_core u_occ_core.u_mux.u_cell clk_smp u_occ_smp.u_mux.u_cell clk_cfg u_cfg_clkmux.u_cell}
 set cts_buffered_ports {clk_core clk_smp clk_cfg scan_clk}
-set cts_port_buffer sky130_fd_sc_hd__clkbuf_8
+set cts_port_buffer sky130_fd_sc_hd__buf_8
 set cts_fixed_cells {u_occ_core.u_gate.u_cell u_occ_core.u_mux.u_cell u_occ_smp.u_gate.u_cell u_occ_smp.u_mux.u_cell u_cfg_clkmux.u_cell}
 set cts_gate_cell sky130_fd_sc_hd__sdlclkp_4
-set cts_cluster_buffer sky130_fd_sc_hd__clkbuf_8
-set cts_cluster_size 14
-set cts_cluster_span 70.0
+set cts_cluster_buffer sky130_fd_sc_hd__buf_8
+set cts_cluster_size 10
+set cts_cluster_span 60.0
 # buffer levels from each mux to its leaf cells, leaf cells per last-level buffer
-set cts_tree_buffer sky130_fd_sc_hd__clkbuf_16
-set cts_tree_levels {clk_core 4 clk_smp 4 clk_cfg 4}
+set cts_tree_buffer sky130_fd_sc_hd__buf_12
+set cts_tree_levels {clk_core 5 clk_smp 4 clk_cfg 4}
 set cts_tree_leaf_fanout 10
 set cts_tree_max_fanout 6
 # pF per buffer, and the share of the star length that a Steiner route takes
-set cts_tree_max_load 0.25
+set cts_tree_max_load 0.20
+set cts_tree_max_parent_load 0.20
+set cts_tree_max_last_parent_load 0.50
 set cts_tree_steiner_share 0.75
 # smaller buffers for early branches in order, the window in ns and the slew they may reach
-set cts_balance_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
+set cts_balance_buffers {sky130_fd_sc_hd__buf_8}
 set cts_balance_window 0.10
-set cts_balance_max_slew 0.70
+set cts_balance_max_slew 0.40
 set cts_balance_rounds 10
 # padding for branches that no size slows enough, and the delay it is counted at in ns
 set cts_balance_pad_cell sky130_fd_sc_hd__clkbuf_2
-set cts_balance_pad_step 0.35
+set cts_balance_pad_step 0.30
 # a clock balanced to the latest leaf of another
 set cts_balance_follow {clk_cfg clk_core}
 set cts_tree_macro_clearance 8.0
@@ -157,3 +159,12 @@ set eco_corners {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
 set eco_setup_margin 0.05
 set eco_hold_margin 0.10
 set eco_drive_buffer sky130_fd_sc_hd__buf_8
+# percent inside the slew and capacitance limits
+set eco_slew_margin 15
+set eco_cap_margin 10
+# clock balance on the extraction: slew that sends a tree buffer back to full size, and
+# the lateness in ns below which a branch is left as it is
+set eco_clock_max_slew 0.45
+set eco_clock_window 0.10
+# antenna diodes that the route stage hangs on clock nets, which are not clock sinks
+set eco_diode_cell sky130_fd_sc_hd__diode_2
