@@ -26,10 +26,6 @@ foreach {layer resistance capacitance} $place_layer_rc {
 }
 set_wire_rc -signal -resistance [lindex $place_signal_rc 0] -capacitance [lindex $place_signal_rc 1]
 set_wire_rc -clock -resistance [lindex $place_clock_rc 0] -capacitance [lindex $place_clock_rc 1]
-# The estimator sets itself up on its first whole-design run. Estimating single nets
-# before that crashed it (signal 11 in computeAverageCutResistance), so it runs once here,
-# and each mode's SPEF then replaces its figures.
-estimate_parasitics -placement
 set ::clock_tree_built 1
 set_dont_use $kit_dont_use
 set_routing_layers -signal [join $kit_routing_layers -] -clock [join $place_clock_layers -]
@@ -162,10 +158,11 @@ proc cell_records {} {
 }
 set original_cells [cell_records]
 # A SPEF from another database leaves pins on the wrong nets.
-set mismatches [load_mode func]
+set mismatches [load_mode shift]
 if {$mismatches > 0} {
   error "eco: $spef_dir does not match $odb_in ($mismatches warnings from read_spef)"
 }
+report_mode "shift before"
 remove_fillers
 
 # Incremental global routing
@@ -180,16 +177,23 @@ foreach {layer adjustment} $grt_layer_adjustments {
 }
 global_route -start_incremental
 
+# Shift mode hold
+# Shift times the cross-domain paths that scan_clk clocks from one pin, so its hold misses
+# are mended first, while every net still has its extracted parasitics. The estimator
+# that later modes need for the changed nets also sets itself up in this repair: estimating
+# single nets before any repair had run crashed it (signal 11 in computeAverageCutResistance).
+repair_timing -hold -hold_margin $eco_hold_margin
+report_mode "shift after"
+
 # Clock trees
+load_mode func
 report_mode "clock before"
 source flow/clock_eco.tcl
 set original_cells [cell_records]
 
-# Shift mode hold
-# Shift times the cross-domain paths that scan_clk clocks from one pin, so its hold misses
-# are mended first.
+# The pads move every clock arrival, so shift mode hold is repaired again.
 load_mode shift
-report_mode "shift before"
+report_mode "shift padded"
 repair_timing -hold -hold_margin $eco_hold_margin
 report_mode "shift after"
 
