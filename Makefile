@@ -177,12 +177,16 @@ release_views: $(BUILD)/handoff/SHA256SUMS
 	cd views && sha256sum -c --quiet --ignore-missing $(abspath $(BUILD))/handoff/SHA256SUMS
 
 # the project's own checks on the final design, with the parasitics of the last sign-off run
+# Every check runs, and the target fails at the end if any of them failed.
 checks: $(BUILD)/final/$(TOP).odb
-	scripts/clock_tree.sh $< $(BUILD)/signoff/$(TOP)/parasitics $(BUILD)/checks/clock_tree
-	python3 scripts/scan_chains.py $(BUILD)/final/$(TOP).v
-	SCAN_SHIFT_BUILD=$(BUILD)/checks/scan_shift scripts/scan_shift.sh $(BUILD)/final/$(TOP).v
-	OCC_CAPTURE_BUILD=$(BUILD)/checks/occ_capture scripts/occ_capture.sh $(BUILD)/final/$(TOP).v $< $(BUILD)/signoff/$(TOP)/parasitics
-	scripts/four_state_reset.sh
+	@failed=; \
+	scripts/clock_tree.sh $< $(BUILD)/signoff/$(TOP)/parasitics $(BUILD)/checks/clock_tree || failed="$$failed clock_tree"; \
+	python3 scripts/scan_chains.py $(BUILD)/final/$(TOP).v || failed="$$failed scan_chains"; \
+	SCAN_SHIFT_BUILD=$(BUILD)/checks/scan_shift scripts/scan_shift.sh $(BUILD)/final/$(TOP).v || failed="$$failed scan_shift"; \
+	OCC_CAPTURE_BUILD=$(BUILD)/checks/occ_capture scripts/occ_capture.sh $(BUILD)/final/$(TOP).v $< $(BUILD)/signoff/$(TOP)/parasitics || failed="$$failed occ_capture"; \
+	scripts/four_state_reset.sh || failed="$$failed four_state"; \
+	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "CHECKS PASS"
 
 # IR feed points where the assumed SoC met5 grid crosses the met4 straps
 power_sources: $(BUILD)/pdn/$(TOP).odb

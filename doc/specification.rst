@@ -218,6 +218,13 @@ With AMP = 2,047 and comb 2 the output has an RMS of about 190 LSB, so typical
 PRS symbols use a quarter of the 12-bit range and leave 20 dB of headroom for
 peaks.
 
+The IFFT datapath and both delay-line macros run on a gated copy of ``clk_core``
+that is enabled while bins arrive and while the pipeline still holds a build's
+data. Between builds, and from reset to the first request, the delay lines see
+no clock edge. The state they hold then is never read, since every build
+restarts the pipeline, so the gate changes no output and saves the macros' clock
+power.
+
 Cyclic prefix and output
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -636,61 +643,115 @@ Clock plan
 ----------
 
 The four clocks enter at the south edge's west end, beside the SoC clock
-controller. Each clock pin has a clkbuf_8 beside it, and the OCCs, their
-controllers and the ``clk_cfg`` mux sit next to those buffers. The farthest sinks
-are the read clocks of ``u_ram_l2b`` and ``u_ram_l3b`` in the northeast, about
-5.1 mm away by Manhattan distance. With the wire capacitance that extraction
-shows (0.17 to 0.19 fF/um, runs/wire_rc_01.rst) a clkbuf_16 stage takes about
-0.45 ns at ss_100C_1v60 when it drives 0.25 pF, so the tree has room for only a
-few stages between the OCC and the registers.
+controller. Each clock pin has a buf_8 beside it, and the OCCs, their controllers
+and the ``clk_cfg`` mux sit next to those buffers. The farthest sinks are the read
+clocks of ``u_ram_l2b`` and ``u_ram_l3b`` in the northeast, about 4.6 mm from the
+``clk_smp`` mux by Manhattan distance, while most ``clk_core`` and ``clk_cfg``
+registers lie in the west half within 3.6 mm of their mux.
 
 Each tree is built by the flow's own script in three parts.
 
 - Every register and macro clock pin hangs one cell below the tree. That cell is a
-  clone of the register's own clock gate, with the enable shared, or a clock buffer
-  where the register has no gate. A cluster holds at most 14 registers within
-  70 um, or one macro clock pin, so no leaf net needs a tree of its own.
-- Four levels of clkbuf_16 run from each mux to those cells. The first stands
-  beside the mux. Every node splits its leaf cells into groups by bisection at the
-  median of the longer side, and places one buffer per group a fraction 1/(levels
-  left) of the way from itself to the group's centre, so a branch to the northeast
-  covers the distance in long steps and the last level lands among its leaves. The
-  heaviest group is halved while its buffer would drive more than 0.25 pF, up to
-  six children for the first buffer and without limit below it. The tree nets are
-  the only clock nets for the router. They run on met3 and met4 under a
-  double-width, double-spacing rule, while the leaf nets reach the register pins
-  as ordinary nets.
+  clone of the register's own clock gate, with the enable shared, or a buf_8 where
+  the register has no gate. A cluster holds at most 10 registers within 60 um, or
+  one macro clock pin, so that a leaf net stays under about 40 fF and its edge
+  under 150 ps at tt_025C_1v80.
+- Levels of buf_12 run from each mux to those cells, five for ``clk_core`` and four
+  for ``clk_smp`` and ``clk_cfg``. The first stands beside the mux. Every node splits
+  its leaf cells into groups by bisection at the median of the longer side, and
+  places one buffer per group a fraction 1/(levels left) of the way from itself to
+  the group's centre, so a far branch covers its distance in long steps and the
+  last level lands among its leaves. A group is halved while its buffer would drive
+  more than 0.20 pF, as long as its parent stays under 0.20 pF (0.50 pF for the
+  parents of the last level, whose own nets are long and gain little from one more
+  child nearby). The first buffer takes at most six children. The tree nets are the
+  only clock nets for the router and run on met3 and met4 with the default width
+  and spacing, while the leaf nets reach the register pins as ordinary nets.
 - A balancing pass times the trees on placement parasitics and slows every branch
   whose latest leaf is more than 0.1 ns ahead of its clock's latest, level by level
-  from the top: first with smaller buffers, down to clkdlybuf4s50_2 as long as the
-  slew stays under 0.7 ns, then with clkbuf_2 cells in front. The ``clk_cfg`` tree
-  is balanced to the latest ``clk_core`` leaf, because the two clocks are timed as
-  synchronous and ``scan_clk`` drives both trees in shift.
+  from the top and then leaf by leaf: first by one size down to buf_8, as long as
+  the edge stays under 0.40 ns, then with clkbuf_2 pads in front, each counted at
+  0.30 ns. No node is sized below buf_8, because a small buffer on a long net gives
+  a slow edge that slows the next level too and grows further on extraction. The
+  ``clk_cfg`` tree is balanced to the latest ``clk_core`` leaf, because the two
+  clocks are timed as synchronous and ``scan_clk`` drives both trees in shift.
 
-.. list-table:: Clock path to u_cpr.read_word[7] at ss_100C_1v60, placement parasitics (run cts_06)
+The ECO repeats the balance on the sign-off extraction of the routed design
+(``flow/clock_eco.tcl``). It sends any tree buffer that was sized down and shows an
+edge over 0.45 ns back to buf_12, and pads every branch and leaf whose latest sink
+ends more than 0.1 ns early, from the top down. The pads' nets are routed with the
+ECO's other changes.
+
+Clock budget
+~~~~~~~~~~~~
+
+The parts of a clock path take these delays at ss_100C_1v60 with the 5% late
+derate that ``scripts/clock_tree.sh`` counts. The cell figures come from the
+kit's Liberty at the loads and input edges given, and the wire figures from the
+extraction of signoff_04 (runs/clock_01_paths.rst), where the tree nets on met3
+and met4 carry 0.18 to 0.20 fF/um and take 0.01 to 0.06 ns between a driver and
+its loads.
+
+.. list-table:: Clock path budget at ss_100C_1v60 with derate
    :header-rows: 1
 
    * - part
+     - load, input edge
      - delay (ns)
-   * - clock pin and port buffer
-     - 0.32
-   * - OCC gate and mux
-     - 0.57
-   * - four tree levels
-     - 2.59
-   * - cluster buffer
+     - output edge (ns)
+   * - clock pin (the SDC's buf_2 driver)
+     - 20 fF
+     - 0.08
+     - 0.11
+   * - port buffer, buf_8
+     - 25 fF, 0.11 ns
+     - 0.22
+     - 0.09
+   * - OCC gate, sdlclkp_4
+     - 6 fF, 0.09 ns
+     - 0.31
+     - 0.08
+   * - OCC mux, mux2_4
+     - 11 fF, 0.08 ns
      - 0.33
-   * - sum, early edge without derate
-     - 3.81
-   * - latest edge with the 5% derate, as ``scripts/clock_tree.sh`` measures it
-     - 4.21
+     - 0.11
+   * - tree level, buf_12, local (about 400 um of wire)
+     - 0.10 pF, 0.35 ns
+     - 0.41
+     - 0.20
+   * - tree level, buf_12, long stride (about 1 mm)
+     - 0.20 pF, 0.35 ns
+     - 0.54
+     - 0.36
+   * - leaf clock gate, sdlclkp_4
+     - 30 fF, 0.35 ns
+     - 0.51
+     - 0.18
+   * - leaf buffer, buf_8
+     - 30 fF, 0.35 ns
+     - 0.32
+     - 0.10
+   * - pad, clkbuf_2
+     - 9 fF, 0.35 ns
+     - 0.34
+     - 0.10
 
-The 4.0 ns cap is met at tt_025C_1v80 (2.39 ns) and ff_n40C_1v95 (1.64 ns) but
-not at ss, where cts_06 gives 4.10 ns for ``clk_core``, 4.21 ns for ``clk_smp``
-and 4.10 ns for ``clk_cfg``, with 0.42, 0.44 and 0.33 ns of skew. Each tree level
-costs 0.5 to 0.85 ns at ss, and five levels were slower than four, so the cap
-would need a faster OCC path or fewer, stronger levels than sky130hd's largest
-clock buffer allows.
+The front end up to the first tree buffer takes 0.94 ns for ``clk_core`` and
+``clk_smp`` and 0.63 ns for ``clk_cfg``, which has no OCC gate, and the leaf gate
+0.51 ns. ``clk_core``'s five levels, three of them long strides and two local,
+add 2.44 ns and 0.15 ns of wire, so its latest sink lands near 4.0 ns. The four
+levels of ``clk_smp`` must cover 4.6 mm to the east, so its strides there run about
+1.5 mm (0.3 pF) at about 0.65 ns each, and its latest sink lands at 4.1 to 4.2 ns. The 4.0 ns cap therefore
+leaves no margin at ss, while tt_025C_1v80 and ff_n40C_1v95 take about 55% and 35%
+of these delays and meet it.
+
+We hold tree nodes to 0.40 ns edges on placement estimates and 0.45 ns on the
+extraction, well inside the 0.75 ns limit, because each 0.1 ns of input edge adds
+about 0.04 ns to the next level. Register clock pins are held to 150 ps at
+tt_025C_1v80, about 0.25 ns at ss, through the leaf clusters. Skew follows from the
+pad step: after the balance every branch ends within one pad (0.30 ns at ss) of its
+clock's latest sink, which keeps the skew within 0.6 ns at each corner as long as
+the pads track the other cells over the corners.
 
 In shift mode ``scan_clk`` reaches every tree through its mux, so hold between the
 leaves of different trees is repaired in a pass of its own with the shift

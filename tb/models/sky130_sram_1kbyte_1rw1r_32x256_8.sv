@@ -7,7 +7,9 @@ package sram_clock_probe;
   longint edges;
 endpackage
 
-module sky130_sram_1kbyte_1rw1r_32x256_8 (
+module sky130_sram_1kbyte_1rw1r_32x256_8
+  import sram_clock_probe::*;
+(
   input  logic        clk0,
   input  logic        csb0,
   input  logic        web0,
@@ -62,7 +64,7 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
 
   // input registers, output undefined after the hold time
   always @(posedge clk0) begin
-    sram_clock_probe::edges++;
+    edges = edges + 1;
     csb0_q   <= csb0;
     web0_q   <= web0;
     wmask0_q <= wmask0;
