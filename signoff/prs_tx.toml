@@ -162,3 +162,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces the flops with scan flops and stitches the eight chains after synthesis"
 
+# Released hand-off views, committed by make release_views from the hand-off build
+[[rebuilt]]
+committed = "views/prs_tx.lef"
+built = "build/handoff/prs_tx.lef"
+
+[[rebuilt]]
+committed = "views/prs_tx_pins.csv"
+built = "build/handoff/prs_tx_pins.csv"
+
+[[rebuilt]]
+committed = "views/prs_tx_*.lib"
+built = "build/handoff/prs_tx_*.lib"
