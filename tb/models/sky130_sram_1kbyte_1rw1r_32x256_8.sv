@@ -7,9 +7,7 @@ package sram_clock_probe;
   longint edges;
 endpackage
 
-module sky130_sram_1kbyte_1rw1r_32x256_8
-  import sram_clock_probe::*;
-(
+module sky130_sram_1kbyte_1rw1r_32x256_8 (
   input  logic        clk0,
   input  logic        csb0,
   input  logic        web0,
@@ -22,6 +20,8 @@ module sky130_sram_1kbyte_1rw1r_32x256_8
   input  logic [7:0]  addr1,
   output logic [31:0] dout1
 );
+
+  import sram_clock_probe::*;
 
   localparam realtime READ_DELAY = 3.0;
   localparam realtime HOLD = 1.0;
