@@ -9,9 +9,9 @@ enter at the southwest corner, the AXI4-Lite slave and the PTP reference face
 west, the sample bus and the synthesizer control face east, and the scan ports
 sit on the south edge.
 
-The figures in these notes come from route_05 with its ECO eco_07 and the
-extraction of the sign-off run signoff_04 (runs/signoff_04.rst), the current
-best layout. That layout is not signed off, and the Open items section lists
+The figures in these notes come from route_06 with its ECO eco_08 and the
+extraction of its hand-off build (runs/signoff_05.rst), the current best
+layout. That layout is not signed off, and the Open items section lists
 what is missing. Figures that pass through an SRAM rest on its typical-only
 view and are estimates.
 
@@ -158,7 +158,7 @@ flip-flops and SRAMs behind the clock control, as ``scripts/clock_tree.sh``
 measures it: latest edge with the 5% late derate, and a buf_2 driving the pin.
 ``scan_clk`` is measured in ``shift``, the others in ``func``.
 
-.. list-table:: Clock insertion in ns, route_05 with eco_07, signoff_04 extraction
+.. list-table:: Clock insertion in ns, route_06 with eco_08, extracted
    :header-rows: 1
 
    * - corner
@@ -167,20 +167,20 @@ measures it: latest edge with the 5% late derate, and a buf_2 driving the pin.
      - ``clk_cfg``
      - ``scan_clk``
    * - ss_100C_1v60
-     - 3.523 / 3.849 / 4.532
-     - 3.825 / 4.092 / 4.416
-     - 3.650 / 4.051 / 4.239
-     - 3.185 / 3.587 / 4.259
+     - 3.799 / 3.983 / 4.383
+     - 4.059 / 4.255 / 4.494
+     - 3.881 / 4.047 / 4.217
+     - 3.457 / 3.706 / 4.224
    * - tt_025C_1v80
-     - 1.894 / 2.069 / 2.449
-     - 2.059 / 2.213 / 2.394
-     - 1.977 / 2.172 / 2.268
-     - 1.730 / 1.945 / 2.285
+     - 2.020 / 2.122 / 2.350
+     - 2.175 / 2.281 / 2.421
+     - 2.091 / 2.175 / 2.267
+     - 1.855 / 1.994 / 2.272
    * - ff_n40C_1v95
-     - 1.250 / 1.352 / 1.584
-     - 1.342 / 1.438 / 1.554
-     - 1.290 / 1.406 / 1.470
-     - 1.147 / 1.272 / 1.480
+     - 1.317 / 1.381 / 1.509
+     - 1.399 / 1.475 / 1.551
+     - 1.367 / 1.419 / 1.486
+     - 1.214 / 1.300 / 1.490
 
 The specification's limit is 4.0 ns, which ss misses (see Open items). The
 Liberty models carry the same trees without on-chip variation and with an ideal
@@ -201,23 +201,23 @@ models belongs to the OCC controller flops beside the pins.
      - ``scan_clk`` in ``shift``
      - ``scan_clk`` in ``capture``
    * - ss_100C_1v60
-     - 3.572
-     - 3.776
-     - 3.755
-     - 3.331
-     - 3.793
+     - 3.673
+     - 3.899
+     - 3.723
+     - 3.424
+     - 3.757
    * - tt_025C_1v80
-     - 1.921
-     - 2.043
-     - 2.014
-     - 1.807
-     - 2.035
+     - 1.956
+     - 2.088
+     - 2.001
+     - 1.841
+     - 2.020
    * - ff_n40C_1v95
-     - 1.256
-     - 1.328
-     - 1.304
-     - 1.183
-     - 1.317
+     - 1.274
+     - 1.351
+     - 1.307
+     - 1.202
+     - 1.319
 
 The SoC balances its own registers on these interfaces to the block's mean
 insertion, since the port budgets assume that its launching and capturing
@@ -230,9 +230,9 @@ The budgets count from the mean clock arrival at the block's registers. In the
 hand-off SDC they count from the clock pin instead, because the SoC cannot name
 the block's registers: each input delay is raised and each output delay lowered
 by the budget reference of its corner. For example, at ss_100C_1v60 the ``ptp_``
-inputs may arrive 7.0 + 3.572 = 10.572 ns after the ``clk_core`` edge at the pin,
-and the ``tx_`` outputs have an output delay of 6.5 - 3.776 = 2.724 ns against
-``clk_smp``. The minimum delays become 3.572 ns and -3.776 ns alike.
+inputs may arrive 7.0 + 3.673 = 10.673 ns after the ``clk_core`` edge at the pin,
+and the ``tx_`` outputs have an output delay of 6.5 - 3.899 = 2.601 ns against
+``clk_smp``. The minimum delays become 3.673 ns and -3.899 ns alike.
 
 .. list-table::
    :header-rows: 1
