@@ -75,15 +75,17 @@ First review
      - The 4.0 ns insertion cap fails with a stock tree from the southwest
        corner: 1.37 ns before the trunk plus about 3.2 ns of buffered trunk.
      - serious
-     - One cloned clock gate or buffer per cluster of registers, and a tree of
-       four clkbuf_16 levels per clock, built by the flow, whose levels step toward
-       their leaves from the mux, with a load limit and a balancing pass. The
-       first fix, a hand trunk with the tree builder below it, missed by 1.7 ns
-       once extracted.
-     - ``scripts/clock_tree.sh`` at every corner. With the hand trunk, route_02
-       extracted: 5.68 ns at ss_100C_1v60. With the flow's own trees, run cts_06 on
-       placement parasitics: 4.09 to 4.21 ns at ss, still over; tt and ff hold
-       (runs/cts_01_structure.rst, runs/cts_02_own_tree.rst)
+     - One cloned clock gate or buffer per cluster of ten registers, and a tree
+       of buf_12 levels per clock (five for clk_core), built by the flow, whose
+       levels step toward their leaves from the mux, with a load limit on every
+       level, no node sized below buf_8, padding for early branches and leaves,
+       and the same balance repeated in the ECO on the extraction. Earlier
+       designs, a hand trunk with the tree builder below it and a clkbuf_16 tree
+       balanced by sizing down, missed by 1.7 and 0.5 ns once extracted.
+     - ``scripts/clock_tree.sh`` at every corner on the extraction. route_06
+       with eco_08: skew 0.583 and 0.435 ns at ss, within 0.6 ns at every
+       corner; insertion 4.22 to 4.49 ns at ss, still over, tt and ff within
+       (runs/clock_01_paths.rst, runs/clock_02_tree.rst)
    * - R8
      - The logic budget per stage left out clock-to-output and setup, so nine
        full adders missed by about 0.2 ns.

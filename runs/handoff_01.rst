@@ -153,5 +153,23 @@ Not checked
 The reset pins' arcs (setup arcs of the reset synchronisers) are in the models but not
 compared, since they belong to no interface. The GDS was not rebuilt, and no view was read by a
 tool other than OpenROAD and OpenSTA. The SRAM arcs inside the block rest on the typical-only
-view. The design is being routed again, so these views and figures hold for route_05 with
-eco_07 only.
+view. The figures above hold for route_05 with eco_07.
+
+Views of route_06 with eco_08
+-----------------------------
+
+``make handoff release_views`` on the final database of route_06 with eco_08 wrote the views
+that are now committed in ``views/``, and a clean clone built the same files byte for byte. The
+check ran again on them and passed (``LIBERTY CHECK PASS: 0 failures``), with the latest
+clock-to-output within 14.7 ps of the flat block and setup and hold equal. Its ss rows for
+``func``, as setup, hold and clock-to-output (model / flat / flat with derate, ns):
+
+.. code-block:: text
+
+  func     s_axi_     clk_cfg     416  5.518 / 5.518 / 6.150    2.251 / 2.251 / 2.508    5.869 / 5.873 / 6.166    4.759 / 4.762 / 4.524      6.3 ps
+  func     ptp_       clk_core     36  -0.925 / -0.925 / -0.634 2.262 / 2.262 / 2.507    none                     none                       0.0 ps
+  func     tx_        clk_smp     108  none                     none                     7.906 / 7.910 / 8.306    5.009 / 5.011 / 4.761      6.3 ps
+  func     syn_       clk_smp     100  none                     none                     11.078 / 11.083 / 11.637 10.059 / 10.060 / 9.557   14.7 ps
+
+signoff_05's rebuilt check compared the committed LEF, pin order and nine Liberty models with
+the rebuilt ones and passed (11 of 11).

@@ -35,3 +35,8 @@ grt_06,fe637f4,grt,,3251243,49,0.056,0.000,0.073,4.269,+0.089 (ff),361 in the la
 route_05,fe637f4,route,,,,,,,,,361 at grt,0 router; 0 antenna in OpenROAD's check,route_05.rst
 eco_07,fe637f4 on route_05,eco,,,,0.349 (own estimate on the extraction),0.000,,,+0.057 (ff shift; own estimate),none in the check after the incremental route,0 router; 0 antenna in OpenROAD's check,route_05.rst
 signoff_04,65aa64c on route_05 with eco_07 (flow fe637f4),signoff (whole),48552,537098,48.65,0.349,0.000,,,+0.067 (ff shift),361 at grt,0 DRC; LVS clean; 0 antenna,signoff_04.rst
+cts_08,d0e5399,cts,,3260659,49,0.083,0.000,0.455,4.566,+0.085 (clk_core min),,not routed,clock_02_tree.rst
+grt_07,d0e5399,grt,,3266472,49,0.034,0.000,0.287,4.539,+0.094 (clk_core min),222 in the layer table,not routed,clock_02_tree.rst
+route_06,d0e5399,route,,,,,,,,,222 at grt,0 router; 0 antenna in OpenROAD's check,clock_02_tree.rst
+eco_08,2688a4b on route_06,eco,,,,0.193 (own estimate on the extraction),0.000,,,+0.100 (ff; own estimate),none in the check after the incremental route,0 router; 0 antenna in OpenROAD's check,clock_02_tree.rst
+signoff_05,1feab27 on route_06 with eco_08 (flow d0e5399 through routing),signoff (whole),50131,555370,48.92,0.302,0.000,,,+0.065 (ff shift),222 at grt,0 DRC; LVS clean; 0 antenna,signoff_05.rst
