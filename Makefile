@@ -37,7 +37,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: power_sources all synth floorplan pdn place cts hold grt route eco final gds handoff signoff checks check_floorplan model bench four_state early ci clean FORCE
+.PHONY: power_sources all synth floorplan pdn place cts hold grt route eco eco2 final gds handoff signoff checks check_floorplan model bench four_state early ci clean FORCE
 all: place
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -49,6 +49,7 @@ hold: $(BUILD)/hold/$(TOP).odb
 grt: $(BUILD)/grt/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
 eco: $(BUILD)/eco/$(TOP).odb
+eco2: $(BUILD)/eco2/$(TOP).odb
 final: $(BUILD)/final/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
 handoff: $(BUILD)/handoff/SHA256SUMS $(BUILD)/final/$(TOP).gds
@@ -138,12 +139,12 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 # nets that it names lose their wires in the saved database and the route runs again,
 # five attempts at most.
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
-	$(call stamp,flow/eco.tcl flow/clock_eco.tcl flow/eco_route.tcl flow/eco_unroute.tcl flow/repair.tcl $(wildcard constraints/*.sdc) $<,design|kit|place|cts|grt|route|eco)
+	$(call stamp,flow/eco.tcl flow/clock_eco.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/eco_unroute.tcl flow/repair.tcl $(wildcard constraints/*.sdc) $<,design|kit|place|cts|grt|route|eco)
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD)/route --only parasitics --out $(@D)/extracted -j $(NUM_THREADS) > $(@D)/extracted.log 2>&1 || { tail -20 $(@D)/extracted.log; exit 1; }
 	ECO_SPEF_DIR=$(@D)/extracted/parasitics $(TIMED) $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(@D)/eco.log; exit 1; }
-	@grep -E "^eco: " $(@D)/eco.log | tail -12
+	@grep -E "^eco: |^clock eco: " $(@D)/eco.log | tail -40
 	@rm -f $@; for attempt in 1 2 3 4 5; do \
 	  if $(OPENROAD) -log $(@D)/eco_route_$$attempt.log flow/eco_route.tcl > /dev/null; then \
 	    grep -E "^eco: " $(@D)/eco_route_$$attempt.log; exit 0; fi; \
@@ -153,8 +154,28 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
 	done; test -f $@ || { echo "eco: pins without access points after five attempts"; exit 1; }
 	PICTURE_DB=$@ PICTURE_PNG=$(@D)/$(TOP).png QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/picture.tcl > $(@D)/picture.log 2>&1
 
+# Second ECO round on the extraction of the first round's routed result: the clock balance
+# again without splits, and the electrical repair on the nets that the first round's
+# estimates missed
+$(BUILD)/eco2/inputs.sha: $(BUILD)/eco/$(TOP).odb FORCE
+	$(call stamp,flow/eco.tcl flow/clock_eco.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/eco_unroute.tcl flow/repair.tcl $(wildcard constraints/*.sdc) $<,design|kit|place|cts|grt|route|eco)
+
+$(BUILD)/eco2/$(TOP).odb: $(BUILD)/eco2/inputs.sha
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD)/eco --only parasitics --out $(@D)/extracted -j $(NUM_THREADS) > $(@D)/extracted.log 2>&1 || { tail -20 $(@D)/extracted.log; exit 1; }
+	ECO_ROUND=2 ECO_ODB_IN=$(BUILD)/eco/$(TOP).odb ECO_ODB_OUT=$(@D)/$(TOP)_grt.odb ECO_SPEF_DIR=$(@D)/extracted/parasitics \
+	  $(TIMED) $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(@D)/eco.log; exit 1; }
+	@grep -E "^eco: |^clock eco: " $(@D)/eco.log | tail -40
+	@rm -f $@; export ECO_ODB_IN=$(@D)/$(TOP)_grt.odb ECO_ODB_OUT=$@; for attempt in 1 2 3 4 5; do \
+	  if $(OPENROAD) -log $(@D)/eco_route_$$attempt.log flow/eco_route.tcl > /dev/null; then \
+	    grep -E "^eco: " $(@D)/eco_route_$$attempt.log; exit 0; fi; \
+	  test -s $(@D)/no_access.txt || { tail -20 $(@D)/eco_route_$$attempt.log; exit 1; }; \
+	  grep -E "^eco: " $(@D)/eco_route_$$attempt.log; \
+	  $(OPENROAD) -log $(@D)/eco_unroute_$$attempt.log flow/eco_unroute.tcl > /dev/null || { tail -20 $(@D)/eco_unroute_$$attempt.log; exit 1; }; \
+	done; test -f $@ || { echo "eco: pins without access points after five attempts"; exit 1; }
+	PICTURE_DB=$@ PICTURE_PNG=$(@D)/$(TOP).png QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/picture.tcl > $(@D)/picture.log 2>&1
+
 # final database, netlist and GDS
-$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(TOP).odb FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/eco2/$(TOP).odb FORCE
 	$(call stamp,flow/final.tcl $<,design|kit)
 
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
@@ -219,4 +240,4 @@ four_state:
 ci: model bench four_state place early check_floorplan
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/hold $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/handoff $(BUILD)/checks $(BUILD)/kit
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/hold $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/eco2 $(BUILD)/final $(BUILD)/handoff $(BUILD)/checks $(BUILD)/kit

@@ -6,6 +6,11 @@ if {![info exists ::env(ECO_SPEF_DIR)]} {
   error "eco: set ECO_SPEF_DIR to the folder of sign-off's SPEF files for $odb_in"
 }
 set spef_dir $::env(ECO_SPEF_DIR)
+# The first round works on the route stage's result, the second on the first round's
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round ni {1 2}} {
+  error "eco: ECO_ROUND is 1 or 2, not $eco_round"
+}
 set reports [file dirname $odb_out]
 file mkdir $reports
 
@@ -148,6 +153,45 @@ proc violators {kind} {
   lsort -unique [regexp -all -inline -line {^\S+(?=[ \t].*VIOLATED)} $text]
 }
 
+# Routed nets that still break a limit run far from the straight line between their pins,
+# which the repair's estimate does not see. Each gets a strong buffer at its driver. A net
+# whose driver has a violating input is passed over, since its edge follows from that
+# input's net.
+proc buffer_at_drivers {label} {
+  global eco_drive_buffer
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set violating [lsort -unique [concat [violators max_slew] [violators max_capacitance] [violators max_fanout]]]
+  set buffered {}
+  set inherited 0
+  foreach name $violating {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [set iterm [sta::sta_to_db_pin $pin]] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getName] in $buffered} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set follows 0
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && "[$driver getName]/[[$input getMTerm] getName]" in $violating} {
+          set follows 1
+        }
+      }
+      if {$follows} {
+        incr inherited
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell $eco_drive_buffer -location [list $x $y] \
+        -buffer_name eco_drive -net_name eco_drive_net
+      lappend buffered [$net getName]
+    }
+  }
+  puts "eco: [llength $buffered] nets buffered at their drivers $label, $inherited passed over behind a violating input"
+}
 set original_pins [net_pins]
 proc cell_records {} {
   set records {}
@@ -190,6 +234,8 @@ load_mode func
 report_mode "clock before"
 source flow/clock_eco.tcl
 set original_cells [cell_records]
+# the clock edits are the clock stage's from here on
+set clock_cells {}
 
 # The pads move every clock arrival, so shift mode hold is repaired again.
 load_mode shift
@@ -203,30 +249,18 @@ report_mode "shift after"
 load_mode func
 report_mode "func before"
 source flow/repair.tcl
+# In the second round the violators are read on the extraction of routed wires, so they
+# get their drive before the repair estimates anything.
+if {$eco_round == 2} {
+  buffer_at_drivers "on the extraction"
+  report_mode "func buffered"
+}
 # The repair aims inside the limits by the margin that a new extraction has been seen to
 # add to the nets it changes.
 repair_design_all_nets -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
-# Routed nets that still break a limit run far from the straight line between their pins,
-# which the repair's estimate does not see. Each gets a strong buffer at its driver.
-set micron [$block getDbUnitsPerMicron]
-set buffered {}
-foreach name [lsort -unique [concat [violators max_slew] [violators max_capacitance] [violators max_fanout]]] {
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || [set iterm [sta::sta_to_db_pin $pin]] eq "NULL"} continue
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [$net isDoNotTouch] || [$net getName] in $buffered} continue
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell $eco_drive_buffer -location [list $x $y] \
-      -buffer_name eco_drive -net_name eco_drive_net
-    lappend buffered [$net getName]
-  }
-}
-puts "eco: [llength $buffered] nets buffered at their drivers"
+# Nets that the repair could not mend on its estimates get drive too.
+buffer_at_drivers "after the repair"
 
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin

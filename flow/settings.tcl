@@ -162,9 +162,21 @@ set eco_drive_buffer sky130_fd_sc_hd__buf_8
 # percent inside the slew and capacitance limits
 set eco_slew_margin 15
 set eco_cap_margin 10
-# clock balance on the extraction: slew that sends a tree buffer back to full size, and
-# the lateness in ns below which a branch is left as it is
+# clock balance on the extraction (flow/clock_eco.tcl): the slew that sends a downsized
+# tree buffer back to full size; the window in ns below each clock's target that a branch
+# may end in, the lateness past it that is left alone, and how early a branch may stay
+# before a pad is put in even where it overshoots; a clkbuf_2 pad's delay in ns at the
+# head of a chain (plus the factor times its input edge) and further down a chain, the
+# edge it hands on, and the delay that a node gains per ns of slower input edge (the kit's
+# ss_100C_1v60 Liberty with the 5% derate)
 set eco_clock_max_slew 0.45
-set eco_clock_window 0.10
+set eco_clock_window 0.25
+set eco_clock_tolerance 0.03
+set eco_clock_must_pad 0.45
+set eco_clock_pad_delay 0.19
+set eco_clock_pad_slew_factor 0.42
+set eco_clock_chain_delay 0.20
+set eco_clock_pad_edge 0.09
+set eco_clock_node_slew_factor 0.40
 # antenna diodes that the route stage hangs on clock nets, which are not clock sinks
 set eco_diode_cell sky130_fd_sc_hd__diode_2
