@@ -78,14 +78,18 @@ First review
      - One cloned clock gate or buffer per cluster of ten registers, and a tree
        of buf_12 levels per clock (five for clk_core), built by the flow, whose
        levels step toward their leaves from the mux, with a load limit on every
-       level, no node sized below buf_8, padding for early branches and leaves,
-       and the same balance repeated in the ECO on the extraction. Earlier
+       level, no node sized below buf_8 and padding for early branches and
+       leaves; the ECO balances it again on the extraction in two rounds, taking
+       out pads that extraction turned into the latest branches. Earlier
        designs, a hand trunk with the tree builder below it and a clkbuf_16 tree
        balanced by sizing down, missed by 1.7 and 0.5 ns once extracted.
      - ``scripts/clock_tree.sh`` at every corner on the extraction. route_06
-       with eco_08: skew 0.583 and 0.435 ns at ss, within 0.6 ns at every
-       corner; insertion 4.22 to 4.49 ns at ss, still over, tt and ff within
-       (runs/clock_01_paths.rst, runs/clock_02_tree.rst)
+       with its two ECO rounds: skew 0.444 and 0.251 ns at ss, within 0.6 ns
+       at every corner; insertion 4.27 to 4.31 ns at ss, still over, tt and ff
+       within. Without pads the trees end at 4.08 and 4.29 ns, so the cap needs
+       a clock entry nearer the middle of the south edge
+       (runs/clock_01_paths.rst, runs/clock_02_tree.rst,
+       runs/clock_03_balance.rst)
    * - R8
      - The logic budget per stage left out clock-to-output and setup, so nine
        full adders missed by about 0.2 ns.

@@ -9,10 +9,11 @@ enter at the southwest corner, the AXI4-Lite slave and the PTP reference face
 west, the sample bus and the synthesizer control face east, and the scan ports
 sit on the south edge.
 
-The figures in these notes come from route_06 with its ECO eco_08 and the
-extraction of its hand-off build (runs/signoff_05.rst), the current best
-layout. That layout is not signed off, and the Open items section lists
-what is missing. Figures that pass through an SRAM rest on its typical-only
+The figures in these notes come from route_06 with its two ECO rounds
+(eco_09 and eco_10) and the extraction of its hand-off build
+(runs/signoff_06.rst), the current layout. It passes the whole sign-off
+run; the Open items section lists what the project's own checks still miss.
+Figures that pass through an SRAM rest on its typical-only
 view and are estimates.
 
 Views
@@ -158,7 +159,7 @@ flip-flops and SRAMs behind the clock control, as ``scripts/clock_tree.sh``
 measures it: latest edge with the 5% late derate, and a buf_2 driving the pin.
 ``scan_clk`` is measured in ``shift``, the others in ``func``.
 
-.. list-table:: Clock insertion in ns, route_06 with eco_08, extracted
+.. list-table:: Clock insertion in ns, route_06 with eco_09 and eco_10, extracted
    :header-rows: 1
 
    * - corner
@@ -167,20 +168,20 @@ measures it: latest edge with the 5% late derate, and a buf_2 driving the pin.
      - ``clk_cfg``
      - ``scan_clk``
    * - ss_100C_1v60
-     - 3.799 / 3.983 / 4.383
-     - 4.059 / 4.255 / 4.494
-     - 3.881 / 4.047 / 4.217
-     - 3.457 / 3.706 / 4.224
+     - 3.862 / 4.002 / 4.306
+     - 4.059 / 4.155 / 4.310
+     - 3.889 / 4.033 / 4.269
+     - 3.520 / 3.709 / 4.276
    * - tt_025C_1v80
-     - 2.020 / 2.122 / 2.350
-     - 2.175 / 2.281 / 2.421
-     - 2.091 / 2.175 / 2.267
-     - 1.855 / 1.994 / 2.272
+     - 2.049 / 2.131 / 2.273
+     - 2.148 / 2.223 / 2.322
+     - 2.094 / 2.167 / 2.279
+     - 1.884 / 1.994 / 2.284
    * - ff_n40C_1v95
-     - 1.317 / 1.381 / 1.509
-     - 1.399 / 1.475 / 1.551
-     - 1.367 / 1.419 / 1.486
-     - 1.214 / 1.300 / 1.490
+     - 1.318 / 1.385 / 1.453
+     - 1.376 / 1.436 / 1.499
+     - 1.364 / 1.413 / 1.479
+     - 1.214 / 1.298 / 1.482
 
 The specification's limit is 4.0 ns, which ss misses (see Open items). The
 Liberty models carry the same trees without on-chip variation and with an ideal
@@ -201,23 +202,23 @@ models belongs to the OCC controller flops beside the pins.
      - ``scan_clk`` in ``shift``
      - ``scan_clk`` in ``capture``
    * - ss_100C_1v60
-     - 3.673
-     - 3.899
-     - 3.723
-     - 3.424
-     - 3.757
+     - 3.692
+     - 3.804
+     - 3.710
+     - 3.428
+     - 3.743
    * - tt_025C_1v80
-     - 1.956
-     - 2.088
-     - 2.001
-     - 1.841
-     - 2.020
+     - 1.965
+     - 2.033
+     - 1.993
+     - 1.842
+     - 2.012
    * - ff_n40C_1v95
-     - 1.274
-     - 1.351
-     - 1.307
-     - 1.202
-     - 1.319
+     - 1.278
+     - 1.314
+     - 1.301
+     - 1.200
+     - 1.312
 
 The SoC balances its own registers on these interfaces to the block's mean
 insertion, since the port budgets assume that its launching and capturing
@@ -230,9 +231,9 @@ The budgets count from the mean clock arrival at the block's registers. In the
 hand-off SDC they count from the clock pin instead, because the SoC cannot name
 the block's registers: each input delay is raised and each output delay lowered
 by the budget reference of its corner. For example, at ss_100C_1v60 the ``ptp_``
-inputs may arrive 7.0 + 3.673 = 10.673 ns after the ``clk_core`` edge at the pin,
-and the ``tx_`` outputs have an output delay of 6.5 - 3.899 = 2.601 ns against
-``clk_smp``. The minimum delays become 3.673 ns and -3.899 ns alike.
+inputs may arrive 7.0 + 3.692 = 10.692 ns after the ``clk_core`` edge at the pin,
+and the ``tx_`` outputs have an output delay of 6.5 - 3.804 = 2.696 ns against
+``clk_smp``. The minimum delays become 3.692 ns and -3.804 ns alike.
 
 .. list-table::
    :header-rows: 1
@@ -276,13 +277,13 @@ and loads apply. The reset pins are bounded to 12.82 ns from the pin and have no
 hold check.
 
 The models were compared with the flat block at every corner and mode
-(``scripts/liberty_check.py``, runs/handoff_01.rst). Setup and hold agree to the
-picosecond. Each clock-to-output arc lies within 6.2 ps of the latest path to its
-port and within 16.3 ps of the earliest, so the arcs serve hold at the SoC's
-receivers too. Four properties of the models matter at the SoC:
+(``scripts/liberty_check.py``, runs/handoff_01.rst; on the current views in
+runs/signoff_06.rst). Setup and hold agree to the picosecond. Each
+clock-to-output arc lies within 14.8 ps of both the latest and the earliest path
+to its port, so the arcs serve hold at the SoC's receivers too. Four properties of the models matter at the SoC:
 
 - They carry no on-chip variation. The block was closed with 5% early and late
-  derates, which move its port figures by up to 0.64 ns at ss (the OCV column of
+  derates, which move its port figures by up to 0.63 ns at ss (the OCV column of
   the comparison). The SoC adds its own derate or the equivalent margin.
 - They hold the block's clock insertion as clock tree paths. OpenSTA leaves it
   out of the clock-to-output arcs while the clock is ideal (a ``syn_fcw_stb`` arc
@@ -414,8 +415,8 @@ horizontal met5 straps, one VPWR and one VGND in every 180 um, with VPWR at
 stack at every crossing with a met4 strap: 776 VPWR and 705 VGND feed points
 (``signoff/power_sources.toml``). The SoC's grid must give at least these
 crossings. With 4 mW assumed for each SRAM and the workload's activity, the
-block draws 146.7 mW at tt_025C_1v80, and its static drop is 1.06% on VPWR and
-0.66% on VGND against the specification's 2.5% per rail. The drops of the SoC's
+block draws 154.1 mW at tt_025C_1v80, and its static drop is 0.95% on VPWR and
+0.51% on VGND against the specification's 2.5% per rail. The drops of the SoC's
 grid come on top, so the SoC's share of the 2.5% is what the block leaves.
 
 What rests on the typical-only SRAM view
@@ -435,20 +436,16 @@ these figures rest on it and are estimates:
 Open items
 ----------
 
-The block is not signed off. The whole sign-off run on the current layout
-(signoff_04) ends open with these misses, and the README lists them with their
-causes:
-
-- 27 pins over the 0.75 ns slew limit at ss, 22 of them on the clock trees, and
-  one SRAM read pin 0.17 fF over its capacitance limit.
-- 88 of 8,557 clock pins over 150 ps of slew at tt.
-- ``clk_core`` skew at ss of 1.010 ns against 0.6 ns, and insertion at ss of 4.24
-  to 4.53 ns against 4.0 ns (every clock within at tt and ff).
+The whole sign-off run on the current layout (signoff_06) passes. The
+project's own clock check still finds insertion over the specification's 4.0 ns
+at ss for every clock, 4.27 to 4.31 ns (tt and ff within), and the README lists
+the cause. The SoC sees this insertion in the models' clock tree paths and in
+every clock-to-output arc.
 
 For the hand-off itself:
 
-- The released copies in ``views/`` come from route_05 with eco_07. After any
-  new layout they are rebuilt with ``make handoff release_views``, and the
+- The released copies in ``views/`` come from route_06 with eco_09 and eco_10.
+  After any new layout they are rebuilt with ``make handoff release_views``, and the
   figures in these notes are renewed from that run.
 - The models' limits above: no on-chip variation, insertion that counts only
   with propagated clocks, and scalar arcs for ideal edges.

@@ -676,11 +676,18 @@ Each tree is built by the flow's own script in three parts.
   ``clk_cfg`` tree is balanced to the latest ``clk_core`` leaf, because the two
   clocks are timed as synchronous and ``scan_clk`` drives both trees in shift.
 
-The ECO repeats the balance on the sign-off extraction of the routed design
-(``flow/clock_eco.tcl``). It sends any tree buffer that was sized down and shows an
-edge over 0.45 ns back to buf_12, and pads every branch and leaf whose latest sink
-ends more than 0.1 ns early, from the top down. The pads' nets are routed with the
-ECO's other changes.
+The ECO balances the trees again on the sign-off extraction of the routed design
+(``flow/clock_eco.tcl`` and ``flow/clock_balance.tcl``), in two rounds: the first on
+the route stage's result, the second on the extraction of the first round's routed
+result. Each round sends any tree buffer that was sized down and shows an edge over
+0.45 ns back to buf_12. It then takes as each clock's target the latest sink that the
+tree gives with every pad taken out, and walks the tree from the top: a branch whose
+latest sink ends more than 0.03 ns after the target loses pads, and one that ends more
+than 0.25 ns before it gains pads until it lies in the upper half of that window. A pad
+is counted at the delay that its input edge gives (0.19 ns plus 0.42 times the edge at
+the head of a chain, 0.20 ns further down, less what the node gains from a sharper
+edge). The clock stage's pads are estimates, and extraction turns some padded branches
+into the latest (runs/clock_03_balance.rst), which is why the rounds may remove them.
 
 Clock budget
 ~~~~~~~~~~~~
@@ -749,9 +756,18 @@ We hold tree nodes to 0.40 ns edges on placement estimates and 0.45 ns on the
 extraction, well inside the 0.75 ns limit, because each 0.1 ns of input edge adds
 about 0.04 ns to the next level. Register clock pins are held to 150 ps at
 tt_025C_1v80, about 0.25 ns at ss, through the leaf clusters. Skew follows from the
-pad step: after the balance every branch ends within one pad (0.30 ns at ss) of its
-clock's latest sink, which keeps the skew within 0.6 ns at each corner as long as
-the pads track the other cells over the corners.
+balance window: after the second round every branch is expected within 0.28 ns of its
+clock's latest sink, and the routed result has spread about 0.1 ns further, since the
+router lays the tree nets whose pins moved again (runs/clock_03_balance.rst).
+
+Insertion follows from the trees without pads: on the extraction of route_06 their
+latest sinks end at 4.08 ns (clk_core, behind a 0.37 pF level-4 net) and 4.29 ns
+(clk_smp, the east CP buffers behind three nets of 0.30 to 0.38 pF), so no balance of
+these trees meets 4.0 ns at ss. The four clock pins and the OCCs sit at the south-west
+corner, from where the farthest ``clk_smp`` sink is about 4.2 mm away by Manhattan
+distance. An entry at the middle of the south edge would make that path about a third
+shorter (2.9 mm), at the cost of moving the clock pins away from the SoC clock
+controller that this plan places them beside.
 
 In shift mode ``scan_clk`` reaches every tree through its mux, so hold between the
 leaves of different trees is repaired in a pass of its own with the shift

@@ -40,3 +40,6 @@ grt_07,d0e5399,grt,,3266472,49,0.034,0.000,0.287,4.539,+0.094 (clk_core min),222
 route_06,d0e5399,route,,,,,,,,,222 at grt,0 router; 0 antenna in OpenROAD's check,clock_02_tree.rst
 eco_08,2688a4b on route_06,eco,,,,0.193 (own estimate on the extraction),0.000,,,+0.100 (ff; own estimate),none in the check after the incremental route,0 router; 0 antenna in OpenROAD's check,clock_02_tree.rst
 signoff_05,1feab27 on route_06 with eco_08 (flow d0e5399 through routing),signoff (whole),50131,555370,48.92,0.302,0.000,,,+0.065 (ff shift),222 at grt,0 DRC; LVS clean; 0 antenna,signoff_05.rst
+eco_09,d8feb04 on route_06,eco (first round),,,,0.233 (own estimate on the extraction),0.000,,,+0.100 (ff; own estimate),none in the check after the incremental route,0 router; 0 antenna in OpenROAD's check,clock_03_balance.rst
+eco_10,d8feb04 on eco_09,eco2 (second round),,,,0.183 (own estimate on the extraction),0.000,,,+0.100 (ff; own estimate),none in the check after the incremental route,0 router; 0 antenna in OpenROAD's check,eco_03_electrical.rst
+signoff_06,e9b9eb0 on route_06 with eco_09 and eco_10 (flow d8feb04 for the ECO rounds),signoff (whole),50549,557980,48.96,0.297,0.000,,,+0.085 (ff),222 at grt,0 DRC; LVS clean; 0 antenna,signoff_06.rst
