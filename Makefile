@@ -133,46 +133,42 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	@grep -E "Total number of violations|Number of violations" $(@D)/route.log | tail -1
 	PICTURE_DB=$@ PICTURE_PNG=$(@D)/$(TOP).png QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/picture.tcl > $(@D)/picture.log 2>&1
 
-# ECO on the routed database with its sign-off extraction; the final stage reads its result
-# The repairs and the incremental global route run in one session, the detailed route in
-# another. Where the detailed router finds a pin without an access point (DRT-1231), the
-# nets that it names lose their wires in the saved database and the route runs again,
-# five attempts at most.
+# ECO rounds on a routed database with its sign-off extraction
+# eco_round(round, database, layout folder): the repairs and the incremental global route
+# run in one session, the detailed route in another. Where the detailed router finds a pin
+# without an access point (DRT-1231), the nets that it names lose their wires in the saved
+# database and the route runs again, five attempts at most.
+define eco_round
+signoff run $(SIGNOFF_CONFIG) -D layout=$(3) --only parasitics --out $(@D)/extracted -j $(NUM_THREADS) > $(@D)/extracted.log 2>&1 || { tail -20 $(@D)/extracted.log; exit 1; }
+ECO_ROUND=$(1) ECO_ODB_IN=$(2) ECO_ODB_OUT=$(@D)/$(TOP)_grt.odb ECO_SPEF_DIR=$(@D)/extracted/parasitics \
+  $(TIMED) $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(@D)/eco.log; exit 1; }
+@grep -E "^eco: |^clock eco: " $(@D)/eco.log | tail -40
+@rm -f $@; export ECO_ODB_IN=$(@D)/$(TOP)_grt.odb ECO_ODB_OUT=$@; for attempt in 1 2 3 4 5; do \
+  if $(OPENROAD) -log $(@D)/eco_route_$$attempt.log flow/eco_route.tcl > /dev/null; then \
+    grep -E "^eco: " $(@D)/eco_route_$$attempt.log; exit 0; fi; \
+  test -s $(@D)/no_access.txt || { tail -20 $(@D)/eco_route_$$attempt.log; exit 1; }; \
+  grep -E "^eco: " $(@D)/eco_route_$$attempt.log; \
+  $(OPENROAD) -log $(@D)/eco_unroute_$$attempt.log flow/eco_unroute.tcl > /dev/null || { tail -20 $(@D)/eco_unroute_$$attempt.log; exit 1; }; \
+done; test -f $@ || { echo "eco: pins without access points after five attempts"; exit 1; }
+PICTURE_DB=$@ PICTURE_PNG=$(@D)/$(TOP).png QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/picture.tcl > $(@D)/picture.log 2>&1
+endef
+ECO_INPUTS = flow/eco.tcl flow/clock_eco.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/eco_unroute.tcl flow/repair.tcl $(wildcard constraints/*.sdc)
+
+# First round, on the route stage's result
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
-	$(call stamp,flow/eco.tcl flow/clock_eco.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/eco_unroute.tcl flow/repair.tcl $(wildcard constraints/*.sdc) $<,design|kit|place|cts|grt|route|eco)
+	$(call stamp,$(ECO_INPUTS) $<,design|kit|place|cts|grt|route|eco)
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD)/route --only parasitics --out $(@D)/extracted -j $(NUM_THREADS) > $(@D)/extracted.log 2>&1 || { tail -20 $(@D)/extracted.log; exit 1; }
-	ECO_SPEF_DIR=$(@D)/extracted/parasitics $(TIMED) $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(@D)/eco.log; exit 1; }
-	@grep -E "^eco: |^clock eco: " $(@D)/eco.log | tail -40
-	@rm -f $@; for attempt in 1 2 3 4 5; do \
-	  if $(OPENROAD) -log $(@D)/eco_route_$$attempt.log flow/eco_route.tcl > /dev/null; then \
-	    grep -E "^eco: " $(@D)/eco_route_$$attempt.log; exit 0; fi; \
-	  test -s $(@D)/no_access.txt || { tail -20 $(@D)/eco_route_$$attempt.log; exit 1; }; \
-	  grep -E "^eco: " $(@D)/eco_route_$$attempt.log; \
-	  $(OPENROAD) -log $(@D)/eco_unroute_$$attempt.log flow/eco_unroute.tcl > /dev/null || { tail -20 $(@D)/eco_unroute_$$attempt.log; exit 1; }; \
-	done; test -f $@ || { echo "eco: pins without access points after five attempts"; exit 1; }
-	PICTURE_DB=$@ PICTURE_PNG=$(@D)/$(TOP).png QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/picture.tcl > $(@D)/picture.log 2>&1
+	$(call eco_round,1,$(BUILD)/route/$(TOP).odb,$(BUILD)/route)
 
-# Second ECO round on the extraction of the first round's routed result: the clock balance
-# again without splits, and the electrical repair on the nets that the first round's
-# estimates missed
+# Second round, on the extraction of the first round's routed result: the clock balance
+# again on routed wires, and drive for the nets that the first round's estimates missed.
+# The final stage reads its result.
 $(BUILD)/eco2/inputs.sha: $(BUILD)/eco/$(TOP).odb FORCE
-	$(call stamp,flow/eco.tcl flow/clock_eco.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/eco_unroute.tcl flow/repair.tcl $(wildcard constraints/*.sdc) $<,design|kit|place|cts|grt|route|eco)
+	$(call stamp,$(ECO_INPUTS) $<,design|kit|place|cts|grt|route|eco)
 
 $(BUILD)/eco2/$(TOP).odb: $(BUILD)/eco2/inputs.sha
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD)/eco --only parasitics --out $(@D)/extracted -j $(NUM_THREADS) > $(@D)/extracted.log 2>&1 || { tail -20 $(@D)/extracted.log; exit 1; }
-	ECO_ROUND=2 ECO_ODB_IN=$(BUILD)/eco/$(TOP).odb ECO_ODB_OUT=$(@D)/$(TOP)_grt.odb ECO_SPEF_DIR=$(@D)/extracted/parasitics \
-	  $(TIMED) $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(@D)/eco.log; exit 1; }
-	@grep -E "^eco: |^clock eco: " $(@D)/eco.log | tail -40
-	@rm -f $@; export ECO_ODB_IN=$(@D)/$(TOP)_grt.odb ECO_ODB_OUT=$@; for attempt in 1 2 3 4 5; do \
-	  if $(OPENROAD) -log $(@D)/eco_route_$$attempt.log flow/eco_route.tcl > /dev/null; then \
-	    grep -E "^eco: " $(@D)/eco_route_$$attempt.log; exit 0; fi; \
-	  test -s $(@D)/no_access.txt || { tail -20 $(@D)/eco_route_$$attempt.log; exit 1; }; \
-	  grep -E "^eco: " $(@D)/eco_route_$$attempt.log; \
-	  $(OPENROAD) -log $(@D)/eco_unroute_$$attempt.log flow/eco_unroute.tcl > /dev/null || { tail -20 $(@D)/eco_unroute_$$attempt.log; exit 1; }; \
-	done; test -f $@ || { echo "eco: pins without access points after five attempts"; exit 1; }
-	PICTURE_DB=$@ PICTURE_PNG=$(@D)/$(TOP).png QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/picture.tcl > $(@D)/picture.log 2>&1
+	$(call eco_round,2,$(BUILD)/eco/$(TOP).odb,$(BUILD)/eco)
 
 # final database, netlist and GDS
 $(BUILD)/final/inputs.sha: $(BUILD)/eco2/$(TOP).odb FORCE

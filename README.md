@@ -178,8 +178,8 @@ sky130_sram_macros under `$PDK_ROOT` (default `/opt/pdk`).
 | `make early` | `signoff run signoff/prs_tx.toml --early build/place/prs_tx.odb` |
 
 `make ci` is what CI runs (`.ci/run`, which installs Icarus Verilog, make, Python and pytest
-from the distribution where they are missing). It took 18 minutes on 4 threads, on a machine busy with a
-flow run, from a clean clone of `1feab27` with an empty HOME. From a clean checkout `make signoff` takes about three
+from the distribution where they are missing). It took 25 minutes on 4 threads from a clean clone
+of `e5121c1` with an empty HOME. From a clean checkout `make signoff` takes about three
 and a half hours on 8 threads (route_06 from a clean clone: synthesis and placement 13 minutes,
 clock stage 7, global routing 4, detailed routing with its antenna rounds 58; from signoff_06:
 the first ECO round 50, the second 37 with one retry of its detailed route, final database,
