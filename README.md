@@ -148,9 +148,10 @@ Open (each with its figure in `signoff/pending` or the run records):
 
 ## Release
 
-Release 1.1 is the commit tagged `v1.1`. Its flow is that of `d8feb04` and its views, pending
-list and sign-off configuration those of `e9b9eb0`; the tagged commit adds only records and
-documents. It is judged by run signoff_06, `make signoff` in the clean clone described above,
+Release 1.1 is the commit tagged `v1.1`. Its flow is that of `d8feb04`, with the two ECO
+recipes of the Makefile merged into one in `aae70e6` (the same commands, and no stage of the
+clean clone reran), and its views, pending list and sign-off configuration are those of
+`e9b9eb0`; the later commits add only records and documents. It is judged by run signoff_06, `make signoff` in the clean clone described above,
 which ended SIGNOFF PASS (30 checks passed, none open), and by `make checks` in the same run,
 where every check passed except the clock insertion at ss (4.27 to 4.31 ns against 4.0 ns). The
 release bars of `signoff run --release` were not run.
