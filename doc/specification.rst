@@ -764,9 +764,9 @@ Insertion follows from the trees without pads: on the extraction of route_06 the
 latest sinks end at 4.08 ns (clk_core, behind a 0.37 pF level-4 net) and 4.29 ns
 (clk_smp, the east CP buffers behind three nets of 0.30 to 0.38 pF), so no balance of
 these trees meets 4.0 ns at ss. The four clock pins and the OCCs sit at the south-west
-corner, from where the farthest ``clk_smp`` sink is about 4.2 mm away by Manhattan
-distance. An entry at the middle of the south edge would make that path about a third
-shorter (2.9 mm), at the cost of moving the clock pins away from the SoC clock
+corner, from where the latest ``clk_smp`` sink, the read clock of ``u_ram_l3a``, is
+about 4.2 mm away by Manhattan distance. An entry at the middle of the south edge would
+make that path about a third shorter (2.9 mm), at the cost of moving the clock pins away from the SoC clock
 controller that this plan places them beside.
 
 In shift mode ``scan_clk`` reaches every tree through its mux, so hold between the

@@ -126,8 +126,8 @@ Open (each with its figure in `signoff/pending` or the run records):
   tree designs have been routed and extracted (runs/clock_02_tree.rst, runs/clock_03_balance.rst).
   The balance no longer sets the figure: without any pads the trees end at 4.08 ns (clk_core) and
   4.29 ns (clk_smp) on the extraction, behind long tree nets of 0.30 to 0.38 pF and a 0.91 ns front
-  end, with the clock pins and OCCs at the south-west corner, 4.2 mm from the farthest clk_smp
-  sink. Splitting those nets did not help on estimates, and the one faster buffer is on the kit's
+  end, with the clock pins and OCCs at the south-west corner, 4.2 mm from the latest clk_smp
+  sink (the farthest lies 4.6 mm away). Splitting those nets did not help on estimates, and the one faster buffer is on the kit's
   list of cells not to use. A clock entry nearer the middle of the south edge, about a third
   shorter to the east, is the next design; it moves pins of the interface.
 - The ECO rounds' balance lands about 0.1 ns later than it expects at the latest sinks, since the
@@ -151,7 +151,8 @@ Open (each with its figure in `signoff/pending` or the run records):
 Release 1.1 is the commit tagged `v1.1`. Its flow is that of `d8feb04`, with the two ECO
 recipes of the Makefile merged into one in `aae70e6` (the same commands, and no stage of the
 clean clone reran), and its views, pending list and sign-off configuration are those of
-`e9b9eb0`; the later commits add only records and documents. It is judged by run signoff_06, `make signoff` in the clean clone described above,
+`e9b9eb0`; the later commits add only records and documents, and reword the project's own
+insertion row of the pending list, which the sign-off command does not judge. It is judged by run signoff_06, `make signoff` in the clean clone described above,
 which ended SIGNOFF PASS (30 checks passed, none open), and by `make checks` in the same run,
 where every check passed except the clock insertion at ss (4.27 to 4.31 ns against 4.0 ns). The
 release bars of `signoff run --release` were not run.
