@@ -53,7 +53,7 @@ proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# The trees, walked down from each clock's root net. Every buffer or clock gate that the
+# The trees, walked down from each clock's root net. Every inverter, buffer or clock gate that the
 # clock passes is a node, the pads in front of it are its chain, and the register and
 # macro clock pins below it are its sinks.
 proc walk_tree {clock net depth chain ancestors} {
@@ -68,7 +68,7 @@ proc walk_tree {clock net depth chain ancestors} {
         error "clock eco: pad $name drives [llength [clock_loads $next]] cells"
       }
       walk_tree $clock $next $depth [concat $chain [list $name]] $ancestors
-    } elseif {[regexp {__(clkbuf|buf|sdlclkp|dlclkp)_} $master] && [[$iterm getMTerm] getName] in {A CLK}} {
+    } elseif {[regexp {__(clkbuf|buf|clkinv|sdlclkp|dlclkp)_} $master] && [[$iterm getMTerm] getName] in {A CLK}} {
       lappend tree_nodes $name
       dict set node_chain $name $chain
       dict set node_depth $name $depth

@@ -186,10 +186,11 @@ foreach {clock mux} $cts_roots {
 }
 
 # Trees
-# Each clock gets its own tree from its mux to the leaf cells, with the same number of
-# clkbuf_16 levels to every leaf. A node splits its leaves into groups by bisection and
-# places one buffer per group part of the way toward the group's centre, so the trees
-# reach the far macros in long steps while the last level sits among its leaves.
+# Each clock gets a trunk of clkinv_16 repeaters from its mux to the taps of its sink
+# regions (flow/clock_trunk.tcl), and below each tap one level of buffers from the tree
+# builder to the leaf cells. A node splits its leaves into groups by bisection and places
+# one buffer per group toward the group's centre. An inverter stage carries about a
+# millimetre of trunk for what a buffer level took on its shorter, heavier nets.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -367,6 +368,8 @@ proc build_node {clock parent_net parent_location entries level} {
 }
 
 set tree_master [$db findMaster $cts_tree_buffer]
+set trunk_master [$db findMaster $cts_trunk_cell]
+set trunk_pin_length [expr {[get_property [lindex [get_lib_pins */$cts_trunk_cell/A] 0] capacitance] / [lindex $place_clock_rc 1]}]
 set tree_wire_cap [lindex $place_clock_rc 1]
 set tree_pin_cap [get_property [lindex [get_lib_pins */$cts_tree_buffer/A] 0] capacitance]
 set leaf_pin_cap [get_property [lindex [get_lib_pins */$cts_gate_cell/CLK] 0] capacitance]
@@ -375,6 +378,12 @@ set tree_nodes [dict create]
 set tree_nets {}
 set tree_outputs [dict create]
 set leaf_names [dict create]
+set trunk_count [dict create]
+set trunk_nets {}
+set trunk_taps {}
+source flow/clock_trunk.tcl
+trunk_grid_init
+set region_span [expr {round($cts_region_span * $dbu)}]
 foreach {clock mux} $cts_roots {
   set mux_inst [$block findInst $mux]
   set root_net [output_net $mux_inst]
@@ -384,14 +393,32 @@ foreach {clock mux} $cts_roots {
     lappend entries [concat [sink_location $iterm] [list $iterm]]
     $iterm disconnect
   }
-  build_node $clock $root_net [sink_location [$mux_inst findITerm X]] $entries 1
+
+  # The first inverter stands at the mux output, so that the mux drives one short net.
+  set mux_location [sink_location [$mux_inst findITerm X]]
+  set net [trunk_inverter $clock $mux_location $root_net]
+  set regions {}
+  foreach group [split_sinks $entries [dict get $cts_region_size $clock] $region_span] {
+    lappend regions [concat [centre $group] [list $group]]
+  }
+  trunk_tree $clock $net $mux_location $regions
   set counts {}
-  for {set level 1} {$level <= [dict get $tree_levels $clock]} {incr level} {
+  for {set level 2} {$level <= [dict get $tree_levels $clock]} {incr level} {
     lappend counts [dict get $tree_nodes "$clock $level"]
   }
-  puts "cts: $clock tree of [llength $entries] leaves, buffers per level $counts"
+  puts "cts: $clock trunk of [dict get $trunk_count $clock] inverters to [llength $regions] taps,\
+    [llength $entries] leaves, buffers per local level $counts"
 }
-# The tree nets keep the default width and spacing. With a non-default rule of double
+foreach tap $trunk_taps {
+  lassign $tap clock location inversions leaves length shortest
+  lassign $location x y
+  puts [format "cts: %s tap at %.0f %.0f um, %d leaves, %d inversions, trunk %.0f um, shortest %.0f um" \
+    $clock [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $leaves $inversions $length $shortest]
+  if {$inversions % 2} {
+    error "cts: $clock tap at $location has an odd number of inversions"
+  }
+}
+# The trunk and tree nets keep the default width and spacing. With a non-default rule of double
 # width and spacing, every detailed route after the first, which reads the drawn trees
 # back from the database, counted thousands of spacing violations on them, and an ECO's
 # route of route_04 left 21 tree nets open where it had redrawn them (runs/eco_02.rst).
@@ -593,3 +620,34 @@ report_clock_skew -setup -corner slow
 report_clock_skew -hold -corner fast
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# front end and first trunk inverter per clock, at the slow corner
+foreach {clock mux} $cts_roots {
+  set first [$block findInst "${clock}_trunk_1"]
+  lassign [$first getLocation] fx fy
+  lassign [[$block findInst $mux] getLocation] mx my
+  puts [format "front end %s: mux output %.3f ns, first inverter input %.3f ns with a %.3f ns edge, %.1f um from the mux" \
+    $clock [get_property [sta::find_pin $mux/X] arrival_max_rise] \
+    [get_property [sta::find_pin ${clock}_trunk_1/A] arrival_max_rise] \
+    [get_property [sta::find_pin ${clock}_trunk_1/A] slew_max_rise] \
+    [expr {(abs($fx - $mx) + abs($fy - $my)) / double($dbu)}]]
+}
+
+# slowest edges on the trunks and tree nets
+foreach pattern {*_trunk_* *_tree_*} {
+  set worst 0.0
+  set where ""
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $worst} {
+        set worst $slew
+        set where [$inst getName]
+      }
+    }
+  }
+  puts [format "slowest edge on %s: %.3f ns at %s" $pattern $worst $where]
+}

@@ -109,9 +109,21 @@ set cts_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set cts_cluster_buffer sky130_fd_sc_hd__buf_8
 set cts_cluster_size 10
 set cts_cluster_span 60.0
-# buffer levels from each mux to its leaf cells, leaf cells per last-level buffer
+# trunk inverters, their spacing and its limit where a tap needs one inversion more or
+# less, in um, the grid that trunk paths follow, and the detour that a tap's trunk may
+# take over its shortest path, as a share
+set cts_trunk_cell sky130_fd_sc_hd__clkinv_16
+set cts_trunk_spacing 1000.0
+set cts_trunk_max_spacing 1250.0
+set cts_trunk_grid 10.0
+set cts_trunk_detour 0.10
+# sink regions, one tap each: leaf cells at most and half-perimeter in um
+set cts_region_size {clk_core 60 clk_smp 40 clk_cfg 60}
+set cts_region_span 600.0
+# levels from each tap to its leaf cells, the tap's inverter counted as level 1, and
+# leaf cells per last-level buffer
 set cts_tree_buffer sky130_fd_sc_hd__buf_12
-set cts_tree_levels {clk_core 5 clk_smp 4 clk_cfg 4}
+set cts_tree_levels {clk_core 2 clk_smp 2 clk_cfg 2}
 set cts_tree_leaf_fanout 10
 set cts_tree_max_fanout 6
 # pF per buffer, and the share of the star length that a Steiner route takes
