@@ -101,7 +101,7 @@ $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
 
 # clock trees, then setup and hold repair
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
-	$(call stamp,flow/cts.tcl flow/repair.tcl flow/corners.tcl $(wildcard constraints/*.sdc) $<,design|kit|place|cts)
+	$(call stamp,flow/cts.tcl flow/clock_trunk.tcl flow/repair.tcl flow/corners.tcl $(wildcard constraints/*.sdc) $<,design|kit|place|cts)
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 	$(TIMED) $(OPENROAD) -log $(@D)/cts.log flow/cts.tcl > /dev/null || { tail -20 $(@D)/cts.log; exit 1; }
