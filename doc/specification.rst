@@ -445,6 +445,27 @@ asserted the domain ignores the toggles that come from the reset domain, and
 after the release it takes their current levels as its reference. A toggle that a
 reset clears can therefore never be seen as a request, a done or a commit.
 
+A reset of one domain alone clears that domain's synchronisers and the
+reference flops behind them, while the toggles that the other domains drive
+keep their levels. The sequencer on ``clk_core`` and the register file on
+``clk_cfg`` ignore the incoming toggles after their own reset until both flops
+hold the current level, so they see nothing. ``clk_smp`` does not wait. Its DPLL
+loads the held set once after the release, whether the commit toggle stands at
+1 or not, and that load sends the FCW_NOM strobe. The timing unit takes a done
+toggle that stands at 1 as one done a few cycles after the release. Only
+``rst_core_n`` clears that toggle and every completed build inverts it, so it
+stands at 1 after an odd number of builds. The false done comes before any
+request, because a request needs ENABLE through its synchroniser and a new
+aligning PPS. Its tag is compared with the request tag, which the reset has set
+to 0, and if the last build returned tag 0, buffer 0 is marked valid. That flag
+is never read. The request at alignment builds into buffer 1 and clears buffer
+1's flag, the symbol on air at alignment is sent as zeros without a buffer read,
+and the request at the first boundary clears buffer 0's flag before any boundary
+reads it. Nothing at the ports changes beyond the effects in the table above.
+The sample bus is zero until the next aligning PPS, FCW_NOM is sent once after
+the release, and the symbols after the realignment are exact with no underrun
+counted.
+
 Minimum reset length: ``rst_core_n`` and ``rst_smp_n`` must be held for 8
 ``clk_smp`` cycles and ``rst_cfg_n`` for 8 ``clk_cfg`` cycles. That covers the
 two-flop synchronisers of every domain that watches the reset, and the slowest

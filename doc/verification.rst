@@ -5,7 +5,7 @@ The top-level testbench ``prs_tx_tb`` drives ``prs_tx`` only through its ports
 and checks every sample on the sample bus against the reference model. It is
 written from the specification and the interface document, and runs under
 Verilator in eleven runs, each selected by its ``+test`` and ``+part``
-arguments. Three more runs of the same bench sweep the resets across the
+arguments. Four more runs of the same bench sweep the resets across the
 handshakes between clocks (see Reset matrix below). Every run ends with
 ``BENCH PASS``, or ``BENCH FAIL`` and the first error.
 
@@ -235,7 +235,7 @@ Reset matrix
 
 The specification gives ``rst_core_n`` and ``rst_smp_n`` a minimum length of 8
 ``clk_smp`` cycles and ``rst_cfg_n`` one of 8 ``clk_cfg`` cycles. Every reset in
-the bench is held for exactly that length unless stated otherwise. The three
+the bench is held for exactly that length unless stated otherwise. The four
 runs below belong to the same bench and are listed under ``[[extra_bench]]`` in
 the sign-off configuration, because the eleven runs already take 26 s to 36 s
 of the 40 s budget. The coverage and mutant checks run them, but the sign-off
@@ -281,6 +281,25 @@ bench check runs only the eleven, so they are not part of its verdict.
        through ``rst_cfg_n``) committed again and three exact symbols with no
        underrun.
      - R10, R12, S5
+   * - ``+test=resets +part=toggle``
+     - ``rst_smp_n`` alone in traffic three times while the done toggle stands
+       at 1, as counted from the builds since the bench start: 1,000 cycles
+       after the boundary of symbol 5 (five builds done, the sixth aborted),
+       2,120 cycles after that of symbol 1 (two more done, none running) and
+       1,000 cycles after that of symbol 4 (four more done, the fifth aborted),
+       each after a realignment. The last build before each reset is the 5th,
+       2nd and 4th since the request tag restarted, so one of them returns tag 0
+       however the count starts. The bus is idle from each assertion to the next
+       aligning PPS and every symbol after it is exact, seven after the last
+       reset. Every ``syn_fcw_stb`` must match exactly one release (seen 9 cycles
+       after it) or one loss of reference 1.5 PPS_PERIOD after an aligning PPS
+       (seen 6,005 or 6,006 cycles after the pin), all with FCW_NOM. No AXI output
+       changes while no request is presented, STATUS shows DPLL_PENDING in the
+       first cycle after each release, and STATUS, UNDERRUN_COUNT,
+       SATURATION_COUNT, PPS_SPURIOUS, TIME, FEED_MAX, PHASE_ERROR, FCW and
+       FCW_AVG read 300 cycles into symbol 2 after a realignment return the
+       values and responses that they returned before the first reset.
+     - R10
 
 Together with the eleven runs this gives the following matrix. The build
 request and the DPLL commit are swept by the existing runs, the done and the
@@ -314,6 +333,10 @@ status snapshot by the new ones.
      - not involved
      - resets snapshot
      - resets snapshot
+   * - alone with the done toggle at 1
+     - not involved
+     - resets toggle
+     - not involved
    * - around a layer set copy
      - not swept
      - not swept
@@ -329,18 +352,23 @@ status snapshot by the new ones.
 
 A random start state comes from three sources. The runs reset the block at
 random points of traffic (``resets alone`` and ``resets together``, drawn from
-``+seed``). All fourteen runs also pass on the RTL from random flop and
+``+seed``). All fifteen runs also pass on the RTL from random flop and
 variable states (Verilator ``+verilator+rand+reset+2`` with seeds 2, 3 and 4),
 and the sign-off netlist runs start the eleven from three random states and
 from all ones, while the mutant runs start from all ones. A ``rst_core_n``
 during a pending layer commit is not swept.
 
-The done sweep showed one behaviour that the specification does not describe.
-After a release of ``rst_smp_n`` the timing unit restarts its done reference at
-0, so a done toggle that stands at 1 is taken as a done, and the returned tag is
-compared with the request tag 0. Buffer 0 can then be marked valid, but the
-flag is cleared by the second request after the reset and never read before
-it, so nothing at the ports changes.
+After a release of ``rst_smp_n`` alone the timing unit takes a done toggle that
+stands at 1 as a done (see Resets in the specification). ``resets +part=toggle``
+meets this case three times, and at the third reset the returned tag equals the
+request tag 0, so buffer 0 is marked valid. The run finds no change at the
+ports beyond the documented effects of the reset. It was seen to fail on a copy
+of ``cp_read`` that reads a valid buffer for the symbol on air at alignment,
+with samples before the first ``tx_sym`` after the third reset and after no
+other (``resets +part=smp`` fails on that copy too, ``alone``, ``done`` and
+``together`` pass). It also fails when the bench forces one extra
+``syn_fcw_stb``, one ``tx_i`` or ``s_axi_rdata`` cycle while they must be
+still, or one bit of a reference register value.
 
 Coverage and mutants
 --------------------

@@ -60,6 +60,7 @@ foreach name {u_occ_core.u_mux.u_cell/X u_occ_smp.u_mux.u_cell/X u_cfg_clkmux.u_
 # latest rising-edge arrival at every sink, per clock
 # Clock gates are left out as sinks, but their CLK to GCLK arc lies on the paths below.
 set arrivals {}
+set falls {}
 set unparsed {}
 set unclocked {}
 set inverted 0
@@ -82,7 +83,12 @@ foreach pin [all_registers -clock_pins] {
         lappend unparsed "$sink: $tag"
         continue
       }
+      # The falling source edge gives the high time that the sink sees.
       if {$edge ne "^"} {
+        set fall [expr {([$path arrival] - [[sta::find_clock $clock] time fall]) * 1e9}]
+        if {![dict exists $falls $clock $sink] || [dict get $falls $clock $sink] < $fall} {
+          dict set falls $clock $sink $fall
+        }
         continue
       }
       set latency [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e9}]
@@ -202,9 +208,21 @@ foreach clock [lsort -unique [concat $expected [dict keys $arrivals]]] {
   } else {
     set judged "insertion judged"
   }
+  # change of the high time at the sinks behind the control, latest falling less latest
+  # rising arrival, reported only
+  set duty {}
+  dict for {sink latency} $behind {
+    if {[dict exists $falls $clock $sink]} {
+      lappend duty [expr {[dict get $falls $clock $sink] - $latency}]
+    } else {
+      lappend failures "$clock has no falling-edge arrival at $sink"
+    }
+  }
+  set duty [lsort -real $duty]
+  set duty_text [expr {[llength $duty] ? [format "high time %+.3f to %+.3f ns" [lindex $duty 0] [lindex $duty end]] : "high time none"}]
   set skew_text [expr {$skew_behind eq "none" ? "none" : [format "%.3f ns" $skew_behind]}]
-  lappend lines [format "CLOCK_TREE %s %s %s sinks %d, %d behind the clock control, insertion min %.3f mean %.3f max %.3f ns, skew %s behind the control, %.3f ns over all sinks, %s %s" \
-    $corner $mode $clock $count [dict size $behind] $low $mean $high $skew_text $skew_all $judged $verdict]
+  lappend lines [format "CLOCK_TREE %s %s %s sinks %d, %d behind the clock control, insertion min %.3f mean %.3f max %.3f ns, skew %s behind the control, %.3f ns over all sinks, %s, %s %s" \
+    $corner $mode $clock $count [dict size $behind] $low $mean $high $skew_text $skew_all $duty_text $judged $verdict]
   dict set figures_by_clock $clock [list $figures_all $figures_behind]
 }
 

@@ -60,7 +60,8 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 top = "prs_tx_tb"
 files = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv", "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv",
          "tb/prs_tx_tb.sv"]
-plusargs = ["+test=resets +part=done", "+test=resets +part=snapshot", "+test=resets +part=together"]
+plusargs = ["+test=resets +part=done", "+test=resets +part=snapshot", "+test=resets +part=together",
+            "+test=resets +part=toggle"]
 
 # Crossings
 # The eight CP buffer macros, written on clk_core and read on clk_smp, carry the sample

@@ -280,6 +280,9 @@ module prs_tx_tb;
   logic [23:0] strobe_value;
   longint      strobe_cycle;
   logic [23:0] fcw_previous;
+  bit          strobe_logging;
+  longint      logged_strobe_cycle [$];
+  logic [23:0] logged_strobe_value [$];
 
   always @(posedge clk_cfg) begin
     cfg_cycles++;
@@ -297,6 +300,10 @@ module prs_tx_tb;
         strobe_value = syn_fcw;
         strobe_cycle = smp_cycles;
         synth_word = syn_fcw;
+        if (strobe_logging) begin
+          logged_strobe_cycle.push_back(smp_cycles);
+          logged_strobe_value.push_back(syn_fcw);
+        end
       end else if (syn_fcw !== fcw_previous) begin
         fail($sformatf("syn_fcw changed from %0d to %0d without a strobe", fcw_previous, syn_fcw));
       end
@@ -357,6 +364,28 @@ module prs_tx_tb;
       rdata_held = s_axi_rdata;
       rresp_held = s_axi_rresp;
     end
+  end
+
+  // AXI outputs while no request is presented
+  bit          axi_watch;
+  logic [31:0] watch_rdata;
+  logic [1:0]  watch_rresp;
+  logic [1:0]  watch_bresp;
+
+  always @(posedge clk_cfg) begin
+    if (axi_watch && !scan_mode
+        && !(s_axi_awvalid || s_axi_wvalid || s_axi_arvalid || s_axi_bready || s_axi_rready)) begin
+      if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
+        fail("AXI ready or valid high while no request is presented");
+      end
+      if (s_axi_rdata !== watch_rdata || s_axi_rresp !== watch_rresp || s_axi_bresp !== watch_bresp) begin
+        fail($sformatf("AXI outputs changed while no request is presented: rdata %h to %h, rresp %b to %b, bresp %b to %b",
+                       watch_rdata, s_axi_rdata, watch_rresp, s_axi_rresp, watch_bresp, s_axi_bresp));
+      end
+    end
+    watch_rdata = s_axi_rdata;
+    watch_rresp = s_axi_rresp;
+    watch_bresp = s_axi_bresp;
   end
 
   // expected streams
@@ -2081,6 +2110,185 @@ module prs_tx_tb;
     check_underruns(total, "traffic after the rst_core_n sweep");
   endtask
 
+  // rst_smp_n alone while the done toggle from clk_core stands at 1. Only rst_core_n clears that toggle
+  // and every completed build flips it, so the run counts builds from start_bench. A build returns done
+  // 2,059 or 2,060 cycles after the boundary that requests it, so a reset 1,000 cycles after a boundary
+  // aborts that build and one 2,120 cycles after it comes after its done. The request tag restarts with
+  // each rst_smp_n, and the last build before the three resets is the 5th, 2nd and 4th since the restart,
+  // so one of them returns tag 0 however the count starts.
+  //
+  // The checks allow exactly the effects of the reset that the specification states:
+  // - tx_i, tx_q, tx_layer and tx_sym are 0 from the assertion until the next aligning PPS
+  // - syn_fcw is 0 during the reset, and one strobe sends FCW_NOM after the release
+  // - the loss of reference is counted from the release (FCW_NOM again 1.5 PPS_PERIOD later without PPS)
+  // - STATUS.DPLL_PENDING is set in the first cycle after the release
+  longint      toggle_pins [$];
+  longint      toggle_assertions [$];
+  longint      toggle_releases [$];
+  logic [11:0] trace_address [$];
+  logic [33:0] trace_reference [$];
+  logic [33:0] trace_values [$];
+
+  task automatic read_trace();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit done;
+    trace_values.delete();
+    foreach (trace_address[index]) begin
+      axi_read(trace_address[index], data, response, done);
+      if (!done) begin
+        fail($sformatf("read of %h not completed", trace_address[index]));
+      end
+      trace_values.push_back({response, data});
+    end
+  endtask
+
+  task automatic compare_trace(input string what);
+    foreach (trace_reference[index]) begin
+      if (trace_values[index] !== trace_reference[index]) begin
+        fail($sformatf("%s: register %h reads %h with response %b, before the first reset %h with %b", what,
+                       trace_address[index], trace_values[index][31:0], trace_values[index][33:32],
+                       trace_reference[index][31:0], trace_reference[index][33:32]));
+      end
+    end
+  endtask
+
+  // register reads 300 cycles into symbol 2
+  task automatic trace_point();
+    wait_symbol_done(0, 1);
+    wait_symbols(1);
+    wait_until_cycle(symbol_start_cycle + 300);
+    read_trace();
+  endtask
+
+  task automatic toggle_reset(input int symbol, input int offset, input string what);
+    logic [31:0] status;
+    if (symbol == 1) begin
+      wait_aligned();
+    end else begin
+      wait_symbol_done(0, symbol - 1);
+      wait_symbols(1);
+    end
+    wait_until_cycle(symbol_start_cycle - TX_LAT + offset);
+
+    // the symbol on air proves that its build completed
+    if (check_state != CHECK_RUN || run_symbol != symbol || !match_primary || all_zero) begin
+      fail($sformatf("%s: slot 0 symbol %0d is not on air with its built samples", what, symbol));
+    end
+    check_state = CHECK_IDLE;
+    toggle_assertions.push_back(smp_cycles);
+    pulse_rst_smp(8);
+    toggle_releases.push_back(smp_cycles);
+    $display("%s at %0d cycles after the boundary of symbol %0d", what, offset, symbol);
+
+    // an access in the first cycle after the release
+    read_register(REG_STATUS, status);
+    if (!status[STATUS_DPLL_PENDING]) begin
+      fail($sformatf("%s: STATUS %h in the first cycle after it, expected DPLL_PENDING", what, status));
+    end
+    wait_smp(40);
+    align(1'b1, 0);
+    toggle_pins.push_back(last_pps_cycle);
+  endtask
+
+  task automatic test_resets_toggle();
+    longint starts [$];
+    longint ends [$];
+    longint window_low [$];
+    longint window_base [$];
+    string  window_name [$];
+    bit     window_used [$];
+    longint due;
+    longint next_end;
+    bit     found;
+
+    load_case("resets");
+    start_data_run(0);
+    plan_fill(0, PLAN_NONE, 1'b0);
+    trace_address = '{REG_STATUS, REG_UNDERRUN_COUNT, REG_SATURATION_COUNT, REG_PPS_SPURIOUS, REG_TIME,
+                      REG_FEED_MAX, REG_PHASE_ERROR, REG_FCW, REG_FCW_AVG};
+    strobe_logging = 1'b1;
+    axi_watch = 1'b1;
+    align(1'b1, 0);
+    toggle_pins.push_back(last_pps_cycle);
+
+    // builds 1 to 5 done and 6 aborted, so the toggle stands at 1 (5 dones)
+    trace_point();
+    trace_reference = trace_values;
+    toggle_reset(5, 1000, "first rst_smp_n");
+
+    // two more builds done and none running (7 dones)
+    toggle_reset(1, 2120, "second rst_smp_n");
+
+    // four more builds done and the fifth aborted (11 dones)
+    trace_point();
+    compare_trace("after the second rst_smp_n");
+    toggle_reset(4, 1000, "third rst_smp_n");
+
+    // seven build periods after the third reset
+    trace_point();
+    compare_trace("after the third rst_smp_n");
+    wait_symbol_done(0, 7);
+    check_underruns(0, "seven symbols after the third rst_smp_n");
+    check_status_bit(STATUS_UNDERRUN, 1'b0, "seven symbols after the third rst_smp_n");
+    strobe_logging = 1'b0;
+    axi_watch = 1'b0;
+
+    // expected strobes: one after each release, and one for a loss 1.5 PPS_PERIOD after an aligning PPS
+    // or a release that no PPS or reset follows
+    foreach (toggle_releases[index]) begin
+      window_low.push_back(toggle_releases[index]);
+      window_base.push_back(toggle_releases[index]);
+      window_name.push_back($sformatf("release %0d", index + 1));
+      window_used.push_back(1'b0);
+    end
+    starts = {toggle_pins, toggle_releases};
+    ends = {toggle_pins, toggle_assertions};
+    foreach (starts[index]) begin
+      due = starts[index] + (3 * longint'(dpll_period)) / 2;
+      next_end = smp_cycles;
+      foreach (ends[other]) begin
+        if (ends[other] > starts[index] && ends[other] < next_end) begin
+          next_end = ends[other];
+        end
+      end
+      if (next_end > due + 40) begin
+        window_low.push_back(due - 10);
+        window_base.push_back(starts[index]);
+        window_name.push_back($sformatf("loss after cycle %0d", starts[index]));
+        window_used.push_back(1'b0);
+      end else if (next_end > due - 10) begin
+        fail($sformatf("run timing: cycle %0d meets the loss window after cycle %0d", next_end, starts[index]));
+      end
+    end
+
+    // every logged strobe belongs to exactly one expected one
+    foreach (logged_strobe_cycle[index]) begin
+      found = 1'b0;
+      foreach (window_low[window]) begin
+        if (!found && !window_used[window] && logged_strobe_cycle[index] >= window_low[window]
+            && logged_strobe_cycle[index] <= window_low[window] + 50) begin
+          window_used[window] = 1'b1;
+          found = 1'b1;
+          $display("strobe with %0d at %0d cycles after the %s", logged_strobe_value[index],
+                   logged_strobe_cycle[index] - window_base[window], window_name[window]);
+        end
+      end
+      if (!found) begin
+        fail($sformatf("syn_fcw_stb at cycle %0d, which no release or loss explains", logged_strobe_cycle[index]));
+      end
+      if (logged_strobe_value[index] !== 24'(FCW_CENTER)) begin
+        fail($sformatf("strobe at cycle %0d with %0d, expected FCW_NOM %0d", logged_strobe_cycle[index],
+                       logged_strobe_value[index], FCW_CENTER));
+      end
+    end
+    foreach (window_used[window]) begin
+      if (!window_used[window]) begin
+        fail($sformatf("no strobe for the %s", window_name[window]));
+      end
+    end
+  endtask
+
   // rst_cfg_n and rst_smp_n in each cycle of the status snapshot handshake. The handshake runs all
   // the time, one round in six or seven clk_smp cycles, and starts again after either reset, so
   // resets at twelve consecutive cycles from a fixed point after the last release meet every cycle
@@ -3035,6 +3243,8 @@ module prs_tx_tb;
     cfg_cycles = 0;
     strobe_count = 0;
     fcw_previous = 24'd0;
+    strobe_logging = 1'b0;
+    axi_watch = 1'b0;
     last_pps_cycle = -1000000;
     pps_spacing = DATA_PERIOD;
     ctrl_enable = 1'b0;
@@ -3150,6 +3360,15 @@ module prs_tx_tb;
     if (test_name == "resets" && part_name == "done") begin
       run_known = 1'b1;
       test_resets_done();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "resets" && part_name == "toggle") begin
+      run_known = 1'b1;
+      test_resets_toggle();
       end_run();
     end
   end
