@@ -670,125 +670,150 @@ clocks of ``u_ram_l2b`` and ``u_ram_l3b`` in the northeast, about 4.6 mm from th
 ``clk_smp`` mux by Manhattan distance, while most ``clk_core`` and ``clk_cfg``
 registers lie in the west half within 3.6 mm of their mux.
 
-Each tree is built by the flow's own script in three parts.
+Each tree is built by the flow's own script (``flow/cts.tcl`` with
+``flow/clock_trunk.tcl``) in four parts.
 
 - Every register and macro clock pin hangs one cell below the tree. That cell is a
   clone of the register's own clock gate, with the enable shared, or a buf_8 where
   the register has no gate. A cluster holds at most 10 registers within 60 um, or
   one macro clock pin, so that a leaf net stays under about 40 fF and its edge
   under 150 ps at tt_025C_1v80.
-- Levels of buf_12 run from each mux to those cells, five for ``clk_core`` and four
-  for ``clk_smp`` and ``clk_cfg``. The first stands beside the mux. Every node splits
-  its leaf cells into groups by bisection at the median of the longer side, and
-  places one buffer per group a fraction 1/(levels left) of the way from itself to
-  the group's centre, so a far branch covers its distance in long steps and the
-  last level lands among its leaves. A group is halved while its buffer would drive
-  more than 0.20 pF, as long as its parent stays under 0.20 pF (0.50 pF for the
-  parents of the last level, whose own nets are long and gain little from one more
-  child nearby). The first buffer takes at most six children. The tree nets are the
-  only clock nets for the router and run on met3 and met4 with the default width
-  and spacing, while the leaf nets reach the register pins as ordinary nets.
-- A balancing pass times the trees on placement parasitics and slows every branch
-  whose latest leaf is more than 0.1 ns ahead of its clock's latest, level by level
-  from the top and then leaf by leaf: first by one size down to buf_8, as long as
-  the edge stays under 0.40 ns, then with clkbuf_2 pads in front, each counted at
-  0.30 ns. No node is sized below buf_8, because a small buffer on a long net gives
-  a slow edge that slows the next level too and grows further on extraction. The
-  ``clk_cfg`` tree is balanced to the latest ``clk_core`` leaf, because the two
-  clocks are timed as synchronous and ``scan_clk`` drives both trees in shift.
+- The leaf cells of each clock are split into sink regions by bisection at the
+  median of the longer side, until a region holds at most 60 leaf cells (40 for
+  ``clk_smp``) within a half-perimeter of 600 um. Each region gets a tap at its
+  centre, moved clear of the macros: 59 taps for ``clk_core``, 43 for ``clk_smp``
+  and 12 for ``clk_cfg``.
+- A trunk of clkinv_16 repeaters runs from each mux to every tap of its clock. The
+  first inverter stands at the mux output, so the mux2_4 drives one input of 38 fF
+  over a few micrometres. The trunk grows from the farthest tap inward. Each tap's
+  path is the shortest on a 10 um grid with the macros and an 8 um clearance
+  blocked, so the trunks keep to the south strip and the channels between the CP
+  buffers. A tap joins the grown trunk where the wire and the inverters from the mux
+  cost it least, a stage counted as half a spacing of wire, within 10% of its
+  shortest path. Repeaters follow about every 1,000 um (1,250 um at most), a
+  trunk net carries at most 1,500 um of wire with each inverter input counted as
+  210 um of wire (2,000 um where a near tap finds no other way), and every tap
+  sees an even number of inversions from its mux: 2 to 6, checked by the script.
+  The trunks hold 86 inverters for ``clk_core``, 72 for ``clk_smp`` and 17 for
+  ``clk_cfg``. Where a tap needs one inversion less, its last inverter may drive up
+  to 750 um to the tap rather than add a short stage.
+- Below each tap the tree builder places one level of buf_12, one buffer per group
+  of about ten leaf cells, toward the group's centre, and splits a group while its
+  buffer would drive more than 0.20 pF. A balancing pass on placement parasitics
+  then slows every branch whose latest leaf is more than 0.1 ns ahead of its
+  clock's latest: first by sizing its buf_12 down to buf_8, as long as the edge
+  stays under 0.40 ns, then with clkbuf_2 pads in front, each counted at 0.30 ns,
+  and leaf cells that end early are padded too. The ``clk_cfg`` tree is balanced
+  to the latest ``clk_core`` leaf, because the two clocks are timed as synchronous
+  and ``scan_clk`` drives both trees in shift.
+
+The trunk and tree nets are the only clock nets for the router and run on met3
+and met4 with the default width and spacing, while the leaf nets reach the
+register pins as ordinary nets. We give the trunks no double-spacing rule: global
+routing of route_07 left 88 overflow units on met2 to met4, against 222 for
+route_06, and its congestion report names one region, at the top edge of
+``u_fft.u_dl128`` on a read data pin, not a trunk. With a non-default rule every detailed
+route after the first counted thousands of spacing violations on the tree nets of
+route_04 (runs/eco_02.rst).
 
 The ECO balances the trees again on the sign-off extraction of the routed design
 (``flow/clock_eco.tcl`` and ``flow/clock_balance.tcl``), in two rounds: the first on
 the route stage's result, the second on the extraction of the first round's routed
-result. Each round sends any tree buffer that was sized down and shows an edge over
+result. The balance walks trunk inverters, tree buffers and clock gates alike as
+nodes. Each round sends any tree buffer that was sized down and shows an edge over
 0.45 ns back to buf_12. It then takes as each clock's target the latest sink that the
 tree gives with every pad taken out, and walks the tree from the top: a branch whose
 latest sink ends more than 0.03 ns after the target loses pads, and one that ends more
 than 0.25 ns before it gains pads until it lies in the upper half of that window. A pad
 is counted at the delay that its input edge gives (0.19 ns plus 0.42 times the edge at
 the head of a chain, 0.20 ns further down, less what the node gains from a sharper
-edge). The clock stage's pads are estimates, and extraction turns some padded branches
-into the latest (runs/clock_03_balance.rst), which is why the rounds may remove them.
+edge). A pad is non-inverting, so it keeps every tap's parity.
 
 Clock budget
 ~~~~~~~~~~~~
 
 The parts of a clock path take these delays at ss_100C_1v60 with the 5% late
-derate that ``scripts/clock_tree.sh`` counts. The cell figures come from the
-kit's Liberty at the loads and input edges given, and the wire figures from the
-extraction of signoff_04 (runs/clock_01_paths.rst), where the tree nets on met3
-and met4 carry 0.18 to 0.20 fF/um and take 0.01 to 0.06 ns between a driver and
-its loads.
+derate that ``scripts/clock_tree.sh`` counts, on the wire values fitted to the
+extraction, as the clock stage of route_07 built them. Routed, the tree nets on
+met3 and met4 carry 0.18 to 0.20 fF/um (runs/clock_01_paths.rst).
 
-.. list-table:: Clock path budget at ss_100C_1v60 with derate
+.. list-table:: Clock path budget at ss_100C_1v60 with derate (clock stage of route_07)
    :header-rows: 1
 
    * - part
      - load, input edge
      - delay (ns)
      - output edge (ns)
-   * - clock pin (the SDC's buf_2 driver)
-     - 20 fF
-     - 0.08
-     - 0.11
-   * - port buffer, buf_8
-     - 25 fF, 0.11 ns
-     - 0.22
-     - 0.09
-   * - OCC gate, sdlclkp_4
-     - 6 fF, 0.09 ns
-     - 0.31
-     - 0.08
-   * - OCC mux, mux2_4
-     - 11 fF, 0.08 ns
-     - 0.33
-     - 0.11
-   * - tree level, buf_12, local (about 400 um of wire)
-     - 0.10 pF, 0.35 ns
-     - 0.41
-     - 0.20
-   * - tree level, buf_12, long stride (about 1 mm)
-     - 0.20 pF, 0.35 ns
-     - 0.54
-     - 0.36
+   * - clock pin, port buffer buf_8, OCC gate sdlclkp_4 and OCC mux mux2_4
+     - 38 fF at the mux, 0.09 to 0.11 ns
+     - 1.06 (``clk_core``), 1.08 (``clk_smp``), 0.72 (``clk_cfg``, no OCC gate)
+     - 0.23
+   * - first trunk inverter, clkinv_16 at the mux, with the joins of the near taps
+     - 0.25 to 0.35 pF, 0.23 ns
+     - 0.37 (``clk_smp``) to 0.49 (``clk_core``)
+     - 0.34 to 0.50
+   * - trunk stage, clkinv_16, about 900 um and one inverter
+     - 0.20 pF, 0.25 ns
+     - 0.35
+     - 0.25
+   * - tap level, buf_12 (buf_8 where balanced)
+     - 0.05 to 0.15 pF, 0.05 to 0.10 ns
+     - 0.20 to 0.35
+     - 0.10 to 0.38
    * - leaf clock gate, sdlclkp_4
-     - 30 fF, 0.35 ns
-     - 0.51
-     - 0.18
+     - 30 fF, 0.15 ns
+     - 0.42 to 0.45
+     - 0.15
    * - leaf buffer, buf_8
-     - 30 fF, 0.35 ns
-     - 0.32
-     - 0.10
+     - 30 fF, 0.15 ns
+     - 0.20
+     - 0.05
    * - pad, clkbuf_2
-     - 9 fF, 0.35 ns
-     - 0.34
+     - 9 fF, 0.05 to 0.35 ns
+     - 0.18 to 0.34
      - 0.10
 
-The front end up to the first tree buffer takes 0.94 ns for ``clk_core`` and
-``clk_smp`` and 0.63 ns for ``clk_cfg``, which has no OCC gate, and the leaf gate
-0.51 ns. ``clk_core``'s five levels, three of them long strides and two local,
-add 2.44 ns and 0.15 ns of wire, so its latest sink lands near 4.0 ns. The four
-levels of ``clk_smp`` must cover 4.6 mm to the east, so its strides there run about
-1.5 mm (0.3 pF) at about 0.65 ns each, and its latest sink lands at 4.1 to 4.2 ns. The 4.0 ns cap therefore
-leaves no margin at ss, while tt_025C_1v80 and ff_n40C_1v95 take about 55% and 35%
-of these delays and meet it.
+A trunk covers about 0.39 ns/mm, against 0.45 to 0.55 ns/mm for the buffer
+strides of the earlier trees. The farthest sink behind a leaf clock gate lies about
+4.6 mm from its mux, so its budget is 1.08 ns of front end, 2.0 ns for six trunk
+inverters over 4.6 mm, 0.25 ns at the tap and 0.45 ns in the leaf gate: 3.8 ns. The
+read clock of ``u_ram_l3b`` at 4.59 mm, behind a leaf buf_8, lands at 3.50 ns in
+the clock stage. The latest leaves are not the farthest: they are taps in the
+middle distance that joined a trunk through one or two extra inverters, such as
+``u_fft.u_clock_gate.u_cell_906`` at 3.835 ns, and the balance brings the others up
+to them. The clock stage gave 3.835 ns (``clk_core``), 3.721 ns (``clk_smp``) and
+3.649 ns (``clk_cfg``) at ss, 2.165, 2.104 and 2.037 ns at tt_025C_1v80 and 1.507,
+1.476 and 1.397 ns at ff_n40C_1v95, with global routing of route_07 within 0.01 ns
+of these. Routed and extracted, the figures are those of the README's targets
+table.
 
-We hold tree nodes to 0.40 ns edges on placement estimates and 0.45 ns on the
-extraction, well inside the 0.75 ns limit, because each 0.1 ns of input edge adds
-about 0.04 ns to the next level. Register clock pins are held to 150 ps at
-tt_025C_1v80, about 0.25 ns at ss, through the leaf clusters. Skew follows from the
-balance window: after the second round every branch is expected within 0.28 ns of its
-clock's latest sink, and the routed result has spread about 0.1 ns further, since the
-router lays the tree nets whose pins moved again (runs/clock_03_balance.rst).
+We hold tree nodes to 0.40 ns edges on placement estimates where the balance sizes
+them and 0.45 ns on the extraction, well inside the 0.75 ns limit, because each
+0.1 ns of input edge adds about 0.04 ns to the next level. The clock stage of
+route_07 left the slowest trunk edge at 0.51 ns (``clk_smp_trunk_47``, a first
+stage with joins) and the slowest tree edge at 0.38 ns. Register clock pins are held
+to 150 ps at tt_025C_1v80, about 0.25 ns at ss, through the leaf clusters.
 
-Insertion follows from the trees without pads: on the extraction of route_06 their
-latest sinks end at 4.08 ns (clk_core, behind a 0.37 pF level-4 net) and 4.29 ns
-(clk_smp, the east CP buffers behind three nets of 0.30 to 0.38 pF), so no balance of
-these trees meets 4.0 ns at ss. The four clock pins and the OCCs sit at the south-west
-corner, from where the latest ``clk_smp`` sink, the read clock of ``u_ram_l3a``, is
-about 4.2 mm away by Manhattan distance. An entry at the middle of the south edge would
-make that path about a third shorter (2.9 mm), at the cost of moving the clock pins away from the SoC clock
-controller that this plan places them beside.
+Skew is judged within ``clk_core`` and within ``clk_smp`` over the sinks behind each
+OCC mux only. The five OCC controller registers of each clock sit beside the pins on
+the raw clock, about 0.3 ns after the pin, and are left out: they reach the tree
+registers only through the OCC gate's enable, which the sign-off run times as a
+clock-gating check. Over all
+sinks the spread would be the insertion itself. The balance window sets the skew:
+after the second round every branch is expected within 0.28 ns of its clock's latest
+sink, and the routed result spreads about 0.1 ns further, since the router lays the
+tree nets whose pins moved again (runs/clock_03_balance.rst).
+
+Duty cycle: each inverter passes the edges with slightly different rise and fall
+delays, and with an even count the differences largely cancel. ``scripts/clock_tree.sh``
+reports the change of the high time at every sink behind the control, the latest
+falling arrival less the latest rising one. At the clock stage of route_07 it is
+-0.02 to +0.24 ns at ss, +0.04 to +0.18 ns at tt and +0.02 to +0.10 ns at ff, against
+half periods of 6.41 ns (``clk_core``) and 8.14 ns (``clk_smp``). The CP buffers give
+their read word from the falling edge of their clock, and a register takes it at the
+next rising edge, so a longer high time shortens that half-cycle path by the same
+amount. The sign-off timing runs on propagated rising and falling arrivals and
+counts it. The SRAMs' minimum pulse width is 0.98 ns, far inside either phase.
 
 In shift mode ``scan_clk`` reaches every tree through its mux, so hold between the
 leaves of different trees is repaired in a pass of its own with the shift
