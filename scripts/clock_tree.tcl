@@ -61,6 +61,7 @@ foreach name {u_occ_core.u_mux.u_cell/X u_occ_smp.u_mux.u_cell/X u_cfg_clkmux.u_
 # Clock gates are left out as sinks, but their CLK to GCLK arc lies on the paths below.
 set arrivals {}
 set falls {}
+set sink_pins {}
 set unparsed {}
 set unclocked {}
 set inverted 0
@@ -72,6 +73,7 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   set sink [get_full_name $pin]
+  dict set sink_pins $sink $pin
   set vertex [lindex [$pin vertices] 0]
   set latest {}
   foreach transition {rise fall} {
@@ -209,9 +211,12 @@ foreach clock [lsort -unique [concat $expected [dict keys $arrivals]]] {
     set judged "insertion judged"
   }
   # change of the high time at the sinks behind the control, latest falling less latest
-  # rising arrival, reported only
+  # rising arrival, and their slowest edge, reported only
   set duty {}
+  set edge 0.0
   dict for {sink latency} $behind {
+    set pin [dict get $sink_pins $sink]
+    set edge [expr {max($edge, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {[dict exists $falls $clock $sink]} {
       lappend duty [expr {[dict get $falls $clock $sink] - $latency}]
     } else {
@@ -219,7 +224,7 @@ foreach clock [lsort -unique [concat $expected [dict keys $arrivals]]] {
     }
   }
   set duty [lsort -real $duty]
-  set duty_text [expr {[llength $duty] ? [format "high time %+.3f to %+.3f ns" [lindex $duty 0] [lindex $duty end]] : "high time none"}]
+  set duty_text [expr {[llength $duty] ? [format "high time %+.3f to %+.3f ns, sink edges up to %.3f ns" [lindex $duty 0] [lindex $duty end] $edge] : "high time none"}]
   set skew_text [expr {$skew_behind eq "none" ? "none" : [format "%.3f ns" $skew_behind]}]
   lappend lines [format "CLOCK_TREE %s %s %s sinks %d, %d behind the clock control, insertion min %.3f mean %.3f max %.3f ns, skew %s behind the control, %.3f ns over all sinks, %s, %s %s" \
     $corner $mode $clock $count [dict size $behind] $low $mean $high $skew_text $skew_all $duty_text $judged $verdict]
