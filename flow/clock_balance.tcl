@@ -25,6 +25,13 @@ proc is_pad {inst} {
   expr {[[$inst getMaster] getName] eq $cts_balance_pad_cell && [regexp {_pad_\d+$} [$inst getName]]}
 }
 
+# A pad takes no place in front of a trunk inverter: a clkbuf_2 into its 41 fF input took
+# 0.47 to 0.59 ns with a 0.35 ns edge in eco_11, where the pad model counts 0.28 ns. An
+# early trunk branch is padded at its taps instead.
+proc is_trunk_inverter {name} {
+  string match *__clkinv_* [[[[ord::get_db_block] findInst $name] getMaster] getName]
+}
+
 # loads of a net other than antenna diodes
 proc clock_loads {net} {
   global eco_diode_cell
@@ -282,7 +289,7 @@ proc balance {label} {
       }
       dict set node_chain $node $chain
       incr removed
-    } elseif {$latest < $target - $eco_clock_window} {
+    } elseif {$latest < $target - $eco_clock_window && ![is_trunk_inverter $node]} {
       set count 0
       set edge [chain_input_edge $node]
       while {1} {
