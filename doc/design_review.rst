@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second set of cases came from a later reading of the
-plan. Each fault below gives the failing case, its severity, the fix that is now
+plan, and a third, R13 and R14, from a reading of the clock trunk design against
+the requirements before it was built. Each fault below gives the failing case, its severity, the fix that is now
 in the specification, and the bench run or flow run that covers it. Bench runs
 are named by their ``+test`` and ``+part`` arguments and are described in the
 verification plan.
@@ -75,21 +76,19 @@ First review
      - The 4.0 ns insertion cap fails with a stock tree from the southwest
        corner: 1.37 ns before the trunk plus about 3.2 ns of buffered trunk.
      - serious
-     - One cloned clock gate or buffer per cluster of ten registers, and a tree
-       of buf_12 levels per clock (five for clk_core), built by the flow, whose
-       levels step toward their leaves from the mux, with a load limit on every
-       level, no node sized below buf_8 and padding for early branches and
-       leaves; the ECO balances it again on the extraction in two rounds, taking
-       out pads that extraction turned into the latest branches. Earlier
-       designs, a hand trunk with the tree builder below it and a clkbuf_16 tree
-       balanced by sizing down, missed by 1.7 and 0.5 ns once extracted.
-     - ``scripts/clock_tree.sh`` at every corner on the extraction. route_06
-       with its two ECO rounds: skew 0.444 and 0.251 ns at ss, within 0.6 ns
-       at every corner; insertion 4.27 to 4.31 ns at ss, still over, tt and ff
-       within. Without pads the trees end at 4.08 and 4.29 ns, so the cap needs
-       a clock entry nearer the middle of the south edge
+     - One cloned clock gate or buffer per cluster of ten registers, a trunk of
+       clkinv_16 repeaters from each mux to the taps of its sink regions with
+       one buf_12 level below each tap, built by the flow, and padding for
+       early branches and leaves; the ECO balances it again on the extraction
+       in two rounds, with no pad in front of a trunk inverter. Earlier
+       designs, a hand trunk with the tree builder below it, a clkbuf_16 tree
+       balanced by sizing down and trees of buf_12 levels, missed by 0.3 to
+       1.7 ns once extracted.
+     - ``scripts/clock_tree.sh`` at every corner on the extraction. route_07
+       with eco_12 and eco_13: insertion 3.72 to 3.84 ns at ss, skew 0.370 and
+       0.283 ns at ss, both within their limits at every corner
        (runs/clock_01_paths.rst, runs/clock_02_tree.rst,
-       runs/clock_03_balance.rst)
+       runs/clock_03_balance.rst, runs/clock_04_trunk.rst)
    * - R8
      - The logic budget per stage left out clock-to-output and setup, so nine
        full adders missed by about 0.2 ns.
@@ -183,3 +182,45 @@ Second review
      - serious
      - The copy happens at once while the timing unit is not aligned.
      - ``test=config`` (commit without PPS)
+
+Clock trunk review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R13
+     - Once the OCC mux drives a clkinv_16 (38 fF) instead of a buf_12, the front
+       end grows from 0.94 to about 1.1 ns at ss. With the first repeater 1 mm
+       out, the mux2_4 would drive 0.24 pF and take 1.12 ns with a 1.07 ns edge,
+       over the 0.75 ns slew limit.
+     - serious
+     - The first inverter of every trunk stands at its mux output, and the
+       budget carries 1.1 ns of front end.
+     - The clock stage's front-end report per clock at ss (route_07): mux
+       outputs at 1.059 ns (clk_core), 1.079 ns (clk_smp) and 0.715 ns
+       (clk_cfg) with a 0.23 ns edge, the first inverter 4.1 to 5.5 um from
+       its mux.
+   * - R14
+     - With trunk delay growing with distance, the latest sink becomes the
+       farthest, 4.6 mm away behind a cloned sdlclkp_4: 1.1 + 1.6 + 0.45 + 0.5
+       = 3.65 ns, about 0.35 ns under the cap, if the trunk keeps to 0.35 ns/mm.
+     - serious
+     - Trunk paths on the shortest way through the channels, repeaters about
+       every millimetre, the tap's joins costed in inverters as well as wire,
+       and the budget taken against the farthest gated sink (3.8 ns at
+       0.39 ns/mm).
+     - ``scripts/clock_tree.sh`` on the extraction of route_07 with eco_12 and
+       eco_13: insertion 3.836 ns (clk_core), 3.723 ns (clk_smp), 3.817 ns
+       (clk_cfg) and 3.823 ns (scan_clk in shift) at ss, 2.13 ns at most at tt
+       and 1.42 ns at ff. The latest sinks are not the farthest: a padded
+       clk_cfg gate and middle-distance clk_core and clk_smp taps behind a
+       first stage with joins (0.43 to 0.50 ns edges), with their paths stage
+       by stage in runs/clock_04_trunk.rst.
+

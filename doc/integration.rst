@@ -9,10 +9,10 @@ enter at the southwest corner, the AXI4-Lite slave and the PTP reference face
 west, the sample bus and the synthesizer control face east, and the scan ports
 sit on the south edge.
 
-The figures in these notes come from route_06 with its two ECO rounds
-(eco_09 and eco_10) and the extraction of its hand-off build
-(runs/signoff_06.rst), the current layout. It passes the whole sign-off
-run; the Open items section lists what the project's own checks still miss.
+The figures in these notes come from route_07 with its two ECO rounds
+(eco_12 and eco_13) and the extraction of its hand-off build
+(runs/signoff_07.rst), the current layout. The Open items section lists what
+its sign-off run still fails.
 Figures that pass through an SRAM rest on its typical-only
 view and are estimates.
 
@@ -159,7 +159,7 @@ flip-flops and SRAMs behind the clock control, as ``scripts/clock_tree.sh``
 measures it: latest edge with the 5% late derate, and a buf_2 driving the pin.
 ``scan_clk`` is measured in ``shift``, the others in ``func``.
 
-.. list-table:: Clock insertion in ns, route_06 with eco_09 and eco_10, extracted
+.. list-table:: Clock insertion in ns, route_07 with eco_12 and eco_13, extracted
    :header-rows: 1
 
    * - corner
@@ -168,22 +168,22 @@ measures it: latest edge with the 5% late derate, and a buf_2 driving the pin.
      - ``clk_cfg``
      - ``scan_clk``
    * - ss_100C_1v60
-     - 3.862 / 4.002 / 4.306
-     - 4.059 / 4.155 / 4.310
-     - 3.889 / 4.033 / 4.269
-     - 3.520 / 3.709 / 4.276
+     - 3.466 / 3.650 / 3.836
+     - 3.441 / 3.583 / 3.723
+     - 3.532 / 3.653 / 3.817
+     - 3.090 / 3.330 / 3.823
    * - tt_025C_1v80
-     - 2.049 / 2.131 / 2.273
-     - 2.148 / 2.223 / 2.322
-     - 2.094 / 2.167 / 2.279
-     - 1.884 / 1.994 / 2.284
+     - 1.912 / 1.999 / 2.130
+     - 1.886 / 1.977 / 2.054
+     - 1.931 / 2.006 / 2.084
+     - 1.716 / 1.846 / 2.088
    * - ff_n40C_1v95
-     - 1.318 / 1.385 / 1.453
-     - 1.376 / 1.436 / 1.499
-     - 1.364 / 1.413 / 1.479
-     - 1.214 / 1.298 / 1.482
+     - 1.267 / 1.339 / 1.418
+     - 1.260 / 1.327 / 1.381
+     - 1.288 / 1.341 / 1.391
+     - 1.152 / 1.242 / 1.393
 
-The specification's limit is 4.0 ns, which ss misses (see Open items). The
+The specification's limit is 4.0 ns, which every corner meets. The
 Liberty models carry the same trees without on-chip variation and with an ideal
 edge at the pin. Each model states them in its header comment: the minimum,
 mean and maximum over all clock pins, and the mean over the flip-flops that the
@@ -191,6 +191,14 @@ port budgets count from. The ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs of each clock pin give the earliest and latest sink, and every
 clock-to-output arc includes the insertion. The minimum of 0.1 to 0.2 ns in the
 models belongs to the OCC controller flops beside the pins.
+
+What changed for the SoC since release 1.1: the trees are now trunks of clkinv_16
+repeaters with one buffer level at each tap (the specification's clock plan), and
+the insertion at ss fell from 4.27 to 4.31 ns to 3.72 to 3.84 ns, at tt from 2.27
+to 2.32 ns to 2.05 to 2.13 ns, and at ff from 1.45 to 1.50 ns to 1.38 to 1.42 ns. The
+budget references below fell by 0.33 to 0.54 ns at ss. The outline, the macro
+placement, the pins and their order, and therefore the LEF and the pin order file,
+are those of 1.1. The Liberty models are released again with the new insertion.
 
 .. list-table:: Budget reference of the models in ns (mean insertion over the flip-flops, no on-chip variation)
    :header-rows: 1
@@ -202,23 +210,23 @@ models belongs to the OCC controller flops beside the pins.
      - ``scan_clk`` in ``shift``
      - ``scan_clk`` in ``capture``
    * - ss_100C_1v60
-     - 3.692
-     - 3.804
-     - 3.710
-     - 3.428
-     - 3.743
+     - 3.358
+     - 3.266
+     - 3.348
+     - 3.068
+     - 3.381
    * - tt_025C_1v80
-     - 1.965
-     - 2.033
-     - 1.993
-     - 1.842
-     - 2.012
+     - 1.839
+     - 1.802
+     - 1.839
+     - 1.701
+     - 1.858
    * - ff_n40C_1v95
-     - 1.278
-     - 1.314
-     - 1.301
-     - 1.200
-     - 1.312
+     - 1.234
+     - 1.212
+     - 1.232
+     - 1.147
+     - 1.243
 
 The SoC balances its own registers on these interfaces to the block's mean
 insertion, since the port budgets assume that its launching and capturing
@@ -278,12 +286,12 @@ hold check.
 
 The models were compared with the flat block at every corner and mode
 (``scripts/liberty_check.py``, runs/handoff_01.rst; on the current views in
-runs/signoff_06.rst). Setup and hold agree to the picosecond. Each
-clock-to-output arc lies within 14.8 ps of both the latest and the earliest path
+runs/signoff_07.rst). Setup and hold agree to the picosecond. Each
+clock-to-output arc lies within 14.5 ps of both the latest and the earliest path
 to its port, so the arcs serve hold at the SoC's receivers too. Four properties of the models matter at the SoC:
 
 - They carry no on-chip variation. The block was closed with 5% early and late
-  derates, which move its port figures by up to 0.63 ns at ss (the OCV column of
+  derates, which move its port figures by up to 0.56 ns at ss (the OCV column of
   the comparison). The SoC adds its own derate or the equivalent margin.
 - They hold the block's clock insertion as clock tree paths. OpenSTA leaves it
   out of the clock-to-output arcs while the clock is ideal (a ``syn_fcw_stb`` arc
@@ -436,15 +444,17 @@ these figures rest on it and are estimates:
 Open items
 ----------
 
-The whole sign-off run on the current layout (signoff_06) passes. The
-project's own clock check still finds insertion over the specification's 4.0 ns
-at ss for every clock, 4.27 to 4.31 ns (tt and ff within), and the README lists
-the cause. The SoC sees this insertion in the models' clock tree paths and in
-every clock-to-output arc.
+The whole sign-off run on the current layout (signoff_07) fails two checks inside
+the block: three data pins 23 ps over the 0.75 ns slew limit at ss, and eight
+``clk_cfg`` register clock pins up to 10 ps over the 150 ps clock edge at tt. Neither
+moves a figure at the ports, and every setup and hold check passes. The project's own
+clock check finds insertion within the specification's 4.0 ns at every corner, at
+most 3.836 ns at ss. Release 1.1 remains the last release that the sign-off command
+passed.
 
 For the hand-off itself:
 
-- The released copies in ``views/`` come from route_06 with eco_09 and eco_10.
+- The released copies in ``views/`` come from route_07 with eco_12 and eco_13.
   After any new layout they are rebuilt with ``make handoff release_views``, and the
   figures in these notes are renewed from that run.
 - The models' limits above: no on-chip variation, insertion that counts only

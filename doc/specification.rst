@@ -727,7 +727,10 @@ latest sink ends more than 0.03 ns after the target loses pads, and one that end
 than 0.25 ns before it gains pads until it lies in the upper half of that window. A pad
 is counted at the delay that its input edge gives (0.19 ns plus 0.42 times the edge at
 the head of a chain, 0.20 ns further down, less what the node gains from a sharper
-edge). A pad is non-inverting, so it keeps every tap's parity.
+edge). A pad is non-inverting, so it keeps every tap's parity. No pad goes in front of a
+trunk inverter: a clkbuf_2 into its 41 fF input took 0.47 to 0.59 ns with a slow edge,
+far from the model, so an early trunk branch is padded at its taps
+(runs/clock_04_trunk.rst).
 
 Clock budget
 ~~~~~~~~~~~~
@@ -791,8 +794,10 @@ We hold tree nodes to 0.40 ns edges on placement estimates where the balance siz
 them and 0.45 ns on the extraction, well inside the 0.75 ns limit, because each
 0.1 ns of input edge adds about 0.04 ns to the next level. The clock stage of
 route_07 left the slowest trunk edge at 0.51 ns (``clk_smp_trunk_47``, a first
-stage with joins) and the slowest tree edge at 0.38 ns. Register clock pins are held
-to 150 ps at tt_025C_1v80, about 0.25 ns at ss, through the leaf clusters.
+stage with joins) and the slowest tree edge at 0.38 ns. Register clock pins aim at
+150 ps at tt_025C_1v80, about 0.25 ns at ss, through the leaf clusters. The routed
+design meets that for ``clk_core`` and ``clk_smp`` (0.132 and 0.143 ns) and misses it
+by 10 ps on a ``clk_cfg`` pin (0.160 ns, runs/clock_04_trunk.rst).
 
 Skew is judged within ``clk_core`` and within ``clk_smp`` over the sinks behind each
 OCC mux only. The five OCC controller registers of each clock sit beside the pins on

@@ -374,8 +374,8 @@ Coverage and mutants
 --------------------
 
 Over the eleven runs the bench reaches 99.7% of the RTL's lines (1,237 of
-1,241) and 99.1% of its branches (538 of 543), against bars of 90%. The three
-reset matrix runs add nothing to either. The five branches that no run reaches
+1,241) and 99.1% of its branches (538 of 543), against bars of 90%. The four
+reset matrix runs add nothing to either (signoff_07). The five branches that no run reaches
 are these:
 
 .. list-table::

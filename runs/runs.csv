@@ -43,3 +43,8 @@ signoff_05,1feab27 on route_06 with eco_08 (flow d0e5399 through routing),signof
 eco_09,d8feb04 on route_06,eco (first round),,,,0.233 (own estimate on the extraction),0.000,,,+0.100 (ff; own estimate),none in the check after the incremental route,0 router; 0 antenna in OpenROAD's check,clock_03_balance.rst
 eco_10,d8feb04 on eco_09,eco2 (second round),,,,0.183 (own estimate on the extraction),0.000,,,+0.100 (ff; own estimate),none in the check after the incremental route,0 router; 0 antenna in OpenROAD's check,eco_03_electrical.rst
 signoff_06,e9b9eb0 on route_06 with eco_09 and eco_10 (flow d8feb04 for the ECO rounds),signoff (whole),50549,557980,48.96,0.297,0.000,,,+0.085 (ff),222 at grt,0 DRC; LVS clean; 0 antenna,signoff_06.rst
+route_07,60282a6,route,,,,0.035 (global route estimate),0.000,,,+0.031 (global route estimate),88 at grt,0 router; 2 antenna nets in OpenROAD's check (repaired by the ECO rounds),clock_04_trunk.rst
+eco_11,60282a6 on route_07,eco (first round; second stopped),,,,,,,,,none in the check after the incremental route,0 router,clock_04_trunk.rst
+eco_12,36130a2 on route_07,eco (first round),,,,0.414 (own estimate on the extraction),0.000,,,+0.100 (ff; own estimate),none in the check after the incremental route,0 router,clock_04_trunk.rst
+eco_13,36130a2 on eco_12,eco2 (second round),,,,0.335 (own estimate on the extraction),0.000,,,+0.100 (ff; own estimate),none in the check after the incremental route,0 router; 0 antenna in OpenROAD's check,clock_04_trunk.rst
+signoff_07,d7e2980 on route_07 with eco_12 and eco_13 (flow 60282a6 through routing; 36130a2 for the ECO rounds),signoff (whole),51363,564901,49.06,0.357,0.000,,,+0.097 (ff),88 at grt,0 DRC; LVS clean; 0 antenna,signoff_07.rst

@@ -9,22 +9,21 @@ configured over AXI4-Lite.
 
 ![Routed prs_tx](doc/images/prs_tx_routed.png)
 
-The picture shows the routed design after its two ECO rounds (route_06 with eco_09 and eco_10): the eight CP buffers in
-two columns on the east side with their channels, the two IFFT delay lines mid-west, and the
-standard cells.
+The picture shows the routed design after its two ECO rounds (route_07 with eco_12 and eco_13):
+the eight CP buffers in two columns on the east side with their channels, the two IFFT delay
+lines mid-west, and the standard cells.
 
-**Status: signed off, with one own target open.** The whole sign-off run on the current design
-(signoff_06, on route_06 with its two ECO rounds eco_09 and eco_10) ends **SIGNOFF PASS**: 30
-checks pass and none is open. The layout was built by `make signoff` in a clean clone. Its
-synthesis to detailed routing ran on the flow of commit `d0e5399` (route_06, kept by the clone
-from its earlier run, since nothing that those stages read has changed), the ECO rounds, final
-database, GDS and hand-off views on `d8feb04`, and the sign-off run and the project's own checks
-on `e9b9eb0`, which adds the released views of that build and the pending list. The RTL is that of
-`f792307`. Setup and hold are met in every mode at ss, tt and ff (worst setup +0.297 ns at ss,
-worst hold +0.085 ns at ff), and every slew, capacitance and fanout limit is met. The project's
-own checks pass except one: the 4.0 ns clock insertion cap is missed at ss, by 0.27 to 0.31 ns
-(4.269 to 4.310 ns), after four routed tree designs; tt and ff are within, and skew is within
-0.6 ns at every corner. Release 1.1 is this state (see Release).
+**Status: not signed off.** The sign-off run on the current design (signoff_07, on route_07
+with its two ECO rounds eco_12 and eco_13) ends **SIGNOFF FAIL** on two checks: `electrical`
+(3 data pins at 0.773 ns against the 0.75 ns slew limit at ss) and `clocks` (8 register clock
+pins at up to 159.7 ps against 150 ps at tt). The other 28 checks pass, setup and hold among
+them in every mode at ss, tt and ff (worst setup +0.357 ns at ss, worst hold +0.097 ns at ff).
+The project's own checks (`make checks`) all pass. Clock insertion, the one own target that 1.1 missed, is
+now met: with trunks of clkinv_16 repeaters the routed and extracted trees end at 3.72 to 3.84 ns
+at ss against 4.0 ns, with skew 0.370 and 0.283 ns (runs/clock_04_trunk.rst). route_07 ran from
+a clean clone of `60282a6` with an empty build folder; its ECO rounds, final database, GDS and
+hand-off views ran on `36130a2`, and the sign-off run and the own checks on `d7e2980`. The RTL is
+that of `f792307`. The last release that the sign-off command passed is 1.1 (see Release).
 
 ## RTL freeze
 
@@ -39,7 +38,7 @@ commit.
 | item | value |
 |---|---|
 | `IFFT_W` | 14 |
-| placed standard cells (no taps, fill or diodes) | 38,292 at placement (run place_07); 43,366 at placement with the fitted wire values (place_08); 50,549 placed cells at sign-off with tree, pad, hold and repair buffers and the antenna diodes (signoff_06) |
+| placed standard cells (no taps, fill or diodes) | 38,292 at placement (run place_07); 43,366 at placement with the fitted wire values (place_08); 51,363 placed cells at sign-off with trunk, tree, pad, hold and repair buffers and the antenna diodes (signoff_07) |
 | core outline | 2,835.44 um x 2,363.68 um, aspect 1.20 |
 | die outline | 2,855.68 um x 2,385.44 um |
 | starting utilisation | 45.98% (cells, taps and macros over the core) |
@@ -49,32 +48,32 @@ specification's floorplan section, and is held in `flow/settings.tcl`.
 
 ## Targets
 
-Figures come from run signoff_06, the whole sign-off run on route_06 with its ECO rounds (eco_09 and eco_10), unless
-the run column says otherwise (runs in `runs/runs.csv` and `runs/signoff.csv`, records in
-`runs/`). Clock-tree figures come from `scripts/clock_tree.sh` on the same database with its
-extraction. SRAM timing rests on the typical-only view with a 10% derate, so those figures are
-estimates.
+Figures come from run signoff_07, the whole sign-off run on route_07 with its ECO rounds (eco_12
+and eco_13), unless the run column says otherwise (runs in `runs/runs.csv` and `runs/signoff.csv`,
+records in `runs/`). Clock-tree figures come from `scripts/clock_tree.sh` on the same database
+with its extraction. SRAM timing rests on the typical-only view with a 10% derate, so those
+figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, every mode, ss_100C_1v60 with 5% OCV | slack >= 0 | +0.297 ns in func and capture (u_fft.u_stage7.rotate to u_fft.u_line4.line[16]); shift +2.95 ns | signoff_06 |
-| hold, every mode, ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 | slack >= 0 | +0.349 ns at ss, +0.168 ns at tt, +0.085 ns at ff (held_kp[10] to held_avg_shift[0]) | signoff_06 |
-| skew within clk_core and within clk_smp | <= 0.6 ns | ss 0.444 and 0.251 ns, tt 0.224 and 0.174 ns, ff 0.135 and 0.123 ns | signoff_06 extraction, `scripts/clock_tree.sh` in `make checks` |
-| insertion, corner pin through OCC to any sink | <= 4.0 ns | **missed at ss:** 4.306 ns (clk_core), 4.310 ns (clk_smp), 4.269 ns (clk_cfg), 4.276 ns (scan_clk in shift); tt 2.322 ns; ff 1.499 ns | same |
-| clock edges (sign-off clocks check) | propagated, sharp, ports near the mean arrival | passes | signoff_06 |
-| slew, capacitance and fanout | Liberty and SDC limits | pass in every mode (signoff_05 had 19 data pins over 0.75 ns at ss) | signoff_06 |
-| static IR drop per rail | <= 2.5% | 0.95% VPWR, 0.51% VGND, fed at the assumed SoC met5 crossings | signoff_06 |
-| scan: 8 chains within 10%, lockup latch at each OCC domain change | yes | 8 chains of 1,068 to 1,069 registers (0.1%), 2 lockup latches; shift simulation passes through every chain (1,197 shift cycles) | final netlist of signoff_06, `scripts/scan_chains.py`, `scripts/scan_shift.sh` |
-| OCC capture: two pulses at the functional period, no runt, clean return to shift | yes | passes for both OCCs with zero delay and with the ss_100C_1v60 and ff_n40C_1v95 SDF of the extraction; the bench's gate-level OCC run passes on the final netlist | `scripts/occ_capture.sh`; signoff_06 gatesim |
+| setup, every mode, ss_100C_1v60 with 5% OCV | slack >= 0 | +0.357 ns in func and capture (u_fft.stage6_re[1] to u_fft.u_twiddle32.pair_sum[13]); shift +3.065 ns | signoff_07 |
+| hold, every mode, ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 | slack >= 0 | +0.383 ns at ss, +0.191 ns at tt, +0.097 ns at ff (u_fft.u_line32.line[658] to line[847]) | signoff_07 |
+| skew within clk_core and within clk_smp, over the sinks behind each OCC | <= 0.6 ns | ss 0.370 and 0.283 ns, tt 0.218 and 0.168 ns, ff 0.151 and 0.121 ns | signoff_07 extraction, `scripts/clock_tree.sh` in `make checks` |
+| insertion, corner pin through OCC to any sink | <= 4.0 ns | ss 3.836 ns (clk_core), 3.723 ns (clk_smp), 3.817 ns (clk_cfg), 3.823 ns (scan_clk in shift); tt 2.130 ns; ff 1.418 ns at most | same |
+| clock edges (sign-off clocks check) | propagated, sharp, ports near the mean arrival | **fails:** 8 of 8,557 register clock pins over 150 ps at tt, worst u_regs.fcw[16]/CLK 159.7 ps; every other item passes | signoff_07 |
+| slew, capacitance and fanout | Liberty and SDC limits | **fails:** 3 pins over 0.75 ns at ss, worst u_dpll.fcw_nom[8]/SCD 0.773 ns; capacitance and fanout pass | signoff_07 |
+| static IR drop per rail | <= 2.5% | 1.04% VPWR, 0.51% VGND, fed at the assumed SoC met5 crossings | signoff_07 |
+| scan: 8 chains within 10%, lockup latch at each OCC domain change | yes | 8 chains of 1,068 to 1,069 registers (0.1%), 2 lockup latches; shift simulation passes through every chain (1,197 shift cycles) | final netlist of signoff_07, `scripts/scan_chains.py`, `scripts/scan_shift.sh` |
+| OCC capture: two pulses at the functional period, no runt, clean return to shift | yes | passes for both OCCs with zero delay and with the ss_100C_1v60 and ff_n40C_1v95 SDF of the extraction; the bench's gate-level OCC run passes on the final netlist | `scripts/occ_capture.sh`; signoff_07 gatesim |
 | no control output unknown after reset (Icarus, four-state) | yes | passes: 9 control outputs, 312 samples | `scripts/four_state_reset.sh` |
-| throughput, FIGURE feed_cycles | <= 2,048 | 2,048 | signoff_06 bench |
-| DRC and LVS | clean | 0 DRC markers (236 KLayout rules); LVS clean | signoff_06 |
-| antenna | none | none | signoff_06 |
-| power, workload at tt_025C_1v80 | reported | 154.1 mW, 29.0 mW of it in the clock network | signoff_06 |
-| placed cells | about 38,000 | 37,232 cells after synthesis; 50,549 placed at sign-off with scan, tree, pad, hold and repair buffers and antenna diodes | signoff_06 |
-| starting utilisation, aspect | 46%, 1.0 to 1.4 | 45.98% at the start, 48.96% at sign-off; 1.20 | place_09, signoff_06 |
-| coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.68% lines, 99.08% branches; 27 of 30, 17 of 20 | signoff_06 |
-| hand-off views | LEF, Liberty per mode, SDC, pin order | rebuilt and equal to the committed copies in `views/` (11 files) | signoff_06 rebuilt |
+| throughput, FIGURE feed_cycles | <= 2,048 | 2,048 | signoff_07 bench |
+| DRC and LVS | clean | 0 DRC markers (236 KLayout rules); LVS clean | signoff_07 |
+| antenna | none | none | signoff_07 |
+| power, workload at tt_025C_1v80 | reported | 157.2 mW, 32.1 mW of it in the clock network | signoff_07 |
+| placed cells | about 38,000 | 37,232 cells after synthesis; 51,363 placed at sign-off with scan, trunk, tree, pad, hold and repair buffers and antenna diodes | signoff_07 |
+| starting utilisation, aspect | 46%, 1.0 to 1.4 | 45.98% at the start, 49.06% at sign-off; 1.20 | place_09, signoff_07 |
+| coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.68% lines, 99.08% branches; 27 of 30, 17 of 20 | signoff_07 |
+| hand-off views | LEF, Liberty per mode, SDC, pin order | rebuilt and equal to the committed copies in `views/` (11 files) | signoff_07 rebuilt |
 
 ## What is closed and what is open
 
@@ -84,9 +83,11 @@ Closed:
   derivation), interface, review table, verification plan and integration notes (`doc/`).
 - Bit-exact Python model (`model/`), 51 checks.
 - Full RTL at `IFFT_W` = 14, frozen (see above), with the CP selects held off in scan mode.
-- Self-checking bench, 11 runs, passing on the RTL, with `FIGURE feed_cycles 2048`, and three
+- Self-checking bench, 11 runs, passing on the RTL, with `FIGURE feed_cycles 2048`, and four
   reset-matrix runs (each reset at its minimum length in each cycle of the done and snapshot
-  handshakes, and resets together) under `[[extra_bench]]`; mutants 27 of 30 and 17 of 20,
+  handshakes, resets together, and `rst_smp_n` alone while the done toggle stands at 1, which
+  changes nothing at the `tx_`, `syn_` and `s_axi_` ports beyond the documented reset effects)
+  under `[[extra_bench]]`; mutants 27 of 30 and 17 of 20,
   coverage 99.68% of lines and 99.08% of branches, both in CI. The IFFT clock gate's mutant is
   now caught through the 256x32 model's count of clock edges (runs/bench_03_mutants.rst).
 - Four-state Icarus reset simulation: no control output unknown after reset.
@@ -94,9 +95,10 @@ Closed:
   The locked limits give the functional clocks their `shift` entries.
 - Flow to GDS: synthesis, floorplan from the data flow, power grid with IR feed points, scan
   replacement and stitching by location, timing-driven placement with wire estimates fitted to
-  the extraction (runs/wire_rc_01.rst), clock trees built by the flow with cloned gates, a load
-  and edge limit on every level and padding for early branches and leaves
-  (runs/clock_02_tree.rst), shift-mode hold repair, global routing with repair, detailed routing
+  the extraction (runs/wire_rc_01.rst), clock trees built by the flow with cloned gates, trunks
+  of clkinv_16 repeaters from each mux to the taps of its sink regions, one buffer level below
+  each tap and padding for early branches and leaves (runs/clock_04_trunk.rst), shift-mode hold
+  repair, global routing with repair, detailed routing
   with antenna rounds and fill, an ECO in two rounds, each on the sign-off extraction of the
   routed database before it, that balances the clock trees again (taking out pads that extraction
   turned into the latest branches, runs/clock_03_balance.rst), repairs slew, capacitance, setup
@@ -104,42 +106,50 @@ Closed:
   runs/eco_03_electrical.rst), and routes only the nets it changed, the GDS, and the hand-off
   views. `make signoff` builds all of it from a clean checkout
   and runs the whole sign-off and the project's own checks.
-- The whole sign-off run on route_06 with its two ECO rounds (signoff_06): SIGNOFF PASS, with
-  setup and hold in every mode at every corner, slew, capacitance and fanout (signoff_05 had 19
-  data pins over the slew limit), the clock check, DRC and LVS clean, equivalence, antenna,
-  routing, crossings, IR drop, power, parasitics, the die-area goal, the rebuilt hand-off views
-  and all 22 gate-level runs, the OCC run included.
-- Own checks on the same database (`make checks`): clock skew within 0.6 ns at every corner,
-  scan chain structure, scan shift through every chain, OCC capture with zero delay and with the
-  ss and ff SDF, four-state reset; each was seen to fail on a damaged input.
+- Clock insertion within 4.0 ns at every corner (3.84 ns at most at ss), with skew within
+  0.6 ns, on the trunk design (runs/clock_04_trunk.rst).
+- In the whole sign-off run on route_07 with its two ECO rounds (signoff_07), 28 checks pass:
+  setup and hold in every mode at every corner, capacitance and fanout, DRC and LVS clean,
+  equivalence, antenna, routing, crossings, IR drop, power, parasitics, the die-area goal, the
+  rebuilt hand-off views and all 22 gate-level runs, the OCC run included.
+- Own checks on the same database (`make checks`): clock insertion within 4.0 ns and skew within 0.6 ns at every corner, scan chain structure, scan shift through every chain, OCC capture with zero delay and with the ss and ff SDF, four-state reset; each was seen to fail on a damaged
+  input.
 - Hand-off views from one final database (`make handoff`): GDS, abstract LEF with the met4
   straps as supply pins, Liberty for each mode at ss, tt and ff written one corner a session,
   netlists, SPEF per corner, the SoC's SDC per mode and corner, and the pin order. The LEF, the
   Liberty models and the pin order are committed in `views/` (`make release_views`), and the
-  Liberty models agree with the flat block within 14.8 ps (runs/handoff_01.rst for the method,
-  runs/signoff_06.rst for the current views).
+  Liberty models agree with the flat block within 14.5 ps (runs/handoff_01.rst for the method,
+  runs/signoff_07.rst for the current views).
 
 Open (each with its figure in `signoff/pending` or the run records):
 
-- Clock insertion at ss (`scripts/clock_tree.sh`): 4.306 ns (clk_core), 4.310 ns (clk_smp),
-  4.269 ns (clk_cfg) and 4.276 ns (scan_clk in shift) against 4.0 ns; tt and ff are within. Four
-  tree designs have been routed and extracted (runs/clock_02_tree.rst, runs/clock_03_balance.rst).
-  The balance no longer sets the figure: without any pads the trees end at 4.08 ns (clk_core) and
-  4.29 ns (clk_smp) on the extraction, behind long tree nets of 0.30 to 0.38 pF and a 0.91 ns front
-  end, with the clock pins and OCCs at the south-west corner, 4.2 mm from the latest clk_smp
-  sink (the farthest lies 4.6 mm away). Splitting those nets did not help on estimates, and the one faster buffer is on the kit's
-  list of cells not to use. A clock entry nearer the middle of the south edge, about a third
-  shorter to the east, is the next design; it moves pins of the interface.
-- The ECO rounds' balance lands about 0.1 ns later than it expects at the latest sinks, since the
-  router lays the tree nets whose pins moved again (runs/clock_03_balance.rst).
+- Sign-off `electrical`: 3 pins over the 0.75 ns slew at ss in every mode, worst
+  u_dpll.fcw_nom[8]/SCD 0.773 ns, on the net of the sdfrbp_1 `u_dpll.shift[1]`, which neither ECO
+  round buffered (runs/signoff_07.rst).
+- Sign-off `clocks`: 8 `clk_cfg` register clock pins of `u_regs` over the 150 ps clock edge at
+  tt, worst u_regs.fcw[16]/CLK 159.7 ps. No step of the flow holds a leaf net to 150 ps; the
+  clusters met it by margin in signoff_06. Both need a third ECO round and a new sign-off run.
+- The ECO rounds' balance can land later than it expects where the router lays the tree nets
+  whose pins moved again: eco_12 by 0.19 ns at clk_core's latest sink, eco_13 by 0.03 to
+  0.04 ns (runs/clock_04_trunk.rst).
+- One `clk_cfg` register clock pin has a 0.160 ns edge at tt_025C_1v80, 10 ps over the 150 ps
+  that the clock plan aims at (within every Liberty limit).
 - `signoff/prs_tx.toml` adds port entries for `shift` mode, where every port register runs on
   `scan_clk`, against the smallest functional budgets.
 - Seven mutants in the draws of signoff_04 survived; one is now caught. The six left (4, 13, 30,
   90, 100, 107) are proved unreachable from the ports in runs/bench_03_mutants.rst, 13 by a bound
-  over every PRS input (`tb/ifft_stage_bound.py`). The three reset-matrix runs are counted by the
+  over every PRS input (`tb/ifft_stage_bound.py`). The four reset-matrix runs are counted by the
   coverage and mutant checks only, since the bench's own 40 s budget is nearly used by its eleven
-  runs. After a release of `rst_smp_n` the timing unit takes a done toggle that stands at 1 as a
-  done, which has no effect at the ports and which the specification does not describe.
+  runs.
+- Equivalence with the RTL is not a full proof: the sign-off run proves 8,591 of the 8,600
+  registers' next states. The other nine are bits 1 to 4 of the IFFT saturation count
+  (`u_fft.sat_events`, a sum of 24 flags, named `fft_sat_events` in the netlist) and bits 9 to 13
+  of the Gold generator's c_init product (`u_nge.u_gold.product_high`). Synthesis builds them as
+  a reordered adder tree and a Booth multiplier, and the prover stops on them at its conflict
+  limit; no difference was found. The sign-off run compares them over 64 random runs of 20,000
+  cycles with no difference. A trial outside the repository, with a solver held to the same
+  conflict limit, closed all nine once the two sums were written as explicit adder rows. That is an
+  RTL change after freeze and has not been made.
 - The models in `views/` carry no on-chip variation, and their insertion counts only with
   propagated clocks (doc/integration.rst).
 - The ECO's detailed route can stop on a pin without an access point (DRT-1231); the stage then
@@ -148,16 +158,19 @@ Open (each with its figure in `signoff/pending` or the run records):
 
 ## Release
 
-Release 1.1 is the commit tagged `v1.1`. Its flow is that of `d8feb04`, with the two ECO
-recipes of the Makefile merged into one in `aae70e6` (the same commands, and no stage of the
-clean clone reran), and its views, pending list and sign-off configuration are those of
-`e9b9eb0`; the later commits add only records and documents, and reword the project's own
-insertion row of the pending list, which the sign-off command does not judge. It is judged by run signoff_06, `make signoff` in the clean clone described above,
-which ended SIGNOFF PASS (30 checks passed, none open), and by `make checks` in the same run,
-where every check passed except the clock insertion at ss (4.27 to 4.31 ns against 4.0 ns). The
-release bars of `signoff run --release` were not run.
+Releases are named by their commit, since a clone of the repository holds no tags.
 
-Release 1.0 (tag `v1.0`, signoff_05) ended SIGNOFF OPEN with electrical open.
+- Release 1.1 is commit `d1f2b67`. Its flow is that of `d8feb04`, with the two ECO recipes of
+  the Makefile merged into one in `aae70e6`, and its views, pending list and sign-off
+  configuration are those of `e9b9eb0`. It is judged by run signoff_06, `make signoff` in a clean
+  clone, which ended SIGNOFF PASS (30 checks passed, none open), and by `make checks` in the same
+  run, where every check passed except the clock insertion at ss (4.27 to 4.31 ns against
+  4.0 ns). It is the last release that the sign-off command passed.
+- Release 1.0 is commit `3e5a483` (signoff_05), which ended SIGNOFF OPEN with electrical open.
+
+The trunk design of this README is not a release: signoff_07 fails `clocks` and `electrical`.
+Release 1.2 waits for a run that passes both. The release bars of `signoff run --release` were
+not run.
 
 ## Using it
 
@@ -180,12 +193,11 @@ sky130_sram_macros under `$PDK_ROOT` (default `/opt/pdk`).
 | `make early` | `signoff run signoff/prs_tx.toml --early build/place/prs_tx.odb` |
 
 `make ci` is what CI runs (`.ci/run`, which installs Icarus Verilog, make, Python and pytest
-from the distribution where they are missing). It took 25 minutes on 4 threads from a clean clone
-of `e5121c1` with an empty HOME. From a clean checkout `make signoff` takes about three
-and a half hours on 8 threads (route_06 from a clean clone: synthesis and placement 13 minutes,
-clock stage 7, global routing 4, detailed routing with its antenna rounds 58; from signoff_06:
-the first ECO round 50, the second 37 with one retry of its detailed route, final database,
-GDS and hand-off 6, the sign-off run 34 and the own checks 7). Each
+from the distribution where they are missing). It took 17 minutes on 4 threads from a clean clone
+of `d7e2980` with an empty HOME. From a clean checkout `make signoff` takes about four hours on
+8 threads (route_07 from a clean clone: synthesis and placement 11 minutes, clock stage 3,
+global routing 3, detailed routing with its antenna rounds 72; the first ECO round 47, the
+second 40, final database, GDS and hand-off 5, the sign-off run 28 and the own checks 5). Each
 flow stage saves its database under `build/` and reruns only when the content of its inputs
 changes.
 
