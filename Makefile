@@ -37,7 +37,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: power_sources all synth floorplan pdn place cts hold grt route eco eco2 final gds handoff signoff checks check_floorplan model bench four_state early ci clean FORCE
+.PHONY: power_sources all synth floorplan pdn place cts hold grt route eco eco2 eco3 final gds handoff signoff checks check_floorplan model bench four_state early ci clean FORCE
 all: place
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -50,6 +50,7 @@ grt: $(BUILD)/grt/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
 eco: $(BUILD)/eco/$(TOP).odb
 eco2: $(BUILD)/eco2/$(TOP).odb
+eco3: $(BUILD)/eco3/$(TOP).odb
 final: $(BUILD)/final/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
 handoff: $(BUILD)/handoff/SHA256SUMS $(BUILD)/final/$(TOP).gds
@@ -143,6 +144,11 @@ signoff run $(SIGNOFF_CONFIG) -D layout=$(3) --only parasitics --out $(@D)/extra
 ECO_ROUND=$(1) ECO_ODB_IN=$(2) ECO_ODB_OUT=$(@D)/$(TOP)_grt.odb ECO_SPEF_DIR=$(@D)/extracted/parasitics \
   $(TIMED) $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(@D)/eco.log; exit 1; }
 @grep -E "^eco: |^clock eco: " $(@D)/eco.log | tail -40
+$(eco_detail)
+endef
+
+# eco_detail: the detailed route of an ECO round's globally routed database
+define eco_detail
 @rm -f $@; export ECO_ODB_IN=$(@D)/$(TOP)_grt.odb ECO_ODB_OUT=$@; for attempt in 1 2 3 4 5; do \
   if $(OPENROAD) -log $(@D)/eco_route_$$attempt.log flow/eco_route.tcl > /dev/null; then \
     grep -E "^eco: " $(@D)/eco_route_$$attempt.log; exit 0; fi; \
@@ -152,7 +158,7 @@ ECO_ROUND=$(1) ECO_ODB_IN=$(2) ECO_ODB_OUT=$(@D)/$(TOP)_grt.odb ECO_SPEF_DIR=$(@
 done; test -f $@ || { echo "eco: pins without access points after five attempts"; exit 1; }
 PICTURE_DB=$@ PICTURE_PNG=$(@D)/$(TOP).png QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/picture.tcl > $(@D)/picture.log 2>&1
 endef
-ECO_INPUTS = flow/eco.tcl flow/clock_eco.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/eco_unroute.tcl flow/repair.tcl $(wildcard constraints/*.sdc)
+ECO_INPUTS = flow/eco.tcl flow/eco_session.tcl flow/clock_eco.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/eco_unroute.tcl flow/repair.tcl $(wildcard constraints/*.sdc)
 
 # First round, on the route stage's result
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
@@ -170,8 +176,30 @@ $(BUILD)/eco2/inputs.sha: $(BUILD)/eco/$(TOP).odb FORCE
 $(BUILD)/eco2/$(TOP).odb: $(BUILD)/eco2/inputs.sha
 	$(call eco_round,2,$(BUILD)/eco/$(TOP).odb,$(BUILD)/eco)
 
+# Third round, a touch-up on the extraction of the second round's result: a buffer at the
+# driver of each data net over a limit at ss, and a split of each leaf clock net whose
+# sink edge at tt is over the touch-up limit (flow/leaf_edges.tcl lists them, and checks
+# the split nets on their estimates after the round). The final stage reads its result.
+TOUCHUP_INPUTS = flow/eco_touchup.tcl flow/eco_session.tcl flow/leaf_edges.tcl flow/eco_route.tcl flow/eco_unroute.tcl $(wildcard constraints/*.sdc)
+$(BUILD)/eco3/inputs.sha: $(BUILD)/eco2/$(TOP).odb FORCE
+	$(call stamp,$(TOUCHUP_INPUTS) $<,design|kit|grt|route|eco|touchup)
+
+$(BUILD)/eco3/$(TOP).odb: $(BUILD)/eco3/inputs.sha
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD)/eco2 --only parasitics --out $(@D)/extracted -j $(NUM_THREADS) > $(@D)/extracted.log 2>&1 || { tail -20 $(@D)/extracted.log; exit 1; }
+	LEAF_ODB=$(BUILD)/eco2/$(TOP).odb LEAF_SPEF=$(@D)/extracted/parasitics/tt_025C_1v80.spef LEAF_OUT=$(@D)/leaf_edges.txt \
+	  $(OPENROAD) -log $(@D)/leaf_edges.log flow/leaf_edges.tcl > /dev/null || { tail -20 $(@D)/leaf_edges.log; exit 1; }
+	@grep -E "^leaf edges: " $(@D)/leaf_edges.log
+	ECO_ODB_IN=$(BUILD)/eco2/$(TOP).odb ECO_ODB_OUT=$(@D)/$(TOP)_grt.odb ECO_SPEF_DIR=$(@D)/extracted/parasitics TOUCHUP_LEAVES=$(@D)/leaf_edges.txt \
+	  $(TIMED) $(OPENROAD) -log $(@D)/touchup.log flow/eco_touchup.tcl > /dev/null || { tail -20 $(@D)/touchup.log; exit 1; }
+	@grep -E "^touch-up: |^eco: touch-up" $(@D)/touchup.log
+	if [ -s $(@D)/split_nets.txt ]; then \
+	  LEAF_ODB=$(@D)/$(TOP)_grt.odb LEAF_NETS=$(@D)/split_nets.txt LEAF_FAIL=1 LEAF_OUT=$(@D)/leaf_edges_split.txt \
+	    $(OPENROAD) -log $(@D)/leaf_edges_split.log flow/leaf_edges.tcl > /dev/null || { tail -20 $(@D)/leaf_edges_split.log; exit 1; }; \
+	  grep -E "^leaf edges: " $(@D)/leaf_edges_split.log; fi
+	$(eco_detail)
+
 # final database, netlist and GDS
-$(BUILD)/final/inputs.sha: $(BUILD)/eco2/$(TOP).odb FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/eco3/$(TOP).odb FORCE
 	$(call stamp,flow/final.tcl $<,design|kit)
 
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
@@ -236,4 +264,4 @@ four_state:
 ci: model bench four_state place early check_floorplan
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/hold $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/eco2 $(BUILD)/final $(BUILD)/handoff $(BUILD)/checks $(BUILD)/kit
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/hold $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/eco2 $(BUILD)/eco3 $(BUILD)/final $(BUILD)/handoff $(BUILD)/checks $(BUILD)/kit

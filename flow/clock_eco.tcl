@@ -47,16 +47,10 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![string match *_eco_pad_* [$inst getName]]
       && [dict exists $original_cells [$inst getName]]
       && [lindex [dict get $original_cells [$inst getName]] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-set_placement_padding -masters $kit_tie_cell -left 1 -right 1
-detailed_placement -max_displacement $place_max_displacement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set_placement_padding -masters $kit_tie_cell -left 0 -right 0
+legalize $locked
 
 # sinks as timed with the edits in place
 # The nets that the edits touch are timed on placement estimates from here on, which read

@@ -16,80 +16,7 @@ file mkdir $reports
 
 read_db $odb_in
 
-# Views and wire estimates at the slow, typical and fast corners
-# Sign-off times hold at the typical corner too, where route_04 missed in shift mode, so
-# the ECO loads all three where the earlier stages load two.
-define_corners {*}[dict keys $eco_corners]
-dict for {corner name} $eco_corners {
-  read_liberty -corner $corner $kit_cells_dir/lib/sky130_fd_sc_hd__${name}.lib
-  foreach sram $kit_srams {
-    read_liberty -corner $corner build/kit/${sram}_${kit_sram_corner}.lib
-  }
-}
-foreach {layer resistance capacitance} $place_layer_rc {
-  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
-}
-set_wire_rc -signal -resistance [lindex $place_signal_rc 0] -capacitance [lindex $place_signal_rc 1]
-set_wire_rc -clock -resistance [lindex $place_clock_rc 0] -capacitance [lindex $place_clock_rc 1]
-set ::clock_tree_built 1
-set_dont_use $kit_dont_use
-set_routing_layers -signal [join $kit_routing_layers -] -clock [join $place_clock_layers -]
-set block [ord::get_db_block]
-
-# Modes
-# OpenROAD times one mode at a time here: the modes' SDCs set input delays against
-# reference pins, which its multi-mode scenes mistime or crash on. Each mode is therefore
-# loaded on its own after clearing the timer, with the SPEF read again. Nets that the ECO
-# has changed so far get their estimates back in place of the stale SPEF.
-proc load_mode {mode} {
-  global spef_dir eco_corners
-  sta::clear_sta
-  # The port budget helper refuses a second reference-pin input delay on a port, and it
-  # remembers them across modes, so its record is emptied first.
-  if {[namespace exists ::clock_arrival]} {
-    set ::clock_arrival::referenced {}
-  }
-  uplevel #0 [list read_sdc constraints/$mode.sdc]
-  sta::redirect_string_begin
-  dict for {corner name} $eco_corners {
-    read_spef -corner $corner $spef_dir/$name.spef
-  }
-  set messages [sta::redirect_string_end]
-  puts -nonewline $messages
-  est::set_parasitics_src placement
-  foreach name [changed_nets] {
-    est::estimate_parasitic_net [get_nets $name]
-  }
-  hold_clock_network
-  puts "eco: $mode mode"
-  regexp -all -line {^\[WARNING STA} $messages
-}
-
-# Pins of every net, with the masters and places of their cells
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    set terms {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]]
-    }
-    dict set pins [$net getName] [lsort $terms]
-  }
-  return $pins
-}
-
-proc changed_nets {} {
-  global original_pins
-  set changed {}
-  dict for {name terms} [net_pins] {
-    if {![dict exists $original_pins $name] || [dict get $original_pins $name] ne $terms} {
-      lappend changed $name
-    }
-  }
-  return $changed
-}
+source flow/eco_session.tcl
 
 # Clock network
 # Clock nets and the buffers that only pass them on are dont_touch, since the clock stage
@@ -126,32 +53,7 @@ proc hold_clock_network {} {
     }
   }
 }
-
-# Timing summary, with the worst and total slack and the electrical violators
-proc report_mode {label} {
-  foreach {corner delay} {slow max slow min typical min fast min} {
-    set worst [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1 -sort_by_slack]
-    set wns [expr {[llength $worst] ? [format %.3f [get_property [lindex $worst 0] slack]] : "none"}]
-    set failing [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1000000 \
-      -endpoint_path_count 1 -slack_max 0.0]
-    set tns 0.0
-    foreach path $failing {
-      set tns [expr {$tns + [get_property $path slack]}]
-    }
-    puts [format "eco: %-14s %s %s WNS %s ns, TNS %.3f ns, %d failing endpoints" \
-      $label $corner $delay $wns $tns [llength $failing]]
-  }
-  foreach kind {max_slew max_capacitance max_fanout} {
-    puts "eco: [format %-14s $label] slow $kind [llength [violators $kind]] pins"
-  }
-}
-
-proc violators {kind} {
-  sta::redirect_string_begin
-  report_check_types -$kind -violators -scenes slow -max_count 1000000 -no_line_splits
-  set text [sta::redirect_string_end]
-  lsort -unique [regexp -all -inline -line {^\S+(?=[ \t].*VIOLATED)} $text]
-}
+set eco_mode_hooks {hold_clock_network}
 
 # Routed nets that still break a limit run far from the straight line between their pins,
 # which the repair's estimate does not see. Each gets a strong buffer at its driver. A net
@@ -193,13 +95,6 @@ proc buffer_at_drivers {label} {
   puts "eco: [llength $buffered] nets buffered at their drivers $label, $inherited passed over behind a violating input"
 }
 set original_pins [net_pins]
-proc cell_records {} {
-  set records {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set records [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return $records
-}
 set original_cells [cell_records]
 # A SPEF from another database leaves pins on the wrong nets.
 set mismatches [load_mode shift]
@@ -282,19 +177,10 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $original_cells $name]
       && [dict get $original_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-set_placement_padding -masters $kit_tie_cell -left 1 -right 1
-detailed_placement -max_displacement $place_max_displacement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-# The tie cells' padding serves the legaliser only. Left in force, it fails the placement
-# check wherever the route stage's antenna repair has put a diode beside one (four on
-# route_04), as the route stage has no padding to check.
-set_placement_padding -masters $kit_tie_cell -left 0 -right 0
+legalize $locked
 check_placement -verbose
 
 # The clock stage owns the clock network: none of its cells may have changed.
@@ -306,10 +192,6 @@ dict for {name cell} $clock_cells {
 }
 
 # Routing
-# Nets whose pins changed or moved are dirty in the incremental route, which destroys
-# their wires and routes them again; the others keep their wires and guides. A changed
-# net that still has its wire afterwards was missed by the router's bookkeeping and is
-# an error, as is a routable signal net with neither wire nor guide.
 set changed [changed_nets]
 set clock_nets 0
 foreach name $changed {
@@ -326,29 +208,7 @@ foreach inst $touched_insts {
   $inst setDoNotTouch 0
 }
 
-global_route -end_incremental -allow_congestion -congestion_iterations $grt_incremental_iterations \
-  -congestion_report_file $reports/congestion.rpt
-proc unrouted_nets {} {
-  set missing {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getTermCount] < 2} continue
-    if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
-      lappend missing [$net getName]
-    }
-  }
-  return $missing
-}
-set kept {}
-foreach name $changed {
-  if {[[$block findNet $name] getWire] ne "NULL"} {
-    lappend kept $name
-  }
-}
-set missing [unrouted_nets]
-puts "eco: [llength $changed] changed nets, $clock_nets in the clock network, [llength $kept] still with their wires, [llength $missing] nets with neither wire nor guide"
-if {[llength $kept] || [llength $missing]} {
-  error "eco: incremental global route left nets unrouted: [lrange [concat $kept $missing] 0 9]"
-}
+route_changed_nets $changed $reports "eco: [llength $changed] changed nets, $clock_nets in the clock network"
 
 # The detailed route runs in a session of its own (flow/eco_route.tcl), so that a retry
 # after DRT-1231 starts again from this database.

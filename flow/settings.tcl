@@ -192,3 +192,8 @@ set eco_clock_pad_edge 0.09
 set eco_clock_node_slew_factor 0.40
 # antenna diodes that the route stage hangs on clock nets, which are not clock sinks
 set eco_diode_cell sky130_fd_sc_hd__diode_2
+
+# ECO touch-up on the extraction of the second round (flow/eco_touchup.tcl): the sink
+# edge at tt_025C_1v80 in ns over which a leaf clock net is split, 5 ps inside the
+# specification's 150 ps for what the new nets' extraction may add
+set touchup_leaf_slew 0.145
