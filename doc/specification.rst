@@ -795,9 +795,12 @@ them and 0.45 ns on the extraction, well inside the 0.75 ns limit, because each
 0.1 ns of input edge adds about 0.04 ns to the next level. The clock stage of
 route_07 left the slowest trunk edge at 0.51 ns (``clk_smp_trunk_47``, a first
 stage with joins) and the slowest tree edge at 0.38 ns. Register clock pins aim at
-150 ps at tt_025C_1v80, about 0.25 ns at ss, through the leaf clusters. The routed
-design meets that for ``clk_core`` and ``clk_smp`` (0.132 and 0.143 ns) and misses it
-by 10 ps on a ``clk_cfg`` pin (0.160 ns, runs/clock_04_trunk.rst).
+150 ps at tt_025C_1v80, about 0.25 ns at ss, through the leaf clusters. A cluster's
+routed wire can still carry it over. In signoff_07 an sdlclkp_4 drove eight
+``clk_cfg`` registers through 31 fF of wire with a 160 ps edge. The touch-up round
+after the second ECO round therefore splits every leaf net whose slowest sink edge
+on the extraction is over 145 ps at tt, with a clone of its driver that takes the far
+half of the sinks (runs/eco_04_touchup.rst).
 
 Skew is judged within ``clk_core`` and within ``clk_smp`` over the sinks behind each
 OCC mux only. The five OCC controller registers of each clock sit beside the pins on

@@ -48,3 +48,4 @@ eco_11,60282a6 on route_07,eco (first round; second stopped),,,,,,,,,none in the
 eco_12,36130a2 on route_07,eco (first round),,,,0.414 (own estimate on the extraction),0.000,,,+0.100 (ff; own estimate),none in the check after the incremental route,0 router,clock_04_trunk.rst
 eco_13,36130a2 on eco_12,eco2 (second round),,,,0.335 (own estimate on the extraction),0.000,,,+0.100 (ff; own estimate),none in the check after the incremental route,0 router; 0 antenna in OpenROAD's check,clock_04_trunk.rst
 signoff_07,d7e2980 on route_07 with eco_12 and eco_13 (flow 60282a6 through routing; 36130a2 for the ECO rounds),signoff (whole),51363,564901,49.06,0.357,0.000,,,+0.097 (ff),88 at grt,0 DRC; LVS clean; 0 antenna,signoff_07.rst
+eco_14,86ef78e scripts on the signoff_07 database (eco_13 result),eco3 (touch-up trial; sign-off parasitics slack clocks electrical only),,,,0.357,0.000,,,+0.097 (ff),none in the check after the incremental route,0 router; 0 antenna in OpenROAD's check,eco_04_touchup.rst
