@@ -9,10 +9,9 @@ enter at the southwest corner, the AXI4-Lite slave and the PTP reference face
 west, the sample bus and the synthesizer control face east, and the scan ports
 sit on the south edge.
 
-The figures in these notes come from route_07 with its two ECO rounds
-(eco_12 and eco_13) and the extraction of its hand-off build
-(runs/signoff_07.rst), the current layout. The Open items section lists what
-its sign-off run still fails.
+The figures in these notes come from release 1.2, route_08 with its two ECO
+rounds and the touch-up round (eco_15, eco_16 and eco_17) and the extraction of
+its hand-off build (runs/signoff_08.rst). Its sign-off run passes.
 Figures that pass through an SRAM rest on its typical-only
 view and are estimates.
 
@@ -159,7 +158,7 @@ flip-flops and SRAMs behind the clock control, as ``scripts/clock_tree.sh``
 measures it: latest edge with the 5% late derate, and a buf_2 driving the pin.
 ``scan_clk`` is measured in ``shift``, the others in ``func``.
 
-.. list-table:: Clock insertion in ns, route_07 with eco_12 and eco_13, extracted
+.. list-table:: Clock insertion in ns, release 1.2 (signoff_08), extracted
    :header-rows: 1
 
    * - corner
@@ -192,13 +191,15 @@ arcs of each clock pin give the earliest and latest sink, and every
 clock-to-output arc includes the insertion. The minimum of 0.1 to 0.2 ns in the
 models belongs to the OCC controller flops beside the pins.
 
-What changed for the SoC since release 1.1: the trees are now trunks of clkinv_16
+What changed for the SoC in release 1.2, against 1.1: the trees are now trunks of clkinv_16
 repeaters with one buffer level at each tap (the specification's clock plan), and
 the insertion at ss fell from 4.27 to 4.31 ns to 3.72 to 3.84 ns, at tt from 2.27
 to 2.32 ns to 2.05 to 2.13 ns, and at ff from 1.45 to 1.50 ns to 1.38 to 1.42 ns. The
 budget references below fell by 0.33 to 0.54 ns at ss. The outline, the macro
 placement, the pins and their order, and therefore the LEF and the pin order file,
 are those of 1.1. The Liberty models are released again with the new insertion.
+The touch-up round of 1.2 splits one ``clk_cfg`` leaf and buffers one data net
+inside the block, and moves no figure at the ports by more than 1 ps.
 
 .. list-table:: Budget reference of the models in ns (mean insertion over the flip-flops, no on-chip variation)
    :header-rows: 1
@@ -212,7 +213,7 @@ are those of 1.1. The Liberty models are released again with the new insertion.
    * - ss_100C_1v60
      - 3.358
      - 3.266
-     - 3.348
+     - 3.349
      - 3.068
      - 3.381
    * - tt_025C_1v80
@@ -286,7 +287,7 @@ hold check.
 
 The models were compared with the flat block at every corner and mode
 (``scripts/liberty_check.py``, runs/handoff_01.rst; on the current views in
-runs/signoff_07.rst). Setup and hold agree to the picosecond. Each
+runs/signoff_08.rst). Setup and hold agree to the picosecond. Each
 clock-to-output arc lies within 14.5 ps of both the latest and the earliest path
 to its port, so the arcs serve hold at the SoC's receivers too. Four properties of the models matter at the SoC:
 
@@ -444,17 +445,14 @@ these figures rest on it and are estimates:
 Open items
 ----------
 
-The whole sign-off run on the current layout (signoff_07) fails two checks inside
-the block: three data pins 23 ps over the 0.75 ns slew limit at ss, and eight
-``clk_cfg`` register clock pins up to 10 ps over the 150 ps clock edge at tt. Neither
-moves a figure at the ports, and every setup and hold check passes. The project's own
-clock check finds insertion within the specification's 4.0 ns at every corner, at
-most 3.836 ns at ss. Release 1.1 remains the last release that the sign-off command
-passed.
+The whole sign-off run of release 1.2 (signoff_08) passes, and so do the
+project's own checks, clock insertion within the specification's 4.0 ns at every
+corner among them (at most 3.836 ns at ss).
 
 For the hand-off itself:
 
-- The released copies in ``views/`` come from route_07 with eco_12 and eco_13.
+- The released copies in ``views/`` come from route_08 with eco_15, eco_16 and
+  eco_17.
   After any new layout they are rebuilt with ``make handoff release_views``, and the
   figures in these notes are renewed from that run.
 - The models' limits above: no on-chip variation, insertion that counts only

@@ -49,3 +49,8 @@ eco_12,36130a2 on route_07,eco (first round),,,,0.414 (own estimate on the extra
 eco_13,36130a2 on eco_12,eco2 (second round),,,,0.335 (own estimate on the extraction),0.000,,,+0.100 (ff; own estimate),none in the check after the incremental route,0 router; 0 antenna in OpenROAD's check,clock_04_trunk.rst
 signoff_07,d7e2980 on route_07 with eco_12 and eco_13 (flow 60282a6 through routing; 36130a2 for the ECO rounds),signoff (whole),51363,564901,49.06,0.357,0.000,,,+0.097 (ff),88 at grt,0 DRC; LVS clean; 0 antenna,signoff_07.rst
 eco_14,86ef78e scripts on the signoff_07 database (eco_13 result),eco3 (touch-up trial; sign-off parasitics slack clocks electrical only),,,,0.357,0.000,,,+0.097 (ff),none in the check after the incremental route,0 router; 0 antenna in OpenROAD's check,eco_04_touchup.rst
+route_08,432cd51 (clean clone; empty build folder),route,,,,0.035 (global route estimate),0.000,,,+0.031 (global route estimate),88 at grt,0 router; database bit-identical to route_07,signoff_08.rst
+eco_15,b1b0b75 on route_08,eco (first round),,,,0.414 (own estimate on the extraction),0.000,,,+0.100 (ff; own estimate),none in the check after the incremental route,0 router; database bit-identical to eco_12,signoff_08.rst
+eco_16,b1b0b75 on eco_15,eco2 (second round),,,,0.335 (own estimate on the extraction),0.000,,,+0.100 (ff; own estimate),none in the check after the incremental route,0 router; database bit-identical to eco_13,signoff_08.rst
+eco_17,b1b0b75 on eco_16,eco3 (touch-up round),,,,0.357 (own estimate on the extraction),0.000,,,+0.097 (ff; own estimate),none in the check after the incremental route,0 router; 0 antenna in OpenROAD's check,signoff_08.rst
+signoff_08,91bf69c on route_08 with eco_15 eco_16 and eco_17 (432cd51 through routing; b1b0b75 for the ECO rounds and hand-off),signoff (whole; release 1.2),51365,564938,49.06,0.357,0.000,,,+0.097 (ff),88 at grt,0 DRC; LVS clean; 0 antenna,signoff_08.rst

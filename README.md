@@ -9,21 +9,21 @@ configured over AXI4-Lite.
 
 ![Routed prs_tx](doc/images/prs_tx_routed.png)
 
-The picture shows the routed design after its two ECO rounds (route_07 with eco_12 and eco_13):
+The picture shows release 1.2, the routed design after its ECO rounds (route_08 with eco_15,
+eco_16 and the touch-up round eco_17):
 the eight CP buffers in two columns on the east side with their channels, the two IFFT delay
 lines mid-west, and the standard cells.
 
-**Status: not signed off.** The sign-off run on the current design (signoff_07, on route_07
-with its two ECO rounds eco_12 and eco_13) ends **SIGNOFF FAIL** on two checks: `electrical`
-(3 data pins at 0.773 ns against the 0.75 ns slew limit at ss) and `clocks` (8 register clock
-pins at up to 159.7 ps against 150 ps at tt). The other 28 checks pass, setup and hold among
-them in every mode at ss, tt and ff (worst setup +0.357 ns at ss, worst hold +0.097 ns at ff).
-The project's own checks (`make checks`) all pass. Clock insertion, the one own target that 1.1 missed, is
-now met: with trunks of clkinv_16 repeaters the routed and extracted trees end at 3.72 to 3.84 ns
-at ss against 4.0 ns, with skew 0.370 and 0.283 ns (runs/clock_04_trunk.rst). route_07 ran from
-a clean clone of `60282a6` with an empty build folder; its ECO rounds, final database, GDS and
-hand-off views ran on `36130a2`, and the sign-off run and the own checks on `d7e2980`. The RTL is
-that of `f792307`. The last release that the sign-off command passed is 1.1 (see Release).
+**Status: signed off, release 1.2.** `make signoff` on the release build (signoff_08, route_08
+with its two ECO rounds eco_15 and eco_16 and the touch-up round eco_17) ends **SIGNOFF PASS**
+with 30 checks passed and none open, and every one of the project's own checks passes
+(`CHECKS PASS`). Clock insertion is within 4.0 ns at every corner (3.72 to 3.84 ns at ss) with
+trunks of clkinv_16 repeaters (runs/clock_04_trunk.rst). The touch-up round mends the two misses of
+signoff_07, a data net over the slew limit and a leaf clock net over the 150 ps edge
+(runs/eco_04_touchup.rst). The build began in a clean clone of `432cd51` with an empty build
+folder and ran its ECO rounds and hand-off on `b1b0b75`; the sign-off run and the own checks ran
+on `91bf69c`, which adds the released views, and found every stage up to date by the content of its
+inputs (runs/signoff_08.rst). The RTL is that of `f792307`.
 
 ## RTL freeze
 
@@ -38,7 +38,7 @@ commit.
 | item | value |
 |---|---|
 | `IFFT_W` | 14 |
-| placed standard cells (no taps, fill or diodes) | 38,292 at placement (run place_07); 43,366 at placement with the fitted wire values (place_08); 51,363 placed cells at sign-off with trunk, tree, pad, hold and repair buffers and the antenna diodes (signoff_07) |
+| placed standard cells (no taps, fill or diodes) | 38,292 at placement (run place_07); 43,366 at placement with the fitted wire values (place_08); 51,365 placed cells at sign-off with trunk, tree, pad, hold and repair buffers and the antenna diodes (signoff_08) |
 | core outline | 2,835.44 um x 2,363.68 um, aspect 1.20 |
 | die outline | 2,855.68 um x 2,385.44 um |
 | starting utilisation | 45.98% (cells, taps and macros over the core) |
@@ -48,32 +48,32 @@ specification's floorplan section, and is held in `flow/settings.tcl`.
 
 ## Targets
 
-Figures come from run signoff_07, the whole sign-off run on route_07 with its ECO rounds (eco_12
-and eco_13), unless the run column says otherwise (runs in `runs/runs.csv` and `runs/signoff.csv`,
+Figures come from run signoff_08, the sign-off run of release 1.2 on route_08 with its ECO rounds
+(eco_15, eco_16 and eco_17), unless the run column says otherwise (runs in `runs/runs.csv` and `runs/signoff.csv`,
 records in `runs/`). Clock-tree figures come from `scripts/clock_tree.sh` on the same database
 with its extraction. SRAM timing rests on the typical-only view with a 10% derate, so those
 figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, every mode, ss_100C_1v60 with 5% OCV | slack >= 0 | +0.357 ns in func and capture (u_fft.stage6_re[1] to u_fft.u_twiddle32.pair_sum[13]); shift +3.065 ns | signoff_07 |
-| hold, every mode, ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 | slack >= 0 | +0.383 ns at ss, +0.191 ns at tt, +0.097 ns at ff (u_fft.u_line32.line[658] to line[847]) | signoff_07 |
-| skew within clk_core and within clk_smp, over the sinks behind each OCC | <= 0.6 ns | ss 0.370 and 0.283 ns, tt 0.218 and 0.168 ns, ff 0.151 and 0.121 ns | signoff_07 extraction, `scripts/clock_tree.sh` in `make checks` |
+| setup, every mode, ss_100C_1v60 with 5% OCV | slack >= 0 | +0.357 ns in func and capture (u_fft.stage6_re[1] to u_fft.u_twiddle32.pair_sum[13]); shift +3.065 ns | signoff_08 |
+| hold, every mode, ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 | slack >= 0 | +0.383 ns at ss, +0.191 ns at tt, +0.097 ns at ff (u_fft.u_line32.line[658] to line[847]) | signoff_08 |
+| skew within clk_core and within clk_smp, over the sinks behind each OCC | <= 0.6 ns | ss 0.370 and 0.283 ns, tt 0.218 and 0.168 ns, ff 0.151 and 0.121 ns | signoff_08 extraction, `scripts/clock_tree.sh` in `make checks` |
 | insertion, corner pin through OCC to any sink | <= 4.0 ns | ss 3.836 ns (clk_core), 3.723 ns (clk_smp), 3.817 ns (clk_cfg), 3.823 ns (scan_clk in shift); tt 2.130 ns; ff 1.418 ns at most | same |
-| clock edges (sign-off clocks check) | propagated, sharp, ports near the mean arrival | **fails:** 8 of 8,557 register clock pins over 150 ps at tt, worst u_regs.fcw[16]/CLK 159.7 ps; every other item passes | signoff_07 |
-| slew, capacitance and fanout | Liberty and SDC limits | **fails:** 3 pins over 0.75 ns at ss, worst u_dpll.fcw_nom[8]/SCD 0.773 ns; capacitance and fanout pass | signoff_07 |
-| static IR drop per rail | <= 2.5% | 1.04% VPWR, 0.51% VGND, fed at the assumed SoC met5 crossings | signoff_07 |
-| scan: 8 chains within 10%, lockup latch at each OCC domain change | yes | 8 chains of 1,068 to 1,069 registers (0.1%), 2 lockup latches; shift simulation passes through every chain (1,197 shift cycles) | final netlist of signoff_07, `scripts/scan_chains.py`, `scripts/scan_shift.sh` |
-| OCC capture: two pulses at the functional period, no runt, clean return to shift | yes | passes for both OCCs with zero delay and with the ss_100C_1v60 and ff_n40C_1v95 SDF of the extraction; the bench's gate-level OCC run passes on the final netlist | `scripts/occ_capture.sh`; signoff_07 gatesim |
+| clock edges (sign-off clocks check) | propagated, sharp, ports near the mean arrival | passes: every register clock pin within 150 ps at tt, worst u_dpll.fcw_nom[8]/CLK 143.0 ps; port skew within its limits | signoff_08 |
+| slew, capacitance and fanout | Liberty and SDC limits | passes: worst slew 0.641 ns at ss (u_fft.u_dl256.u_macro/addr1[5]); capacitance and fanout within their limits | signoff_08 |
+| static IR drop per rail | <= 2.5% | 1.04% VPWR, 0.51% VGND, fed at the assumed SoC met5 crossings | signoff_08 |
+| scan: 8 chains within 10%, lockup latch at each OCC domain change | yes | 8 chains of 1,068 to 1,069 registers (0.1%), 2 lockup latches; shift simulation passes through every chain (1,197 shift cycles) | final netlist of signoff_08, `scripts/scan_chains.py`, `scripts/scan_shift.sh` |
+| OCC capture: two pulses at the functional period, no runt, clean return to shift | yes | passes for both OCCs with zero delay and with the ss_100C_1v60 and ff_n40C_1v95 SDF of the extraction; the bench's gate-level OCC run passes on the final netlist | `scripts/occ_capture.sh`; signoff_08 gatesim |
 | no control output unknown after reset (Icarus, four-state) | yes | passes: 9 control outputs, 312 samples | `scripts/four_state_reset.sh` |
-| throughput, FIGURE feed_cycles | <= 2,048 | 2,048 | signoff_07 bench |
-| DRC and LVS | clean | 0 DRC markers (236 KLayout rules); LVS clean | signoff_07 |
-| antenna | none | none | signoff_07 |
-| power, workload at tt_025C_1v80 | reported | 157.2 mW, 32.1 mW of it in the clock network | signoff_07 |
-| placed cells | about 38,000 | 37,232 cells after synthesis; 51,363 placed at sign-off with scan, trunk, tree, pad, hold and repair buffers and antenna diodes | signoff_07 |
-| starting utilisation, aspect | 46%, 1.0 to 1.4 | 45.98% at the start, 49.06% at sign-off; 1.20 | place_09, signoff_07 |
-| coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.68% lines, 99.08% branches; 27 of 30, 17 of 20 | signoff_07 |
-| hand-off views | LEF, Liberty per mode, SDC, pin order | rebuilt and equal to the committed copies in `views/` (11 files) | signoff_07 rebuilt |
+| throughput, FIGURE feed_cycles | <= 2,048 | 2,048 | signoff_08 bench |
+| DRC and LVS | clean | 0 DRC markers (236 KLayout rules); LVS clean | signoff_08 |
+| antenna | none | none | signoff_08 |
+| power, workload at tt_025C_1v80 | reported | 157.2 mW, 32.1 mW of it in the clock network | signoff_08 |
+| placed cells | about 38,000 | 37,232 cells after synthesis; 51,365 placed at sign-off with scan, trunk, tree, pad, hold and repair buffers and antenna diodes | signoff_08 |
+| starting utilisation, aspect | 46%, 1.0 to 1.4 | 45.98% at the start, 49.06% at sign-off; 1.20 | place_09, signoff_08 |
+| coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.68% lines, 99.08% branches; 27 of 30, 17 of 20 | signoff_08 |
+| hand-off views | LEF, Liberty per mode, SDC, pin order | rebuilt and equal to the committed copies in `views/` (11 files) | signoff_08 rebuilt |
 
 ## What is closed and what is open
 
@@ -103,12 +103,14 @@ Closed:
   routed database before it, that balances the clock trees again (taking out pads that extraction
   turned into the latest branches, runs/clock_03_balance.rst), repairs slew, capacitance, setup
   and hold at ss, tt and ff (the second round buffering the drivers of nets that routed long,
-  runs/eco_03_electrical.rst), and routes only the nets it changed, the GDS, and the hand-off
-  views. `make signoff` builds all of it from a clean checkout
+  runs/eco_03_electrical.rst), and routes only the nets it changed, a touch-up round on the
+  extraction of the second round's result that buffers any data net still over a limit and
+  splits any leaf clock net over 145 ps at tt (runs/eco_04_touchup.rst), the GDS, and the
+  hand-off views. `make signoff` builds all of it from a clean checkout
   and runs the whole sign-off and the project's own checks.
 - Clock insertion within 4.0 ns at every corner (3.84 ns at most at ss), with skew within
   0.6 ns, on the trunk design (runs/clock_04_trunk.rst).
-- In the whole sign-off run on route_07 with its two ECO rounds (signoff_07), 28 checks pass:
+- The whole sign-off run of release 1.2 (signoff_08) passes all 30 checks:
   setup and hold in every mode at every corner, capacitance and fanout, DRC and LVS clean,
   equivalence, antenna, routing, crossings, IR drop, power, parasitics, the die-area goal, the
   rebuilt hand-off views and all 22 gate-level runs, the OCC run included.
@@ -119,21 +121,21 @@ Closed:
   netlists, SPEF per corner, the SoC's SDC per mode and corner, and the pin order. The LEF, the
   Liberty models and the pin order are committed in `views/` (`make release_views`), and the
   Liberty models agree with the flat block within 14.5 ps (runs/handoff_01.rst for the method,
-  runs/signoff_07.rst for the current views).
+  runs/signoff_08.rst for the current views).
 
 Open (each with its figure in `signoff/pending` or the run records):
 
-- Sign-off `electrical`: 3 pins over the 0.75 ns slew at ss in every mode, worst
-  u_dpll.fcw_nom[8]/SCD 0.773 ns, on the net of the sdfrbp_1 `u_dpll.shift[1]`, which neither ECO
-  round buffered (runs/signoff_07.rst).
-- Sign-off `clocks`: 8 `clk_cfg` register clock pins of `u_regs` over the 150 ps clock edge at
-  tt, worst u_regs.fcw[16]/CLK 159.7 ps. No step of the flow holds a leaf net to 150 ps; the
-  clusters met it by margin in signoff_06. Both need a third ECO round and a new sign-off run.
+- The release build is not one uninterrupted `make signoff` of the release commit. It began in
+  a clean clone of `432cd51` with an empty build folder; make was stopped during detailed routing
+  while the router ran on and wrote its database, and started again on `b1b0b75`, which adds the
+  touch-up round and changes no input of the stages before the first ECO round. `make signoff`
+  on `91bf69c` then rebuilt no stage. The route stage's layout picture was not drawn. route_08,
+  eco_15 and eco_16 are bit-identical to route_07, eco_12 and eco_13 (runs/signoff_08.rst).
 - The ECO rounds' balance can land later than it expects where the router lays the tree nets
-  whose pins moved again: eco_12 by 0.19 ns at clk_core's latest sink, eco_13 by 0.03 to
-  0.04 ns (runs/clock_04_trunk.rst).
-- One `clk_cfg` register clock pin has a 0.160 ns edge at tt_025C_1v80, 10 ps over the 150 ps
-  that the clock plan aims at (within every Liberty limit).
+  whose pins moved again: eco_12 (and eco_15) by 0.19 ns at clk_core's latest sink, eco_13 (and
+  eco_16) by 0.03 to 0.04 ns (runs/clock_04_trunk.rst).
+- The slowest register clock edge at tt is 143.0 ps (`u_dpll.fcw_nom[8]/CLK`), 7 ps under the
+  150 ps limit, on a leaf net that the touch-up round leaves alone since it is under its 145 ps.
 - `signoff/prs_tx.toml` adds port entries for `shift` mode, where every port register runs on
   `scan_clk`, against the smallest functional budgets.
 - Seven mutants in the draws of signoff_04 survived; one is now caught. The six left (4, 13, 30,
@@ -160,17 +162,19 @@ Open (each with its figure in `signoff/pending` or the run records):
 
 Releases are named by their commit, since a clone of the repository holds no tags.
 
+- Release 1.2 is commit `91bf69c`, on which `make signoff` ran; the commits after it add only
+  records and documents. It is judged by run signoff_08, which
+  ended SIGNOFF PASS (30 checks passed, none open), and by `make checks` in the same run, where
+  every check passed, clock insertion at every corner included. `signoff run --release` on the
+  same build, with the release bars, also ended SIGNOFF PASS (31 checks, the recorded figures
+  among them).
 - Release 1.1 is commit `d1f2b67`. Its flow is that of `d8feb04`, with the two ECO recipes of
   the Makefile merged into one in `aae70e6`, and its views, pending list and sign-off
   configuration are those of `e9b9eb0`. It is judged by run signoff_06, `make signoff` in a clean
   clone, which ended SIGNOFF PASS (30 checks passed, none open), and by `make checks` in the same
   run, where every check passed except the clock insertion at ss (4.27 to 4.31 ns against
-  4.0 ns). It is the last release that the sign-off command passed.
+  4.0 ns).
 - Release 1.0 is commit `3e5a483` (signoff_05), which ended SIGNOFF OPEN with electrical open.
-
-The trunk design of this README is not a release: signoff_07 fails `clocks` and `electrical`.
-Release 1.2 waits for a run that passes both. The release bars of `signoff run --release` were
-not run.
 
 ## Using it
 
@@ -194,11 +198,12 @@ sky130_sram_macros under `$PDK_ROOT` (default `/opt/pdk`).
 | `make early` | `signoff run signoff/prs_tx.toml --early build/place/prs_tx.odb` |
 
 `make ci` is what CI runs (`.ci/run`, which installs Icarus Verilog, make, Python and pytest
-from the distribution where they are missing). It took 17 minutes on 4 threads from a clean clone
-of `d7e2980` with an empty HOME. From a clean checkout `make signoff` takes about four hours on
-8 threads (route_07 from a clean clone: synthesis and placement 11 minutes, clock stage 3,
-global routing 3, detailed routing with its antenna rounds 72; the first ECO round 47, the
-second 40, final database, GDS and hand-off 5, the sign-off run 28 and the own checks 5). Each
+from the distribution where they are missing). It took 21 minutes on 4 threads from a clean clone
+of `b1b0b75` with an empty HOME, beside a flow run on 8 threads. From a clean checkout `make signoff` takes about three
+hours and fifty minutes on 8 threads (the release build: synthesis and placement 11 minutes, clock
+stage 3, global routing 3, detailed routing with its antenna rounds 68; the first ECO round 55,
+the second 43, the touch-up round 10, final database, GDS and hand-off 4, the sign-off run 28
+and the own checks 5). Each
 flow stage saves its database under `build/` and reruns only when the content of its inputs
 changes.
 
