@@ -4,8 +4,11 @@ Design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second set of cases came from a later reading of the
 plan, and a third, R13 and R14, from a reading of the clock trunk design against
-the requirements before it was built. Each fault below gives the failing case, its severity, the fix that is now
-in the specification, and the bench run or flow run that covers it. Bench runs
+the requirements before it was built. A fourth, R15 to R17, came from a reading
+of the plan for the transmit advance of release 1.3 against the released
+specification and RTL. Each fault below gives the failing case, its severity,
+the fix that is now in the specification, and the bench run or flow run that
+covers it. Bench runs
 are named by their ``+test`` and ``+part`` arguments and are described in the
 verification plan.
 
@@ -224,3 +227,54 @@ Clock trunk review
        first stage with joins (0.43 to 0.50 ns edges), with their paths stage
        by stage in runs/clock_04_trunk.rst.
 
+Transmit advance review (release 1.3)
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R15
+     - The new register's offset, 0x05C, is one that the release bench's AXI run
+       tests as unmapped. It reads 0x05C and writes 0x2222 there, expecting
+       SLVERR both times. With the change both return OKAY and TX_ADVANCE becomes
+       546, so the release runs cannot pass unchanged at TX_ADVANCE = 0.
+     - serious
+     - 0x05C answering OKAY is specified as the one intended difference from
+       release 1.2, and the patched bench takes that offset alone out of its
+       list of unmapped words.
+     - the release's runs on the patched bench, among them ``test=axi`` with
+       0x05C out of its unmapped list, and ``test=advance part=resets`` (reset
+       value, write and read-back under each byte lane, bits 31:11 read 0)
+   * - R16
+     - Adding A to the cycle-in-second count and the phase detector, as well as
+       to the cycle-in-symbol count, moves the detector's wrap. With PPS_PERIOD
+       2,000, PPS_LAT 4 and A 2,047 the aligning load of 2,052 lies past the
+       period and the count wraps to 0 at once, so every exact PPS reads
+       e = +53 and the integrator runs to saturation.
+     - serious
+     - A loads the cycle-in-symbol count alone. The cycle-in-second count and
+       the phase detector stay as in release 1.2, since A cancels from e, which
+       depends only on the cycles between accepted PPS edges.
+     - ``test=advance part=shift`` (one PPS stimulus at each advance of the
+       case file, with the same PHASE_ERROR, FCW, FCW_AVG and ``syn_`` traffic
+       as at A = 0 and every output exactly A cycles earlier, a symbol 1 sent
+       as zeros aside),
+       ``test=advance part=period`` (PPS_PERIOD 2,000 with a missing pulse and
+       holdover, at A = 0 and 2,047)
+   * - R17
+     - The register file gates each byte lane, so TX_ADVANCE[10:0], which spans
+       lanes 0 and 1, brings two new sdlclkp cells with new gated leaf nets. The
+       frozen check would fail on them, because only new flops were to be
+       listed as exceptions.
+     - minor
+     - The two clock gates and the new flops are listed as exceptions under
+       the ECO's ``[frozen]`` table with their reason, and their clock inputs
+       join existing ``clk_cfg`` leaf nets within the leaf limits.
+     - the ECO's sign-off run of ``prs_tx_advance``, with its frozen and clocks
+       checks passing

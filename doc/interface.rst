@@ -351,6 +351,12 @@ cycle, the set wins.
      - RW
      - 4
      - pin-to-detector latency in ``clk_smp`` cycles
+   * - 0x05C
+     - TX_ADVANCE
+     - 10:0
+     - RW
+     - 0
+     - transmit advance A in ``clk_smp`` cycles, from release 1.3
    * - 0x060
      - PHASE_ERROR
      - 31:0
@@ -408,6 +414,28 @@ register returns OKAY and has no effect. The snapshot registers read 0 while the
 still works once UNDERRUN_COUNT has stopped. The DPLL read-only values and the ``clk_smp`` counts come from the
 snapshot and are at most about 12 ``clk_cfg`` cycles old.
 
+Transmit advance
+~~~~~~~~~~~~~~~~
+
+TX_ADVANCE exists from release 1.3. In release 1.2 offset 0x05C is unmapped and
+returns SLVERR. From release 1.3 it returns OKAY, and while TX_ADVANCE is 0 that
+is the only difference at the ports and registers. ID is the same in both
+releases, so software tells them apart by the response at 0x05C.
+
+Bits 10:0 hold A, 0 to 2,047 ``clk_smp`` cycles (0 to 33.3 us), and bits 31:11
+read 0. Byte lane 0 writes bits 7:0 and byte lane 1 bits 10:8, each under its
+strobe, and a write with only strobes 2 and 3 returns OKAY with no effect. No
+value is refused. TX_ADVANCE is one of the DPLL registers, like PPS_LAT: a read
+returns the register file's value, and DPLL_COMMIT moves it to ``clk_smp``, where
+only an aligning PPS uses it.
+
+For the same PPS, every ``tx_sym`` and ``tx_layer`` value comes exactly A cycles
+earlier than with TX_ADVANCE = 0, and so does every sample, except that symbol 1
+after the alignment is sent as zeros and counted as one underrun when PPS_LAT + A
+leaves less than a build's time before its boundary. The specification gives
+that limit. PHASE_ERROR, FCW, FCW_AVG, ``syn_fcw`` and ``syn_fcw_stb`` are the
+same as at TX_ADVANCE = 0.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -436,6 +464,25 @@ Where requests meet
        once each, and a build in flight is aborted by the newer request
    * - PPS closer than PPS_PERIOD / 2 to the previous accepted one
      - ignored, PPS_SPURIOUS counts it
+   * - DPLL_COMMIT of a new TX_ADVANCE while aligned
+     - nothing changes at the ports until the next alignment (REALIGN, or ENABLE
+       cleared and set), which uses the new value
+   * - DPLL_COMMIT next to an aligning PPS, or REALIGN in the same CTRL write as
+       DPLL_COMMIT
+     - the alignment uses the old or the new pair of PPS_LAT and TX_ADVANCE,
+       never one of each. It uses the old pair when the commit's load reaches
+       ``clk_smp`` in the aligning cycle or later, and the new pair applies at
+       the next alignment. A REALIGN written after DPLL_PENDING has cleared uses
+       the new pair
+   * - ``rst_cfg_n`` alone after a DPLL_COMMIT
+     - TX_ADVANCE reads 0, and alignments use the committed value until the next
+       DPLL_COMMIT
+   * - ``rst_smp_n`` alone after a DPLL_COMMIT
+     - unaligned, and the next alignment uses the committed value
+   * - ``rst_smp_n`` released after ``rst_cfg_n`` and before the next
+       DPLL_COMMIT
+     - alignments use TX_ADVANCE 0 and PPS_LAT 4, the DPLL's reset values, until
+       that commit
 
 Commit checks
 ~~~~~~~~~~~~~

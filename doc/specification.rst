@@ -301,13 +301,15 @@ request for that buffer. At its boundary a buffer that is not valid is an
 underrun: every layer sends zeros for that symbol, the sticky UNDERRUN bit is set
 and UNDERRUN_COUNT counts one. The symbol that is on air at alignment, and the
 first symbol after a REALIGN, are not counted, since no request could precede
-them.
+them. Symbol 1 after an alignment is an underrun, and counted, when a large
+transmit advance leaves too little time for its build (see Transmit advance, below).
 
 A new request while a build is running aborts that build. The sequencer drops
 the samples of the aborted build still in the IFFT (``cp_write`` writes only
 outputs that belong to the running build) and starts the new build at once.
-This happens only after a REALIGN, because requests are otherwise a symbol
-apart.
+This happens only after a REALIGN, and at symbol 1's boundary after an
+alignment with a large transmit advance, because requests are otherwise a
+symbol apart.
 
 Timing unit and DPLL
 --------------------
@@ -335,13 +337,14 @@ counters run on the air-interface cadence alone, so a short PPS_PERIOD changes
 only the DPLL's view.
 
 Alignment: with ENABLE set, the first accepted PPS after enable or after REALIGN
-loads the cycle-in-second count and the cycle-in-symbol count with PPS_LAT,
-symbol and slot with 0, and SFN with (ToD x 100) mod 1,024. The unit is then
-aligned and issues the build request for symbol 1 in the same cycle. From then
-on the counters run freely. Clearing ENABLE returns the unit to unaligned and
-stops requests. REALIGN while aligned makes the next accepted PPS load the
-counters again; REALIGN is merged into that PPS, so it toggles the request at
-most once.
+loads the cycle-in-second count with PPS_LAT, the cycle-in-symbol count with
+PPS_LAT + A, where A is the transmit advance (0 before release 1.3, see Transmit
+advance below), symbol and slot with 0, and SFN with (ToD x 100) mod 1,024. The
+unit is then aligned and issues the build request for symbol 1 in the same
+cycle. From then on the counters run freely. Clearing ENABLE returns the unit to
+unaligned and stops requests. REALIGN while aligned makes the next accepted PPS
+load the counters again; REALIGN is merged into that PPS, so it toggles the
+request at most once.
 
 A PPS edge is accepted when it comes at least PPS_PERIOD / 2 cycles after the
 previous accepted one; an earlier edge is spurious, is counted in PPS_SPURIOUS and
@@ -381,10 +384,130 @@ sends FCW_NOM once for each loss.
 Control word on reset and commit: the DPLL settings are written to the
 registers and moved to ``clk_smp`` by a DPLL commit. Until the first lock, each
 DPLL commit and each release of ``rst_smp_n`` with a committed set present sends
-FCW_NOM with one strobe. No strobe is sent before the first DPLL commit after
-``rst_cfg_n``, because FCW_NOM is not known before then. ``syn_fcw_stb`` is held low
+FCW_NOM with one strobe. The DPLL loads the set at the end of one ``clk_smp``
+cycle, the new settings apply from the next cycle, and the strobe comes 4 cycles
+after the load (load in cycle n, ``syn_fcw_stb`` high in cycle n + 4). No strobe
+is sent before the first DPLL commit after ``rst_cfg_n``, because FCW_NOM is not
+known before then. ``syn_fcw_stb`` is held low
 while ``scan_mode`` is 1, because the synthesizer must not load scan patterns
 while it generates ``clk_smp``.
+
+Transmit advance (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds the register TX_ADVANCE, so that software can take out the
+group delay of the RF chain behind the ``tx_`` pins (DAC, filters, upconverter
+and antenna cable, which 3GPP counts in the transmit timing error). The SoC
+calibrates that delay in whole ``clk_smp`` cycles and writes it as the advance
+A, so that the PRS leaves the antenna, rather than the pins, aligned to the PPS.
+The fraction of a cycle is taken out in the RF neighbours. In release 1.2 A is
+always 0.
+
+The aligning PPS loads the cycle-in-symbol count with PPS_LAT + A instead of
+PPS_LAT, where A is the value that the DPLL holds in the aligning cycle. Symbol
+0 of slot 0 therefore begins A cycles before the PPS at the pin, and for the
+same PPS every symbol boundary and ``tx_sym`` comes exactly A cycles earlier
+than with A = 0, and so does every sample, apart from symbol 1 when A is large
+(see below). TX_LAT stays 3. A has 11 bits, 0 to 2,047 cycles (0 to 33.3 us).
+The range keeps PPS_LAT + A, at most 15 + 2,047 = 2,062, inside symbol 0 of slot
+0, whose period is 2,224 cycles, so the loaded count is always a cycle of that
+symbol. No value is refused.
+
+The cycle-in-second count is loaded with PPS_LAT as before and the phase
+detector is unchanged, so PHASE_ERROR, FCW, FCW_AVG and the ``syn_`` traffic are
+the same as at A = 0, while the air-interface counters run A cycles ahead of the
+cycle-in-second count. Adding A to that count and to the detector would gain
+nothing, because e depends only on the cycles between accepted PPS edges and A
+would cancel. It would also break the wrap at a short PPS_PERIOD. With
+PPS_PERIOD 2,000, PPS_LAT 4 and A 2,047 the aligning load of 2,052 lies past the
+period and the count wraps to 0 at once, so every exact PPS would read e = +53
+and the integrator would run to saturation.
+
+TX_ADVANCE is one of the DPLL registers. A DPLL_COMMIT copies it into the held
+set with the others, and the DPLL loads its own copy behind the commit toggle,
+so it takes the existing DPLL settings crossing and adds no crossing scheme. A
+is read only by the aligning load. A DPLL_COMMIT of a new value while the unit
+is aligned therefore changes nothing until the next alignment (REALIGN, or
+ENABLE cleared and set), and the DPLL never sees a phase step. An alignment
+uses a commit that the DPLL loaded before the aligning cycle. A commit loaded in
+the aligning cycle or later applies at the next alignment, and before the first
+lock its FCW_NOM strobe, 4 cycles after the load as given above, shows which
+case occurred. PPS_LAT and A of one alignment always come from the same load,
+and once DPLL_PENDING has cleared after a commit the next alignment uses the new
+value.
+
+A reset of one domain treats A as it treats the other DPLL settings.
+``rst_cfg_n`` alone returns TX_ADVANCE to 0 in the register file, while the held
+set and the DPLL keep the committed value until the next DPLL_COMMIT, so the next
+alignment uses the committed value although the register reads 0. ``rst_smp_n``
+alone leaves the unit unaligned and resets the DPLL's copy to 0. The held set is
+loaded again a few cycles after the release, before any PPS can be accepted, so
+the next alignment uses the committed value. A ``rst_smp_n`` released after
+``rst_cfg_n`` and before the next DPLL_COMMIT finds no committed set, and A then
+stays 0 until that commit.
+
+The symbol on air at the alignment, symbol 0, is sent as zeros without a buffer
+read and is not counted as an underrun, as before. The build of symbol 1 is
+requested in the aligning cycle, and at the nominal clocks its buffer becomes
+valid 2,062 or 2,063 ``clk_smp`` cycles later. The request and done
+synchronisers make the figure depend on the phase of the PPS against
+``clk_core`` and ``clk_smp``, and 2,062 occurs in about 12% of phases. Symbol 1 is exact when its
+buffer is valid in the last cycle of symbol 0, which comes 2,223 - (PPS_LAT + A)
+cycles after the aligning cycle. Otherwise the request for symbol 2 aborts the
+build at symbol 1's boundary, and symbol 1 is sent as zeros and counted as one
+underrun (UNDERRUN set, UNDERRUN_COUNT up by one). Symbol 2 and every later
+symbol are exact with no underrun, because each of their builds has a whole
+symbol period of 2,192 cycles or more.
+
+As in release 1.2, a request that would come within three cycles of the one
+before it waits until the fourth cycle after it, so that ``clk_core`` copies
+each request whole. This happens only at a REALIGN whose aligning cycle comes 1,
+2 or 3 cycles after the last cycle of a symbol. The request for symbol 1 then
+waits w = 3, 2 or 1 cycles, and its buffer becomes valid that much later. After ENABLE, and at any
+other REALIGN, w is 0. Symbol 1 is therefore exact at every phase while
+PPS_LAT + A is at most 160 - w, exact or sent as zeros depending on the phase at
+161 - w, and sent as zeros above that. The table gives the limits at
+PPS_LAT = 4. Every alignment sends symbol 1 exact for A up to 153, and none does
+for A of 158 or more.
+
+.. list-table:: Symbol 1 after an alignment at PPS_LAT = 4
+   :header-rows: 1
+
+   * - aligning cycle
+     - w
+     - exact
+     - exact or zeros, by phase
+     - zeros, one underrun
+   * - after ENABLE, or at a REALIGN other than below
+     - 0
+     - A up to 156
+     - A = 157
+     - A from 158
+   * - 3 cycles after the last cycle of a symbol
+     - 1
+     - A up to 155
+     - A = 156
+     - A from 157
+   * - 2 cycles after the last cycle of a symbol
+     - 2
+     - A up to 154
+     - A = 155
+     - A from 156
+   * - 1 cycle after the last cycle of a symbol
+     - 3
+     - A up to 153
+     - A = 154
+     - A from 155
+
+For example, with PPS_LAT = 4 and A = 100 the aligning cycle is cycle 104 of
+symbol 0. The last cycle of symbol 0 comes 2,119 cycles later, so symbol 1's
+buffer is valid 56 or 57 cycles before it is needed and symbol 1 is exact. Its
+``tx_sym`` comes 2,123 cycles after the aligning cycle against 2,223 with A = 0.
+With A = 1,000 only 1,220 cycles remain to symbol 1's boundary. The request for
+symbol 2 aborts the build of symbol 1 partway, symbol 1 is sent as zeros with
+``tx_sym`` and ``tx_layer`` in their cadence, and UNDERRUN_COUNT rises by one.
+The build of symbol 2 then has symbol 1's 2,192 cycles, and its buffer is valid
+129 or 130 cycles before it is needed.
 
 Configuration
 -------------

@@ -449,6 +449,107 @@ judge the pulses at the mux outputs and at that leaf. A runt behind a gate in
 another branch of the tree would not be seen, and Icarus filters pulses narrower
 than a cell delay.
 
+Transmit advance (release 1.3)
+------------------------------
+
+Release 1.3 is verified on the copy that ``make advance_src`` patches in
+``build/advance/src``, so the committed bench still checks release 1.2. There
+the bench loads its cases from ``build/advance/src/tests/cases/``, where the
+patched generator writes the release's files unchanged and adds
+``advance.hex``. The release's fifteen runs keep their checks with two changes.
+0x05C leaves the unmapped list of ``+test=axi``, because it now answers OKAY.
+The scoreboard expects the first ``tx_sym`` after an aligning PPS 2,226 - A or
+2,227 - A cycles after the pin, where A is the committed advance (0 in every
+release run), or either of two values of A where a commit races the alignment.
+
+Five runs check the advance. ``+test=advance +part=shift`` is the twelfth and
+last run that ``design.json`` allows, and the other four are listed under
+``[[extra_bench]]`` of the ECO's sign-off configuration. The edges of
+``clk_core`` and ``clk_smp`` repeat every 52,164.58 ns (4,069 and 3,205 cycles),
+so PPS pins a whole number of these steps apart meet both clocks in one phase.
+The shift and period runs record the sample bus for 9,200 cycles from each pin.
+From cycle 12 on, cycle c at A must equal cycle c + A at A = 0, with zeros for
+a symbol 1 sent as zeros, and the DPLL record (e, FCW and FCW_AVG of each
+update, cycle and word of each strobe) must be the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - run
+     - drives and checks
+   * - ``+test=advance +part=shift``
+     - PPS_PERIOD 3,200, the DPLL runs' gains, and the same PPS stimulus at
+       each advance of the case file (0, 1, 156, 157, 158, 1,000, 2,047): the
+       aligning PPS and two updates with e = -5 and -10. The next advance,
+       committed after the first update, changes nothing until the REALIGN that
+       ends the step. Each alignment is compared with A = 0. Symbol 1 is exact up
+       to 156, zeros with one underrun (UNDERRUN_COUNT, STATUS) from 158, either
+       at 157.
+   * - ``+test=advance +part=period``
+     - PPS_PERIOD 2,000, pulses 1,997 cycles apart, at A = 0 and A = 2,047: e = 3
+       and 6 within one, a missing pulse (FCW_AVG, HOLDOVER), no strobe at the
+       first PPS in holdover, and an exit with one FCW_AVG strobe, e of 14 to 16,
+       FCW and FCW_AVG as the model gives. A = 2,047 is compared with A = 0.
+   * - ``+test=advance +part=commit``
+     - Gains 0, PPS_PERIOD 1,000, and pairs of PPS_LAT and A (4, 2,000) and
+       (9, 1,900) whose sums differ from the mixed ones, with FCW_NOM 40 and 60
+       above FCW0. A DPLL_COMMIT of the other pair meets the PPS after ENABLE 0
+       to 16 ``clk_core`` cycles after the write's ``clk_cfg`` edge. The new
+       pair must be used exactly when the FCW_NOM strobe puts the DPLL's load
+       before the aligning cycle, and the sweep must show both pairs and a load
+       in that cycle. With REALIGN and DPLL_COMMIT in one write and the PPS 3 to
+       8 cycles after its acceptance, either pair is legal, never one of each.
+       A REALIGN after DPLL_PENDING clears uses the new pair.
+   * - ``+test=advance +part=realign``
+     - A = 153, four REALIGNs with the aligning cycle from the boundary at the
+       end of symbol 2 to three cycles after it, so that the request for symbol
+       1 waits up to three cycles. Symbol 1 is exact with no underrun each time.
+   * - ``+test=advance +part=resets``
+     - Reset value 0, 0x7FF after writing all ones, byte lanes 0 (bits 7:0) and
+       1 (bits 10:8), and no effect from lanes 2 and 3 or from no strobe.
+       Traffic at A = 100, then each reset alone after a commit not yet used.
+       After ``rst_cfg_n`` (1,500 committed) TX_ADVANCE reads 0 in the first
+       cycle and the next alignment uses 1,500. After ``rst_smp_n`` (700
+       committed) it reads 700, one FCW_NOM strobe follows, ALIGNED clears,
+       and the next alignment uses 700. ``rst_smp_n`` after ``rst_cfg_n`` gives no strobe
+       and A = 0 until a commit of 300.
+
+The model gains ``aligning_load``, ``symbol1_outcome`` (exact, zeros or either
+by phase, from a buffer valid 2,062 or 2,063 cycles after its request and the
+request's wait at a REALIGN), ``aligned_symbols`` and a ``tx_advance`` DPLL
+setting. Three new tests cover the move of every symbol by A, the
+specification's symbol 1 limits, and e = 0 for an exact PPS at PPS_PERIOD 2,000
+and A = 2,047. ``advance.hex`` holds four layers (combs 2, 4, 6 and 12), the
+model's symbols 1 to 7 of slot 0, and at word 176 the seven advances, each with
+the outcome of symbol 1 at PPS_LAT 4 from ``symbol1_outcome``. The bench derives
+the outcome for any A from that table.
+
+The ECO's sign-off configuration names the copy's ``design.json``, so coverage
+and mutants run on the patched RTL over the twelve runs and the eight
+``[[extra_bench]]`` runs. The bench's development runs, not a sign-off run, give
+99.6% of lines and 98.9% of branches, and mutants caught 26 of 30 over all
+modules (86.7%, exactly the bar) and 18 of 20 in control logic (90%). The
+default draw put no mutant in the new logic. Draws with other seeds put one each
+there, and the bench caught it.
+
+After the ECO's sign-off run, ``make checks_advance`` runs the project's own
+checks on its database: clock insertion and skew with that run's parasitics,
+the scan chain, scan shift and OCC capture checks on the final netlist, the
+four-state reset on the patched RTL (``FOUR_STATE_DESIGN`` names the copy's
+``design.json``), and a comparison of the committed ``[frozen]`` table with the
+ECO's records of removed cells and new registers and clock gates. No result of
+these is recorded yet.
+
+Netlist runs of the ECO come only from its sign-off, on the twelve runs. CI
+(``make bench_advance``) runs those on RTL without coverage or mutants, and the
+four extra advance runs, like the reset matrix runs, run on RTL only and are not
+part of the bench verdict. ``make bench_advance`` also runs the patched model's
+tests in the copy (54 tests). Every shift alignment meets the clocks in one phase, so
+A = 157 is accepted either way and the other phase is never forced. The request
+wait is checked at A = 153 alone, and ``rst_core_n`` is never asserted at a
+nonzero advance.
+
 Regenerating the vectors
 ------------------------
 

@@ -9,12 +9,14 @@ done
 
 cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 build=${FOUR_STATE_BUILD:-build/four_state}
+design=${FOUR_STATE_DESIGN:-design.json}
+[ -f "$design" ] || { echo "FOUR STATE FAIL: no design description $design"; exit 1; }
 mkdir -p "$build"
 
 # The SRAM models carry no timescale, so one is set for every file.
 {
     echo "+timescale+1ns/1ps"
-    python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))"
+    python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" "$design"
     echo tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
     echo tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
     echo "$cells/primitives.v"
