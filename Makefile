@@ -302,7 +302,7 @@ $(ADVANCE)/eco/cones.txt: $(ADVANCE)/synth/$(TOP).v $(ADVANCE)/registers/roots.t
 	@grep -E "^cones: " $(@D)/cones.log
 
 # the ECO on the release's final database, with the release's hand-off extraction
-ADVANCE_ECO_INPUTS = eco/advance/eco.tcl eco/advance/settings.tcl flow/eco_session.tcl flow/repair.tcl flow/eco_route.tcl flow/eco_unroute.tcl $(wildcard constraints/*.sdc)
+ADVANCE_ECO_INPUTS = eco/advance/eco.tcl eco/advance/settings.tcl eco/advance/clear_region.py flow/eco_session.tcl flow/repair.tcl flow/eco_route.tcl flow/eco_unroute.tcl $(wildcard constraints/*.sdc)
 $(ADVANCE)/eco/inputs.sha: $(BUILD)/final/$(TOP).odb $(BUILD)/handoff/SHA256SUMS $(ADVANCE)/eco/cones.txt FORCE
 	$(call stamp,$(ADVANCE_ECO_INPUTS) $(BUILD)/final/$(TOP).odb $(ADVANCE)/eco/cones.txt,design|kit|grt|route|eco)
 
@@ -310,6 +310,8 @@ $(ADVANCE)/eco/$(TOP).odb: $(ADVANCE)/eco/inputs.sha
 	ECO_ODB_IN=$(BUILD)/final/$(TOP).odb ECO_ODB_OUT=$(@D)/$(TOP)_grt.odb ECO_SPEF_DIR=$(BUILD)/handoff/extracted/parasitics ADVANCE_CONES=$(@D)/cones.txt \
 	  $(TIMED) $(OPENROAD) -log $(@D)/eco.log eco/advance/eco.tcl > /dev/null || { tail -20 $(@D)/eco.log; exit 1; }
 	@grep -E "^advance: " $(@D)/eco.log | grep -v "joins the chain"
+	openroad -no_init -python -exit eco/advance/clear_region.py $(@D)/$(TOP)_grt.odb $(@D)/changed_nets.txt $(@D)/new_cells.txt $(@D)/cleared_nets.txt > $(@D)/clear_region.log 2>&1 || { tail -20 $(@D)/clear_region.log; exit 1; }
+	@grep -E "^clear region: " $(@D)/clear_region.log
 	$(eco_detail)
 
 # final database, netlist, GDS and pictures of the ECO

@@ -275,6 +275,7 @@ Transmit advance review (release 1.3)
      - minor
      - The two clock gates and the new flops are listed as exceptions under
        the ECO's ``[frozen]`` table with their reason, and their clock inputs
-       join existing ``clk_cfg`` leaf nets within the leaf limits.
+       join existing leaf nets of their clock (``clk_cfg``, and ``clk_smp`` for the
+       DPLL's copy) within the leaf limits.
      - the ECO's sign-off run of ``prs_tx_advance``, with its frozen and clocks
-       checks passing
+       checks passing; not run yet, since the ECO has no routed database

@@ -442,6 +442,26 @@ these figures rest on it and are estimates:
   the typical view's pin capacitance;
 - the 4 mW per macro of the IR analysis and the block's power.
 
+Release 1.3: transmit advance
+-----------------------------
+
+Release 1.3 adds one register and changes nothing else that the SoC sees. TX_ADVANCE at
+0x05C (bits 10:0, read-write, reset 0) holds the RF chain's group delay in whole
+``clk_smp`` cycles, and the block sends every symbol and sample that many cycles earlier
+than the PPS alignment would, so that the PRS leaves the antenna aligned. Software writes
+it with the other DPLL registers and applies it with DPLL_COMMIT, and a new value takes
+effect at the next alignment (REALIGN, or ENABLE cleared and set). With TX_ADVANCE at 0
+the block behaves as release 1.2 at every port, except that 0x05C answers OKAY where 1.2
+answered SLVERR, so software can tell the two releases apart by that response. The
+interface document gives the register, and the specification which symbols after an
+alignment are sent as zeros for each value.
+
+The change is an ECO on release 1.2's final database that keeps the ports, pins, pin
+order and outline, so the LEF and the pin order are meant to stay those of 1.2. The ECO
+is not finished (its detailed route does not converge yet), so there are no release 1.3
+views, and no timing arc of 1.3 has been compared with 1.2's. The views in ``views/``
+are release 1.2's; release 1.3's will be committed in ``views/advance/`` beside them.
+
 Open items
 ----------
 

@@ -54,3 +54,9 @@ eco_15,b1b0b75 on route_08,eco (first round),,,,0.414 (own estimate on the extra
 eco_16,b1b0b75 on eco_15,eco2 (second round),,,,0.335 (own estimate on the extraction),0.000,,,+0.100 (ff; own estimate),none in the check after the incremental route,0 router; database bit-identical to eco_13,signoff_08.rst
 eco_17,b1b0b75 on eco_16,eco3 (touch-up round),,,,0.357 (own estimate on the extraction),0.000,,,+0.097 (ff; own estimate),none in the check after the incremental route,0 router; 0 antenna in OpenROAD's check,signoff_08.rst
 signoff_08,91bf69c on route_08 with eco_15 eco_16 and eco_17 (432cd51 through routing; b1b0b75 for the ECO rounds and hand-off),signoff (whole; release 1.2),51365,564938,49.06,0.357,0.000,,,+0.097 (ff),88 at grt,0 DRC; LVS clean; 0 antenna,signoff_08.rst
+eco_18,a5e84a6 on release 1.2's final database (signoff_08's build),advance ECO through incremental global route,51898,,,0.357 (own estimate on the release extraction and the changed nets' estimates),0.000,,,+0.097 (ff; own estimate),GRT-0115 congestion at the incremental global route,not routed,eco_05_advance.rst
+eco_19,a5e84a6 on eco_18,advance detailed route (kept wires),,,,,,,,,,"50,203 after iteration 0, 43,953 after iteration 1; stopped",eco_05_advance.rst
+eco_20,working tree after a5e84a6 on eco_18 with 5876 region nets off their wires,advance detailed route,,,,,,,,,,"54,221 after iteration 0, 52,849 after iteration 1; stopped",eco_05_advance.rst
+signoff_09,working tree after a5e84a6 on signoff_08's build (release inputs unchanged),signoff (whole; release 1.2),51365,564938,49.06,0.357,0.000,,,+0.097 (ff),88 at grt,0 DRC; LVS clean; 0 antenna,eco_05_advance.rst
+eco_21,working tree after a5e84a6 on release 1.2's final database,advance ECO through incremental global route (stops on overflow),51898,,,0.357 (own estimate),0.000,,,+0.097 (ff; own estimate),GRT-0115; stage stopped before the detailed route,not routed,eco_05_advance.rst
+eco_22,working tree after a5e84a6 (trial; cells moved to 20 um bins under 55% full; not kept),advance ECO through incremental global route,52474,,,,,,,+0.09 (ff; own estimate),GRT-0115; stage stopped before the detailed route,not routed,eco_05_advance.rst

@@ -172,8 +172,10 @@ reason = "the flow replaces the flops with scan flops and stitches the eight cha
 # and clock gates are 560 cells, and the repair adds at most one buffer or delay cell
 # for each of them, so at most 1,120 cells are added. The cells removed are the old
 # next-state logic of the 25 changed registers with its antenna diodes, 455 cells. The
-# nets routed again are those on the pins of added and removed cells, under 2,000 for
-# cells of four pins or fewer on average.
+# nets routed again are the 1,589 on the pins of added and removed cells and the release
+# nets whose wires lie under the new cells or across the changed nets' guides, which lose
+# their wires so that the router lays the region out again (5,876; eco/advance/clear_region.py),
+# with room for the antenna rounds: 8,000 at most.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -192,7 +194,7 @@ max = 455
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2000
+max = 8000
 
 # Released hand-off views of the ECO, committed by make advance_views from its hand-off
 # build beside the release's own

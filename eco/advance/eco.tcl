@@ -699,8 +699,13 @@ if {$misses} {
 }
 
 # Routing
+# The detailed route starts only from an incremental global route without overflow: on
+# the first trial it finished with congestion (GRT-0115) in the register file, and the
+# detailed route then stood at over 40,000 violations after two iterations.
 set changed [changed_nets]
+utl::teeStringBegin
 route_changed_nets $changed $reports "advance: [llength $changed] changed nets"
+set messages [utl::teeStringEnd]
 
 # Records of what the ECO added, removed and routed again
 set added {}
@@ -715,4 +720,8 @@ foreach {name list} [list new_cells $added removed_cells $removed_cells changed_
   close $file
 }
 puts "advance: [llength $added] cells added, [llength $removed_cells] removed, [llength $changed] nets routed again"
+if {[string match "*GRT-0115*" $messages]} {
+  write_db $reports/${design_top}_congested.odb
+  error "advance: the incremental global route of [llength $changed] nets overflows (GRT-0115)"
+}
 write_db $odb_out

@@ -23,7 +23,9 @@ signoff_07, a data net over the slew limit and a leaf clock net over the 150 ps 
 (runs/eco_04_touchup.rst). The build began in a clean clone of `432cd51` with an empty build
 folder and ran its ECO rounds and hand-off on `b1b0b75`; the sign-off run and the own checks ran
 on `91bf69c`, which adds the released views, and found every stage up to date by the content of its
-inputs (runs/signoff_08.rst). The RTL is that of `f792307`.
+inputs (runs/signoff_08.rst). The RTL is that of `f792307`. On the same build, the sign-off run
+of this commit (signoff_09) also ends SIGNOFF PASS with the same 16 recorded figures, and
+`make checks` passes (runs/eco_05_advance.rst).
 
 ## RTL freeze
 
@@ -75,6 +77,15 @@ figures are estimates.
 | coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.68% lines, 99.08% branches; 27 of 30, 17 of 20 | signoff_08 |
 | hand-off views | LEF, Liberty per mode, SDC, pin order | rebuilt and equal to the committed copies in `views/` (11 files) | signoff_08 rebuilt |
 
+**Release 1.3 (transmit advance) is not signed off.** It adds the TX_ADVANCE register at 0x05C
+as an ECO on release 1.2's final database (runs/eco_05_advance.rst). The patch, the patched
+copy's bench, model and documents, the sign-off configuration `prs_tx_advance` and the ECO
+stage through its incremental global route are in place, and `lock`, `design` and `bench` of
+`prs_tx_advance` pass on the patched copy. The ECO's incremental global route overflows in the
+register file, and its detailed route has not converged (52,849 violations after two
+iterations), so there is no final database, sign-off run or hand-off of release 1.3, and no
+uninterrupted `make signoff` of a release 1.3 commit.
+
 ## What is closed and what is open
 
 Closed:
@@ -123,7 +134,32 @@ Closed:
   Liberty models agree with the flat block within 14.5 ps (runs/handoff_01.rst for the method,
   runs/signoff_08.rst for the current views).
 
+- Release 1.3 so far: TX_ADVANCE as patches in `eco/advance/` that `make advance_src` applies to
+  a copy of the release's sources (RTL, model, bench, and the design's runs), with
+  `rtl/`, `tb/`, `model/`, `flow/` and `constraints/` as at release 1.2. On the copy, the model's
+  54 tests and all 17 bench runs pass (five of them the transmit-advance runs), and the
+  development runs measured coverage at 99.6% of lines and 98.9% of branches and mutants at 26 of
+  30 and 18 of 20. Specification, interface, review rows R15 to R17 and the verification plan
+  carry the change, marked as from release 1.3. The ECO stage (`make advance`): resynthesis of the
+  copy with the release's script, the changed registers found by proof (25 changed, 35 new),
+  their cones built into the release's final database with 455 dead cells removed, the new flops
+  scan-stitched and clocked from existing leaves, local repair to 3 slew violators on the
+  estimates with setup and hold at the release's figures, and the incremental global route of
+  1,589 changed nets (runs/eco_05_advance.rst).
+
 Open (each with its figure in `signoff/pending` or the run records):
+
+- Release 1.3: the ECO's incremental global route ends with congestion (GRT-0115) in the
+  register file, where its 988 new cells, 341 of them long-wire buffers, sit among the
+  release's, and the stage now stops there. Detailed routes started from it did not converge:
+  43,953 violations after two iterations with every other net keeping its wires, and 52,849
+  with the 5,876 release nets of the region rerouted too, mostly shorts on met1 and met2.
+  Moving single cells to emptier bins made it worse (1,564 cells added, 60 misses on the
+  estimates). The next trial keeps each cone together in the free rows beside the register
+  file (runs/eco_05_advance.rst, doc/images/prs_tx_advance_eco18.png). Until then
+  `prs_tx_advance` has no final database, and every check that needs one stands in
+  `signoff/pending`; the ECO's hand-off views, its own checks and the release 1.3 run are not
+  made.
 
 - The release build is not one uninterrupted `make signoff` of the release commit. It began in
   a clean clone of `432cd51` with an empty build folder; make was stopped during detailed routing
@@ -131,6 +167,11 @@ Open (each with its figure in `signoff/pending` or the run records):
   touch-up round and changes no input of the stages before the first ECO round. `make signoff`
   on `91bf69c` then rebuilt no stage. The route stage's layout picture was not drawn. route_08,
   eco_15 and eco_16 are bit-identical to route_07, eco_12 and eco_13 (runs/signoff_08.rst).
+  One uninterrupted `make signoff` of `4616583` from an empty build folder on 8 threads has
+  since reproduced the 16 recorded figures of runs/signoff.csv, in 5 hours 8 minutes to the
+  verdict with detailed routing at 106 minutes; its one failed check was `lock`, since the
+  project did not yet hold the ECO's locked limits file. The item stays open until the release
+  1.3 run, which builds release 1.2 first.
 - The ECO rounds' balance can land later than it expects where the router lays the tree nets
   whose pins moved again: eco_12 (and eco_15) by 0.19 ns at clk_core's latest sink, eco_13 (and
   eco_16) by 0.03 to 0.04 ns (runs/clock_04_trunk.rst).
@@ -162,8 +203,10 @@ Open (each with its figure in `signoff/pending` or the run records):
 
 Releases are named by their commit, since a clone of the repository holds no tags.
 
-- Release 1.2 is commit `91bf69c`, on which `make signoff` ran; the commits after it add only
-  records and documents. It is judged by run signoff_08, which
+- Release 1.3 (transmit advance) is not made yet; see the status above.
+- Release 1.2 is commit `91bf69c`, on which `make signoff` ran; the commits after it up to
+  `4616583` add only records and documents, and the later ones add the release 1.3 ECO beside
+  it without changing an input of release 1.2's stages. It is judged by run signoff_08, which
   ended SIGNOFF PASS (30 checks passed, none open), and by `make checks` in the same run, where
   every check passed, clock insertion at every corner included. `signoff run --release` on the
   same build, with the release bars, also ended SIGNOFF PASS (31 checks, the recorded figures
@@ -185,7 +228,7 @@ sky130_sram_macros under `$PDK_ROOT` (default `/opt/pdk`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench, mutants and coverage, four-state reset simulation, flow through placement with scan stitching, early sign-off, floorplan and scan chain checks |
+| `make ci` | the test command: model tests, bench, mutants and coverage, the transmit-advance copy's model tests and bench, four-state reset simulation, flow through placement with scan stitching, early sign-off, floorplan and scan chain checks |
 | `make place` | synthesis, floorplan, power grid, scan stitching and placement into `build/` |
 | `make cts`, `make hold`, `make grt`, `make route` | clock trees with repair, shift-mode hold repair, global routing with repair, detailed routing with antenna repair and fill |
 | `make eco`, `make eco2` | the two ECO rounds: sign-off extraction of the routed database, then `flow/eco.tcl`: the clock balance of `flow/clock_eco.tcl`, slew, capacitance, setup and hold repair on it and an incremental global route, then `flow/eco_route.tcl`: detailed route, antenna rounds and fill; the first round works on `build/route/`, the second (`ECO_ROUND=2`) on the first's result in `build/eco/` |
@@ -193,13 +236,18 @@ sky130_sram_macros under `$PDK_ROOT` (default `/opt/pdk`).
 | `make final`, `make gds`, `make handoff` | final database and netlist, GDS, hand-off views (netlists, abstract LEF, SPEF, Liberty per mode and corner, SDC, pin order) from an extraction of the final database |
 | `make release_views` | copies the hand-off LEF, Liberty models and pin order into `views/`, to be committed |
 | `make checks` | the project's own checks on the final design: clock-tree insertion and skew per corner, scan chains, scan shift and OCC capture simulations, four-state reset |
-| `make signoff` | everything above from a clean checkout, then `signoff run signoff/prs_tx.toml` and `make checks` |
+| `make signoff` | everything above from a clean checkout, then `signoff run` of `signoff/prs_tx.toml` and `make checks`, and `signoff run` of `signoff/prs_tx_advance.toml` and `make checks_advance`, each whatever the others gave; the target fails at the end if any failed |
 | `make bench` | `signoff run signoff/prs_tx.toml --only lock,design,bench,mutants,coverage` |
+| `make advance_src`, `make advance_synth` | the patched copy of the release's sources in `build/advance/src` (patches in `eco/advance/`), and its synthesis with the release's script |
+| `make advance` | the transmit-advance ECO on `build/final/`: the changed registers (`eco/advance/changed_registers.py`), their cones (`eco/advance/cones.tcl`), the ECO (`eco/advance/eco.tcl`), the region's release nets off their wires (`eco/advance/clear_region.py`), the detailed route, then the final database, pictures and GDS in `build/advance/final` |
+| `make advance_handoff`, `make advance_views`, `make advance_frozen` | the ECO's hand-off views, their copy in `views/advance/`, and the generated frozen table of `signoff/prs_tx_advance.toml` |
+| `make checks_advance` | the own checks on the ECO's database, and the frozen table against the ECO's records |
+| `make bench_advance` | the patched copy's model tests and `signoff run signoff/prs_tx_advance.toml --only lock,design,bench`; its mutants and coverage run in `make signoff` |
 | `make early` | `signoff run signoff/prs_tx.toml --early build/place/prs_tx.odb` |
 
 `make ci` is what CI runs (`.ci/run`, which installs Icarus Verilog, make, Python and pytest
 from the distribution where they are missing). It took 21 minutes on 4 threads from a clean clone
-of `b1b0b75` with an empty HOME, beside a flow run on 8 threads. From a clean checkout `make signoff` takes about three
+of `a5e84a6` with an empty HOME, beside a flow run on 8 threads. From a clean checkout `make signoff` takes about three
 hours and fifty minutes on 8 threads (the release build: synthesis and placement 11 minutes, clock
 stage 3, global routing 3, detailed routing with its antenna rounds 68; the first ECO round 55,
 the second 43, the touch-up round 10, final database, GDS and hand-off 4, the sign-off run 28
@@ -221,4 +269,5 @@ changes.
 | `signoff/` | sign-off configuration, locked limits, IR feed points and pending items |
 | `doc/` | specification, interface, design review, verification plan, integration notes |
 | `views/` | the released LEF, Liberty models and pin order, generated by `make release_views` |
+| `eco/advance/` | the transmit-advance ECO: its RTL, model, bench and design patches, and its scripts and settings |
 | `runs/` | run table and records |
