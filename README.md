@@ -35,7 +35,8 @@ CP buffers' select pins in shift. Both selects of each CP buffer are now held of
 `scan_mode` is 1 (`rtl/cp_buf.sv`, `rtl/prs_tx.sv`), and the SRAM model of the bench reports
 any CP port selected in that state. `f792307` is now the last commit that changed `rtl/`. Any
 further RTL change needs a reason from a report, a review or a failing test, named in its
-commit.
+commit. Release 1.3's change, the TX_ADVANCE register, is an ECO: it lives in
+`eco/advance/rtl.patch`, which `make advance_src` applies to a copy, and `rtl/` stays as it is.
 
 | item | value |
 |---|---|
