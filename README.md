@@ -247,8 +247,8 @@ sky130_sram_macros under `$PDK_ROOT` (default `/opt/pdk`).
 | `make early` | `signoff run signoff/prs_tx.toml --early build/place/prs_tx.odb` |
 
 `make ci` is what CI runs (`.ci/run`, which installs Icarus Verilog, make, Python and pytest
-from the distribution where they are missing). It took 21 minutes on 4 threads from a clean clone
-of `a5e84a6` with an empty HOME, beside a flow run on 8 threads. From a clean checkout `make signoff` takes about three
+from the distribution where they are missing). It took 19 minutes on 8 threads from a clean clone
+of `2c8cd01` with an empty HOME, and 21 minutes on 4 threads for `a5e84a6` beside a flow run. From a clean checkout `make signoff` takes about three
 hours and fifty minutes on 8 threads (the release build: synthesis and placement 11 minutes, clock
 stage 3, global routing 3, detailed routing with its antenna rounds 68; the first ECO round 55,
 the second 43, the touch-up round 10, final database, GDS and hand-off 4, the sign-off run 28
