@@ -293,16 +293,25 @@ $(ADVANCE)/registers/roots.txt: $(ADVANCE)/registers/inputs.sha
 	RTL_FILES="$(RELEASE_SOURCES)" PATCHED_ROOT=$(ADVANCE_SRC) GENERIC_OUT=$(@D) yosys -q -l $(@D)/generic.log -c eco/advance/generic.tcl
 	python3 eco/advance/changed_registers.py $(@D)/release.json $(@D)/patched.json --work $(@D)/proof --out $@
 
-# their fan-in cones in the resynthesised netlist
-$(ADVANCE)/eco/cones.txt: $(ADVANCE)/synth/$(TOP).v $(ADVANCE)/registers/roots.txt eco/advance/cones.tcl $(SRAM_LEFS)
+# nets of the resynthesised netlist that the release's logic already computes, and
+# changed registers whose new next state is their release D net behind one gate
+$(ADVANCE)/points/points.txt: $(ADVANCE)/synth/$(TOP).v $(BUILD)/final/$(TOP).odb $(ADVANCE)/registers/roots.txt eco/advance/patch_points.py
 	@mkdir -p $(@D)
-	ADVANCE_NETLIST=$< ADVANCE_ROOTS=$(ADVANCE)/registers/roots.txt ADVANCE_CONES=$@.new \
+	python3 eco/advance/patch_points.py --liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  --release $(BUILD)/final/$(TOP).v --patched $< --roots $(ADVANCE)/registers/roots.txt --work $(@D)/proof --out $@.new > $(@D)/points.log
+	@mv $@.new $@
+	@grep -E "points used|cells left" $(@D)/points.log
+
+# their fan-in cones in the resynthesised netlist, cut at those points
+$(ADVANCE)/eco/cones.txt: $(ADVANCE)/synth/$(TOP).v $(ADVANCE)/registers/roots.txt $(ADVANCE)/points/points.txt eco/advance/cones.tcl $(SRAM_LEFS)
+	@mkdir -p $(@D)
+	ADVANCE_NETLIST=$< ADVANCE_ROOTS=$(ADVANCE)/registers/roots.txt ADVANCE_POINTS=$(ADVANCE)/points/points.txt ADVANCE_CONES=$@.new \
 	  openroad -no_init -exit -log $(@D)/cones.log eco/advance/cones.tcl > /dev/null || { tail -20 $(@D)/cones.log; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 	@grep -E "^cones: " $(@D)/cones.log
 
 # the ECO on the release's final database, with the release's hand-off extraction
-ADVANCE_ECO_INPUTS = eco/advance/eco.tcl eco/advance/settings.tcl eco/advance/clear_region.py flow/eco_session.tcl flow/repair.tcl flow/eco_route.tcl flow/eco_unroute.tcl $(wildcard constraints/*.sdc)
+ADVANCE_ECO_INPUTS = eco/advance/eco.tcl eco/advance/settings.tcl flow/eco_session.tcl flow/repair.tcl flow/eco_route.tcl flow/eco_unroute.tcl $(wildcard constraints/*.sdc)
 $(ADVANCE)/eco/inputs.sha: $(BUILD)/final/$(TOP).odb $(BUILD)/handoff/SHA256SUMS $(ADVANCE)/eco/cones.txt FORCE
 	$(call stamp,$(ADVANCE_ECO_INPUTS) $(BUILD)/final/$(TOP).odb $(ADVANCE)/eco/cones.txt,design|kit|grt|route|eco)
 
@@ -310,9 +319,10 @@ $(ADVANCE)/eco/$(TOP).odb: $(ADVANCE)/eco/inputs.sha
 	ECO_ODB_IN=$(BUILD)/final/$(TOP).odb ECO_ODB_OUT=$(@D)/$(TOP)_grt.odb ECO_SPEF_DIR=$(BUILD)/handoff/extracted/parasitics ADVANCE_CONES=$(@D)/cones.txt \
 	  $(TIMED) $(OPENROAD) -log $(@D)/eco.log eco/advance/eco.tcl > /dev/null || { tail -20 $(@D)/eco.log; exit 1; }
 	@grep -E "^advance: " $(@D)/eco.log | grep -v "joins the chain"
-	openroad -no_init -python -exit eco/advance/clear_region.py $(@D)/$(TOP)_grt.odb $(@D)/changed_nets.txt $(@D)/new_cells.txt $(@D)/cleared_nets.txt > $(@D)/clear_region.log 2>&1 || { tail -20 $(@D)/clear_region.log; exit 1; }
-	@grep -E "^clear region: " $(@D)/clear_region.log
 	$(eco_detail)
+	@test -f $(@D)/drc.rpt || { echo "advance: the detailed route wrote no drc.rpt"; rm -f $@; exit 1; }
+	@violations=$$(grep -c "violation type" $(@D)/drc.rpt || true); echo "advance: $$violations detailed-route violations"; \
+	  if [ "$$violations" != 0 ]; then mv $@ $(@D)/$(TOP)_unrouted.odb; exit 1; fi
 
 # final database, netlist, GDS and pictures of the ECO
 $(ADVANCE)/final/$(TOP).odb: $(ADVANCE)/eco/$(TOP).odb eco/advance/final.tcl

@@ -168,14 +168,14 @@ stage = "layout"
 reason = "the flow replaces the flops with scan flops and stitches the eight chains after synthesis"
 
 # The ECO's own goals, on the frozen figures
-# No release cell moves or changes size. The resynthesised cones and the new registers
-# and clock gates are 560 cells, and the repair adds at most one buffer or delay cell
-# for each of them, so at most 1,120 cells are added. The cells removed are the old
-# next-state logic of the 25 changed registers with its antenna diodes, 455 cells. The
-# nets routed again are the 1,589 on the pins of added and removed cells and the release
-# nets whose wires lie under the new cells or across the changed nets' guides, which lose
-# their wires so that the router lays the region out again (5,876; eco/advance/clear_region.py),
-# with room for the antenna rounds: 8,000 at most.
+# No release cell moves or changes size. The patch is 222 cells: 85 cone cells cut at the
+# release's own nets, 14 gates that combine changed registers' release D nets with the new
+# logic, the 35 new registers and clock gates, and 88 buffers that take the new loads off
+# release nets. The repair adds at most one buffer or delay cell for each, so at most 444
+# cells are added. The cells removed are the 13 gates that fed only the old next states of
+# the copied cones. The nets routed again are the 382 on the pins of added and removed
+# cells and the release nets that the detailed router moves aside, at most the 5,876 nets
+# of the register file's region (eco_20), so 8,000 at most with the antenna rounds.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -186,11 +186,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1120
+max = 444
 
 [[goal]]
 figure = "cells_removed"
-max = 455
+max = 13
 
 [[goal]]
 figure = "nets_rerouted"

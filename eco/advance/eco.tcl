@@ -30,21 +30,28 @@ report_mode "advance before"
 
 remove_fillers
 set original_cells [cell_records]
+# The release's wires count as usage in the incremental global route, so the capacity
+# that the release's global route held back for the detailed router is not held back
+# again: with the release's adjustments, every gcell of the register file read as full.
 foreach {layer adjustment} $grt_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+  set_global_routing_layer_adjustment $layer 0.0
 }
 global_route -start_incremental
 
 # Cone description
 set roots [dict create]
+set rectify [dict create]
 set cone_cells [dict create]
 set boundary [dict create]
 set file [open $::env(ADVANCE_CONES)]
 foreach line [split [string trim [read $file]] \n] {
   switch [lindex $line 0] {
     root {
-      lassign $line - kind name master pins
+      lassign $line - kind name master pins rectified
       dict set roots $name [list $kind $master $pins]
+      if {[llength $rectified]} {
+        dict set rectify $name $rectified
+      }
     }
     cell {
       lassign $line - name master pins
@@ -138,6 +145,27 @@ dict for {name cell} [dict merge $cone_cells $roots] {
 set anchor [dict create]
 dict for {net_name source} $boundary {
   lassign $source kind first second siblings
+  if {$kind eq "release"} {
+    set net [$block findNet $first]
+    if {$net eq "NULL"} {
+      error "advance: release net $first is not in the database"
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend points [center [$iterm getInst]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $points] == 0} {
+      error "advance: release net $first has no driver"
+    }
+    dict set anchor $net_name [lindex $points 0]
+    continue
+  }
   set points {}
   foreach {sibling pin} [expr {$kind eq "port" ? $second : $siblings}] {
     set inst [$block findInst $sibling]
@@ -171,11 +199,20 @@ dict for {net_name source} $boundary {
   dict set anchor $net_name [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 dict for {name root} $roots {
-  if {[lindex $root 0] eq "changed"} {
-    foreach {pin net_name} [lindex $root 2] {
-      if {$pin eq "D"} {
+  if {[lindex $root 0] ne "changed"} {
+    continue
+  }
+  if {[dict exists $rectify $name]} {
+    foreach net_name [lrange [dict get $rectify $name] 1 end] {
+      if {![dict exists $anchor $net_name]} {
         dict set anchor $net_name [center [release_inst $name]]
       }
+    }
+    continue
+  }
+  foreach {pin net_name} [lindex $root 2] {
+    if {$pin eq "D"} {
+      dict set anchor $net_name [center [release_inst $name]]
     }
   }
 }
@@ -255,6 +292,9 @@ proc boundary_net {net_name inst pin} {
     return [dict get $internal $net_name]
   }
   lassign [dict get $boundary $net_name] kind first second siblings
+  if {$kind eq "release"} {
+    return [$block findNet $first]
+  }
   set shared [expr {$kind eq "port" ? $second : $siblings}]
   if {$kind eq "port" || $pin in {CLK GATE_N RESET_B SET_B SCE}} {
     set best ""
@@ -291,6 +331,9 @@ proc boundary_net {net_name inst pin} {
 set replaced_nets {}
 dict for {name cell} [dict merge $cone_cells $roots] {
   set changed_root [expr {[dict exists $roots $name] && [lindex [dict get $roots $name] 0] eq "changed"}]
+  if {$changed_root && [dict exists $rectify $name]} {
+    continue
+  }
   set inst [expr {$changed_root ? [release_inst $name] : [dict get $new_cells $name]}]
   foreach {pin net_name} [lindex $cell end] {
     if {$changed_root && $pin ne "D"} {
@@ -308,7 +351,109 @@ dict for {name cell} [dict merge $cone_cells $roots] {
     $iterm connect $net
   }
 }
+
+# Rectified registers
+# The register keeps its release D net behind one new gate, which takes the new value
+# where the select is set (mux) or combines the release value with one new net.
+set rectify_masters {
+  mux {sky130_fd_sc_hd__mux2_1 A0 S A1}
+  or {sky130_fd_sc_hd__or2_1 A B}
+  or_inverted {sky130_fd_sc_hd__or2b_1 A B_N}
+  and {sky130_fd_sc_hd__and2_1 B A}
+  and_inverted {sky130_fd_sc_hd__and2b_1 B A_N}
+  xor {sky130_fd_sc_hd__xor2_1 A B}
+}
+set rectify_count 0
+dict for {name rectified} $rectify {
+  set inst [release_inst $name]
+  set d_pin [$inst findITerm D]
+  set release_d [$d_pin getNet]
+  set inputs [lassign [dict get $rectify_masters [lindex $rectified 0]] master_name release_pin]
+  set gate [odb::dbInst_create $block [$db findMaster $master_name] "eco_advance_rectify_$rectify_count"]
+  set output [odb::dbNet_create $block "eco_advance_rectify_${rectify_count}_net"]
+  [$gate findITerm $release_pin] connect $release_d
+  foreach pin $inputs net_name [lrange $rectified 1 end] {
+    [$gate findITerm $pin] connect [boundary_net $net_name $gate $pin]
+  }
+  [$gate findITerm X] connect $output
+  $d_pin disconnect
+  $d_pin connect $output
+  lassign [center $inst] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  incr rectify_count
+}
 set new_nets [lmap net [dict values $internal] {$net getName}]
+
+# Release nets that feed new logic
+# A release net that gains data loads of new cells while keeping release loads gives the
+# new loads to a buffer beside its driver. The release net then keeps its length, and the
+# repair may size and buffer the new branch, which it may not do on a release net.
+set drive_count 0
+foreach net [$block getNets] {
+  if {![dict exists $original_pins [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set driver ""
+  set new_loads {}
+  set release_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[dict exists $original_cells [[$iterm getInst] getName]]} {
+      incr release_loads
+    } elseif {[[$iterm getMTerm] getName] ni {CLK GATE GATE_N RESET_B SET_B SCE SCD}} {
+      lappend new_loads $iterm
+    }
+  }
+  if {[llength $new_loads] == 0 || $release_loads == 0} {
+    continue
+  }
+  if {$driver ne ""} {
+    lassign [center [$driver getInst]] x y
+  } elseif {[llength [$net getBTerms]]} {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    error "advance: release net [$net getName] has no driver"
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $advance_tap_buffer] "eco_advance_drive_$drive_count"]
+  set branch [odb::dbNet_create $block "eco_advance_drive_${drive_count}_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr drive_count
+}
+puts "advance: $drive_count release nets give their new loads to a buffer"
+
+# A new load on a scan-enable or test-enable leaf would send the whole leaf, some fifty
+# pins across the register file, back to the router. It goes on the net ahead of the
+# leaf's buffers instead, which carries the same value on far fewer pins. Resets stay on
+# their leaves, since the net ahead of a reset leaf's buffers stands at the slew limit.
+proc upstream_net {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {__(buf|clkbuf)_\d+$} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL" || [llength [$input getITerms]] >= [llength [$net getITerms]]} {
+      return $net
+    }
+    set net $input
+  }
+}
 
 # Resets of the new registers
 # They come from a buffer on the release's reset leaf, so that the leaf carries one load
@@ -507,6 +652,67 @@ foreach name $new_registers {
     [expr {$gap / double($micron)}]]
 }
 
+# Scan enables and links of the new registers
+# The new registers take their scan enable from a buffer on the release's net, one for
+# each net, as their resets do, since the release's scan-enable leaves stand at the slew
+# limit. Where a new register's scan output reaches a release register, a buffer beside
+# that register drives its scan input, so that the new register's own net holds only new
+# loads and the repair may work on it.
+set enable_groups [dict create]
+foreach name $new_registers {
+  set iterm [[dict get $new_cells $name] findITerm SCE]
+  dict lappend enable_groups [[$iterm getNet] getName] $iterm
+}
+set enable_count 0
+dict for {net_name iterms} $enable_groups {
+  set buffer [odb::dbInst_create $block [$db findMaster $advance_tap_buffer] "eco_advance_enable_$enable_count"]
+  set enable_net [odb::dbNet_create $block "eco_advance_enable_${enable_count}_net"]
+  [$buffer findITerm A] connect [upstream_net [$block findNet $net_name]]
+  [$buffer findITerm X] connect $enable_net
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $enable_net
+    lassign [center [$iterm getInst]] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  incr enable_count
+}
+set link_count 0
+foreach name $new_registers {
+  set q_net [[dict get $new_cells $name] findITerm Q]
+  set q_net [$q_net getNet]
+  foreach iterm [$q_net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "SCD" || ![dict exists $original_cells [[$iterm getInst] getName]]} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $advance_tap_buffer] "eco_advance_link_$link_count"]
+    set link_net [odb::dbNet_create $block "eco_advance_link_${link_count}_net"]
+    [$buffer findITerm A] connect $q_net
+    [$buffer findITerm X] connect $link_net
+    $iterm disconnect
+    $iterm connect $link_net
+    lassign [center [$iterm getInst]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr link_count
+  }
+}
+dict for {name inst} $new_cells {
+  set iterm [$inst findITerm SCE]
+  if {$iterm eq "NULL" || ![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set upstream [upstream_net [$iterm getNet]]
+  $iterm disconnect
+  $iterm connect $upstream
+}
+puts "advance: $enable_count scan-enable buffers and $link_count scan-link buffers"
+
 # Placement
 set locked {}
 foreach inst [$block getInsts] {
@@ -570,57 +776,22 @@ proc repair_hold {} {
   hold_release 1
 }
 
-# A release net that the ECO loads and that breaks a limit gets a buffer at its driver or
-# port for the ECO's loads, so that the repair can size the new net behind it.
-proc isolate_new_loads {} {
-  global original_cells eco_drive_buffer micron
-  set block [ord::get_db_block]
-  set nets {}
-  foreach name [lsort -unique [concat [violators max_slew] [violators max_capacitance] [violators max_fanout]]] {
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || [set iterm [sta::sta_to_db_pin $pin]] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net isDoNotTouch] && $net ni $nets && [$net getSigType] ne "CLOCK"} {
-      lappend nets $net
-    }
-  }
-  set isolated 0
-  foreach net $nets {
-    set driver [lindex [$net getBTerms] 0]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {![dict exists $original_cells [[$iterm getInst] getName]]} {
-        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-    if {$driver eq "" || [llength $loads] == 0} {
-      continue
-    }
-    set box [$driver getBBox]
-    $net setDoNotTouch 0
-    insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins $loads] -buffer_cell $eco_drive_buffer \
-      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]] \
-      -buffer_name eco_advance_isolate -net_name eco_advance_isolate_net
-    $net setDoNotTouch 1
-    incr isolated
-  }
-  puts "advance: $isolated release nets give their new loads to a buffer"
-  return $isolated
-}
 hold_release
 set eco_mode_hooks {hold_release}
 
 # Estimating single nets crashes (signal 11 in computeAverageCutResistance) until a
 # repair has set the estimator up, and the resizer keeps pointers to cells that were
 # removed before its first call. So its first call comes only now, on the SPEF of the
-# release with the new cells unestimated, and it mends only what it can see then.
-repair_timing -hold -hold_margin 0.0
+# release with the new cells unestimated. It must change nothing, since the resizer fails
+# (ORD-2018) on its own cells once the timer is cleared for a mode, so its margin lies far
+# below any slack.
+repair_timing -hold -hold_margin -10.0
 
-load_mode func
+# The timer keeps the release's func mode from the start, so it is not cleared here: the
+# new nets get estimates in place.
+foreach name [changed_nets] {
+  est::estimate_parasitic_net [get_nets $name]
+}
 report_mode "advance func before"
 report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow > $reports/electrical_before.rpt
 source flow/repair.tcl
@@ -637,7 +808,6 @@ foreach inst [$block getInsts] {
 # in one timing session: the resizer fails (ORD-2018) when called again after the timer
 # has been cleared for another mode.
 for {set round 1} {$round <= 8} {incr round} {
-  isolate_new_loads
   repair_design_all_nets -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   legalize $locked
   foreach name [changed_nets] {
@@ -649,6 +819,7 @@ for {set round 1} {$round <= 8} {incr round} {
     break
   }
 }
+report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow > $reports/electrical_after.rpt
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_hold
 report_mode "advance func after"
@@ -699,9 +870,10 @@ if {$misses} {
 }
 
 # Routing
-# The detailed route starts only from an incremental global route without overflow: on
-# the first trial it finished with congestion (GRT-0115) in the register file, and the
-# detailed route then stood at over 40,000 violations after two iterations.
+# The incremental global route cannot move the release's wires, which fill the register
+# file's gcells, so it ends with some overflow there (GRT-0115, 185 edges on eco_27). The
+# detailed router may move those wires, so its result decides: make fails the stage when
+# the detailed route leaves a violation.
 set changed [changed_nets]
 utl::teeStringBegin
 route_changed_nets $changed $reports "advance: [llength $changed] changed nets"
@@ -721,7 +893,6 @@ foreach {name list} [list new_cells $added removed_cells $removed_cells changed_
 }
 puts "advance: [llength $added] cells added, [llength $removed_cells] removed, [llength $changed] nets routed again"
 if {[string match "*GRT-0115*" $messages]} {
-  write_db $reports/${design_top}_congested.odb
-  error "advance: the incremental global route of [llength $changed] nets overflows (GRT-0115)"
+  puts "advance: the incremental global route ends with congestion (GRT-0115)"
 }
 write_db $odb_out

@@ -10,3 +10,6 @@ set advance_dont_use {*__clkbuf_* *__buf_12 *__buf_16}
 # A leaf that already takes a new clock pin counts as this much further away (um), so
 # that eleven new registers on one gate's clones spread over several of them.
 set advance_leaf_spread 30.0
+
+# A buffer that takes new loads off a release net adds this cell's input to that net
+set advance_tap_buffer sky130_fd_sc_hd__buf_2
