@@ -60,3 +60,11 @@ eco_20,working tree after a5e84a6 on eco_18 with 5876 region nets off their wire
 signoff_09,working tree after a5e84a6 on signoff_08's build (release inputs unchanged),signoff (whole; release 1.2),51365,564938,49.06,0.357,0.000,,,+0.097 (ff),88 at grt,0 DRC; LVS clean; 0 antenna,eco_05_advance.rst
 eco_21,working tree after a5e84a6 on release 1.2's final database,advance ECO through incremental global route (stops on overflow),51898,,,0.357 (own estimate),0.000,,,+0.097 (ff; own estimate),GRT-0115; stage stopped before the detailed route,not routed,eco_05_advance.rst
 eco_22,working tree after a5e84a6 (trial; cells moved to 20 um bins under 55% full; not kept),advance ECO through incremental global route,52474,,,,,,,+0.09 (ff; own estimate),GRT-0115; stage stopped before the detailed route,not routed,eco_05_advance.rst
+eco_23,working tree after a6cd8d2 on release 1.2's final database (equal nets and two-net rectifications),advance ECO through incremental global route,51718,,,0.357 (own estimate),0.000,,,+0.097 (ff; own estimate),"GRT-0115; 3,555 overflow on a global route of the 794 changed nets with the release's adjustments",not routed,eco_06_advance.rst
+eco_24,working tree after a6cd8d2 on eco_23,advance detailed route,,,,,,,,,,"25,021 after iteration 0, 21,868 after iteration 1; stopped",eco_06_advance.rst
+eco_25,working tree after a6cd8d2 (trial; free sites under release met1 wires blocked for the legaliser; not kept),advance ECO repair,,,,,,,,,,"not routed; 555 electrical violators after eight repair rounds",eco_06_advance.rst
+eco_26,working tree after a6cd8d2 (cubes; new loads of release nets on buffers at their drivers),advance ECO and detailed route,51593,,,0.357 (own estimate),0.000,,,+0.097 (ff; own estimate),GRT-0115,"5,697, 3,627, 3,223, 2,698 after iterations 0 to 3; stopped",eco_06_advance.rst
+eco_27,working tree after a6cd8d2 (scan-enable and scan-link buffers; zero global-route adjustments),advance ECO and detailed route,51604,,,0.357 (own estimate),0.000,,,+0.097 (ff; own estimate),"GRT-0115; 185 overflow on a global route of the 383 changed nets",,"5,351, 3,397 after iterations 0 and 1; stopped",eco_06_advance.rst
+eco_28,working tree after a6cd8d2 (scan and test enables and resets ahead of their leaves),advance ECO and detailed route,51604,,,0.357 (own estimate),0.000,,,+0.097 (ff; own estimate),GRT-0115,"5,972, 4,009 after iterations 0 and 1; 4 slew misses on a reset net on estimates; stopped",eco_06_advance.rst
+eco_29,7e9a2aa on release 1.2's final database (make; resets on their leaves),advance ECO and detailed route,51604,,,0.357 (own estimate),0.000,,,+0.097 (ff; own estimate),GRT-0115,"5,525 after iteration 0, 2,573 after 3, 946 after 10, 606 after 17; not converged at the record",eco_06_advance.rst
+eco_30,working tree after a6cd8d2 on eco_28 with 1378 release nets of the register file's hot area off their wires (trial; not kept),advance detailed route,,,,,,,,,,"7,464 at 80% of iteration 0; stopped",eco_06_advance.rst

@@ -79,12 +79,14 @@ figures are estimates.
 | hand-off views | LEF, Liberty per mode, SDC, pin order | rebuilt and equal to the committed copies in `views/` (11 files) | signoff_08 rebuilt |
 
 **Release 1.3 (transmit advance) is not signed off.** It adds the TX_ADVANCE register at 0x05C
-as an ECO on release 1.2's final database (runs/eco_05_advance.rst). The patch, the patched
-copy's bench, model and documents, the sign-off configuration `prs_tx_advance` and the ECO
-stage through its incremental global route are in place, and `lock`, `design` and `bench` of
-`prs_tx_advance` pass on the patched copy. The ECO's incremental global route overflows in the
-register file, and its detailed route has not converged (52,849 violations after two
-iterations), so there is no final database, sign-off run or hand-off of release 1.3, and no
+as an ECO on release 1.2's final database (runs/eco_05_advance.rst, runs/eco_06_advance.rst).
+The patch, the patched copy's bench, model and documents, the sign-off configuration
+`prs_tx_advance` and the ECO stage are in place, and `lock`, `design` and `bench` of
+`prs_tx_advance` pass on the patched copy. The ECO now copies 85 cells of the new logic and
+reuses the release's own nets elsewhere, and on estimates it meets the release's timing with
+no electrical miss (eco_29: 252 cells added, 13 removed, 382 nets routed again). Its detailed
+route came down from 5,525 violations to 606 after 17 iterations but had not converged at
+this commit, so there is no final database, sign-off run or hand-off of release 1.3, and no
 uninterrupted `make signoff` of a release 1.3 commit.
 
 ## What is closed and what is open
@@ -143,24 +145,24 @@ Closed:
   30 and 18 of 20. Specification, interface, review rows R15 to R17 and the verification plan
   carry the change, marked as from release 1.3. The ECO stage (`make advance`): resynthesis of the
   copy with the release's script, the changed registers found by proof (25 changed, 35 new),
-  their cones built into the release's final database with 455 dead cells removed, the new flops
-  scan-stitched and clocked from existing leaves, local repair to 3 slew violators on the
-  estimates with setup and hold at the release's figures, and the incremental global route of
-  1,589 changed nets (runs/eco_05_advance.rst).
+  the points where the copy can reuse release nets or rectify a register from its release D net,
+  each proved by SAT (`eco/advance/patch_points.py`: 39 release nets, 14 registers rectified),
+  85 cone cells built into the release's final database with 13 dead gates removed, new loads
+  of release nets on buffers at their drivers, the new flops scan-stitched with buffered scan
+  enables and clocked from existing leaves, local repair with setup, hold and every electrical
+  limit met on the estimates, and the incremental global route of 382 changed nets
+  (runs/eco_06_advance.rst).
 
 Open (each with its figure in `signoff/pending` or the run records):
 
-- Release 1.3: the ECO's incremental global route ends with congestion (GRT-0115) in the
-  register file, where its 988 new cells, 341 of them long-wire buffers, sit among the
-  release's, and the stage now stops there. Detailed routes started from it did not converge:
-  43,953 violations after two iterations with every other net keeping its wires, and 52,849
-  with the 5,876 release nets of the region rerouted too, mostly shorts on met1 and met2.
-  Moving single cells to emptier bins made it worse (1,564 cells added, 60 misses on the
-  estimates). The next trial keeps each cone together in the free rows beside the register
-  file (runs/eco_05_advance.rst, doc/images/prs_tx_advance_eco18.png). Until then
-  `prs_tx_advance` has no final database, and every check that needs one stands in
-  `signoff/pending`; the ECO's hand-off views, its own checks and the release 1.3 run are not
-  made.
+- Release 1.3: the ECO's detailed route has not converged (eco_29: 5,525 violations after the
+  first iteration, 606 after the seventeenth). Its violations are shorts and spacing on
+  met1 and met2 in about 150 by 150 um of the register file, where the new nets meet the
+  release's kept wires (runs/eco_06_advance.rst, doc/images/prs_tx_advance_eco29.png). The incremental global route ends with
+  GRT-0115 there, since it cannot move the release's wires (185 overflowing edges with zero
+  adjustments on eco_27). Until the route is clean `prs_tx_advance` has no final database,
+  and every check that needs one stands in `signoff/pending`; the ECO's hand-off views, its
+  own checks and the release 1.3 run are not made.
 
 - The release build is not one uninterrupted `make signoff` of the release commit. It began in
   a clean clone of `432cd51` with an empty build folder; make was stopped during detailed routing
@@ -240,7 +242,7 @@ sky130_sram_macros under `$PDK_ROOT` (default `/opt/pdk`).
 | `make signoff` | everything above from a clean checkout, then `signoff run` of `signoff/prs_tx.toml` and `make checks`, and `signoff run` of `signoff/prs_tx_advance.toml` and `make checks_advance`, each whatever the others gave; the target fails at the end if any failed |
 | `make bench` | `signoff run signoff/prs_tx.toml --only lock,design,bench,mutants,coverage` |
 | `make advance_src`, `make advance_synth` | the patched copy of the release's sources in `build/advance/src` (patches in `eco/advance/`), and its synthesis with the release's script |
-| `make advance` | the transmit-advance ECO on `build/final/`: the changed registers (`eco/advance/changed_registers.py`), their cones (`eco/advance/cones.tcl`), the ECO (`eco/advance/eco.tcl`), the region's release nets off their wires (`eco/advance/clear_region.py`), the detailed route, then the final database, pictures and GDS in `build/advance/final` |
+| `make advance` | the transmit-advance ECO on `build/final/`: the changed registers (`eco/advance/changed_registers.py`), the proved points where the copy reuses release logic (`eco/advance/patch_points.py`), their cones (`eco/advance/cones.tcl`), the ECO (`eco/advance/eco.tcl`), the detailed route, which fails on any violation, then the final database, pictures and GDS in `build/advance/final` |
 | `make advance_handoff`, `make advance_views`, `make advance_frozen` | the ECO's hand-off views, their copy in `views/advance/`, and the generated frozen table of `signoff/prs_tx_advance.toml` |
 | `make checks_advance` | the own checks on the ECO's database, and the frozen table against the ECO's records |
 | `make bench_advance` | the patched copy's model tests and `signoff run signoff/prs_tx_advance.toml --only lock,design,bench`; its mutants and coverage run in `make signoff` |
@@ -248,7 +250,8 @@ sky130_sram_macros under `$PDK_ROOT` (default `/opt/pdk`).
 
 `make ci` is what CI runs (`.ci/run`, which installs Icarus Verilog, make, Python and pytest
 from the distribution where they are missing). It took 19 minutes on 8 threads from a clean clone
-of `2c8cd01` with an empty HOME, and 21 minutes on 4 threads for `a5e84a6` beside a flow run. From a clean checkout `make signoff` takes about three
+of `2c8cd01` with an empty HOME, and 18 minutes on 6 threads for `7e9a2aa` beside a detailed
+route. From a clean checkout `make signoff` takes about three
 hours and fifty minutes on 8 threads (the release build: synthesis and placement 11 minutes, clock
 stage 3, global routing 3, detailed routing with its antenna rounds 68; the first ECO round 55,
 the second 43, the touch-up round 10, final database, GDS and hand-off 4, the sign-off run 28
