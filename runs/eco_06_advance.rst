@@ -5,7 +5,7 @@ The first ECO trials (runs/eco_05_advance.rst) copied the changed registers' who
 cones from the resynthesised netlist: 525 cells, 443 nets into the release and 988 cells
 added after repair. The read multiplexer's cones read about 300 register bits across the
 register file, their cells settled in its middle, and the detailed route did not converge
-there. This record covers the trials eco_23 to eco_29, which cut the patch down to what
+there. This record covers the trials eco_23 to eco_30, which cut the patch down to what
 the change needs.
 
 Reusing the release's logic
@@ -120,14 +120,17 @@ leaves a violation.
 
 The detailed route of eco_29, which make started from the stage's global route with
 every other net keeping its wires, came down much further than any before it, but had not
-converged when this record was written:
+converged when this record was written, after 42 of the router's 64 iterations:
 
 .. code-block:: text
 
-   [INFO DRT-0199]   Number of violations = 5525.    (0th iteration)
-   [INFO DRT-0199]   Number of violations = 2573.    (3rd iteration)
-   [INFO DRT-0199]   Number of violations = 946.     (10th iteration)
-   [INFO DRT-0199]   Number of violations = 606.     (16th and 17th iterations)
+   [INFO DRT-0199]   Number of violations = 5525.    (iteration 0)
+   [INFO DRT-0199]   Number of violations = 2573.    (iteration 3)
+   [INFO DRT-0199]   Number of violations = 946.     (iteration 10)
+   [INFO DRT-0199]   Number of violations = 606.     (iterations 15 and 16)
+   [INFO DRT-0199]   Number of violations = 363.     (iterations 22 to 24)
+   [INFO DRT-0199]   Number of violations = 111.     (iterations 36 to 38)
+   [INFO DRT-0199]   Number of violations = 82.      (iterations 40 and 41)
 
 After the first iteration of eco_28, 3,304 of its 4,009 violations were shorts and 702
 metal spacing, 2,423 on met1 and 1,400 on met2, and 2,889 lay within 150 by 150 um of the
@@ -138,6 +141,17 @@ registers joined, the new lane clock and the new registers' outputs. Taking the 
 all 1,378 non-clock release nets in that area for the router to lay out again (eco_30, on
 eco_28's database, not kept) gave 7,464 violations at 80% of the first iteration, more
 than with the wires kept.
+
+A second detailed route of eco_29's global route, run beside make's with a report every
+fourth iteration and identical counts, shows where the rest lies. After iteration 16 all
+606 violations lie within 70 by 70 um (x 213 to 285 um, y 1,702 to
+1,773 um), and 80% within 22 by 30 um around x 240, y 1,735. Four scan-enable and
+test-enable leaves of the release (38 to 55 pins, driven by buf_12 and clkbuf_16 cells in
+that area) and three reset and data buffer trees cross it, and the ECO put five of its own
+buffers right beside it (the two reset buffers, a scan-enable buffer, a scan-link buffer
+and a drive buffer, at x 223 to 228 um). A reset or scan-enable buffer goes to the mean of
+its new registers, and the others beside the release pins that they serve. The next trial
+keeps the ECO's buffers and registers out of that area.
 
 The new cells of eco_29 (highlighted) lie among the release's in the register file. The
 gates beside the read data and response registers, and the buffers at the drivers of the
@@ -182,7 +196,7 @@ AXI input ports, stand at the west edge:
      - 252
      - 13
      - 382
-     - 5,525 after iteration 0, 606 after iteration 17; not converged
+     - 5,525 after iteration 0, 606 after iteration 16, 82 after iteration 41; not converged
 
 What was run and what was not
 -----------------------------
@@ -191,8 +205,9 @@ What was run and what was not
   stage seven times (eco_23 and eco_25 to eco_29, 4 to 9 minutes each at 4 to 8 threads),
   detailed routes of eco_23, eco_26, eco_27 and eco_28 stopped after two to four
   iterations, eco_30 on eco_28 with the area's wires taken off, two global routes of the
-  changed nets alone to read the overflow, and make's detailed route of eco_29, which was
-  still running at 606 violations when this record was written.
+  changed nets alone to read the overflow, make's detailed route of eco_29, which was
+  still running at 82 violations after iteration 41 when this record was written, and a
+  second detailed route of the same global route with reports every fourth iteration.
 - The final database's netlist script, the picture script, the scan-chain check and the
   scan-shift simulation were run once on eco_28's unrouted database to try the stages after
   the route; the chains passed (8 chains of 1,068 to 1,090 flops, 2.1% apart) and so did the

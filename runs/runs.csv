@@ -66,5 +66,5 @@ eco_25,working tree after a6cd8d2 (trial; free sites under release met1 wires bl
 eco_26,working tree after a6cd8d2 (cubes; new loads of release nets on buffers at their drivers),advance ECO and detailed route,51593,,,0.357 (own estimate),0.000,,,+0.097 (ff; own estimate),GRT-0115,"5,697, 3,627, 3,223, 2,698 after iterations 0 to 3; stopped",eco_06_advance.rst
 eco_27,working tree after a6cd8d2 (scan-enable and scan-link buffers; zero global-route adjustments),advance ECO and detailed route,51604,,,0.357 (own estimate),0.000,,,+0.097 (ff; own estimate),"GRT-0115; 185 overflow on a global route of the 383 changed nets",,"5,351, 3,397 after iterations 0 and 1; stopped",eco_06_advance.rst
 eco_28,working tree after a6cd8d2 (scan and test enables and resets ahead of their leaves),advance ECO and detailed route,51604,,,0.357 (own estimate),0.000,,,+0.097 (ff; own estimate),GRT-0115,"5,972, 4,009 after iterations 0 and 1; 4 slew misses on a reset net on estimates; stopped",eco_06_advance.rst
-eco_29,7e9a2aa on release 1.2's final database (make; resets on their leaves),advance ECO and detailed route,51604,,,0.357 (own estimate),0.000,,,+0.097 (ff; own estimate),GRT-0115,"5,525 after iteration 0, 2,573 after 3, 946 after 10, 606 after 17; not converged at the record",eco_06_advance.rst
+eco_29,7e9a2aa on release 1.2's final database (make; resets on their leaves),advance ECO and detailed route,51604,,,0.357 (own estimate),0.000,,,+0.097 (ff; own estimate),GRT-0115,"5,525 after iteration 0, 2,573 after 3, 946 after 10, 606 after 16, 82 after 41; not converged at the record",eco_06_advance.rst
 eco_30,working tree after a6cd8d2 on eco_28 with 1378 release nets of the register file's hot area off their wires (trial; not kept),advance detailed route,,,,,,,,,,"7,464 at 80% of iteration 0; stopped",eco_06_advance.rst

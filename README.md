@@ -85,7 +85,7 @@ The patch, the patched copy's bench, model and documents, the sign-off configura
 `prs_tx_advance` pass on the patched copy. The ECO now copies 85 cells of the new logic and
 reuses the release's own nets elsewhere, and on estimates it meets the release's timing with
 no electrical miss (eco_29: 252 cells added, 13 removed, 382 nets routed again). Its detailed
-route came down from 5,525 violations to 606 after 17 iterations but had not converged at
+route came down from 5,525 violations to 82 after 42 iterations but had not converged at
 this commit, so there is no final database, sign-off run or hand-off of release 1.3, and no
 uninterrupted `make signoff` of a release 1.3 commit.
 
@@ -156,9 +156,11 @@ Closed:
 Open (each with its figure in `signoff/pending` or the run records):
 
 - Release 1.3: the ECO's detailed route has not converged (eco_29: 5,525 violations after the
-  first iteration, 606 after the seventeenth). Its violations are shorts and spacing on
-  met1 and met2 in about 150 by 150 um of the register file, where the new nets meet the
-  release's kept wires (runs/eco_06_advance.rst, doc/images/prs_tx_advance_eco29.png). The incremental global route ends with
+  first iteration, 82 after the 42nd of 64). Its violations are shorts and spacing on met1
+  and met2 within 70 by 70 um of the register file, where four scan-enable leaves and
+  three buffer trees of the release cross and the ECO put five of its buffers, placed at
+  the mean of their registers (runs/eco_06_advance.rst, doc/images/prs_tx_advance_eco29.png).
+  The next trial keeps the ECO's cells out of that area. The incremental global route ends with
   GRT-0115 there, since it cannot move the release's wires (185 overflowing edges with zero
   adjustments on eco_27). Until the route is clean `prs_tx_advance` has no final database,
   and every check that needs one stands in `signoff/pending`; the ECO's hand-off views, its
