@@ -310,13 +310,21 @@ $(ADVANCE)/eco/cones.txt: $(ADVANCE)/synth/$(TOP).v $(ADVANCE)/registers/roots.t
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 	@grep -E "^cones: " $(@D)/cones.log
 
+# tiles where the release's wires take half of the tracks on met1 to met4 or more
+ADVANCE_CROWDED_THRESHOLD := 0.5
+$(ADVANCE)/eco/crowded.txt: $(BUILD)/final/$(TOP).odb eco/advance/crowded.py
+	@mkdir -p $(@D)
+	openroad -no_init -python -exit eco/advance/crowded.py $< $@.new --threshold $(ADVANCE_CROWDED_THRESHOLD) > $(@D)/crowded.log 2>&1 || { tail -20 $(@D)/crowded.log; exit 1; }
+	@grep "^crowded: " $(@D)/crowded.log
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # the ECO on the release's final database, with the release's hand-off extraction
 ADVANCE_ECO_INPUTS = eco/advance/eco.tcl eco/advance/settings.tcl flow/eco_session.tcl flow/repair.tcl flow/eco_route.tcl flow/eco_unroute.tcl $(wildcard constraints/*.sdc)
-$(ADVANCE)/eco/inputs.sha: $(BUILD)/final/$(TOP).odb $(BUILD)/handoff/SHA256SUMS $(ADVANCE)/eco/cones.txt FORCE
-	$(call stamp,$(ADVANCE_ECO_INPUTS) $(BUILD)/final/$(TOP).odb $(ADVANCE)/eco/cones.txt,design|kit|grt|route|eco)
+$(ADVANCE)/eco/inputs.sha: $(BUILD)/final/$(TOP).odb $(BUILD)/handoff/SHA256SUMS $(ADVANCE)/eco/cones.txt $(ADVANCE)/eco/crowded.txt FORCE
+	$(call stamp,$(ADVANCE_ECO_INPUTS) $(BUILD)/final/$(TOP).odb $(ADVANCE)/eco/cones.txt $(ADVANCE)/eco/crowded.txt,design|kit|grt|route|eco)
 
 $(ADVANCE)/eco/$(TOP).odb: $(ADVANCE)/eco/inputs.sha
-	ECO_ODB_IN=$(BUILD)/final/$(TOP).odb ECO_ODB_OUT=$(@D)/$(TOP)_grt.odb ECO_SPEF_DIR=$(BUILD)/handoff/extracted/parasitics ADVANCE_CONES=$(@D)/cones.txt \
+	ECO_ODB_IN=$(BUILD)/final/$(TOP).odb ECO_ODB_OUT=$(@D)/$(TOP)_grt.odb ECO_SPEF_DIR=$(BUILD)/handoff/extracted/parasitics ADVANCE_CONES=$(@D)/cones.txt ADVANCE_CROWDED=$(@D)/crowded.txt \
 	  $(TIMED) $(OPENROAD) -log $(@D)/eco.log eco/advance/eco.tcl > /dev/null || { tail -20 $(@D)/eco.log; exit 1; }
 	@grep -E "^advance: " $(@D)/eco.log | grep -v "joins the chain"
 	$(eco_detail)

@@ -6,7 +6,7 @@
 # scan chains, and only new cells move. Repair is local: it works on the ECO's own nets.
 source flow/settings.tcl
 source eco/advance/settings.tcl
-foreach name {ECO_ODB_IN ECO_ODB_OUT ECO_SPEF_DIR ADVANCE_CONES} {
+foreach name {ECO_ODB_IN ECO_ODB_OUT ECO_SPEF_DIR ADVANCE_CONES ADVANCE_CROWDED} {
   if {![info exists ::env($name)]} {
     error "advance: set $name"
   }
@@ -36,7 +36,6 @@ set original_cells [cell_records]
 foreach {layer adjustment} $grt_layer_adjustments {
   set_global_routing_layer_adjustment $layer 0.0
 }
-global_route -start_incremental
 
 # Cone description
 set roots [dict create]
@@ -66,6 +65,179 @@ foreach line [split [string trim [read $file]] \n] {
   }
 }
 close $file
+
+# Crowded tiles
+# eco/advance/crowded.py lists the tiles where the release's wires take the largest share
+# of the tracks on met1 to met4. The detailed route of eco_29 left every violation inside
+# the largest block of them, in the register file, where the ECO had put 21 of its cells.
+# New cells that are not tied to a release pin therefore move to the nearest point
+# outside these tiles, at most advance_crowded_reach away.
+set crowded [dict create]
+set file [open $::env(ADVANCE_CROWDED)]
+set header [gets $file]
+if {![regexp {^# (\S+) (\S+)$} $header - crowded_tile crowded_threshold]} {
+  error "advance: unread header '$header' in $::env(ADVANCE_CROWDED)"
+}
+while {[gets $file line] >= 0} {
+  if {[llength $line] != 5 || ![string is double -strict [lindex $line 4]]} {
+    error "advance: unread line '$line' in $::env(ADVANCE_CROWDED)"
+  }
+  set column [expr {int(round([lindex $line 0] / $crowded_tile))}]
+  set row [expr {int(round([lindex $line 1] / $crowded_tile))}]
+  dict set crowded "$column $row" [lindex $line 4]
+}
+close $file
+puts "advance: [dict size $crowded] crowded tiles of $crowded_tile um (release wires on $crowded_threshold of the tracks or more)"
+
+# The crowded tiles keep the release's global-route adjustments, so that the incremental
+# global route takes new and changed nets around them unless a pin lies inside: eco_31
+# routed nets without a pin there straight across them on met1.
+set runs {}
+foreach key [lsort -integer -index 1 [lsort -integer -index 0 [dict keys $crowded]]] {
+  lassign $key column row
+  set last [lindex $runs end]
+  if {[llength $last] && [lindex $last 1] == $row && [lindex $last 2] == $column - 1} {
+    lset runs end 2 $column
+  } else {
+    lappend runs [list $column $row $column]
+  }
+}
+foreach run $runs {
+  lassign $run first row last
+  set region [list [expr {$first * $crowded_tile}] [expr {$row * $crowded_tile}] \
+    [expr {($last + 1) * $crowded_tile}] [expr {($row + 1) * $crowded_tile}]]
+  foreach {layer adjustment} $grt_layer_adjustments {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+  }
+}
+puts "advance: [llength $runs] runs of crowded tiles keep the release's global-route adjustments"
+global_route -start_incremental
+
+proc crowded_at {x y} {
+  global crowded crowded_tile micron
+  set column [expr {int(floor($x / double($micron) / $crowded_tile))}]
+  set row [expr {int(floor($y / double($micron) / $crowded_tile))}]
+  dict exists $crowded "$column $row"
+}
+
+# The nearest point (dbu) outside the crowded tiles, inside the core and off the macros,
+# or the point itself where none lies within reach
+proc uncrowded_point {x y} {
+  global crowded_tile micron advance_crowded_reach
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set tile [expr {round($crowded_tile * $micron)}]
+  set margin [expr {round($micron)}]
+  set reach [expr {round($advance_crowded_reach * $micron)}]
+  set column [expr {int(floor($x / double($tile)))}]
+  set row [expr {int(floor($y / double($tile)))}]
+  set steps [expr {int(ceil($advance_crowded_reach / $crowded_tile)) + 1}]
+  set best ""
+  for {set i -$steps} {$i <= $steps} {incr i} {
+    for {set j -$steps} {$j <= $steps} {incr j} {
+      set c [expr {$column + $i}]
+      set r [expr {$row + $j}]
+      # the point of that tile nearest to (x, y), a micron inside its edges
+      set px [expr {min(max($x, $c * $tile + $margin), ($c + 1) * $tile - $margin)}]
+      set py [expr {min(max($y, $r * $tile + $margin), ($r + 1) * $tile - $margin)}]
+      if {[crowded_at $px $py]} {
+        continue
+      }
+      set gap [expr {abs($px - $x) + abs($py - $y)}]
+      if {$gap > $reach || ($best ne "" && $gap >= [lindex $best 0])} {
+        continue
+      }
+      if {$px < [$core xMin] || $px > [$core xMax] || $py < [$core yMin] || $py > [$core yMax]} {
+        continue
+      }
+      set on_macro 0
+      foreach macro $::macro_boxes {
+        lassign $macro mx0 my0 mx1 my1
+        if {$px >= $mx0 && $px <= $mx1 && $py >= $my0 && $py <= $my1} {
+          set on_macro 1
+          break
+        }
+      }
+      if {!$on_macro} {
+        set best [list $gap $px $py]
+      }
+    }
+  }
+  if {$best eq ""} {
+    return [list $x $y]
+  }
+  lrange $best 1 2
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [expr {round(5 * $micron)}]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+
+# Moves the given new cells off crowded tiles; returns how many stay on one
+proc relocate_crowded {insts} {
+  set moved 0
+  set stayed 0
+  foreach inst $insts {
+    lassign [center $inst] x y
+    if {![crowded_at $x $y]} {
+      continue
+    }
+    lassign [uncrowded_point $x $y] nx ny
+    if {$nx == $x && $ny == $y} {
+      incr stayed
+      continue
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {$nx - [$master getWidth] / 2}] [expr {$ny - [$master getHeight] / 2}]
+    incr moved
+  }
+  list $moved $stayed
+}
+
+# New cells that are free to leave a crowded tile: all but the gates beside a changed
+# register, the buffers beside a release driver and the scan-link buffers beside a
+# release register
+proc free_new_cells {} {
+  global original_cells
+  set insts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $original_cells $name] || [regexp {^eco_advance_(rectify|drive|link)_\d+$} $name]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] in {PLACED LOCKED FIRM}} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+# Pins of a net on crowded tiles: a net that gains a pin is routed again whole
+proc crowded_pins {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[crowded_at {*}[center [$iterm getInst]]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc crowded_count {} {
+  set count 0
+  foreach inst [free_new_cells] {
+    if {[crowded_at {*}[center $inst]]} {
+      incr count
+    }
+  }
+  return $count
+}
 
 proc center {inst} {
   set box [$inst getBBox]
@@ -262,6 +434,8 @@ dict for {name inst} $new_cells {
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
 }
+lassign [relocate_crowded [dict values $new_cells]] moved stayed
+puts "advance: $moved new cells leave crowded tiles, $stayed find no room within $advance_crowded_reach um"
 
 # Connections
 # A boundary net of data from a register or macro is that pin's net in the database. A
@@ -286,7 +460,7 @@ proc follow_buffers {net} {
 
 set joined [dict create]
 proc boundary_net {net_name inst pin} {
-  global boundary internal roots joined advance_leaf_spread
+  global boundary internal roots joined advance_leaf_spread advance_leaf_crowded
   set block [ord::get_db_block]
   if {[dict exists $internal $net_name]} {
     return [dict get $internal $net_name]
@@ -306,6 +480,9 @@ proc boundary_net {net_name inst pin} {
       set gap [distance [center $other] [center $inst]]
       if {$pin in {CLK GATE_N} && [dict exists $joined [[$iterm getNet] getName]]} {
         set gap [expr {$gap + [dict get $joined [[$iterm getNet] getName]] * $advance_leaf_spread * [[ord::get_db_block] getDbUnitsPerMicron]}]
+      }
+      if {$pin in {CLK GATE_N}} {
+        set gap [expr {$gap + [crowded_pins [$iterm getNet]] * $advance_leaf_crowded * [[ord::get_db_block] getDbUnitsPerMicron]}]
       }
       if {$best eq "" || $gap < [lindex $best 0]} {
         set best [list $gap [$iterm getNet]]
@@ -432,11 +609,13 @@ foreach net [$block getNets] {
 }
 puts "advance: $drive_count release nets give their new loads to a buffer"
 
-# A new load on a scan-enable or test-enable leaf would send the whole leaf, some fifty
-# pins across the register file, back to the router. It goes on the net ahead of the
-# leaf's buffers instead, which carries the same value on far fewer pins. Resets stay on
-# their leaves, since the net ahead of a reset leaf's buffers stands at the slew limit.
-proc upstream_net {net} {
+# Resets of the new registers
+# They come from one buffer for each reset tree, on the net of that tree's fewest pins
+# between the new registers' leaf and the tree's root, so that the ECO reroutes one small
+# release net rather than the leaves across the register file. The buffer is a small one,
+# as it adds its input to a release net: the repair buffers the new net behind it.
+proc fewest_pins_upstream {net} {
+  set best $net
   while {1} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -445,46 +624,53 @@ proc upstream_net {net} {
       }
     }
     if {$driver eq "" || ![regexp {__(buf|clkbuf)_\d+$} [[$driver getMaster] getName]]} {
-      return $net
+      return $best
     }
-    set input [[$driver findITerm A] getNet]
-    if {$input eq "NULL" || [llength [$input getITerms]] >= [llength [$net getITerms]]} {
-      return $net
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return $best
     }
-    set net $input
+    if {[llength [$net getITerms]] < [llength [$best getITerms]]} {
+      set best $net
+    }
   }
 }
 
-# Resets of the new registers
-# They come from a buffer on the release's reset leaf, so that the leaf carries one load
-# more and the new registers share a net of their own.
+# The driver's location of a net, for the buffer that taps it
+proc driver_point {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [center [$iterm getInst]]
+    }
+  }
+  error "advance: [$net getName] has no driver cell"
+}
+
 set reset_groups [dict create]
 foreach name $new_registers {
   foreach pin {RESET_B SET_B} {
     set iterm [[dict get $new_cells $name] findITerm $pin]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      dict lappend reset_groups [[$iterm getNet] getName] $iterm
+      dict lappend reset_groups [[fewest_pins_upstream [$iterm getNet]] getName] $iterm
     }
   }
 }
 set reset_count 0
 dict for {net_name iterms} $reset_groups {
-  set buffer [odb::dbInst_create $block [$db findMaster $eco_drive_buffer] "eco_advance_reset_$reset_count"]
+  set buffer [odb::dbInst_create $block [$db findMaster $advance_tap_buffer] "eco_advance_reset_$reset_count"]
   set reset_net [odb::dbNet_create $block "eco_advance_reset_${reset_count}_net"]
-  [$buffer findITerm A] connect [$block findNet $net_name]
+  set tapped [$block findNet $net_name]
+  [$buffer findITerm A] connect $tapped
   [$buffer findITerm X] connect $reset_net
-  set x 0
-  set y 0
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $reset_net
-    lassign [center [$iterm getInst]] inst_x inst_y
-    incr x $inst_x
-    incr y $inst_y
   }
-  $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  lassign [driver_point $tapped] x y
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts "advance: [llength $iterms] new reset pins on $net_name take eco_advance_reset_$reset_count"
+  puts "advance: [llength $iterms] new reset pins take eco_advance_reset_$reset_count on $net_name\
+ ([llength [$tapped getITerms]] pins)"
   incr reset_count
 }
 
@@ -653,33 +839,73 @@ foreach name $new_registers {
 }
 
 # Scan enables and links of the new registers
-# The new registers take their scan enable from a buffer on the release's net, one for
-# each net, as their resets do, since the release's scan-enable leaves stand at the slew
-# limit. Where a new register's scan output reaches a release register, a buffer beside
-# that register drives its scan input, so that the new register's own net holds only new
-# loads and the repair may work on it.
-set enable_groups [dict create]
-foreach name $new_registers {
-  set iterm [[dict get $new_cells $name] findITerm SCE]
-  dict lappend enable_groups [[$iterm getNet] getName] $iterm
+# Every scan-enable leaf of the release holds some fifty pins, and a net that gains a pin
+# is routed again whole. All new registers and clock gates therefore take their scan
+# enable from one small buffer beside the driver of one net of the scan-enable tree: of
+# their chain neighbours' leaves and the nets ahead of them, the one with the fewest pins
+# on crowded tiles, and of those the one whose driver is nearest to the new pins. The
+# repair buffers the new net. Where a new register's scan output reaches a release
+# register, a buffer beside that register drives its scan input, so that the new
+# register's own net holds only new loads and the repair may work on it.
+set enable_pins {}
+set candidates [dict create]
+set x 0
+set y 0
+dict for {name inst} $new_cells {
+  set iterm [$inst findITerm SCE]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  lappend enable_pins $iterm
+  lassign [center $inst] inst_x inst_y
+  incr x $inst_x
+  incr y $inst_y
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [dict exists $original_pins [$net getName]]} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    dict set candidates [$net getName] $net
+    if {![regexp {__(buf|clkbuf)_\d+$} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
 }
 set enable_count 0
-dict for {net_name iterms} $enable_groups {
-  set buffer [odb::dbInst_create $block [$db findMaster $advance_tap_buffer] "eco_advance_enable_$enable_count"]
-  set enable_net [odb::dbNet_create $block "eco_advance_enable_${enable_count}_net"]
-  [$buffer findITerm A] connect [upstream_net [$block findNet $net_name]]
+if {[llength $enable_pins]} {
+  set middle [list [expr {$x / [llength $enable_pins]}] [expr {$y / [llength $enable_pins]}]]
+  set enable_source ""
+  dict for {name net} $candidates {
+    set score [list [crowded_pins $net] [distance [driver_point $net] $middle]]
+    if {$enable_source eq "" || [lindex $score 0] < [lindex $enable_source 0 0] ||
+        ([lindex $score 0] == [lindex $enable_source 0 0] && [lindex $score 1] < [lindex $enable_source 0 1])} {
+      set enable_source [list $score $net]
+    }
+  }
+  if {$enable_source eq ""} {
+    error "advance: no release scan-enable net among the new registers' neighbours"
+  }
+  lassign $enable_source score enable_source
+  set buffer [odb::dbInst_create $block [$db findMaster $advance_tap_buffer] "eco_advance_enable_0"]
+  set enable_net [odb::dbNet_create $block "eco_advance_enable_0_net"]
+  [$buffer findITerm A] connect $enable_source
   [$buffer findITerm X] connect $enable_net
-  set x 0
-  set y 0
-  foreach iterm $iterms {
+  foreach iterm $enable_pins {
     $iterm disconnect
     $iterm connect $enable_net
-    lassign [center [$iterm getInst]] inst_x inst_y
-    incr x $inst_x
-    incr y $inst_y
   }
-  $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  lassign [driver_point $enable_source] x y
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  puts [format "advance: %d new scan-enable pins take eco_advance_enable_0 on %s (%d pins, %d on crowded tiles, driver %.0f um from them)" \
+    [llength $enable_pins] [$enable_source getName] [llength [$enable_source getITerms]] [lindex $score 0] [expr {[lindex $score 1] / double($micron)}]]
   incr enable_count
 }
 set link_count 0
@@ -702,15 +928,6 @@ foreach name $new_registers {
     incr link_count
   }
 }
-dict for {name inst} $new_cells {
-  set iterm [$inst findITerm SCE]
-  if {$iterm eq "NULL" || ![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set upstream [upstream_net [$iterm getNet]]
-  $iterm disconnect
-  $iterm connect $upstream
-}
 puts "advance: $enable_count scan-enable buffers and $link_count scan-link buffers"
 
 # Placement
@@ -720,7 +937,10 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+lassign [relocate_crowded [free_new_cells]] moved stayed
+puts "advance: $moved new cells leave crowded tiles before legalisation, $stayed find no room"
 legalize $locked
+puts "advance: [crowded_count] free new cells on crowded tiles after legalisation"
 write_db $reports/${design_top}_built.odb
 
 # Repair
@@ -809,6 +1029,7 @@ foreach inst [$block getInsts] {
 # has been cleared for another mode.
 for {set round 1} {$round <= 8} {incr round} {
   repair_design_all_nets -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  relocate_crowded [free_new_cells]
   legalize $locked
   foreach name [changed_nets] {
     est::estimate_parasitic_net [get_nets $name]
@@ -836,7 +1057,9 @@ repair_hold
 report_mode "advance capture after"
 
 # Placement of the hold repair's cells, and the frozen placement
+relocate_crowded [free_new_cells]
 legalize $locked
+puts "advance: [crowded_count] free new cells on crowded tiles after the repair"
 if {[catch {check_placement -verbose} message]} {
   write_db $reports/${design_top}_illegal.odb
   error "advance: $message"
