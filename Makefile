@@ -319,7 +319,7 @@ $(ADVANCE)/eco/crowded.txt: $(BUILD)/final/$(TOP).odb eco/advance/crowded.py
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # the ECO on the release's final database, with the release's hand-off extraction
-ADVANCE_ECO_INPUTS = eco/advance/eco.tcl eco/advance/settings.tcl flow/eco_session.tcl flow/repair.tcl flow/eco_route.tcl flow/eco_unroute.tcl $(wildcard constraints/*.sdc)
+ADVANCE_ECO_INPUTS = eco/advance/eco.tcl eco/advance/settings.tcl eco/advance/route.tcl flow/eco_session.tcl flow/repair.tcl $(wildcard constraints/*.sdc)
 $(ADVANCE)/eco/inputs.sha: $(BUILD)/final/$(TOP).odb $(BUILD)/handoff/SHA256SUMS $(ADVANCE)/eco/cones.txt $(ADVANCE)/eco/crowded.txt FORCE
 	$(call stamp,$(ADVANCE_ECO_INPUTS) $(BUILD)/final/$(TOP).odb $(ADVANCE)/eco/cones.txt $(ADVANCE)/eco/crowded.txt,design|kit|grt|route|eco)
 
@@ -327,7 +327,18 @@ $(ADVANCE)/eco/$(TOP).odb: $(ADVANCE)/eco/inputs.sha
 	ECO_ODB_IN=$(BUILD)/final/$(TOP).odb ECO_ODB_OUT=$(@D)/$(TOP)_grt.odb ECO_SPEF_DIR=$(BUILD)/handoff/extracted/parasitics ADVANCE_CONES=$(@D)/cones.txt ADVANCE_CROWDED=$(@D)/crowded.txt \
 	  $(TIMED) $(OPENROAD) -log $(@D)/eco.log eco/advance/eco.tcl > /dev/null || { tail -20 $(@D)/eco.log; exit 1; }
 	@grep -E "^advance: " $(@D)/eco.log | grep -v "joins the chain"
-	$(eco_detail)
+	@rm -f $@ $(@D)/drc.rpt $(@D)/$(TOP)_detail.odb $(@D)/$(TOP)_antenna_*.odb
+	ADVANCE_ROUTE_STEP=detail ECO_ODB_IN=$(@D)/$(TOP)_grt.odb ECO_ODB_OUT=$(@D)/$(TOP)_detail.odb \
+	  $(OPENROAD) -log $(@D)/route_detail.log eco/advance/route.tcl > /dev/null || { tail -20 $(@D)/route_detail.log; exit 1; }
+	@in=$(@D)/$(TOP)_detail.odb; for round in 1 2 3; do \
+	  ADVANCE_ROUTE_STEP=antenna ECO_ODB_IN=$$in ECO_ODB_OUT=$(@D)/$(TOP)_antenna_$$round.odb \
+	    $(OPENROAD) -log $(@D)/route_antenna_$$round.log eco/advance/route.tcl > /dev/null || { tail -20 $(@D)/route_antenna_$$round.log; exit 1; }; \
+	  grep -E "^advance route: " $(@D)/route_antenna_$$round.log; \
+	  in=$(@D)/$(TOP)_antenna_$$round.odb; if grep -q "^clean" $(@D)/antenna_diodes.txt; then break; fi; \
+	done; \
+	ADVANCE_ROUTE_STEP=finish ECO_ODB_IN=$$in ECO_ODB_OUT=$@ \
+	  $(OPENROAD) -log $(@D)/route_finish.log eco/advance/route.tcl > /dev/null || { tail -20 $(@D)/route_finish.log; exit 1; }
+	PICTURE_DB=$@ PICTURE_PNG=$(@D)/$(TOP).png QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/picture.tcl > $(@D)/picture.log 2>&1
 	@test -f $(@D)/drc.rpt || { echo "advance: the detailed route wrote no drc.rpt"; rm -f $@; exit 1; }
 	@violations=$$(grep -c "violation type" $(@D)/drc.rpt || true); echo "advance: $$violations detailed-route violations"; \
 	  if [ "$$violations" != 0 ]; then mv $@ $(@D)/$(TOP)_unrouted.odb; exit 1; fi
