@@ -70,8 +70,9 @@ close $file
 # eco/advance/crowded.py lists the tiles where the release's wires take the largest share
 # of the tracks on met1 to met4. The detailed route of eco_29 left every violation inside
 # the largest block of them, in the register file, where the ECO had put 21 of its cells.
-# New cells that are not tied to a release pin therefore move to the nearest point
-# outside these tiles, at most advance_crowded_reach away.
+# New combinational cells and buffers that are not tied to a release pin therefore move
+# to the nearest point outside these tiles, at most advance_crowded_reach away; new
+# registers and clock gates stay beside their leaves.
 set crowded [dict create]
 set file [open $::env(ADVANCE_CROWDED)]
 set header [gets $file]
@@ -209,6 +210,13 @@ proc free_new_cells {} {
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[dict exists $original_cells $name] || [regexp {^eco_advance_(rectify|drive|link)_\d+$} $name]} {
+      continue
+    }
+    # Registers and clock gates stay beside the leaves that clock them: moved off the
+    # crowded tiles one by one, eco_34's new registers spread their leaves over up to
+    # 230 um, six leaves went over the 150 ps edge at tt, and one held a release
+    # register's clock 0.5 ns late.
+    if {[[$inst getMaster] isSequential]} {
       continue
     }
     if {[$inst getPlacementStatus] in {PLACED LOCKED FIRM}} {
@@ -434,7 +442,7 @@ dict for {name inst} $new_cells {
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
 }
-lassign [relocate_crowded [dict values $new_cells]] moved stayed
+lassign [relocate_crowded [lmap inst [dict values $new_cells] {expr {[[$inst getMaster] isSequential] ? [continue] : $inst}}]] moved stayed
 puts "advance: $moved new cells leave crowded tiles, $stayed find no room within $advance_crowded_reach um"
 
 # Connections
@@ -460,7 +468,7 @@ proc follow_buffers {net} {
 
 set joined [dict create]
 proc boundary_net {net_name inst pin} {
-  global boundary internal roots joined advance_leaf_spread advance_leaf_crowded
+  global boundary internal roots joined advance_leaf_spread
   set block [ord::get_db_block]
   if {[dict exists $internal $net_name]} {
     return [dict get $internal $net_name]
@@ -480,9 +488,6 @@ proc boundary_net {net_name inst pin} {
       set gap [distance [center $other] [center $inst]]
       if {$pin in {CLK GATE_N} && [dict exists $joined [[$iterm getNet] getName]]} {
         set gap [expr {$gap + [dict get $joined [[$iterm getNet] getName]] * $advance_leaf_spread * [[ord::get_db_block] getDbUnitsPerMicron]}]
-      }
-      if {$pin in {CLK GATE_N}} {
-        set gap [expr {$gap + [crowded_pins [$iterm getNet]] * $advance_leaf_crowded * [[ord::get_db_block] getDbUnitsPerMicron]}]
       }
       if {$best eq "" || $gap < [lindex $best 0]} {
         set best [list $gap [$iterm getNet]]

@@ -14,10 +14,6 @@ set advance_leaf_spread 30.0
 # A buffer that takes new loads off a release net adds this cell's input to that net
 set advance_tap_buffer sky130_fd_sc_hd__buf_2
 
-# New cells that no release pin holds keep off the tiles that eco/advance/crowded.py lists,
-# moving this far at most (um)
+# New combinational cells and buffers that no release pin holds keep off the tiles that
+# eco/advance/crowded.py lists, moving this far at most (um)
 set advance_crowded_reach 80.0
-
-# A clock leaf counts as this much further away (um) for each of its pins on a crowded
-# tile, since the leaf that takes a new register is routed again whole
-set advance_leaf_crowded 20.0
