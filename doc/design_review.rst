@@ -278,4 +278,7 @@ Transmit advance review (release 1.3)
        join existing leaf nets of their clock (``clk_cfg``, and ``clk_smp`` for the
        DPLL's copy) within the leaf limits.
      - the ECO's sign-off run of ``prs_tx_advance``, with its frozen and clocks
-       checks passing; not run yet, since the ECO has no routed database
+       checks passing. On eco_34 (signoff_10, runs/eco_07_advance.rst) the frozen
+       check passes with the 35 listed cells once the table names them literally, and
+       the clocks check fails: six leaves that new registers joined are over the
+       150 ps edge at tt. Open until the next routed database passes both.

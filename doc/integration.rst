@@ -458,9 +458,18 @@ alignment are sent as zeros for each value.
 
 The change is an ECO on release 1.2's final database that keeps the ports, pins, pin
 order and outline, so the LEF and the pin order are meant to stay those of 1.2. The ECO
-is not finished (its detailed route does not converge yet), so there are no release 1.3
-views, and no timing arc of 1.3 has been compared with 1.2's. The views in ``views/``
-are release 1.2's; release 1.3's will be committed in ``views/advance/`` beside them.
+is not signed off yet (its routed database eco_34 misses the clock edge on six leaves,
+one net's slew and one hold path; runs/eco_07_advance.rst), so no release 1.3 views are
+committed. The views in ``views/`` are release 1.2's; release 1.3's will be committed in
+``views/advance/`` beside them.
+
+The views built from eco_34 (``make advance_handoff``, not committed) were compared with
+release 1.2's by ``eco/advance/compare_views.py``, table by table (679 tables in each
+func and capture view, 740 in each shift view, all paired). The largest change is the
+setup constraint of ``s_axi_araddr[9]``: +1.07 ns at ss, +0.49 ns at tt and +0.30 ns at
+ff, against ``clk_cfg`` in func and ``scan_clk`` in shift and capture, since the read
+data now also decodes 0x05C. The SoC's budget for the AXI address inputs should allow
+for it. These figures are of eco_34 and will be taken again on the signed-off database.
 
 Open items
 ----------

@@ -68,3 +68,9 @@ eco_27,working tree after a6cd8d2 (scan-enable and scan-link buffers; zero globa
 eco_28,working tree after a6cd8d2 (scan and test enables and resets ahead of their leaves),advance ECO and detailed route,51604,,,0.357 (own estimate),0.000,,,+0.097 (ff; own estimate),GRT-0115,"5,972, 4,009 after iterations 0 and 1; 4 slew misses on a reset net on estimates; stopped",eco_06_advance.rst
 eco_29,7e9a2aa on release 1.2's final database (make; resets on their leaves),advance ECO and detailed route,51604,,,0.357 (own estimate),0.000,,,+0.097 (ff; own estimate),GRT-0115,"5,525 after iteration 0, 2,573 after 3, 946 after 10, 606 after 16, 82 after 41; not converged at the record",eco_06_advance.rst
 eco_30,working tree after a6cd8d2 on eco_28 with 1378 release nets of the register file's hot area off their wires (trial; not kept),advance detailed route,,,,,,,,,,"7,464 at 80% of iteration 0; stopped",eco_06_advance.rst
+eco_31,working tree after 79a210d (trial; new cells off the crowded tiles; one tap for each reset tree and one for the scan enables),advance ECO and detailed route,51601,,,0.357 (own estimate),0.000,,,+0.097 (ff; own estimate),GRT-0115,"4,769 after iteration 0, 1,677 after 3, 604 after 10, 378 after 16; stopped",eco_07_advance.rst
+eco_32,working tree after 79a210d (trial; eco_31 with the wires of 2428 release nets on the most crowded tiles taken off),advance ECO and detailed route,51601,,,0.357 (own estimate),0.000,,,+0.097 (ff; own estimate),GRT-0115,"16,319 after iteration 0, 4,026 after 3; stopped",eco_07_advance.rst
+eco_33,15810ca (trial; the release's adjustments on the crowded tiles; flow/eco_route.tcl),advance ECO and detailed route,51601,,,0.357 (own estimate),0.000,,,+0.097 (ff; own estimate),GRT-0115,"4,738 after iteration 0, 143 after 8, 0 after 16; 44 antenna violations, 58 diodes, then 4,513 and 29 after 31 more iterations in the same session; stopped",eco_07_advance.rst
+eco_34,15810ca for the ECO and 6fde923 for the route steps (by hand with make's command lines),advance ECO and detailed route,51666,,,0.357 (own estimate),0.000,,,+0.097 (ff; own estimate),GRT-0115,"0 after the first route (16 iterations) and after each of three antenna rounds (58, 5 and 2 diodes); no antenna violation",eco_07_advance.rst
+signoff_10,6fde923 on eco_34 (own output folder; not recorded),signoff (whole; prs_tx_advance),51666,567668,49.10,0.357,0.000,,,-0.127 (tt; held_shift[4]),GRT-0115,0 DRC; LVS clean; 0 antenna; 27 clock pins over 150 ps at tt; one net over slew and capacitance,eco_07_advance.rst
+eco_35,44fb5cb (trial; new registers and clock gates beside their leaves),advance ECO and detailed route,,,,,,,,,GRT-0115,"5,378 after iteration 0, 905 after 6; running at the record",eco_07_advance.rst

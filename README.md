@@ -79,15 +79,18 @@ figures are estimates.
 | hand-off views | LEF, Liberty per mode, SDC, pin order | rebuilt and equal to the committed copies in `views/` (11 files) | signoff_08 rebuilt |
 
 **Release 1.3 (transmit advance) is not signed off.** It adds the TX_ADVANCE register at 0x05C
-as an ECO on release 1.2's final database (runs/eco_05_advance.rst, runs/eco_06_advance.rst).
-The patch, the patched copy's bench, model and documents, the sign-off configuration
-`prs_tx_advance` and the ECO stage are in place, and `lock`, `design` and `bench` of
-`prs_tx_advance` pass on the patched copy. The ECO now copies 85 cells of the new logic and
-reuses the release's own nets elsewhere, and on estimates it meets the release's timing with
-no electrical miss (eco_29: 252 cells added, 13 removed, 382 nets routed again). Its detailed
-route came down from 5,525 violations to 82 after 42 iterations but had not converged at
-this commit, so there is no final database, sign-off run or hand-off of release 1.3, and no
-uninterrupted `make signoff` of a release 1.3 commit.
+as an ECO on release 1.2's final database (runs/eco_05_advance.rst to runs/eco_07_advance.rst).
+The ECO's route now converges: eco_34 (the ECO of `15810ca` and the route steps of `6fde923`,
+run by hand with make's command lines) is clean after its detailed route and three antenna
+rounds. The sign-off run of `prs_tx_advance` on it (signoff_10, not recorded) passes equivalence
+with the resynthesised RTL, DRC, LVS, antenna, routing, IR drop, setup (+0.357 ns) and the
+ECO's goals (249 cells added, 13 removed, none moved or resized, 1,697 nets routed again), and
+misses three things that the ECO's placement of its new registers caused: 27 clock pins on
+six leaves over the 150 ps edge at tt (459 ps at worst), one reset net over the slew and
+capacitance limits, and hold by 0.127 ns on one release path whose leaf a new register joined.
+The next trial, eco_35, keeps new registers and clock gates beside their leaves
+(runs/eco_07_advance.rst). There is no signed-off database, recorded run or committed
+hand-off of release 1.3, and no uninterrupted `make signoff` of a release 1.3 commit.
 
 ## What is closed and what is open
 
@@ -152,19 +155,31 @@ Closed:
   enables and clocked from existing leaves, local repair with setup, hold and every electrical
   limit met on the estimates, and the incremental global route of 382 changed nets
   (runs/eco_06_advance.rst).
+  The ECO keeps its new combinational cells off the 375 tiles where the release's wires
+  take half of the tracks or more (`eco/advance/crowded.py`), gives those tiles the
+  release's global-route adjustments so that new nets go round them, taps each reset tree
+  and the scan-enable tree once, and routes in steps of their own sessions
+  (`eco/advance/route.tcl`). On eco_34 the sign-off run passes equivalence with the
+  resynthesised RTL, the RTL comparison, the 24 gate-level items, DRC, LVS, antenna,
+  routing, crossings, IR drop (1.04%), power (157.2 mW), setup (+0.357 ns), the frozen
+  placement and clock tree with their exceptions, and the goals (signoff_10).
 
 Open (each with its figure in `signoff/pending` or the run records):
 
-- Release 1.3: the ECO's detailed route has not converged (eco_29: 5,525 violations after the
-  first iteration, 82 after the 42nd of 64). Its violations are shorts and spacing on met1
-  and met2 within 70 by 70 um of the register file, where four scan-enable leaves and
-  three buffer trees of the release cross and the ECO put five of its buffers, placed at
-  the mean of their registers (runs/eco_06_advance.rst, doc/images/prs_tx_advance_eco29.png).
-  The next trial keeps the ECO's cells out of that area. The incremental global route ends with
-  GRT-0115 there, since it cannot move the release's wires (185 overflowing edges with zero
-  adjustments on eco_27). Until the route is clean `prs_tx_advance` has no final database,
-  and every check that needs one stands in `signoff/pending`; the ECO's hand-off views, its
-  own checks and the release 1.3 run are not made.
+- Release 1.3: the ECO's routed database eco_34 misses three of the sign-off's limits
+  (signoff_10, runs/eco_07_advance.rst, doc/images/prs_tx_advance_eco34.png). The ECO
+  moved its new registers off the crowded tiles one by one, so they joined leaves up to
+  230 um away: 27 clock pins on six leaves are over the 150 ps edge at tt (worst
+  `held_tx_advance[8]/CLK`, 459 ps), and `held_shift[4]`, a release register on one of those
+  leaves, misses hold by 0.121 ns at ss, 0.127 ns at tt and 0.084 ns at ff. One new reset net,
+  behind a hold delay cell, routed longer than its estimate around the crowded tiles and is at
+  2.43 ns and 164 fF at ss. The committed ECO now keeps new registers and clock gates beside
+  their leaves; its trial eco_35 was routing when this was written. The pending rows of
+  `prs_tx_advance` are these three checks, the views (built, not committed) and the record.
+  The own checks on eco_34 (`make checks_advance`'s recipe, run directly) pass the frozen
+  table, scan chains, scan shift, OCC capture and four-state reset, and fail the clock
+  insertion: clk_cfg reaches 4.396 ns at ss on the new register's spread lane leaf
+  (runs/eco_07_advance.rst).
 
 - The release build is not one uninterrupted `make signoff` of the release commit. It began in
   a clean clone of `432cd51` with an empty build folder; make was stopped during detailed routing
@@ -244,7 +259,7 @@ sky130_sram_macros under `$PDK_ROOT` (default `/opt/pdk`).
 | `make signoff` | everything above from a clean checkout, then `signoff run` of `signoff/prs_tx.toml` and `make checks`, and `signoff run` of `signoff/prs_tx_advance.toml` and `make checks_advance`, each whatever the others gave; the target fails at the end if any failed |
 | `make bench` | `signoff run signoff/prs_tx.toml --only lock,design,bench,mutants,coverage` |
 | `make advance_src`, `make advance_synth` | the patched copy of the release's sources in `build/advance/src` (patches in `eco/advance/`), and its synthesis with the release's script |
-| `make advance` | the transmit-advance ECO on `build/final/`: the changed registers (`eco/advance/changed_registers.py`), the proved points where the copy reuses release logic (`eco/advance/patch_points.py`), their cones (`eco/advance/cones.tcl`), the ECO (`eco/advance/eco.tcl`), the detailed route, which fails on any violation, then the final database, pictures and GDS in `build/advance/final` |
+| `make advance` | the transmit-advance ECO on `build/final/`: the changed registers (`eco/advance/changed_registers.py`), the proved points where the copy reuses release logic (`eco/advance/patch_points.py`), their cones (`eco/advance/cones.tcl`), the release's crowded tiles (`eco/advance/crowded.py`), the ECO (`eco/advance/eco.tcl`), the detailed route and up to three antenna rounds, each in a session of its own (`eco/advance/route.tcl`), which fails on any violation, then the final database, pictures and GDS in `build/advance/final` |
 | `make advance_handoff`, `make advance_views`, `make advance_frozen` | the ECO's hand-off views, their copy in `views/advance/`, and the generated frozen table of `signoff/prs_tx_advance.toml` |
 | `make checks_advance` | the own checks on the ECO's database, and the frozen table against the ECO's records |
 | `make bench_advance` | the patched copy's model tests and `signoff run signoff/prs_tx_advance.toml --only lock,design,bench`; its mutants and coverage run in `make signoff` |
@@ -252,8 +267,8 @@ sky130_sram_macros under `$PDK_ROOT` (default `/opt/pdk`).
 
 `make ci` is what CI runs (`.ci/run`, which installs Icarus Verilog, make, Python and pytest
 from the distribution where they are missing). It took 19 minutes on 8 threads from a clean clone
-of `2c8cd01` with an empty HOME, and 18 minutes on 6 threads for `7e9a2aa` beside a detailed
-route. From a clean checkout `make signoff` takes about three
+of `2c8cd01` with an empty HOME, 18 minutes on 6 threads for `7e9a2aa` beside a detailed
+route, and 18 minutes on 6 threads for `15810ca` beside another. From a clean checkout `make signoff` takes about three
 hours and fifty minutes on 8 threads (the release build: synthesis and placement 11 minutes, clock
 stage 3, global routing 3, detailed routing with its antenna rounds 68; the first ECO round 55,
 the second 43, the touch-up round 10, final database, GDS and hand-off 4, the sign-off run 28
