@@ -3,8 +3,9 @@ Transmit advance: keeping the ECO off the release's crowded tiles
 
 eco_29 (runs/eco_06_advance.rst) left its detailed route at 82 violations after 41
 iterations, every one of them within 70 by 70 um of the register file. This record covers
-the trials eco_31 to eco_35, which found why that area was hard and kept the patch out of
-it, the detailed route that converged (eco_34), and its sign-off run (signoff_10).
+the trials eco_31 to eco_36, which found why that area was hard and kept the patch out of
+it, the detailed route that converged (eco_34), its sign-off run (signoff_10), and two
+trials on the clock leaves that it missed.
 
 Where the release has no room
 -----------------------------
@@ -206,14 +207,28 @@ reaches 4.396 ns at ss at ``u_regs.tx_advance_value[4]/CLK`` (scan_clk 4.401 ns 
 over the 4.0 ns limit, on the new register's spread lane leaf; clk_core (3.836 ns, skew
 0.360 ns) and clk_smp (3.737 ns, skew 0.289 ns) are as in release 1.2.
 
-The cause of the first two is the ECO's own placement, so the fix is in the ECO, not in
-a touch-up of its result: registers and clock gates are now left where their connections
-put them, beside their leaves, and only combinational cells and buffers leave the crowded
-tiles. The per-pin leaf penalty for crowded tiles, which pushed new registers towards far
-leaves, is gone. That is eco_35, whose detailed route was running when this record was
-written; its first iterations came to 5,378, 2,909, 2,452, 1,550, 1,173, 1,098 and 905
-violations, a little above eco_33's. The reset net may need a touch-up round on the
-extraction, as the release's third ECO round does.
+The cause of the first three is the ECO's placement of its new registers. Two trials
+looked for a fix in the ECO itself, each judged on the placement estimates of its global
+route with ``flow/leaf_edges.tcl`` before any detailed route:
+
+- eco_35 (``44fb5cb``): registers and clock gates are no longer moved off the crowded
+  tiles, and the per-pin leaf penalty for crowded tiles is gone. Six leaves were still
+  over 145 ps at tt on the estimates (lane 0 of the new register at 0.40 ns, the held
+  gate ``u_cell_27``'s leaf at 0.20 ns). Its detailed route came to 5,378, 2,909, 2,452,
+  1,550, 1,173, 1,098, 905, 720 and 431 violations after iterations 0 to 8, above eco_33's,
+  and was stopped.
+- eco_36 (trial, not kept): after the connections, each new register on a release leaf
+  moved to the mean of that leaf's release sinks, and the registers of each new clock gate
+  to their mean with the gate. Six leaves were again over (lane 0 at 0.41 ns): the
+  legaliser moved the registers up to 138 um, since the register file has no free sites
+  near those points, and lane 0's eight registers still lie over 190 by 240 um.
+
+So the new registers cannot sit next to their leaves. The next ECO picks each new
+register's leaf after legalisation, by its final place, gives each new clock gate a
+clone for each cluster of its legalised registers (to be listed in the frozen table),
+runs ``flow/leaf_edges.tcl`` on its global route and fails the stage on a leaf over the
+limit, and follows the route with a touch-up round on the extraction for data nets over a
+limit, as the release's third ECO round does.
 
 What was run and what was not
 -----------------------------
@@ -234,7 +249,9 @@ What was run and what was not
   own checks' recipe, ``flow/leaf_edges.tcl`` on the extraction, and
   ``eco/advance/compare_views.py`` between release 1.2's views and eco_34's (seen to fail on
   a missing view, and to report a table changed by hand by +100 ps).
-- Not run: a recorded sign-off run of the ECO, a committed copy of its views, and the
-  route of eco_35 to the end.
+- eco_35's ECO stage and its detailed route to iteration 8, and eco_36's ECO stage, each
+  followed by ``flow/leaf_edges.tcl`` on the global route's estimates.
+- Not run: a recorded sign-off run of the ECO, a committed copy of its views, and a route
+  of eco_35 or eco_36 to the end.
 - CI (``.ci/run``) passed on a clean clone of ``15810ca`` with an empty HOME, in 18 minutes
   13 seconds on 6 threads beside the detailed route.

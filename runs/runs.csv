@@ -73,4 +73,5 @@ eco_32,working tree after 79a210d (trial; eco_31 with the wires of 2428 release 
 eco_33,15810ca (trial; the release's adjustments on the crowded tiles; flow/eco_route.tcl),advance ECO and detailed route,51601,,,0.357 (own estimate),0.000,,,+0.097 (ff; own estimate),GRT-0115,"4,738 after iteration 0, 143 after 8, 0 after 16; 44 antenna violations, 58 diodes, then 4,513 and 29 after 31 more iterations in the same session; stopped",eco_07_advance.rst
 eco_34,15810ca for the ECO and 6fde923 for the route steps (by hand with make's command lines),advance ECO and detailed route,51666,,,0.357 (own estimate),0.000,,,+0.097 (ff; own estimate),GRT-0115,"0 after the first route (16 iterations) and after each of three antenna rounds (58, 5 and 2 diodes); no antenna violation",eco_07_advance.rst
 signoff_10,6fde923 on eco_34 (own output folder; not recorded),signoff (whole; prs_tx_advance),51666,567668,49.10,0.357,0.000,,,-0.127 (tt; held_shift[4]),GRT-0115,0 DRC; LVS clean; 0 antenna; 27 clock pins over 150 ps at tt; one net over slew and capacitance,eco_07_advance.rst
-eco_35,44fb5cb (trial; new registers and clock gates beside their leaves),advance ECO and detailed route,,,,,,,,,GRT-0115,"5,378 after iteration 0, 905 after 6; running at the record",eco_07_advance.rst
+eco_35,44fb5cb (trial; new registers and clock gates not moved off the crowded tiles),advance ECO and detailed route,51602,,,0.357 (own estimate),0.000,,,+0.097 (ff; own estimate),GRT-0115,"5,378 after iteration 0, 431 after 8; stopped; six leaves over 145 ps at tt on estimates",eco_07_advance.rst
+eco_36,working tree after c9710fe (trial; new registers moved to their leaves' sinks before legalisation; not kept),advance ECO,51615,,,0.357 (own estimate),0.000,,,+0.097 (ff; own estimate),GRT-0115,"not routed; six leaves over 145 ps at tt on estimates, registers moved up to 138 um by the legaliser",eco_07_advance.rst

@@ -72,7 +72,7 @@ close $file
 # the largest block of them, in the register file, where the ECO had put 21 of its cells.
 # New combinational cells and buffers that are not tied to a release pin therefore move
 # to the nearest point outside these tiles, at most advance_crowded_reach away; new
-# registers and clock gates stay beside their leaves.
+# registers and clock gates are not moved.
 set crowded [dict create]
 set file [open $::env(ADVANCE_CROWDED)]
 set header [gets $file]
@@ -212,10 +212,10 @@ proc free_new_cells {} {
     if {[dict exists $original_cells $name] || [regexp {^eco_advance_(rectify|drive|link)_\d+$} $name]} {
       continue
     }
-    # Registers and clock gates stay beside the leaves that clock them: moved off the
-    # crowded tiles one by one, eco_34's new registers spread their leaves over up to
-    # 230 um, six leaves went over the 150 ps edge at tt, and one held a release
-    # register's clock 0.5 ns late.
+    # Registers and clock gates are not moved off the crowded tiles: moved one by one,
+    # eco_34's new registers spread their leaves over up to 230 um. Left where their
+    # connections put them (eco_35), the legaliser still spreads them, since the
+    # register file has no free sites near their leaves.
     if {[[$inst getMaster] isSequential]} {
       continue
     }

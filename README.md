@@ -88,9 +88,12 @@ ECO's goals (249 cells added, 13 removed, none moved or resized, 1,697 nets rout
 misses three things that the ECO's placement of its new registers caused: 27 clock pins on
 six leaves over the 150 ps edge at tt (459 ps at worst), one reset net over the slew and
 capacitance limits, and hold by 0.127 ns on one release path whose leaf a new register joined.
-The next trial, eco_35, keeps new registers and clock gates beside their leaves
-(runs/eco_07_advance.rst). There is no signed-off database, recorded run or committed
-hand-off of release 1.3, and no uninterrupted `make signoff` of a release 1.3 commit.
+Two trials since (eco_35, eco_36) showed that the new registers cannot simply be kept
+beside their leaves, since the register file has no free sites there; the next ECO picks
+each new register's leaf after legalisation, clones the new clock gates by cluster, and
+fails the stage on a leaf over the edge limit before routing (runs/eco_07_advance.rst).
+There is no signed-off database, recorded run or committed hand-off of release 1.3, and no
+uninterrupted `make signoff` of a release 1.3 commit.
 
 ## What is closed and what is open
 
@@ -173,8 +176,10 @@ Open (each with its figure in `signoff/pending` or the run records):
   `held_tx_advance[8]/CLK`, 459 ps), and `held_shift[4]`, a release register on one of those
   leaves, misses hold by 0.121 ns at ss, 0.127 ns at tt and 0.084 ns at ff. One new reset net,
   behind a hold delay cell, routed longer than its estimate around the crowded tiles and is at
-  2.43 ns and 164 fF at ss. The committed ECO now keeps new registers and clock gates beside
-  their leaves; its trial eco_35 was routing when this was written. The pending rows of
+  2.43 ns and 164 fF at ss. The committed ECO no longer moves new registers and clock gates
+  off the crowded tiles, but on its trial eco_35 six leaves are still over the limit on the
+  estimates, and moving the registers to their leaves before legalisation (eco_36) did not
+  help; the next step is described in runs/eco_07_advance.rst. The pending rows of
   `prs_tx_advance` are these three checks, the views (built, not committed) and the record.
   The own checks on eco_34 (`make checks_advance`'s recipe, run directly) pass the frozen
   table, scan chains, scan shift, OCC capture and four-state reset, and fail the clock
