@@ -3,8 +3,8 @@ Transmit advance: keeping the ECO off the release's crowded tiles
 
 eco_29 (runs/eco_06_advance.rst) left its detailed route at 82 violations after 41
 iterations, every one of them within 70 by 70 um of the register file. This record covers
-the trials eco_31 to eco_36, which found why that area was hard and kept the patch out of
-it, the detailed route that converged (eco_34), its sign-off run (signoff_10), and two
+the trials eco_31 to eco_37, which found why that area was hard and kept the patch out of
+it, the detailed route that converged (eco_34), its sign-off run (signoff_10), and three
 trials on the clock leaves that it missed.
 
 Where the release has no room
@@ -223,6 +223,13 @@ route with ``flow/leaf_edges.tcl`` before any detailed route:
   legaliser moved the registers up to 138 um, since the register file has no free sites
   near those points, and lane 0's eight registers still lie over 190 by 240 um.
 
+- eco_37 (trial, not kept): after legalisation, each new register and clock gate on a
+  release clock net picked its leaf again by its legalised place (22 pins moved), and the
+  new clock gates moved to the mean of their registers. The stage failed: the repair left
+  three hold misses on the estimates (-0.011 ns at ff, one endpoint), and the incremental
+  global route then stopped in the parasitic estimate of a net that no longer existed
+  (STA-0361, net ``eco_touchup22476``; TypeError in ``estimate_parasitic_net``).
+
 So the new registers cannot sit next to their leaves. The next ECO picks each new
 register's leaf after legalisation, by its final place, gives each new clock gate a
 clone for each cluster of its legalised registers (to be listed in the frozen table),
@@ -250,7 +257,8 @@ What was run and what was not
   ``eco/advance/compare_views.py`` between release 1.2's views and eco_34's (seen to fail on
   a missing view, and to report a table changed by hand by +100 ps).
 - eco_35's ECO stage and its detailed route to iteration 8, and eco_36's ECO stage, each
-  followed by ``flow/leaf_edges.tcl`` on the global route's estimates.
+  followed by ``flow/leaf_edges.tcl`` on the global route's estimates, and eco_37's ECO
+  stage, which failed.
 - Not run: a recorded sign-off run of the ECO, a committed copy of its views, and a route
   of eco_35 or eco_36 to the end.
 - CI (``.ci/run``) passed on a clean clone of ``15810ca`` with an empty HOME, in 18 minutes

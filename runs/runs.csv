@@ -75,3 +75,4 @@ eco_34,15810ca for the ECO and 6fde923 for the route steps (by hand with make's 
 signoff_10,6fde923 on eco_34 (own output folder; not recorded),signoff (whole; prs_tx_advance),51666,567668,49.10,0.357,0.000,,,-0.127 (tt; held_shift[4]),GRT-0115,0 DRC; LVS clean; 0 antenna; 27 clock pins over 150 ps at tt; one net over slew and capacitance,eco_07_advance.rst
 eco_35,44fb5cb (trial; new registers and clock gates not moved off the crowded tiles),advance ECO and detailed route,51602,,,0.357 (own estimate),0.000,,,+0.097 (ff; own estimate),GRT-0115,"5,378 after iteration 0, 431 after 8; stopped; six leaves over 145 ps at tt on estimates",eco_07_advance.rst
 eco_36,working tree after c9710fe (trial; new registers moved to their leaves' sinks before legalisation; not kept),advance ECO,51615,,,0.357 (own estimate),0.000,,,+0.097 (ff; own estimate),GRT-0115,"not routed; six leaves over 145 ps at tt on estimates, registers moved up to 138 um by the legaliser",eco_07_advance.rst
+eco_37,working tree after aefe7cc (trial; leaves picked again after legalisation; not kept),advance ECO,,,,0.357 (own estimate),0.000,,,-0.011 (ff; own estimate),,"not routed; stage stopped in the incremental global route (STA-0361, TypeError in estimate_parasitic_net)",eco_07_advance.rst
