@@ -88,10 +88,12 @@ ECO's goals (249 cells added, 13 removed, none moved or resized, 1,697 nets rout
 misses three things that the ECO's placement of its new registers caused: 27 clock pins on
 six leaves over the 150 ps edge at tt (459 ps at worst), one reset net over the slew and
 capacitance limits, and hold by 0.127 ns on one release path whose leaf a new register joined.
-Two trials since (eco_35, eco_36) showed that the new registers cannot simply be kept
-beside their leaves, since the register file has no free sites there; the next ECO picks
-each new register's leaf after legalisation, clones the new clock gates by cluster, and
-fails the stage on a leaf over the edge limit before routing (runs/eco_07_advance.rst).
+Three trials since (eco_35 to eco_37) showed that the new registers cannot simply be kept
+beside their leaves, since the register file has no free sites there, and picking their
+leaves again after legalisation stopped the stage (eco_37); the next ECO is to pick each
+leaf after legalisation without that failure, clone the new clock gates by cluster, and
+fail the stage on a leaf over the edge limit before routing (runs/eco_07_advance.rst).
+The committed ECO script is eco_35's, so `make advance` now builds eco_35, not eco_34.
 There is no signed-off database, recorded run or committed hand-off of release 1.3, and no
 uninterrupted `make signoff` of a release 1.3 commit.
 
@@ -178,8 +180,9 @@ Open (each with its figure in `signoff/pending` or the run records):
   behind a hold delay cell, routed longer than its estimate around the crowded tiles and is at
   2.43 ns and 164 fF at ss. The committed ECO no longer moves new registers and clock gates
   off the crowded tiles, but on its trial eco_35 six leaves are still over the limit on the
-  estimates, and moving the registers to their leaves before legalisation (eco_36) did not
-  help; the next step is described in runs/eco_07_advance.rst. The pending rows of
+  estimates, moving the registers to their leaves before legalisation (eco_36) did not
+  help, and picking their leaves again after legalisation (eco_37) stopped the stage; the
+  next step is described in runs/eco_07_advance.rst. The pending rows of
   `prs_tx_advance` are these three checks, the views (built, not committed) and the record.
   The own checks on eco_34 (`make checks_advance`'s recipe, run directly) pass the frozen
   table, scan chains, scan shift, OCC capture and four-state reset, and fail the clock
