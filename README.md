@@ -276,7 +276,8 @@ sky130_sram_macros under `$PDK_ROOT` (default `/opt/pdk`).
 `make ci` is what CI runs (`.ci/run`, which installs Icarus Verilog, make, Python and pytest
 from the distribution where they are missing). It took 19 minutes on 8 threads from a clean clone
 of `2c8cd01` with an empty HOME, 18 minutes on 6 threads for `7e9a2aa` beside a detailed
-route, and 18 minutes on 6 threads for `15810ca` beside another. From a clean checkout `make signoff` takes about three
+route, 18 minutes on 6 threads for `15810ca` beside another, and 18 minutes on 8 threads for
+`1ebf3e9`, the last commit before the one that adds this figure. From a clean checkout `make signoff` takes about three
 hours and fifty minutes on 8 threads (the release build: synthesis and placement 11 minutes, clock
 stage 3, global routing 3, detailed routing with its antenna rounds 68; the first ECO round 55,
 the second 43, the touch-up round 10, final database, GDS and hand-off 4, the sign-off run 28
