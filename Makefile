@@ -37,7 +37,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: power_sources all synth floorplan pdn place cts hold grt route eco eco2 eco3 final gds handoff signoff checks check_floorplan model bench four_state early ci clean bench_advance FORCE
+.PHONY: power_sources all synth floorplan pdn place cts hold grt route eco eco2 eco3 final gds handoff signoff checks check_floorplan model bench four_state early ci clean FORCE
 all: place
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -238,153 +238,17 @@ power_sources: $(BUILD)/pdn/$(TOP).odb
 	openroad -no_init -python -exit flow/power_sources.py $< signoff/power_sources.toml
 
 # whole sign-off from a clean checkout
-# Release 1.2 and the transmit-advance ECO are each signed off and checked whatever the
-# other gave, and the target fails at the end if anything failed.
-signoff: $(BUILD)/final/$(TOP).gds handoff advance_handoff
+# The own checks run whatever the sign-off gave, and the target fails at the end if either failed.
+signoff: $(BUILD)/final/$(TOP).gds handoff
 	@failed=; \
 	signoff run $(SIGNOFF_CONFIG) --record -j $(NUM_THREADS) || failed="$$failed $(TOP)"; \
 	$(MAKE) checks || failed="$$failed checks"; \
-	signoff run $(ADVANCE_CONFIG) --record -j $(NUM_THREADS) || failed="$$failed $(TOP)_advance"; \
-	$(MAKE) checks_advance || failed="$$failed checks_advance"; \
 	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
 	echo "MAKE SIGNOFF PASS"
 
 check_floorplan: $(BUILD)/place/$(TOP).odb
 	openroad -no_init -python -exit scripts/check_floorplan.py $<
 	python3 scripts/scan_chains.py $<
-
-# Transmit-advance ECO on release 1.2's final database
-# The release's sources are copied and patched under build/advance/src, where the
-# release's synthesis script runs on the patched RTL. The ECO then works on a copy of
-# the final database, so that release 1.2 still builds and signs off unchanged.
-ADVANCE := $(BUILD)/advance
-ADVANCE_SRC := $(ADVANCE)/src
-ADVANCE_PATCHES := $(sort $(wildcard eco/advance/*.patch))
-ADVANCE_CONFIG := signoff/$(TOP)_advance.toml
-RELEASE_SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-
-.PHONY: advance_src advance_synth
-advance_src: $(ADVANCE_SRC)/patched
-advance_synth: $(ADVANCE)/synth/$(TOP).v
-
-$(ADVANCE_SRC)/patched: $(ADVANCE_PATCHES) eco/advance/relocate.py design.json $(RELEASE_SOURCES) $(wildcard tb/*.sv tb/models/*.sv model/*.py tests/cases/*) flow/synth.tcl flow/settings.tcl
-	rm -rf $(ADVANCE_SRC)
-	mkdir -p $(ADVANCE_SRC)
-	cp -r rtl tb model tests flow constraints design.json $(ADVANCE_SRC)/
-	for patch in $(ADVANCE_PATCHES); do patch -s -p1 -d $(ADVANCE_SRC) < $$patch || exit 1; done
-	cd $(ADVANCE_SRC) && python3 model/gen_cases.py > /dev/null
-	python3 eco/advance/relocate.py $(ADVANCE_SRC)
-	touch $@
-
-# synthesis of the patched RTL with the release's script and settings
-$(ADVANCE)/synth/inputs.sha: $(ADVANCE_SRC)/patched FORCE
-	$(call stamp,$(addprefix $(ADVANCE_SRC)/,$(RELEASE_SOURCES) flow/synth.tcl),design|kit|synth)
-
-$(ADVANCE)/synth/$(TOP).v: $(ADVANCE)/synth/inputs.sha
-	cd $(ADVANCE_SRC) && RTL_FILES="$(RELEASE_SOURCES)" $(TIMED:$(@D)/runtime.txt=$(abspath $(@D))/runtime.txt) yosys -q -l $(abspath $(@D))/synth.log -c flow/synth.tcl
-	cp $(ADVANCE_SRC)/build/synth/$(TOP).v $(ADVANCE_SRC)/build/synth/stat.rpt $(@D)/
-	@grep -E "^ +[0-9]+ +\S+ +cells$$" $(@D)/stat.rpt
-
-# registers whose next state the patch changes, from the generic netlists of both RTLs
-$(ADVANCE)/registers/inputs.sha: $(ADVANCE_SRC)/patched FORCE
-	$(call stamp,eco/advance/generic.tcl eco/advance/changed_registers.py $(RELEASE_SOURCES) $(addprefix $(ADVANCE_SRC)/,$(RELEASE_SOURCES)),design|kit|synth)
-
-$(ADVANCE)/registers/roots.txt: $(ADVANCE)/registers/inputs.sha
-	RTL_FILES="$(RELEASE_SOURCES)" PATCHED_ROOT=$(ADVANCE_SRC) GENERIC_OUT=$(@D) yosys -q -l $(@D)/generic.log -c eco/advance/generic.tcl
-	python3 eco/advance/changed_registers.py $(@D)/release.json $(@D)/patched.json --work $(@D)/proof --out $@
-
-# nets of the resynthesised netlist that the release's logic already computes, and
-# changed registers whose new next state is their release D net behind one gate
-$(ADVANCE)/points/points.txt: $(ADVANCE)/synth/$(TOP).v $(BUILD)/final/$(TOP).odb $(ADVANCE)/registers/roots.txt eco/advance/patch_points.py
-	@mkdir -p $(@D)
-	python3 eco/advance/patch_points.py --liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
-	  --release $(BUILD)/final/$(TOP).v --patched $< --roots $(ADVANCE)/registers/roots.txt --work $(@D)/proof --out $@.new > $(@D)/points.log
-	@mv $@.new $@
-	@grep -E "points used|cells left" $(@D)/points.log
-
-# their fan-in cones in the resynthesised netlist, cut at those points
-$(ADVANCE)/eco/cones.txt: $(ADVANCE)/synth/$(TOP).v $(ADVANCE)/registers/roots.txt $(ADVANCE)/points/points.txt eco/advance/cones.tcl $(SRAM_LEFS)
-	@mkdir -p $(@D)
-	ADVANCE_NETLIST=$< ADVANCE_ROOTS=$(ADVANCE)/registers/roots.txt ADVANCE_POINTS=$(ADVANCE)/points/points.txt ADVANCE_CONES=$@.new \
-	  openroad -no_init -exit -log $(@D)/cones.log eco/advance/cones.tcl > /dev/null || { tail -20 $(@D)/cones.log; exit 1; }
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-	@grep -E "^cones: " $(@D)/cones.log
-
-# tiles where the release's wires take half of the tracks on met1 to met4 or more
-ADVANCE_CROWDED_THRESHOLD := 0.5
-$(ADVANCE)/eco/crowded.txt: $(BUILD)/final/$(TOP).odb eco/advance/crowded.py
-	@mkdir -p $(@D)
-	openroad -no_init -python -exit eco/advance/crowded.py $< $@.new --threshold $(ADVANCE_CROWDED_THRESHOLD) > $(@D)/crowded.log 2>&1 || { tail -20 $(@D)/crowded.log; exit 1; }
-	@grep "^crowded: " $(@D)/crowded.log
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-# the ECO on the release's final database, with the release's hand-off extraction
-ADVANCE_ECO_INPUTS = eco/advance/eco.tcl eco/advance/settings.tcl eco/advance/route.tcl flow/eco_session.tcl flow/repair.tcl $(wildcard constraints/*.sdc)
-$(ADVANCE)/eco/inputs.sha: $(BUILD)/final/$(TOP).odb $(BUILD)/handoff/SHA256SUMS $(ADVANCE)/eco/cones.txt $(ADVANCE)/eco/crowded.txt FORCE
-	$(call stamp,$(ADVANCE_ECO_INPUTS) $(BUILD)/final/$(TOP).odb $(ADVANCE)/eco/cones.txt $(ADVANCE)/eco/crowded.txt,design|kit|grt|route|eco)
-
-$(ADVANCE)/eco/$(TOP).odb: $(ADVANCE)/eco/inputs.sha
-	ECO_ODB_IN=$(BUILD)/final/$(TOP).odb ECO_ODB_OUT=$(@D)/$(TOP)_grt.odb ECO_SPEF_DIR=$(BUILD)/handoff/extracted/parasitics ADVANCE_CONES=$(@D)/cones.txt ADVANCE_CROWDED=$(@D)/crowded.txt \
-	  $(TIMED) $(OPENROAD) -log $(@D)/eco.log eco/advance/eco.tcl > /dev/null || { tail -20 $(@D)/eco.log; exit 1; }
-	@grep -E "^advance: " $(@D)/eco.log | grep -v "joins the chain"
-	@rm -f $@ $(@D)/drc.rpt $(@D)/$(TOP)_detail.odb $(@D)/$(TOP)_antenna_*.odb
-	ADVANCE_ROUTE_STEP=detail ECO_ODB_IN=$(@D)/$(TOP)_grt.odb ECO_ODB_OUT=$(@D)/$(TOP)_detail.odb \
-	  $(OPENROAD) -log $(@D)/route_detail.log eco/advance/route.tcl > /dev/null || { tail -20 $(@D)/route_detail.log; exit 1; }
-	@in=$(@D)/$(TOP)_detail.odb; for round in 1 2 3; do \
-	  ADVANCE_ROUTE_STEP=antenna ECO_ODB_IN=$$in ECO_ODB_OUT=$(@D)/$(TOP)_antenna_$$round.odb \
-	    $(OPENROAD) -log $(@D)/route_antenna_$$round.log eco/advance/route.tcl > /dev/null || { tail -20 $(@D)/route_antenna_$$round.log; exit 1; }; \
-	  grep -E "^advance route: " $(@D)/route_antenna_$$round.log; \
-	  in=$(@D)/$(TOP)_antenna_$$round.odb; if grep -q "^clean" $(@D)/antenna_diodes.txt; then break; fi; \
-	done; \
-	ADVANCE_ROUTE_STEP=finish ECO_ODB_IN=$$in ECO_ODB_OUT=$@ \
-	  $(OPENROAD) -log $(@D)/route_finish.log eco/advance/route.tcl > /dev/null || { tail -20 $(@D)/route_finish.log; exit 1; }
-	PICTURE_DB=$@ PICTURE_PNG=$(@D)/$(TOP).png QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/picture.tcl > $(@D)/picture.log 2>&1
-	@test -f $(@D)/drc.rpt || { echo "advance: the detailed route wrote no drc.rpt"; rm -f $@; exit 1; }
-	@violations=$$(grep -c "violation type" $(@D)/drc.rpt || true); echo "advance: $$violations detailed-route violations"; \
-	  if [ "$$violations" != 0 ]; then mv $@ $(@D)/$(TOP)_unrouted.odb; exit 1; fi
-
-# final database, netlist, GDS and pictures of the ECO
-$(ADVANCE)/final/$(TOP).odb: $(ADVANCE)/eco/$(TOP).odb eco/advance/final.tcl
-	@mkdir -p $(@D)
-	ADVANCE_ODB_IN=$< ADVANCE_FINAL=$(@D) $(OPENROAD) -log $(@D)/final.log eco/advance/final.tcl > /dev/null || { tail -20 $(@D)/final.log; exit 1; }
-	PICTURE_DB=$@ PICTURE_CELLS=$(ADVANCE)/eco/new_cells.txt PICTURE_PNG=$(@D)/$(TOP)_advance.png PICTURE_ZOOM_PNG=$(@D)/$(TOP)_advance_zoom.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui eco/advance/picture.tcl > $(@D)/picture.log 2>&1
-
-$(ADVANCE)/final/$(TOP).gds: $(ADVANCE)/final/$(TOP).odb flow/gds.py
-	$(TIMED) python3 flow/gds.py $< $@
-
-# hand-off views of the ECO from its final database and its sign-off extraction
-$(ADVANCE)/handoff/SHA256SUMS: $(ADVANCE)/final/$(TOP).odb flow/handoff.tcl flow/handoff_views.sh $(SRAM_LIBS) $(wildcard constraints/*.sdc) $(ADVANCE_SRC)/patched
-	@mkdir -p $(@D)
-	signoff run $(ADVANCE_CONFIG) --only parasitics --out $(@D)/extracted -j $(NUM_THREADS) > $(@D)/extracted.log 2>&1 || { tail -20 $(@D)/extracted.log; exit 1; }
-	$(TIMED) flow/handoff_views.sh $< $(@D) $(@D)/extracted/parasitics
-
-# The frozen table of the ECO's sign-off lists the cells that it removed and the registers
-# and clock gates that it added; checks_advance fails when the committed one is stale.
-advance_frozen: $(ADVANCE)/eco/$(TOP).odb
-	python3 eco/advance/frozen_table.py $(ADVANCE)/eco signoff/$(TOP)_advance_frozen.toml
-
-.PHONY: advance advance_handoff advance_views advance_frozen checks_advance
-advance: $(ADVANCE)/final/$(TOP).gds
-advance_handoff: $(ADVANCE)/handoff/SHA256SUMS $(ADVANCE)/final/$(TOP).gds
-
-# Released views of the ECO, beside the release's
-advance_views: $(ADVANCE)/handoff/SHA256SUMS
-	mkdir -p views/advance
-	cp $(ADVANCE)/handoff/$(TOP).lef $(ADVANCE)/handoff/$(TOP)_pins.csv $(ADVANCE)/handoff/$(TOP)_*_*.lib views/advance/
-	cd views/advance && sha256sum -c --quiet --ignore-missing $(abspath $(ADVANCE))/handoff/SHA256SUMS
-
-# the project's own checks on the ECO's database, with the parasitics of its last sign-off run
-checks_advance: $(ADVANCE)/final/$(TOP).odb
-	@failed=; \
-	python3 eco/advance/frozen_table.py --check $(ADVANCE)/eco signoff/$(TOP)_advance_frozen.toml || failed="$$failed frozen_table"; \
-	scripts/clock_tree.sh $< $(BUILD)/signoff/$(TOP)_advance/parasitics $(ADVANCE)/checks/clock_tree || failed="$$failed clock_tree"; \
-	python3 scripts/scan_chains.py $(ADVANCE)/final/$(TOP).v || failed="$$failed scan_chains"; \
-	SCAN_SHIFT_BUILD=$(ADVANCE)/checks/scan_shift scripts/scan_shift.sh $(ADVANCE)/final/$(TOP).v || failed="$$failed scan_shift"; \
-	OCC_CAPTURE_BUILD=$(ADVANCE)/checks/occ_capture scripts/occ_capture.sh $(ADVANCE)/final/$(TOP).v $< $(BUILD)/signoff/$(TOP)_advance/parasitics || failed="$$failed occ_capture"; \
-	FOUR_STATE_DESIGN=$(ADVANCE_SRC)/design.json FOUR_STATE_BUILD=$(ADVANCE)/checks/four_state scripts/four_state_reset.sh || failed="$$failed four_state"; \
-	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
-	echo "CHECKS PASS"
 
 # checks
 SIGNOFF_CONFIG := signoff/$(TOP).toml
@@ -401,13 +265,7 @@ early: $(BUILD)/place/$(TOP).odb
 four_state:
 	scripts/four_state_reset.sh
 
-# The ECO's model tests and bench on the patched copy; its mutants and coverage run in
-# make signoff, where the whole ECO sign-off runs.
-bench_advance: $(ADVANCE_SRC)/patched
-	python3 -m pytest -q -p no:cacheprovider $(ADVANCE_SRC)/model
-	signoff run $(ADVANCE_CONFIG) --only lock,design,bench --out $(BUILD)/bench_advance -j $(NUM_THREADS)
-
-ci: model bench bench_advance four_state place early check_floorplan
+ci: model bench four_state place early check_floorplan
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/hold $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/eco2 $(BUILD)/eco3 $(BUILD)/final $(BUILD)/handoff $(BUILD)/checks $(BUILD)/kit $(BUILD)/advance
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/hold $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/eco2 $(BUILD)/eco3 $(BUILD)/final $(BUILD)/handoff $(BUILD)/checks $(BUILD)/kit

@@ -93,7 +93,8 @@
       "+test=resets +part=realign",
       "+test=config",
       "+test=axi",
-      "+test=occ"
+      "+test=occ",
+      "+test=advance +part=shift"
     ]
   },
   "spec": "doc/specification.rst",

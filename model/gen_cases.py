@@ -13,6 +13,8 @@ MAGIC = 0x50525343
 SATURATION_BASE = 8
 SET_BASE = 16
 MAX_SETS = 8
+ADVANCE_BASE = 176
+MAX_ADVANCES = 15
 DESCRIPTOR_BASE = 192
 MAX_BLOCKS = 128
 DATA_BASE = 1024
@@ -130,6 +132,27 @@ def resets():
     return tod, [first], blocks
 
 
+def advance():
+    tod = 1_760_000_321
+    sfn = model.sfn_from_tod(tod)
+    first = [
+        layer(comb=2, nsym=12, l_start=1, k_off=1, n_id=1234, offset=slot_offset(2, sfn, 0)),
+        layer(comb=4, nsym=12, l_start=0, k_off=2, n_id=77, offset=slot_offset(2, sfn, 0), amp=1800),
+        layer(comb=6, nsym=6, l_start=1, k_off=5, n_id=4000, offset=slot_offset(2, sfn, 0), amp=1600),
+        layer(comb=12, nsym=12, l_start=0, k_off=3, n_id=2222, offset=slot_offset(2, sfn, 0), amp=1400),
+    ]
+    blocks = [(0, 0, symbol) for symbol in range(1, 8)]
+
+    # advances of the shift run: the edges of symbol 1's limit at PPS_LAT 4, and the range
+    outcomes = [model.symbol1_outcome(4, value) for value in range(model.TX_ADVANCE_MAX + 1)]
+    last_exact = outcomes.index("phase") - 1
+    first_lost = outcomes.index("underrun")
+    values = sorted({0, 1, 1000, last_exact, last_exact + 1, first_lost, model.TX_ADVANCE_MAX})
+    codes = {"exact": 0, "phase": 1, "underrun": 2}
+    table = [len(values)] + [value | (codes[outcomes[value]] << 16) for value in values]
+    return tod, [first], blocks, [], {ADVANCE_BASE: table}
+
+
 def quiet():
     tod = 1_234_567
     disabled = [layer(enable=False, offset=0) for _ in range(4)]
@@ -142,6 +165,7 @@ SCENARIOS = {
     "config": (config, False),
     "realign": (realign, False),
     "resets": (resets, False),
+    "advance": (advance, False),
     "dpll": (quiet, False),
     "axi": (quiet, False),
     "occ": (quiet, False),
@@ -152,6 +176,7 @@ def build_case(name):
     scenario, no_saturation = SCENARIOS[name]
     tod, sets, blocks, *rest = scenario()
     unchecked = rest[0] if rest else []
+    figures = rest[1] if len(rest) > 1 else {}
     sfn = model.sfn_from_tod(tod)
     assert len(sets) <= MAX_SETS and len(blocks) <= MAX_BLOCKS
 
@@ -166,6 +191,10 @@ def build_case(name):
     for set_index, layers in enumerate(sets):
         words = [word for fields in layers for word in registers(fields)]
         header[SET_BASE + 20 * set_index:SET_BASE + 20 * (set_index + 1)] = words
+
+    for base, words in figures.items():
+        assert base == ADVANCE_BASE and len(words) <= MAX_ADVANCES + 1
+        header[base:base + len(words)] = words
 
     # A run may stop before or after an unchecked build, so such a build must not
     # saturate for the count of its set to be exact.

@@ -23,6 +23,9 @@ Public names:
   pack_word(i, q) -> int
   next_symbol(sfn, slot, symbol) -> (sfn, slot, symbol)
   sfn_from_tod(tod) -> int
+  aligning_load(pps_lat, tx_advance, pps_period) -> (cycle in second, cycle in symbol)
+  symbol1_outcome(pps_lat, tx_advance, request_delay=0) -> "exact", "underrun" or "phase"
+  aligned_symbols(pps_lat, tx_advance, count, request_delay=0) -> list of AlignedSymbol
   wrap_phase(value, period) -> int
   DpllSettings(...), loop_update(settings, integrator, accumulator, e, first) -> LoopResult
   Dpll(settings) with align(), pps(count), reference_lost()
@@ -462,6 +465,64 @@ def sfn_from_tod(tod):
     return (tod * 100) % 1024
 
 
+# Alignment and transmit advance
+
+SYMBOL0_CYCLES = 4 * (FFT_SIZE + 44)
+SYMBOL_CYCLES = 4 * (FFT_SIZE + 36)
+TX_ADVANCE_MAX = 2047
+
+# Symbol 1's buffer is valid from this many clk_smp cycles after its request, and it must be valid
+# in the last cycle before the symbol. The done toggle crosses from clk_core in one cycle more or
+# less, with the phase of the two clocks at the request.
+BUILD_READY_CYCLES = (2062, 2063)
+
+
+def aligning_load(pps_lat, tx_advance, pps_period):
+    # A moves the air-interface counters alone, so the phase detector never sees it.
+    return (pps_lat + 1) % pps_period, pps_lat + tx_advance + 1
+
+
+def _symbol1_start(pps_lat, tx_advance):
+    return SYMBOL0_CYCLES - pps_lat - tx_advance
+
+
+def symbol1_outcome(pps_lat, tx_advance, request_delay=0):
+    # request_delay: the cycles that the request for symbol 1 waits after the aligning cycle, 1 to 3
+    # when a REALIGN's PPS comes 3 to 1 cycles after a boundary of the old timing
+    start = _symbol1_start(pps_lat, tx_advance)
+    ready = [cycles + request_delay for cycles in BUILD_READY_CYCLES]
+    if max(ready) < start:
+        return "exact"
+    if min(ready) >= start:
+        return "underrun"
+    return "phase"
+
+
+@dataclass
+class AlignedSymbol:
+    slot: int
+    symbol: int
+    start: int
+    outcome: str
+
+
+def aligned_symbols(pps_lat, tx_advance, count, request_delay=0):
+    # start: clk_smp cycles from the aligning cycle to the symbol's first cycle, TX_LAT cycles
+    # before its tx_sym.
+    # outcome: "zeros" (not counted), "exact", "underrun" (zeros, counted) or "phase" (exact or
+    # underrun with the phase of the clocks)
+    start = -pps_lat - tx_advance
+    symbols = [AlignedSymbol(0, 0, start, "zeros")]
+    start += SYMBOL0_CYCLES
+    slot, symbol = 0, 1
+    while len(symbols) < count:
+        outcome = symbol1_outcome(pps_lat, tx_advance, request_delay) if len(symbols) == 1 else "exact"
+        symbols.append(AlignedSymbol(slot, symbol, start, outcome))
+        start += SYMBOL0_CYCLES if symbol == 0 else SYMBOL_CYCLES
+        _, slot, symbol = next_symbol(0, slot, symbol)
+    return symbols
+
+
 # DPLL
 
 @dataclass(frozen=True)
@@ -473,6 +534,7 @@ class DpllSettings:
     fcw_nom: int = 0
     pps_period: int = PPS_PERIOD_RESET
     pps_lat: int = 4
+    tx_advance: int = 0
 
 
 @dataclass

@@ -323,3 +323,44 @@ def test_integrator_and_word_saturate():
     assert result.integrator == -m.INTEGRATOR_MAX
     assert result.fcw == 0
     assert result.fcw_avg == 0
+
+
+# Transmit advance
+
+def test_advance_moves_every_symbol():
+    plain = m.aligned_symbols(4, 0, 30)
+    for advance in (1, 1000, m.TX_ADVANCE_MAX):
+        shifted = m.aligned_symbols(4, advance, 30)
+        assert [s.start for s in shifted] == [s.start - advance for s in plain]
+        assert [(s.slot, s.symbol) for s in shifted] == [(s.slot, s.symbol) for s in plain]
+    assert plain[1].start == m.SYMBOL0_CYCLES - 4
+    assert (plain[14].slot, plain[14].symbol) == (1, 0)
+    assert plain[15].start - plain[14].start == m.SYMBOL0_CYCLES
+    assert m.aligning_load(15, m.TX_ADVANCE_MAX, m.PPS_PERIOD_RESET)[1] < m.SYMBOL0_CYCLES
+
+
+def test_advance_symbol1_limit():
+    outcomes = [m.symbol1_outcome(4, advance) for advance in range(m.TX_ADVANCE_MAX + 1)]
+    assert outcomes[:157] == ["exact"] * 157
+    assert outcomes[157] == "phase"
+    assert set(outcomes[158:]) == {"underrun"}
+    assert m.symbol1_outcome(15, 145) == "exact"
+    assert m.symbol1_outcome(15, 147) == "underrun"
+    assert m.symbol1_outcome(4, 153, request_delay=3) == "exact"
+    assert m.symbol1_outcome(4, 154, request_delay=3) == "phase"
+    for advance, second in ((0, "exact"), (156, "exact"), (157, "phase"), (158, "underrun"), (2047, "underrun")):
+        symbols = m.aligned_symbols(4, advance, 16)
+        assert [s.outcome for s in symbols[:2]] == ["zeros", second]
+        assert all(s.outcome == "exact" for s in symbols[2:])
+
+
+def test_advance_leaves_phase_error():
+    # PPS_PERIOD 2,000 and A 2,047: an exact PPS one period after the aligning one reads e = 0
+    settings = m.DpllSettings(kp=300, ki=20, shift=8, avg_shift=4, fcw_nom=NOM, pps_period=2000,
+                              tx_advance=m.TX_ADVANCE_MAX)
+    second, symbol = m.aligning_load(settings.pps_lat, settings.tx_advance, settings.pps_period)
+    assert (second, symbol) == (5, 5 + m.TX_ADVANCE_MAX)
+    dpll = m.Dpll(settings)
+    dpll.align()
+    assert dpll.pps((second + settings.pps_period - 1) % settings.pps_period) == NOM
+    assert dpll.phase_error == 0

@@ -42,6 +42,7 @@ module axi_regs (
   output logic [23:0] held_fcw_nom,
   output logic [25:0] held_pps_period,
   output logic [3:0]  held_pps_lat,
+  output logic [10:0] held_tx_advance,
   output logic        dpll_commit_toggle,
   input  logic        dpll_ack_toggle,
   output logic        dpll_valid,
@@ -75,6 +76,7 @@ module axi_regs (
   localparam logic [31:0] FCW_NOM_MASK    = 32'h00FF_FFFF;
   localparam logic [31:0] PPS_PERIOD_MASK = 32'h03FF_FFFF;
   localparam logic [31:0] PPS_LAT_MASK    = 32'h0000_000F;
+  localparam logic [31:0] TX_ADVANCE_MASK = 32'h0000_07FF;
 
   localparam logic [31:0] LAYER_CFG_MASK    = 32'h000F_0F37;
   localparam logic [31:0] LAYER_NID_MASK    = 32'h0000_0FFF;
@@ -94,7 +96,7 @@ module axi_regs (
       10'b00_0000_0???,
       10'b00_0001_00??,
       10'b00_0001_010?,
-      10'b00_0001_0110,
+      10'b00_0001_011?,
       10'b00_0001_100?,
       10'b00_0001_1010,
       10'b00_010?_?0??,
@@ -195,6 +197,7 @@ module axi_regs (
   logic [31:0] fcw_nom_value;
   logic [31:0] pps_period_value;
   logic [31:0] pps_lat_value;
+  logic [31:0] tx_advance_value;
   logic [NUM_LAYERS-1:0][LAYER_WORDS-1:0][31:0] layer_value;
   logic [LAYER_WORDS-1:0][31:0] read_layer;
 
@@ -394,6 +397,16 @@ module axi_regs (
     .value       (pps_lat_value)
   );
 
+  axi_reg #(.FIELD_MASK (TX_ADVANCE_MASK)) u_tx_advance (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .write       (write_fire && write_mapped && write_word == 10'h017),
+    .strobe      (s_axi_wstrb),
+    .wdata       (s_axi_wdata),
+    .value       (tx_advance_value)
+  );
+
   // DPLL held set
   clock_gate u_held_gate (
     .clk         (clk),
@@ -410,6 +423,7 @@ module axi_regs (
     held_fcw_nom    <= fcw_nom_value[23:0];
     held_pps_period <= pps_period_value[25:0];
     held_pps_lat    <= pps_lat_value[3:0];
+    held_tx_advance <= tx_advance_value[10:0];
   end
 
   // clk_smp reset view
@@ -591,6 +605,7 @@ module axi_regs (
       10'h014: read_value = fcw_nom_value;
       10'h015: read_value = pps_period_value;
       10'h016: read_value = pps_lat_value;
+      10'h017: read_value = tx_advance_value;
       10'h018: read_value = phase_error;
       10'h019: read_value = {8'd0, fcw};
       10'h01A: read_value = {8'd0, fcw_avg};

@@ -17,12 +17,14 @@ module dpll (
   input  logic [23:0] held_fcw_nom,
   input  logic [25:0] held_pps_period,
   input  logic [3:0]  held_pps_lat,
+  input  logic [10:0] held_tx_advance,
   input  logic        dpll_commit_toggle,
   output logic        dpll_ack_toggle,
   input  logic        dpll_valid,
 
   output logic [25:0] pps_period,
   output logic [3:0]  pps_lat,
+  output logic [10:0] tx_advance,
 
   input  logic        pps_align,
   input  logic        pps_update,
@@ -175,6 +177,7 @@ module dpll (
       fcw_nom    <= '0;
       pps_period <= 26'd61_440_000;
       pps_lat    <= 4'd4;
+      tx_advance <= '0;
     end else begin
       kp         <= held_kp;
       ki         <= held_ki;
@@ -183,6 +186,7 @@ module dpll (
       fcw_nom    <= held_fcw_nom;
       pps_period <= held_pps_period;
       pps_lat    <= held_pps_lat;
+      tx_advance <= held_tx_advance;
     end
   end
 

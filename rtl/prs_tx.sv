@@ -78,6 +78,7 @@ module prs_tx #(
   logic [23:0] held_fcw_nom;
   logic [25:0] held_pps_period;
   logic [3:0]  held_pps_lat;
+  logic [10:0] held_tx_advance;
   logic        dpll_commit_toggle;
   logic        dpll_ack_toggle;
   logic        dpll_valid;
@@ -153,6 +154,7 @@ module prs_tx #(
   logic [25:0] second_count;
   logic [25:0] pps_period;
   logic [3:0]  pps_lat;
+  logic [10:0] tx_advance;
   logic        locked;
   logic        holdover;
   logic [25:0] phase_error;
@@ -274,6 +276,7 @@ module prs_tx #(
     .held_fcw_nom        (held_fcw_nom),
     .held_pps_period     (held_pps_period),
     .held_pps_lat        (held_pps_lat),
+    .held_tx_advance     (held_tx_advance),
     .dpll_commit_toggle  (dpll_commit_toggle),
     .dpll_ack_toggle     (dpll_ack_toggle),
     .dpll_valid          (dpll_valid),
@@ -421,6 +424,7 @@ module prs_tx #(
     .realign_toggle      (realign_toggle),
     .pps_period          (pps_period),
     .pps_lat             (pps_lat),
+    .tx_advance          (tx_advance),
     .req_toggle          (req_toggle),
     .req_buffer          (req_buffer),
     .req_tag             (req_tag),
@@ -475,11 +479,13 @@ module prs_tx #(
     .held_fcw_nom       (held_fcw_nom),
     .held_pps_period    (held_pps_period),
     .held_pps_lat       (held_pps_lat),
+    .held_tx_advance    (held_tx_advance),
     .dpll_commit_toggle (dpll_commit_toggle),
     .dpll_ack_toggle    (dpll_ack_toggle),
     .dpll_valid         (dpll_valid),
     .pps_period         (pps_period),
     .pps_lat            (pps_lat),
+    .tx_advance         (tx_advance),
     .pps_align          (pps_align),
     .pps_update         (pps_update),
     .pps_lost           (pps_lost),

@@ -20,6 +20,7 @@ module timing_unit (
   input  logic        realign_toggle,
   input  logic [25:0] pps_period,
   input  logic [3:0]  pps_lat,
+  input  logic [10:0] tx_advance,
 
   output logic        req_toggle,
   output logic        req_buffer,
@@ -246,6 +247,7 @@ module timing_unit (
 
   // Second and symbol counters
   // The detection cycle is cycle PPS_LAT of the new second, so the counters continue from PPS_LAT + 1.
+  // The symbol count starts TX_ADVANCE cycles further on, so that every symbol leaves that much earlier.
   assign last_but_one = (symbol == 4'd0) ? 12'd2222 : 12'd2190;
   assign boundary     = symbol_last && !align_load && aligned_next;
 
@@ -268,7 +270,7 @@ module timing_unit (
       symbol_first    <= 1'b0;
     end else begin
       if (align_load) begin
-        cycle_in_symbol <= 12'(pps_lat) + 12'd1;
+        cycle_in_symbol <= 12'(pps_lat) + 12'(tx_advance) + 12'd1;
       end else if (symbol_last) begin
         cycle_in_symbol <= '0;
       end else begin

@@ -54,14 +54,16 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
-# Reset matrix runs of the same bench: each reset in each cycle of the done and snapshot
-# handshakes, and resets two and three at a time. They count for coverage and mutants.
+# Reset matrix runs of the same bench (each reset in each cycle of the done and snapshot
+# handshakes, and resets two and three at a time) and the longer transmit-advance runs.
+# They count for coverage and mutants.
 [[extra_bench]]
 top = "prs_tx_tb"
 files = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv", "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv",
          "tb/prs_tx_tb.sv"]
 plusargs = ["+test=resets +part=done", "+test=resets +part=snapshot", "+test=resets +part=together",
-            "+test=resets +part=toggle"]
+            "+test=resets +part=toggle", "+test=advance +part=period", "+test=advance +part=commit",
+            "+test=advance +part=realign", "+test=advance +part=resets"]
 
 # Crossings
 # The eight CP buffer macros, written on clk_core and read on clk_smp, carry the sample
@@ -99,7 +101,8 @@ reason = "clk_cfg to clk_smp: the enable level, the realign and DPLL commit togg
 
 [[crossing]]
 scheme = "qualified"
-from = ["held_kp", "held_ki", "held_shift", "held_avg_shift", "held_fcw_nom", "held_pps_period", "held_pps_lat"]
+from = ["held_kp", "held_ki", "held_shift", "held_avg_shift", "held_fcw_nom", "held_pps_period", "held_pps_lat",
+        "held_tx_advance"]
 reason = "clk_cfg to clk_smp: the held DPLL settings, loaded through a clock gate that the commit synchroniser opens"
 
 [[crossing]]
