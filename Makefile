@@ -227,6 +227,7 @@ checks: $(BUILD)/final/$(TOP).odb
 	@failed=; \
 	scripts/clock_tree.sh $< $(BUILD)/signoff/$(TOP)/parasitics $(BUILD)/checks/clock_tree || failed="$$failed clock_tree"; \
 	python3 scripts/scan_chains.py $(BUILD)/final/$(TOP).v || failed="$$failed scan_chains"; \
+	python3 scripts/reset_views.py --liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(BUILD)/final/$(TOP).v || failed="$$failed reset_views"; \
 	SCAN_SHIFT_BUILD=$(BUILD)/checks/scan_shift scripts/scan_shift.sh $(BUILD)/final/$(TOP).v || failed="$$failed scan_shift"; \
 	OCC_CAPTURE_BUILD=$(BUILD)/checks/occ_capture scripts/occ_capture.sh $(BUILD)/final/$(TOP).v $< $(BUILD)/signoff/$(TOP)/parasitics || failed="$$failed occ_capture"; \
 	scripts/four_state_reset.sh || failed="$$failed four_state"; \
@@ -265,7 +266,12 @@ early: $(BUILD)/place/$(TOP).odb
 four_state:
 	scripts/four_state_reset.sh
 
-ci: model bench four_state place early check_floorplan
+# reset assertions that reach clock-gate enables
+.PHONY: reset_views
+reset_views: $(BUILD)/synth/$(TOP).v
+	python3 scripts/reset_views.py --liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $<
+
+ci: model bench four_state place early check_floorplan reset_views
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/hold $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/eco2 $(BUILD)/eco3 $(BUILD)/final $(BUILD)/handoff $(BUILD)/checks $(BUILD)/kit

@@ -6,6 +6,7 @@
     "rtl/clock_mux.sv",
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_view.sv",
     "rtl/occ.sv",
     "rtl/axi_reg.sv",
     "rtl/axi_regs.sv",

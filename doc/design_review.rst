@@ -6,7 +6,8 @@ concrete cases through it. A second set of cases came from a later reading of th
 plan, and a third, R13 and R14, from a reading of the clock trunk design against
 the requirements before it was built. A fourth, R15 to R17, came from a reading
 of the plan for the transmit advance of release 1.3 against the released
-specification and RTL. Each fault below gives the failing case, its severity,
+specification and RTL, and a fifth, R18 to R20, from a check of the RTL with the
+transmit advance at its ports. Each fault below gives the failing case, its severity,
 the fix that is now in the specification, and the bench run or flow run that
 covers it. Bench runs
 are named by their ``+test`` and ``+part`` arguments and are described in the
@@ -202,7 +203,7 @@ Clock trunk review
      - Once the OCC mux drives a clkinv_16 (38 fF) instead of a buf_12, the front
        end grows from 0.94 to about 1.1 ns at ss. With the first repeater 1 mm
        out, the mux2_4 would drive 0.24 pF and take 1.12 ns with a 1.07 ns edge,
-       over the 0.75 ns slew limit.
+       over the 0.5 ns slew limit.
      - serious
      - The first inverter of every trunk stands at its mux output, and the
        budget carries 1.1 ns of front end.
@@ -246,9 +247,9 @@ Transmit advance review (release 1.3)
        546, so the release runs cannot pass unchanged at TX_ADVANCE = 0.
      - serious
      - 0x05C answering OKAY is specified as the one intended difference from
-       release 1.2, and the patched bench takes that offset alone out of its
+       release 1.2, and the bench takes that offset alone out of its
        list of unmapped words.
-     - the release's runs on the patched bench, among them ``test=axi`` with
+     - the release's runs on the bench, among them ``test=axi`` with
        0x05C out of its unmapped list, and ``test=advance part=resets`` (reset
        value, write and read-back under each byte lane, bits 31:11 read 0)
    * - R16
@@ -269,16 +270,64 @@ Transmit advance review (release 1.3)
        holdover, at A = 0 and 2,047)
    * - R17
      - The register file gates each byte lane, so TX_ADVANCE[10:0], which spans
-       lanes 0 and 1, brings two new sdlclkp cells with new gated leaf nets. The
-       frozen check would fail on them, because only new flops were to be
-       listed as exceptions.
+       lanes 0 and 1, brings two new sdlclkp cells with new gated leaf nets. In an
+       ECO on release 1.2's database the frozen check would fail on them, and
+       their registers would have to join existing leaves.
      - minor
-     - The two clock gates and the new flops are listed as exceptions under
-       the ECO's ``[frozen]`` table with their reason, and their clock inputs
-       join existing leaf nets of their clock (``clk_cfg``, and ``clk_smp`` for the
-       DPLL's copy) within the leaf limits.
-     - the ECO's sign-off run of ``prs_tx_advance``, with its frozen and clocks
-       checks passing. On eco_34 (signoff_10, runs/eco_07_advance.rst) the frozen
-       check passes with the 35 listed cells once the table names them literally, and
-       the clocks check fails: six leaves that new registers joined are over the
-       150 ps edge at tt. Open until the next routed database passes both.
+     - Release 1.3 is laid out anew from its RTL, so the new gates and flops get
+       their own leaves from the clock tree like every other register.
+     - the clocks check of the sign-off run of release 1.3. The ECO trials that
+       preceded the new layout are in runs/eco_07_advance.rst.
+
+Port review (release 1.3)
+-------------------------
+
+Release 1.2 with the transmit advance was checked at its ports against the
+requirements, the specification and the interface. Each row names the failing
+case on the RTL before its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R18
+     - The accumulator holds the average times 2^AVG_SHIFT, and a DPLL load
+       that changed AVG_SHIFT left it at the old scale. Locked at 0x9A0000 with
+       AVG_SHIFT 8, a commit of AVG_SHIFT 4 and one more update gave FCW_AVG
+       0x0FA000, and a loss then sent that word to the synthesizer.
+     - serious
+     - A load that changes AVG_SHIFT loads the accumulator with FCW_AVG shifted
+       by the new AVG_SHIFT (Loop filter in the specification).
+     - ``test=dpll part=rescale`` (AVG_SHIFT lowered and raised while locked,
+       each followed by a loss), and the model test of the load
+   * - R19
+     - The ``clk_core`` synchroniser of the aligned level resets to 0, so in the
+       two cycles after ``rst_core_n`` alone the layer set copy took the unit
+       as unaligned and copied a pending set at once, in the middle of a slot.
+     - serious
+     - The copy waits until the synchroniser has had two cycles after the
+       reset. The other levels that cross (ENABLE and the DPLL valid flag in
+       ``clk_smp``) cannot act in those cycles, because no PPS can be detected
+       before the fourth cycle and the valid flag acts only on a rise.
+     - ``test=resets part=pending`` (``rst_core_n`` at its minimum length with
+       a COMMIT pending while aligned, three release phases)
+   * - R20
+     - The ``clk_smp`` view of ``rst_cfg_n`` asserts asynchronously and entered
+       the enables of the DPLL settings gate and the snapshot gate, and the
+       REALIGN and commit handshakes. Asserted in the setup window of a gate's
+       latch it can leave a runt on the gated clock, so that the 106 settings
+       flops take a mix of the old and new set. The ``clk_smp`` view of
+       ``rst_core_n`` and the ``clk_core`` view of ``rst_smp_n`` steered
+       handshakes in the same way.
+     - serious
+     - Each of the three views is retimed by a flop on its domain's own clock
+       (``reset_view``) before it reaches logic. The register file already took
+       its view of ``rst_smp_n`` through such a flop.
+     - ``scripts/reset_views.py`` on the synthesised and final netlists (no
+       view of another domain's reset reaches a clock-gate enable); it fails on
+       the netlist of the RTL before the fix, on the two gates

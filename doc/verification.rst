@@ -135,6 +135,16 @@ Runs
        words are FCW_NOM + 65,535 and FCW_NOM - 65,536. A DPLL commit after
        lock sends no strobe.
      - R3, R4, R5, R12, S1, S4, S5
+   * - ``+test=dpll +part=rescale``
+     - PPS_PERIOD 6,000 with PPS edges 6,000 cycles apart. KP and KI 0, SHIFT 0,
+       FCW_NOM 0x9A0000, AVG_SHIFT 8: four updates send 0x9A0000, then
+       AVG_SHIFT 4 is committed while locked, one more update, and the loss at
+       1.5 PPS_PERIOD must send 0x9A0000 with FCW_AVG reading 0x9A0000. Then a
+       REALIGN, KP 1,500 and KI 300 with PPS offsets that move the average, a
+       commit of a new KP alone that leaves the accumulator, AVG_SHIFT 4 to 12,
+       one update and a loss, each word and FCW_AVG from the bench model. Listed
+       under ``[[extra_bench]]``
+     - R18
    * - ``+test=resets +part=alone``
      - Each reset alone in traffic at its minimum length, with an AXI access in
        the first cycle after it: ``rst_cfg_n`` (requests presented during it are
@@ -300,6 +310,16 @@ bench check runs only the eleven, so they are not part of its verdict.
        FCW_AVG read 300 cycles into symbol 2 after a realignment return the
        values and responses that they returned before the first reset.
      - R10
+   * - ``+test=resets +part=pending``
+     - Layers disabled and committed, aligned, then a set staged and COMMIT
+       written during symbol 3 of slot 0, and ``rst_core_n`` held for exactly 8
+       ``clk_smp`` cycles 900 cycles into the symbol, three times with the
+       release at three phases of ``clk_core``. ALIGNED stays 1, COMMIT_PENDING
+       reads 1 until 40 cycles before the request for symbol 0 of slot 1 and 0
+       within 100 cycles after it, there is exactly one extra underrun, the rest
+       of slot 0 is zeros, and where the set sends in slot 1 its symbols 0 to 2
+       are exact. Listed under ``[[extra_bench]]``
+     - R19
 
 Together with the eleven runs this gives the following matrix. The build
 request and the DPLL commit are swept by the existing runs, the done and the
@@ -338,7 +358,7 @@ status snapshot by the new ones.
      - resets toggle
      - not involved
    * - around a layer set copy
-     - not swept
+     - resets pending (one cycle, three phases)
      - not swept
      - config (-1 to 4)
    * - in pairs and all three, random point
@@ -355,8 +375,7 @@ random points of traffic (``resets alone`` and ``resets together``, drawn from
 ``+seed``). All fifteen runs also pass on the RTL from random flop and
 variable states (Verilator ``+verilator+rand+reset+2`` with seeds 2, 3 and 4),
 and the sign-off netlist runs start the eleven from three random states and
-from all ones, while the mutant runs start from all ones. A ``rst_core_n``
-during a pending layer commit is not swept.
+from all ones, while the mutant runs start from all ones.
 
 After a release of ``rst_smp_n`` alone the timing unit takes a done toggle that
 stands at 1 as a done (see Resets in the specification). ``resets +part=toggle``
@@ -416,8 +435,9 @@ enable at 1, is caught by the delay-line clock check.
 Netlist checks
 --------------
 
-Four short checks of the project's own run on netlists, outside the bench. Each was
-seen to fail on a damaged copy of its input.
+Five short checks of the project's own run on netlists, outside the bench. Each was
+seen to fail on a damaged copy of its input, and the reset view check also on the
+netlist of the RTL before the DPLL and snapshot enables took the retimed views.
 
 .. list-table::
    :header-rows: 1
@@ -441,6 +461,12 @@ seen to fail on a damaged copy of its input.
        It runs once with zero delay and once with the SDF of each of
        ss_100C_1v60 and ff_n40C_1v95, written by ``scripts/occ_sdf.tcl`` from the
        routed database and the sign-off extraction
+   * - ``scripts/reset_views.py``
+     - structural: no view of another domain's reset that asserts asynchronously
+       reaches a clock gate's enable through logic alone, unless every register
+       behind the gate is reset by the same view. Paths of a domain's own reset
+       into its gates are listed as open, not judged. It runs on the synthesised
+       netlist in CI and on the final netlist in ``make checks``
 
 The scan shift simulation has no clock skew, so it passes with a lockup latch
 removed; only the structural check finds that. The SDF runs annotate the OCCs, the
@@ -452,19 +478,16 @@ than a cell delay.
 Transmit advance (release 1.3)
 ------------------------------
 
-Release 1.3 is verified on the copy that ``make advance_src`` patches in
-``build/advance/src``, so the committed bench still checks release 1.2. There
-the bench loads its cases from ``build/advance/src/tests/cases/``, where the
-patched generator writes the release's files unchanged and adds
-``advance.hex``. The release's fifteen runs keep their checks with two changes.
-0x05C leaves the unmapped list of ``+test=axi``, because it now answers OKAY.
-The scoreboard expects the first ``tx_sym`` after an aligning PPS 2,226 - A or
-2,227 - A cycles after the pin, where A is the committed advance (0 in every
-release run), or either of two values of A where a commit races the alignment.
+The release's runs keep their checks with two additions for TX_ADVANCE. 0x05C
+is left out of the unmapped list of ``+test=axi``, because it answers OKAY. The
+scoreboard expects the first ``tx_sym`` after an aligning PPS 2,226 - A or
+2,227 - A cycles after the pin, where A is the committed advance (0 in every run
+but the advance runs), or either of two values of A where a commit races the
+alignment.
 
 Five runs check the advance. ``+test=advance +part=shift`` is the twelfth and
 last run that ``design.json`` allows, and the other four are listed under
-``[[extra_bench]]`` of the ECO's sign-off configuration. The edges of
+``[[extra_bench]]`` beside the reset matrix runs. The edges of
 ``clk_core`` and ``clk_smp`` repeat every 52,164.58 ns (4,069 and 3,205 cycles),
 so PPS pins a whole number of these steps apart meet both clocks in one phase.
 The shift and period runs record the sample bus for 9,200 cycles from each pin.
@@ -480,12 +503,11 @@ update, cycle and word of each strobe) must be the same.
      - drives and checks
    * - ``+test=advance +part=shift``
      - PPS_PERIOD 3,200, the DPLL runs' gains, and the same PPS stimulus at
-       each advance of the case file (0, 1, 156, 157, 158, 1,000, 2,047): the
+       each advance of the case file (0, 1, 156, 157, 1,000, 2,047): the
        aligning PPS and two updates with e = -5 and -10. The next advance,
        committed after the first update, changes nothing until the REALIGN that
        ends the step. Each alignment is compared with A = 0. Symbol 1 is exact up
-       to 156, zeros with one underrun (UNDERRUN_COUNT, STATUS) from 158, either
-       at 157.
+       to 156, and zeros with one underrun (UNDERRUN_COUNT, STATUS) from 157.
    * - ``+test=advance +part=period``
      - PPS_PERIOD 2,000, pulses 1,997 cycles apart, at A = 0 and A = 2,047: e = 3
        and 6 within one, a missing pulse (FCW_AVG, HOLDOVER), no strobe at the
@@ -515,40 +537,20 @@ update, cycle and word of each strobe) must be the same.
        and the next alignment uses 700. ``rst_smp_n`` after ``rst_cfg_n`` gives no strobe
        and A = 0 until a commit of 300.
 
-The model gains ``aligning_load``, ``symbol1_outcome`` (exact, zeros or either
-by phase, from a buffer valid 2,062 or 2,063 cycles after its request and the
-request's wait at a REALIGN), ``aligned_symbols`` and a ``tx_advance`` DPLL
-setting. Three new tests cover the move of every symbol by A, the
+For the advance the model has ``aligning_load``, ``symbol1_outcome`` (exact or zeros, from a
+buffer valid 2,063 cycles after its request and the request's wait at a
+REALIGN), ``aligned_symbols`` and a ``tx_advance`` DPLL
+setting. Three tests cover the move of every symbol by A, the
 specification's symbol 1 limits, and e = 0 for an exact PPS at PPS_PERIOD 2,000
 and A = 2,047. ``advance.hex`` holds four layers (combs 2, 4, 6 and 12), the
-model's symbols 1 to 7 of slot 0, and at word 176 the seven advances, each with
+model's symbols 1 to 7 of slot 0, and at word 176 the six advances, each with
 the outcome of symbol 1 at PPS_LAT 4 from ``symbol1_outcome``. The bench derives
 the outcome for any A from that table.
 
-The ECO's sign-off configuration names the copy's ``design.json``, so coverage
-and mutants run on the patched RTL over the twelve runs and the eight
-``[[extra_bench]]`` runs. The bench's development runs, not a sign-off run, give
-99.6% of lines and 98.9% of branches, and mutants caught 26 of 30 over all
-modules (86.7%, exactly the bar) and 18 of 20 in control logic (90%). The
-default draw put no mutant in the new logic. Draws with other seeds put one each
-there, and the bench caught it.
-
-After the ECO's sign-off run, ``make checks_advance`` runs the project's own
-checks on its database: clock insertion and skew with that run's parasitics,
-the scan chain, scan shift and OCC capture checks on the final netlist, the
-four-state reset on the patched RTL (``FOUR_STATE_DESIGN`` names the copy's
-``design.json``), and a comparison of the committed ``[frozen]`` table with the
-ECO's records of removed cells and new registers and clock gates. No result of
-these is recorded yet.
-
-Netlist runs of the ECO come only from its sign-off, on the twelve runs. CI
-(``make bench_advance``) runs those on RTL without coverage or mutants, and the
-four extra advance runs, like the reset matrix runs, run on RTL only and are not
-part of the bench verdict. ``make bench_advance`` also runs the patched model's
-tests in the copy (54 tests). Every shift alignment meets the clocks in one phase, so
-A = 157 is accepted either way and the other phase is never forced. The request
-wait is checked at A = 153 alone, and ``rst_core_n`` is never asserted at a
-nonzero advance.
+Coverage and mutants count the twelve runs and the eight ``[[extra_bench]]``
+runs, the advance runs among them. Every shift alignment meets the clocks in one
+phase. The request wait is checked at A = 153 alone, and ``rst_core_n`` is
+never asserted at a nonzero advance.
 
 Regenerating the vectors
 ------------------------

@@ -145,10 +145,9 @@ def advance():
 
     # advances of the shift run: the edges of symbol 1's limit at PPS_LAT 4, and the range
     outcomes = [model.symbol1_outcome(4, value) for value in range(model.TX_ADVANCE_MAX + 1)]
-    last_exact = outcomes.index("phase") - 1
     first_lost = outcomes.index("underrun")
-    values = sorted({0, 1, 1000, last_exact, last_exact + 1, first_lost, model.TX_ADVANCE_MAX})
-    codes = {"exact": 0, "phase": 1, "underrun": 2}
+    values = sorted({0, 1, 1000, first_lost - 1, first_lost, model.TX_ADVANCE_MAX})
+    codes = {"exact": 0, "underrun": 2}
     table = [len(values)] + [value | (codes[outcomes[value]] << 16) for value in values]
     return tod, [first], blocks, [], {ADVANCE_BASE: table}
 

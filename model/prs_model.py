@@ -24,11 +24,11 @@ Public names:
   next_symbol(sfn, slot, symbol) -> (sfn, slot, symbol)
   sfn_from_tod(tod) -> int
   aligning_load(pps_lat, tx_advance, pps_period) -> (cycle in second, cycle in symbol)
-  symbol1_outcome(pps_lat, tx_advance, request_delay=0) -> "exact", "underrun" or "phase"
+  symbol1_outcome(pps_lat, tx_advance, request_delay=0) -> "exact" or "underrun"
   aligned_symbols(pps_lat, tx_advance, count, request_delay=0) -> list of AlignedSymbol
   wrap_phase(value, period) -> int
   DpllSettings(...), loop_update(settings, integrator, accumulator, e, first) -> LoopResult
-  Dpll(settings) with align(), pps(count), reference_lost()
+  Dpll(settings) with align(), load(settings), pps(count), reference_lost()
   simulate_loop(settings, seconds, offset_ppm, missing=()) -> list of SecondRecord
   check_layer(cfg) -> list of failed checks
   check_commit(cfgs) -> bool
@@ -471,10 +471,9 @@ SYMBOL0_CYCLES = 4 * (FFT_SIZE + 44)
 SYMBOL_CYCLES = 4 * (FFT_SIZE + 36)
 TX_ADVANCE_MAX = 2047
 
-# Symbol 1's buffer is valid from this many clk_smp cycles after its request, and it must be valid
-# in the last cycle before the symbol. The done toggle crosses from clk_core in one cycle more or
-# less, with the phase of the two clocks at the request.
-BUILD_READY_CYCLES = (2062, 2063)
+# Symbol 1's buffer is valid from this many clk_smp cycles after its request, at every phase of
+# the clocks, and it must be valid in the last cycle before the symbol.
+BUILD_READY_CYCLES = 2063
 
 
 def aligning_load(pps_lat, tx_advance, pps_period):
@@ -490,12 +489,9 @@ def symbol1_outcome(pps_lat, tx_advance, request_delay=0):
     # request_delay: the cycles that the request for symbol 1 waits after the aligning cycle, 1 to 3
     # when a REALIGN's PPS comes 3 to 1 cycles after a boundary of the old timing
     start = _symbol1_start(pps_lat, tx_advance)
-    ready = [cycles + request_delay for cycles in BUILD_READY_CYCLES]
-    if max(ready) < start:
+    if BUILD_READY_CYCLES + request_delay < start:
         return "exact"
-    if min(ready) >= start:
-        return "underrun"
-    return "phase"
+    return "underrun"
 
 
 @dataclass
@@ -509,8 +505,7 @@ class AlignedSymbol:
 def aligned_symbols(pps_lat, tx_advance, count, request_delay=0):
     # start: clk_smp cycles from the aligning cycle to the symbol's first cycle, TX_LAT cycles
     # before its tx_sym.
-    # outcome: "zeros" (not counted), "exact", "underrun" (zeros, counted) or "phase" (exact or
-    # underrun with the phase of the clocks)
+    # outcome: "zeros" (not counted), "exact" or "underrun" (zeros, counted)
     start = -pps_lat - tx_advance
     symbols = [AlignedSymbol(0, 0, start, "zeros")]
     start += SYMBOL0_CYCLES
@@ -594,6 +589,12 @@ class Dpll:
         self.holdover = False
         self.holdover_pps = 0
         self.seeded = False
+
+    # A new AVG_SHIFT rescales the accumulator from FCW_AVG, so the average itself is kept.
+    def load(self, settings):
+        if settings.avg_shift != self.settings.avg_shift:
+            self.accumulator = (self.fcw_avg << settings.avg_shift) & ACCUMULATOR_MASK
+        self.settings = settings
 
     def pps(self, count):
         settings = self.settings

@@ -1,5 +1,7 @@
 """Tests of the prs_tx reference model."""
 
+from dataclasses import replace
+
 import numpy as np
 import pytest
 
@@ -314,6 +316,38 @@ def test_average_rounding():
     assert m.loop_update(settings, 0, 12345, 0, False).fcw_avg == NOM + 3
 
 
+def test_average_rescaled_by_a_new_shift():
+    # constant word, AVG_SHIFT lowered from 8 to 4
+    settings = m.DpllSettings(shift=0, avg_shift=8, fcw_nom=0x9A0000, pps_period=6000)
+    dpll = m.Dpll(settings)
+    dpll.align()
+    assert [dpll.pps(4) for _ in range(4)] == [0x9A0000] * 4
+    dpll.load(replace(settings, avg_shift=4))
+    assert dpll.accumulator == 0x9A0000 << 4 and dpll.fcw_avg == 0x9A0000
+    assert dpll.pps(4) == 0x9A0000 and dpll.fcw_avg == 0x9A0000
+    assert dpll.reference_lost() == 0x9A0000 and dpll.holdover
+
+    # varying word, a load with the same AVG_SHIFT, then AVG_SHIFT raised from 4 to 12
+    settings = m.DpllSettings(kp=1500, ki=300, shift=0, avg_shift=4, fcw_nom=0x9A0000, pps_period=6000)
+    dpll = m.Dpll(settings)
+    dpll.align()
+    for e in (-5, 12, -20, 3, -9):
+        dpll.pps(4 - e)
+    average = dpll.fcw_avg
+    kept = dpll.accumulator
+    assert kept != average << 4
+    settings = replace(settings, kp=1200)
+    dpll.load(settings)
+    assert dpll.accumulator == kept
+    dpll.load(replace(settings, avg_shift=12))
+    assert dpll.accumulator == average << 12 and dpll.fcw_avg == average
+    assert abs((average << 12) - (kept << 8)) <= 1 << 11
+    fcw = dpll.pps(4 + 30)
+    assert dpll.fcw_avg == ((average << 12) + fcw - average + (1 << 11)) >> 12
+    assert dpll.fcw_avg != average
+    assert dpll.reference_lost() == dpll.fcw_avg
+
+
 def test_integrator_and_word_saturate():
     settings = m.DpllSettings(kp=65535, ki=65535, shift=0, avg_shift=0, fcw_nom=NOM)
     result = m.loop_update(settings, m.INTEGRATOR_MAX - 5, 0, 30_000_000, True)
@@ -342,13 +376,12 @@ def test_advance_moves_every_symbol():
 def test_advance_symbol1_limit():
     outcomes = [m.symbol1_outcome(4, advance) for advance in range(m.TX_ADVANCE_MAX + 1)]
     assert outcomes[:157] == ["exact"] * 157
-    assert outcomes[157] == "phase"
-    assert set(outcomes[158:]) == {"underrun"}
+    assert set(outcomes[157:]) == {"underrun"}
     assert m.symbol1_outcome(15, 145) == "exact"
     assert m.symbol1_outcome(15, 147) == "underrun"
     assert m.symbol1_outcome(4, 153, request_delay=3) == "exact"
-    assert m.symbol1_outcome(4, 154, request_delay=3) == "phase"
-    for advance, second in ((0, "exact"), (156, "exact"), (157, "phase"), (158, "underrun"), (2047, "underrun")):
+    assert m.symbol1_outcome(4, 154, request_delay=3) == "underrun"
+    for advance, second in ((0, "exact"), (156, "exact"), (157, "underrun"), (2047, "underrun")):
         symbols = m.aligned_symbols(4, advance, 16)
         assert [s.outcome for s in symbols[:2]] == ["zeros", second]
         assert all(s.outcome == "exact" for s in symbols[2:])

@@ -52,6 +52,7 @@ module build_seq (
   logic [2:0]  listen;
   logic        accept;
   logic        aligned_sync;
+  logic [1:0]  aligned_settle;
   logic [1:0]  build_tag;
   logic        pending_seen;
   logic        copy;
@@ -114,7 +115,18 @@ module build_seq (
   end
 
   // Layer set copy
-  assign copy = pending_seen && !commit_ack && (!aligned_sync || (accept && req_symbol == 4'd0));
+  // The synchronised aligned level reads 0 for two cycles after our own reset, whatever clk_smp holds, so
+  // the copy waits until it shows the current level.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned_settle <= '0;
+    end else begin
+      aligned_settle <= {aligned_settle[0], 1'b1};
+    end
+  end
+
+  assign copy = pending_seen && !commit_ack && aligned_settle[1]
+                && (!aligned_sync || (accept && req_symbol == 4'd0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -117,6 +117,9 @@ module dpll (
   logic [23:0]               fcw_new;
   logic [39:0]               accumulator;
   logic                      accumulator_clk;
+  logic                      rescale;
+  logic [23:0]               seed_word;
+  logic [3:0]                seed_shift;
   logic                      fcw_avg_clk;
   logic                      strobe_update;
   logic                      strobe_lost;
@@ -462,9 +465,15 @@ module dpll (
 
   // Averager
   // The accumulator keeps AVG_SHIFT fraction bits, so the average does not stall below FCW by truncation.
+  // A load that changes AVG_SHIFT seeds it again from FCW_AVG at the new shift, because the old scale
+  // would multiply or divide the average by the change.
+  assign rescale    = load && held_avg_shift != avg_shift;
+  assign seed_word  = load ? fcw_avg : work[23:0];
+  assign seed_shift = load ? held_avg_shift : avg_shift;
+
   clock_gate u_accumulator_gate (
     .clk         (clk),
-    .enable      (state == SEED || state == STORE),
+    .enable      (state == SEED || state == STORE || load),
     .test_enable (test_enable),
     .gated_clk   (accumulator_clk)
   );
@@ -472,9 +481,9 @@ module dpll (
   always_ff @(posedge accumulator_clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator <= '0;
-    end else if (state == SEED) begin
-      accumulator <= 40'(work[23:0]) << avg_shift;
-    end else begin
+    end else if (state == SEED || rescale) begin
+      accumulator <= 40'(seed_word) << seed_shift;
+    end else if (!load) begin
       accumulator <= work[39:0];
     end
   end

@@ -64,6 +64,9 @@ module prs_tx #(
   logic smp_cfg_reset_n;
   logic cfg_reset_n;
   logic cfg_smp_reset_n;
+  logic core_smp_running;
+  logic smp_core_running;
+  logic smp_cfg_running;
 
   // register file to the clock domains
   layer_cfg_t [NUM_LAYERS-1:0] stage_cfg;
@@ -239,6 +242,27 @@ module prs_tx #(
     .rst_n     (cfg_smp_reset_n)
   );
 
+  reset_view u_core_smp_view (
+    .clk     (core_clk),
+    .rst_n   (core_reset_n),
+    .view_n  (core_smp_reset_n),
+    .running (core_smp_running)
+  );
+
+  reset_view u_smp_core_view (
+    .clk     (smp_clk),
+    .rst_n   (smp_reset_n),
+    .view_n  (smp_core_reset_n),
+    .running (smp_core_running)
+  );
+
+  reset_view u_smp_cfg_view (
+    .clk     (smp_clk),
+    .rst_n   (smp_reset_n),
+    .view_n  (smp_cfg_reset_n),
+    .running (smp_cfg_running)
+  );
+
   // Register file
   axi_regs u_regs (
     .clk                 (cfg_clk),
@@ -300,7 +324,7 @@ module prs_tx #(
   build_seq u_seq (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
-    .smp_rst_n      (core_smp_reset_n),
+    .smp_rst_n      (core_smp_running),
     .req_toggle     (req_toggle),
     .req_buffer     (req_buffer),
     .req_tag        (req_tag),
@@ -415,8 +439,8 @@ module prs_tx #(
     .clk                 (smp_clk),
     .clk_core            (core_clk),
     .rst_n               (smp_reset_n),
-    .core_rst_n          (smp_core_reset_n),
-    .cfg_rst_n           (smp_cfg_reset_n),
+    .core_rst_n          (smp_core_running),
+    .cfg_rst_n           (smp_cfg_running),
     .test_enable         (scan_en),
     .ptp_pps             (ptp_pps),
     .ptp_tod             (ptp_tod),
@@ -469,7 +493,7 @@ module prs_tx #(
   dpll u_dpll (
     .clk                (smp_clk),
     .rst_n              (smp_reset_n),
-    .cfg_rst_n          (smp_cfg_reset_n),
+    .cfg_rst_n          (smp_cfg_running),
     .test_enable        (scan_en),
     .scan_mode          (scan_mode),
     .held_kp            (held_kp),

@@ -55,15 +55,17 @@ lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 # Reset matrix runs of the same bench (each reset in each cycle of the done and snapshot
-# handshakes, and resets two and three at a time) and the longer transmit-advance runs.
-# They count for coverage and mutants.
+# handshakes, resets two and three at a time, and rst_core_n with a COMMIT pending), the
+# longer transmit-advance runs and AVG_SHIFT changed while locked. They count for coverage
+# and mutants.
 [[extra_bench]]
 top = "prs_tx_tb"
 files = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv", "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv",
          "tb/prs_tx_tb.sv"]
 plusargs = ["+test=resets +part=done", "+test=resets +part=snapshot", "+test=resets +part=together",
             "+test=resets +part=toggle", "+test=advance +part=period", "+test=advance +part=commit",
-            "+test=advance +part=realign", "+test=advance +part=resets"]
+            "+test=advance +part=realign", "+test=advance +part=resets", "+test=resets +part=pending",
+            "+test=dpll +part=rescale"]
 
 # Crossings
 # The eight CP buffer macros, written on clk_core and read on clk_smp, carry the sample
@@ -103,7 +105,7 @@ reason = "clk_cfg to clk_smp: the enable level, the realign and DPLL commit togg
 scheme = "qualified"
 from = ["held_kp", "held_ki", "held_shift", "held_avg_shift", "held_fcw_nom", "held_pps_period", "held_pps_lat",
         "held_tx_advance"]
-reason = "clk_cfg to clk_smp: the held DPLL settings, loaded through a clock gate that the commit synchroniser opens"
+reason = "clk_cfg to clk_smp: the held DPLL settings, loaded through clock gates that the commit synchroniser opens"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1378,6 +1378,13 @@ module prs_tx_tb;
     model_seeded = 1'b0;
   endfunction
 
+  // A DPLL load that changes AVG_SHIFT puts the accumulator on the new scale, keeping FCW_AVG.
+  function automatic void model_load(int previous_average);
+    if (dpll_average != previous_average) begin
+      model_accumulator = longint'(model_fcw_avg) <<< dpll_average;
+    end
+  endfunction
+
   // one PPS that must update the loop; returns e
   task automatic loop_pps(input realtime when, input string what, output int e);
     int strobes_before;
@@ -1651,6 +1658,87 @@ module prs_tx_tb;
     limited_exit(first + 11 * second, second, model_fcw_avg + (1 << 17), "integrator lower limit");
   endtask
 
+  // DPLL commit while locked, with no strobe and FCW_AVG kept
+  localparam int RESCALE_PERIOD  = 6000;
+  localparam int RESCALE_NOMINAL = 24'h9A0000;
+
+  task automatic rescale_commit(input int kp, input int ki, input int average, input string what);
+    int previous;
+    int strobes_before;
+    previous = dpll_average;
+    write_dpll(kp, ki, 0, average, RESCALE_NOMINAL, RESCALE_PERIOD);
+    strobes_before = strobe_count;
+    commit_dpll();
+    model_load(previous);
+    expect_strobes(strobes_before, 0, 0, 20, {what, ": DPLL commit while locked"});
+    check_register(REG_FCW_AVG, model_fcw_avg, {what, ": FCW_AVG after the commit"});
+  endtask
+
+  // AVG_SHIFT lowered and raised by a DPLL commit while locked, each followed by a loss of reference
+  task automatic test_dpll_rescale();
+    realtime second;
+    realtime cycle;
+    realtime first;
+    int e;
+    int offsets [$];
+
+    load_case("dpll");
+    start_bench();
+    stage_set(0);
+    commit_at_once("quiet set");
+    write_dpll(0, 0, 0, 8, RESCALE_NOMINAL, RESCALE_PERIOD);
+    commit_dpll();
+    set_enable(1'b1);
+    check_state = CHECK_OFF;
+    cycle = 2.0 * SMP_HALF_PS * 0.001;
+    second = real'(RESCALE_PERIOD) * cycle;
+
+    // constant word, AVG_SHIFT 8 to 4
+    first = $realtime + 2000.0;
+    model_align();
+    quiet_pps(first, "aligning PPS");
+    for (int k = 1; k <= 4; k++) begin
+      loop_pps(first + k * second, $sformatf("PPS %0d at AVG_SHIFT 8", k), e);
+    end
+    if (model_fcw_avg != RESCALE_NOMINAL) begin
+      fail($sformatf("bench model: FCW_AVG %h at a constant word", model_fcw_avg));
+    end
+    rescale_commit(0, 0, 4, "AVG_SHIFT 8 to 4");
+    loop_pps(first + 5 * second, "first PPS at AVG_SHIFT 4", e);
+    expect_loss(last_pps_cycle, 24'(model_fcw_avg), "loss after AVG_SHIFT 8 to 4");
+    wait_cfg(40);
+    check_status_bit(STATUS_HOLDOVER, 1'b1, "holdover after AVG_SHIFT 8 to 4");
+    check_register(REG_FCW, model_fcw_avg, "FCW in holdover after AVG_SHIFT 8 to 4");
+    check_register(REG_FCW_AVG, model_fcw_avg, "FCW_AVG in holdover after AVG_SHIFT 8 to 4");
+
+    // Gains and PPS offsets make the word move, so the average carries a fraction. A load with
+    // the same AVG_SHIFT keeps that fraction, and AVG_SHIFT 4 to 12 then drops it. The offsets
+    // are picked so that a fraction lost at the first load moves FCW_AVG by one LSB.
+    rescale_commit(1500, 300, 4, "gains in holdover");
+    write_ctrl(CTRL_REALIGN);
+    first = $realtime + 2000.0;
+    model_align();
+    quiet_pps(first, "realigning PPS");
+    wait_cfg(40);
+    check_status_bit(STATUS_LOCKED, 1'b0, "LOCKED after realignment");
+    check_status_bit(STATUS_HOLDOVER, 1'b0, "HOLDOVER after realignment");
+    offsets = '{6, -4, -5, 10, -2, -30};
+    foreach (offsets[index]) begin
+      loop_pps(first + (index + 1) * second + offsets[index] * cycle,
+               $sformatf("PPS %0d at AVG_SHIFT %0d", index + 1, dpll_average), e);
+      if (index == 2) begin
+        rescale_commit(1200, 300, 4, "KP with AVG_SHIFT 4 kept");
+      end
+      if (index == 4) begin
+        rescale_commit(1200, 300, 12, "AVG_SHIFT 4 to 12");
+      end
+    end
+    expect_loss(last_pps_cycle, 24'(model_fcw_avg), "loss after AVG_SHIFT 4 to 12");
+    wait_cfg(40);
+    check_status_bit(STATUS_HOLDOVER, 1'b1, "holdover after AVG_SHIFT 4 to 12");
+    check_register(REG_FCW_AVG, model_fcw_avg, "FCW_AVG in holdover after AVG_SHIFT 4 to 12");
+  endtask
+
   // each reset alone in traffic, an access right after it, resets together, long PPS pulses
   task automatic test_resets_alone();
     logic [31:0] value;
@@ -1847,6 +1935,97 @@ module prs_tx_tb;
     align(1'b1, 0);
     wait_symbol_done(0, 3);
     check_underruns(underruns, "traffic after resets together");
+  endtask
+
+  // A COMMIT pending while aligned, then rst_core_n alone during symbol 3 of slot 0. The timing
+  // unit stays aligned, so the copy still waits for the request for symbol 0 of slot 1, which is
+  // issued at the boundary of symbol 13. core_phase_ns < 0 releases the reset after a clk_smp
+  // edge, otherwise that long after a clk_core edge.
+  task automatic pending_reset(input int set_index, input realtime core_phase_ns, input string what);
+    longint request;
+    longint next_read;
+    logic [31:0] status;
+    logic [31:0] underruns;
+
+    wait_symbol_done(0, 2);
+    read_register(REG_UNDERRUN_COUNT, underruns);
+    stage_set(set_index);
+    write_ctrl(CTRL_COMMIT);
+    check_status_bit(STATUS_COMMIT_PENDING, 1'b1, {what, ": COMMIT while aligned"});
+    if (run_slot != 0 || run_symbol != 3 || smp_cycles >= symbol_start_cycle + 900) begin
+      fail($sformatf("%s: run timing, the COMMIT ends at cycle %0d of slot %0d symbol %0d", what,
+                     smp_cycles - symbol_start_cycle, run_slot, run_symbol));
+    end
+    wait_until_cycle(symbol_start_cycle + 900);
+    request = next_boundary() + 9 * SYMBOL_CYCLES;
+
+    rst_core_n = 1'b0;
+    wait_smp(8);
+    if (core_phase_ns >= 0.0) begin
+      @(posedge clk_core);
+      #(core_phase_ns);
+    end
+    rst_core_n = 1'b1;
+    $display("%s: rst_core_n released at %0t ns, %0d cycles before the request for symbol 0 of slot 1", what,
+             $time, request - smp_cycles);
+
+    // COMMIT_PENDING holds through the rest of slot 0
+    wait_smp(200);
+    check_status_bit(STATUS_ALIGNED, 1'b1, {what, ": ALIGNED after rst_core_n"});
+    next_read = smp_cycles;
+    while (next_read < request - 40) begin
+      wait_until_cycle(next_read);
+      read_status(status);
+      if (!status[STATUS_COMMIT_PENDING]) begin
+        fail($sformatf("%s: COMMIT_PENDING cleared %0d cycles before the request for symbol 0 of slot 1", what,
+                       request - smp_cycles));
+        break;
+      end
+      next_read = (next_read + 3000 < request - 40) ? next_read + 3000 : request - 40;
+    end
+    wait_until_cycle(request + 100);
+    check_status_bit(STATUS_COMMIT_PENDING, 1'b0, {what, ": COMMIT_PENDING after the request for symbol 0 of slot 1"});
+    check_underruns(underruns + 1, {what, ": one underrun for rst_core_n"});
+  endtask
+
+  // rst_core_n alone at its minimum length while a COMMIT is pending, in three release phases
+  task automatic test_resets_pending();
+    load_case("workload");
+    start_bench();
+    write_dpll(0, 0, 16, 8, FCW_CENTER, DATA_PERIOD);
+    commit_dpll();
+    for (int layer = 0; layer < 4; layer++) begin
+      write_register(REG_LAYER + 12'(32 * layer), 32'd0);
+    end
+    commit_at_once("disabled layers");
+    set_enable(1'b1);
+
+    // set 0 sends in slot 0 and set 1 in slot 1, so an early copy of set 0 shows in slot 0
+    plan_fill(PLAN_ZERO, PLAN_NONE, 1'b0);
+    align(1'b1, 0);
+    pending_reset(0, -1.0, "set 0 after disabled layers");
+    wait_symbol_done(1, 0);
+    stop_traffic();
+
+    plan_fill(PLAN_ZERO, PLAN_NONE, 1'b0);
+    for (int symbol = 1; symbol <= 3; symbol++) begin
+      plan_primary[0][symbol] = 0;
+    end
+    plan_slot(1, PLAN_ANY);
+    for (int symbol = 0; symbol <= 2; symbol++) begin
+      plan_primary[1][symbol] = 1;
+    end
+    set_enable(1'b1);
+    align(1'b1, 0);
+    pending_reset(1, 1.0, "set 1 after set 0");
+    wait_symbol_done(1, 2);
+    stop_traffic();
+
+    plan_fill(PLAN_ZERO, PLAN_NONE, 1'b0);
+    set_enable(1'b1);
+    align(1'b1, 0);
+    pending_reset(0, 0.5 * core_period + 1.0, "set 0 after set 1");
+    wait_symbol_done(1, 0);
   endtask
 
   // rst_core_n in each cycle around the request crossing and across the build
@@ -3248,7 +3427,6 @@ module prs_tx_tb;
   // alignment at PPS_LAT 4 that the reference model gives.
   localparam int ADVANCE_BASE     = 176;
   localparam int SYMBOL1_EXACT    = 0;
-  localparam int SYMBOL1_PHASE    = 1;
   localparam int SYMBOL1_UNDERRUN = 2;
   localparam int TX_ADVANCE_MAX   = 2047;
 
@@ -3287,7 +3465,7 @@ module prs_tx_tb;
     return int'(case_memory[ADVANCE_BASE + 1 + index][31:16]);
   endfunction
 
-  // the largest advance at which symbol 1 is exact at every phase
+  // the largest advance at which symbol 1 is exact
   function automatic int symbol1_last_exact();
     int last_exact;
     last_exact = -1;
@@ -3300,17 +3478,7 @@ module prs_tx_tb;
   endfunction
 
   function automatic int symbol1_expected(int advance);
-    int first_lost;
-    first_lost = TX_ADVANCE_MAX + 1;
-    for (int index = 0; index < advance_count(); index++) begin
-      if (advance_outcome(index) == SYMBOL1_UNDERRUN && advance_value(index) < first_lost) begin
-        first_lost = advance_value(index);
-      end
-    end
-    if (advance <= symbol1_last_exact()) begin
-      return SYMBOL1_EXACT;
-    end
-    return (advance >= first_lost) ? SYMBOL1_UNDERRUN : SYMBOL1_PHASE;
+    return (advance <= symbol1_last_exact()) ? SYMBOL1_EXACT : SYMBOL1_UNDERRUN;
   endfunction
 
   // set 0 on air from symbol 1, which may be sent as zeros
@@ -3318,8 +3486,6 @@ module prs_tx_tb;
     plan_fill(0, PLAN_NONE, 1'b0);
     if (outcome == SYMBOL1_UNDERRUN) begin
       plan_primary[0][1] = PLAN_ZERO;
-    end else if (outcome == SYMBOL1_PHASE) begin
-      plan_alternative[0][1] = PLAN_ZERO;
     end
   endfunction
 
@@ -3992,6 +4158,15 @@ module prs_tx_tb;
 
   initial begin
     wait (run_selected);
+    if (test_name == "dpll" && part_name == "rescale") begin
+      run_known = 1'b1;
+      test_dpll_rescale();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
     if (test_name == "resets" && part_name == "alone") begin
       run_known = 1'b1;
       test_resets_alone();
@@ -4004,6 +4179,15 @@ module prs_tx_tb;
     if (test_name == "resets" && part_name == "core") begin
       run_known = 1'b1;
       test_resets_core();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "resets" && part_name == "pending") begin
+      run_known = 1'b1;
+      test_resets_pending();
       end_run();
     end
   end
