@@ -94,7 +94,8 @@ Ports
      - 1
      - clk_smp
      - east, south part
-     - one-cycle pulse when ``syn_fcw`` changes; low while ``scan_mode`` is 1
+     - one-cycle pulse with each word sent, also when the word is unchanged, and
+       low while ``scan_mode`` is 1
    * - ``scan_en``, ``scan_mode``
      - in
      - 1 each
@@ -173,9 +174,11 @@ The slave follows AMBA AXI4-Lite with these choices:
   ``s_axi_bvalid`` follows in the next cycle and holds until ``s_axi_bready``. No
   other write is accepted while a response is pending.
 - A read is accepted with ``s_axi_arready`` for one cycle, and ``s_axi_rvalid``
-  follows in the next cycle with the data, holding until ``s_axi_rready``.
+  follows in the next cycle with the data, holding until ``s_axi_rready``. No
+  other read is accepted while a read response is pending.
 - A read and a write accepted in the same cycle are both served. The read
-  returns the value from before the write.
+  returns the value from before the write. A read accepted in a later cycle
+  than a write sees that write's effect.
 - ``s_axi_wstrb`` selects the bytes written. A byte with a low strobe keeps its
   value, and its W1 bits have no effect.
 - An unmapped address, or one with bits 1:0 not zero, returns SLVERR (2'b10) and
@@ -259,7 +262,8 @@ cycle, the set wins.
      - RO
      - 0
      - DPLL commit not yet acknowledged, or ``clk_smp`` unable to acknowledge
-       (its reset, and 8 ``clk_cfg`` cycles after either reset)
+       (during either reset, and until the tenth rising edge of ``clk_cfg``
+       after its release at the pin)
    * - 
      - 
      - 8 UNDERRUN
@@ -301,7 +305,8 @@ cycle, the set wins.
      - 9:0 SFN, 20:16 SLOT, 27:24 SYMBOL
      - RO
      - 0
-     - snapshot of the symbol on air
+     - snapshot of the symbol on air. While unaligned, TIME keeps the last
+       symbol sent (0 after ``rst_smp_n``)
    * - 0x01C
      - FEED_MAX
      - 11:0
@@ -410,9 +415,13 @@ The layer registers (n = 0 to 3) are staging registers without reset. They read
 undefined until written, so software writes LAYER_CFG of all four layers, and
 every field of an enabled layer, before the first COMMIT. A write to a read-only
 register returns OKAY and has no effect. The snapshot registers read 0 while the
-``clk_smp`` domain is in reset. UNDERRUN is set by each underrun event, so it
-still works once UNDERRUN_COUNT has stopped. The DPLL read-only values and the ``clk_smp`` counts come from the
-snapshot and are at most about 12 ``clk_cfg`` cycles old.
+``clk_smp`` domain is in reset. ``rst_smp_n`` clears UNDERRUN_COUNT and
+PPS_SPURIOUS, and ``rst_core_n`` clears SATURATION_COUNT and FEED_MAX. After
+``rst_cfg_n`` the snapshot values read 0 until the first snapshot, within 16
+``clk_cfg`` cycles of the release at the pin. UNDERRUN is set by each underrun
+event, so it still works once UNDERRUN_COUNT has stopped. The DPLL read-only
+values and the ``clk_smp`` counts come from the snapshot and are at most about 12
+``clk_cfg`` cycles old.
 
 Transmit advance
 ~~~~~~~~~~~~~~~~
@@ -462,6 +471,9 @@ Where requests meet
    * - REALIGN next to a symbol boundary
      - the boundary's request and the realignment's request are issued at most
        once each, and a build in flight is aborted by the newer request
+   * - COMMIT next to an aligning PPS
+     - the new set is used from symbol 1 of slot 0 or from slot 1, never within a
+       slot
    * - PPS closer than PPS_PERIOD / 2 to the previous accepted one
      - ignored, PPS_SPURIOUS counts it
    * - DPLL_COMMIT of a new TX_ADVANCE while aligned

@@ -210,9 +210,10 @@ accept it, since it is far below the PRS level and round-half-even would cost a
 carry chain per stage.
 
 The inputs are integers of at most ±4,095 and the schedule is fixed, so
-``IFFT_W`` sets only the clipping level, not the precision. At 14 bits a comb-2
-symbol at AMP = 2,047 never saturates. At 12 bits the same symbol saturates, so
-AMP must be lower there.
+``IFFT_W`` sets only the clipping level, not the precision. At IFFT_W = 12 an
+AMP above 2,047 is clipped to 2,047 at the IFFT input, and the clip is not
+counted. At 14 bits a comb-2 symbol at AMP = 2,047 never saturates. At 12 bits
+the same symbol saturates, so AMP must be lower there.
 
 With AMP = 2,047 and comb 2 the output has an RMS of about 190 LSB, so typical
 PRS symbols use a quarter of the 12-bit range and leave 20 dB of headroom for
@@ -309,7 +310,8 @@ the samples of the aborted build still in the IFFT (``cp_write`` writes only
 outputs that belong to the running build) and starts the new build at once.
 This happens only after a REALIGN, and at symbol 1's boundary after an
 alignment with a large transmit advance, because requests are otherwise a
-symbol apart.
+symbol apart. A build in flight when ENABLE is cleared may finish or stop, and
+its samples are never sent.
 
 Timing unit and DPLL
 --------------------
@@ -336,15 +338,24 @@ symbol, the symbol (0 to 13), the slot (0 to 19) and the SFN. PPS_PERIOD is
 counters run on the air-interface cadence alone, so a short PPS_PERIOD changes
 only the DPLL's view.
 
+PPS_PERIOD is changed only while ENABLE is 0, and a loss that is due then may
+come at any time up to 1.5 new periods after the load. PPS_PERIOD / 2 is rounded
+down in the acceptance rule, in the wrap of e (-floor(PPS_PERIOD/2) to
+PPS_PERIOD - 1 - floor(PPS_PERIOD/2)) and in 1.5 PPS_PERIOD
+(PPS_PERIOD + floor(PPS_PERIOD/2)).
+
 Alignment: with ENABLE set, the first accepted PPS after enable or after REALIGN
 loads the cycle-in-second count with PPS_LAT, the cycle-in-symbol count with
 PPS_LAT + A, where A is the transmit advance (0 before release 1.3, see Transmit
 advance below), symbol and slot with 0, and SFN with (ToD x 100) mod 1,024. The
 unit is then aligned and issues the build request for symbol 1 in the same
-cycle. From then on the counters run freely. Clearing ENABLE returns the unit to
-unaligned and stops requests. REALIGN while aligned makes the next accepted PPS
-load the counters again; REALIGN is merged into that PPS, so it toggles the
-request at most once.
+cycle. At the pins the aligning cycle still shows the state from before the
+alignment (all 0 when unaligned, the old timing at a REALIGN), and the new
+timing starts with the next cycle, so with PPS_LAT + A = 0 symbol 0 has no
+``tx_sym``. From then on the counters run freely. Clearing ENABLE returns the
+unit to unaligned and stops requests. REALIGN while aligned makes the next
+accepted PPS load the counters again; REALIGN is merged into that PPS, so it
+toggles the request at most once.
 
 A PPS edge is accepted when it comes at least PPS_PERIOD / 2 cycles after the
 previous accepted one; an earlier edge is spurious, is counted in PPS_SPURIOUS and
@@ -352,7 +363,8 @@ changes nothing else.
 
 Phase detector: at each accepted PPS after alignment the error is e = PPS_LAT -
 count, where count is the cycle-in-second count in the detection cycle, wrapped
-into -PPS_PERIOD/2 to PPS_PERIOD/2 - 1. A fast ``clk_smp`` gives a negative error.
+into -floor(PPS_PERIOD/2) to PPS_PERIOD - 1 - floor(PPS_PERIOD/2). A fast
+``clk_smp`` gives a negative error. An aligning PPS leaves PHASE_ERROR unchanged.
 The synthesizer's convention is that a larger FCW raises the ``clk_smp``
 frequency.
 
@@ -367,22 +379,37 @@ unsigned), SHIFT (0 to 31), AVG_SHIFT (0 to 15) and FCW_NOM (24-bit):
   when AVG_SHIFT is 0). The accumulator is 40 bits. At the first update after
   enable or REALIGN it is seeded with FCW << AVG_SHIFT.
 
+The accumulator holds the average times 2^AVG_SHIFT, so a DPLL load that
+changes AVG_SHIFT puts it on the new scale in the same cycle: it is loaded with
+FCW_AVG << AVG_SHIFT, with the new AVG_SHIFT. FCW_AVG keeps its value, and a loss
+that follows sends it. Only the fraction below one LSB of the average is lost. A
+load that leaves AVG_SHIFT unchanged leaves the accumulator alone.
+
 KP e + integrator is formed at 49 bits before the shift. The first update sets
 LOCKED. Alignment clears LOCKED, HOLDOVER, the integrator and the averager seed.
+While ENABLE is 0 the loop makes no update and FCW holds. PPS edges are still
+accepted or counted as spurious, and LOCKED keeps its value until the next
+alignment.
 
-Holdover: when no PPS has been accepted for 1.5 PPS_PERIOD, the reference is lost.
-If LOCKED is set, the DPLL sets HOLDOVER and sends FCW_AVG with one strobe;
-otherwise it sends FCW_NOM with one strobe. The counters keep running. In
-holdover a PPS is noted and does not update the loop. The second accepted PPS in
-a row, within 1.5 PPS_PERIOD of the first, ends holdover: the integrator is
-loaded with ((FCW_AVG - FCW_NOM) << SHIFT) - KP e, saturated like every integrator
-value, so that the FCW of that update equals FCW_AVG, and normal updates follow.
-The averager runs at that update too. A further loss while in holdover restarts
-the count of good PPS edges and sends no strobe. A loss before the first lock
-sends FCW_NOM once for each loss.
+Holdover: when no PPS has been accepted for 1.5 PPS_PERIOD, the reference is
+lost. With no PPS accepted since the release of ``rst_smp_n``, the 1.5
+PPS_PERIOD are counted from that release. A loss is declared once, and the next
+only after an accepted PPS. If LOCKED is set, the DPLL sets HOLDOVER and sends
+FCW_AVG with one strobe; otherwise it sends FCW_NOM with one strobe. The
+counters keep running. In holdover a PPS is noted and does not update the loop.
+The second accepted PPS in a row, within 1.5 PPS_PERIOD of the first, ends
+holdover: the integrator is loaded with ((FCW_AVG - FCW_NOM) << SHIFT) - KP e,
+saturated like every integrator value, so that the FCW of that update equals
+FCW_AVG, and normal updates follow. The averager runs at that update too. A
+further loss while in holdover restarts the count of good PPS edges and sends no
+strobe. A loss before the first lock sends FCW_NOM once for each loss.
+
+The strobe of a loop update comes 52 ``clk_smp`` cycles after the detection
+cycle of its PPS (42 at the holdover exit), and that of a loss 1.5 PPS_PERIOD + 1
+cycles after the detection cycle of the last accepted PPS.
 
 Control word on reset and commit: the DPLL settings are written to the
-registers and moved to ``clk_smp`` by a DPLL commit. Until the first lock, each
+registers and moved to ``clk_smp`` by a DPLL commit. While LOCKED is 0, each
 DPLL commit and each release of ``rst_smp_n`` with a committed set present sends
 FCW_NOM with one strobe. The DPLL loads the set at the end of one ``clk_smp``
 cycle, the new settings apply from the next cycle, and the strobe comes 4 cycles
@@ -448,27 +475,24 @@ stays 0 until that commit.
 
 The symbol on air at the alignment, symbol 0, is sent as zeros without a buffer
 read and is not counted as an underrun, as before. The build of symbol 1 is
-requested in the aligning cycle, and at the nominal clocks its buffer becomes
-valid 2,062 or 2,063 ``clk_smp`` cycles later. The request and done
-synchronisers make the figure depend on the phase of the PPS against
-``clk_core`` and ``clk_smp``, and 2,062 occurs in about 12% of phases. Symbol 1 is exact when its
-buffer is valid in the last cycle of symbol 0, which comes 2,223 - (PPS_LAT + A)
-cycles after the aligning cycle. Otherwise the request for symbol 2 aborts the
-build at symbol 1's boundary, and symbol 1 is sent as zeros and counted as one
-underrun (UNDERRUN set, UNDERRUN_COUNT up by one). Symbol 2 and every later
-symbol are exact with no underrun, because each of their builds has a whole
-symbol period of 2,192 cycles or more.
+requested in the aligning cycle, and at the nominal clocks its buffer is valid
+from 2,063 ``clk_smp`` cycles after the request, at every phase of the clocks.
+Symbol 1 is exact when its buffer is valid in the last cycle of symbol 0, which
+comes 2,223 - (PPS_LAT + A) cycles after the aligning cycle. Otherwise the
+request for symbol 2 aborts the build at symbol 1's boundary, and symbol 1 is
+sent as zeros and counted as one underrun (UNDERRUN set, UNDERRUN_COUNT up by
+one). Symbol 2 and every later symbol are exact with no underrun, because each
+of their builds has a whole symbol period of 2,192 cycles or more.
 
 As in release 1.2, a request that would come within three cycles of the one
 before it waits until the fourth cycle after it, so that ``clk_core`` copies
 each request whole. This happens only at a REALIGN whose aligning cycle comes 1,
 2 or 3 cycles after the last cycle of a symbol. The request for symbol 1 then
-waits w = 3, 2 or 1 cycles, and its buffer becomes valid that much later. After ENABLE, and at any
-other REALIGN, w is 0. Symbol 1 is therefore exact at every phase while
-PPS_LAT + A is at most 160 - w, exact or sent as zeros depending on the phase at
-161 - w, and sent as zeros above that. The table gives the limits at
-PPS_LAT = 4. Every alignment sends symbol 1 exact for A up to 153, and none does
-for A of 158 or more.
+waits w = 3, 2 or 1 cycles, and its buffer becomes valid that much later. After
+ENABLE, and at any other REALIGN, w is 0. Symbol 1 is therefore exact while
+PPS_LAT + A is at most 160 - w, and sent as zeros above that. The table gives
+the limits at PPS_LAT = 4. Every alignment sends symbol 1 exact for A up to 153,
+and none does for A of 157 or more.
 
 .. list-table:: Symbol 1 after an alignment at PPS_LAT = 4
    :header-rows: 1
@@ -476,38 +500,33 @@ for A of 158 or more.
    * - aligning cycle
      - w
      - exact
-     - exact or zeros, by phase
      - zeros, one underrun
    * - after ENABLE, or at a REALIGN other than below
      - 0
      - A up to 156
-     - A = 157
-     - A from 158
+     - A from 157
    * - 3 cycles after the last cycle of a symbol
      - 1
      - A up to 155
-     - A = 156
-     - A from 157
+     - A from 156
    * - 2 cycles after the last cycle of a symbol
      - 2
      - A up to 154
-     - A = 155
-     - A from 156
+     - A from 155
    * - 1 cycle after the last cycle of a symbol
      - 3
      - A up to 153
-     - A = 154
-     - A from 155
+     - A from 154
 
 For example, with PPS_LAT = 4 and A = 100 the aligning cycle is cycle 104 of
 symbol 0. The last cycle of symbol 0 comes 2,119 cycles later, so symbol 1's
-buffer is valid 56 or 57 cycles before it is needed and symbol 1 is exact. Its
+buffer is valid 56 cycles before it is needed and symbol 1 is exact. Its
 ``tx_sym`` comes 2,123 cycles after the aligning cycle against 2,223 with A = 0.
 With A = 1,000 only 1,220 cycles remain to symbol 1's boundary. The request for
 symbol 2 aborts the build of symbol 1 partway, symbol 1 is sent as zeros with
 ``tx_sym`` and ``tx_layer`` in their cadence, and UNDERRUN_COUNT rises by one.
 The build of symbol 2 then has symbol 1's 2,192 cycles, and its buffer is valid
-129 or 130 cycles before it is needed.
+129 cycles before it is needed.
 
 Configuration
 -------------
@@ -914,7 +933,7 @@ of these. Routed and extracted, the figures are those of the README's targets
 table.
 
 We hold tree nodes to 0.40 ns edges on placement estimates where the balance sizes
-them and 0.45 ns on the extraction, well inside the 0.75 ns limit, because each
+them and 0.45 ns on the extraction, inside the 0.5 ns limit, because each
 0.1 ns of input edge adds about 0.04 ns to the next level. The clock stage of
 route_07 left the slowest trunk edge at 0.51 ns (``clk_smp_trunk_47``, a first
 stage with joins) and the slowest tree edge at 0.38 ns. Register clock pins aim at
