@@ -23,8 +23,9 @@ set_timing_derate -late 1.10 -cell_delay $srams
 
 # Slew
 # The SRAM views limit their address and mask pins to 0.04 ns, which no kit cell can
-# drive. Every pin, those included, is held to 0.75 ns instead.
-set_max_transition 0.75 [current_design]
+# drive, so those pins are held to the views' default limit of 0.5 ns instead. OpenSTA
+# takes no slew limit on a single pin, so every pin is held to 0.5 ns.
+set_max_transition 0.5 [current_design]
 
 # Reset pins
 # The resets are asynchronous. Each is bounded to one clk_core period from its pin, so

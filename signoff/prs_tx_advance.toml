@@ -41,7 +41,7 @@ output_ns = [0.0, 5.7]
 [[timing.macro_pin]]
 name = ["u_fft.u_dl*.u_macro/addr0*", "u_fft.u_dl*.u_macro/addr1*", "u_fft.u_dl*.u_macro/wmask0*",
         "u_cp.u_ram_*.u_macro/addr0*", "u_cp.u_ram_*.u_macro/addr1*", "u_cp.u_ram_*.u_macro/wmask0*"]
-reason = "the SRAM views limit their address and mask pins to 0.04 ns, which no sky130hd driver meets; the SDC's design limit holds them"
+reason = "the SRAM views limit their address and mask pins to 0.04 ns, which no sky130hd driver meets and which lies at the end of the views' slew tables; the views' default_max_transition of 0.5 ns applies instead, and the SDC holds these pins to it"
 
 # Macros
 # The layout is made with run-time LEF copies that give each SRAM input an antenna gate area.
@@ -142,7 +142,7 @@ scheme = "other"
 from = ["u_fft.u_twiddle512.u_rom.octant_cosine[14]", "u_fft.u_line64.line[332]", "u_fft.u_line32.line[512]", "u_fft.u_dl128.write_data_q[18]", "u_fft.u_line64.line[1038]", "u_fft.u_twiddle128.upper_re[4]", "u_fft.u_line4.line[7]", "u_cpr.read_word[172]"]
 to = ["scan_out"]
 modes = ["capture"]
-reason = "the last register of each scan chain reaches scan_out, which runs on scan_clk; in capture the tester does not strobe scan_out, and the SDC bounds the path to 30 ns"
+reason = "the last register of each scan chain reaches scan_out, which runs on scan_clk; the tester strobes scan_out only in shift, and the capture SDC disables the data arc of the scan_out gates, so the path is not timed in capture"
 
 # Structure
 [[allow]]
