@@ -402,7 +402,7 @@ holdover: the integrator is loaded with ((FCW_AVG - FCW_NOM) << SHIFT) - KP e,
 saturated like every integrator value, so that the FCW of that update equals
 FCW_AVG, and normal updates follow. The averager runs at that update too. A
 further loss while in holdover restarts the count of good PPS edges and sends no
-strobe. A loss before the first lock sends FCW_NOM once for each loss.
+strobe. A loss while LOCKED is 0 sends FCW_NOM once for each loss.
 
 The strobe of a loop update comes 52 ``clk_smp`` cycles after the detection
 cycle of its PPS (42 at the holdover exit), and that of a loss 1.5 PPS_PERIOD + 1
@@ -457,8 +457,8 @@ is read only by the aligning load. A DPLL_COMMIT of a new value while the unit
 is aligned therefore changes nothing until the next alignment (REALIGN, or
 ENABLE cleared and set), and the DPLL never sees a phase step. An alignment
 uses a commit that the DPLL loaded before the aligning cycle. A commit loaded in
-the aligning cycle or later applies at the next alignment, and before the first
-lock its FCW_NOM strobe, 4 cycles after the load as given above, shows which
+the aligning cycle or later applies at the next alignment, and while LOCKED is 0
+its FCW_NOM strobe, 4 cycles after the load as given above, shows which
 case occurred. PPS_LAT and A of one alignment always come from the same load,
 and once DPLL_PENDING has cleared after a commit the next alignment uses the new
 value.
