@@ -582,8 +582,11 @@ drive the flops directly.
        the reset is asserted
 
 Each domain sees the others' resets through a reset synchroniser of its own
-clock, whose output asserts at once with the foreign reset port. While it is
-asserted the domain ignores the toggles that come from the reset domain, and
+clock, whose output asserts at once with the foreign reset port, and a flop on
+the same clock behind it. The flop keeps an assertion out of the clock-gate
+enables and handshakes until the next clock edge, because an assertion inside a
+gate latch's setup window could leave a runt on the gated clock. While the view
+is asserted the domain ignores the toggles that come from the reset domain, and
 after the release it takes their current levels as its reference. A toggle that a
 reset clears can therefore never be seen as a request, a done or a commit.
 

@@ -320,6 +320,16 @@ bench check runs only the eleven, so they are not part of its verdict.
        of slot 0 is zeros, and where the set sends in slot 1 its symbols 0 to 2
        are exact. Listed under ``[[extra_bench]]``
      - R19
+   * - ``+test=resets +part=abort``
+     - Full-scale set 2 of the mixed case, whose symbol 1 build gives 6
+       saturation events in the model. One alignment and ENABLE cleared give
+       the baseline count. A second alignment, then ``rst_smp_n`` for 8 cycles
+       100 ``clk_smp`` cycles after the PPS pin, about 130 ``clk_core`` cycles
+       into the build of symbol 1: SATURATION_COUNT and STATUS.SATURATION stay
+       at the baseline, since the build is aborted before any stage result.
+       A third alignment sends symbol 1 exactly, adds the model's 6 events and
+       no underrun. Listed under ``[[extra_bench]]``
+     - R10
 
 Together with the eleven runs this gives the following matrix. The build
 request and the DPLL commit are swept by the existing runs, the done and the

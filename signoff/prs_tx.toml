@@ -55,9 +55,9 @@ lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 # Reset matrix runs of the same bench (each reset in each cycle of the done and snapshot
-# handshakes, resets two and three at a time, and rst_core_n with a COMMIT pending), the
-# longer transmit-advance runs and AVG_SHIFT changed while locked. They count for coverage
-# and mutants.
+# handshakes, resets two and three at a time, rst_core_n with a COMMIT pending, and rst_smp_n
+# early in a saturating build), the longer transmit-advance runs and AVG_SHIFT changed while
+# locked. They count for coverage and mutants.
 [[extra_bench]]
 top = "prs_tx_tb"
 files = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv", "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv",
@@ -65,7 +65,7 @@ files = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv", "tb/models/sky130_sra
 plusargs = ["+test=resets +part=done", "+test=resets +part=snapshot", "+test=resets +part=together",
             "+test=resets +part=toggle", "+test=advance +part=period", "+test=advance +part=commit",
             "+test=advance +part=realign", "+test=advance +part=resets", "+test=resets +part=pending",
-            "+test=dpll +part=rescale"]
+            "+test=dpll +part=rescale", "+test=resets +part=abort"]
 
 # Crossings
 # The eight CP buffer macros, written on clk_core and read on clk_smp, carry the sample

@@ -2713,6 +2713,49 @@ module prs_tx_tb;
     end
   endtask
 
+  // rst_smp_n early in a saturating build. The reset clears the request toggle to 0, so it is aimed at a
+  // build that leaves the toggle at 0 (the second request since the reset of start_bench): an ignored
+  // reset then shows no toggle change, and the build would run on. A build stopped before bin 256 of
+  // layer 0 has no stage result, so SATURATION_COUNT keeps its value until a new alignment.
+  task automatic test_resets_abort();
+    logic [31:0] earlier;
+    int symbol1;
+
+    load_case("mixed");
+    start_data_run(2);
+    plan_fill(PLAN_ZERO, PLAN_NONE, 1'b0);
+    plan_slot(0, 2);
+    symbol1 = block_saturations(2, 0, 1, 1);
+    if (symbol1 == 0) begin
+      fail("the full-scale set does not saturate in symbol 1");
+    end
+
+    // first request, then traffic stops
+    align(1'b1, 0);
+    wait_until_cycle(last_pps_cycle + 100);
+    stop_traffic();
+    wait_smp(2500);
+    read_register(REG_SATURATION_COUNT, earlier);
+    if (earlier > symbol1) begin
+      fail($sformatf("SATURATION_COUNT %0d after one build of symbol 1, expected at most %0d", earlier, symbol1));
+    end
+
+    // second request, reset about 130 clk_core cycles into its build
+    set_enable(1'b1);
+    align(1'b1, 0);
+    wait_until_cycle(last_pps_cycle + 100);
+    check_state = CHECK_IDLE;
+    pulse_rst_smp(8);
+    wait_smp(2400);
+    check_saturations(earlier, earlier, "rst_smp_n 100 cycles into the build of symbol 1");
+
+    // the next alignment builds symbol 1 whole
+    align(1'b1, 0);
+    wait_symbol_done(0, 1);
+    check_saturations(earlier + symbol1, earlier + block_saturations(2, 0, 1, 2), "symbol 1 after rst_smp_n");
+    check_underruns(0, "symbol 1 after rst_smp_n");
+  endtask
+
   // configuration commit: at once while unaligned, refusals, pending, rst_cfg_n around the copy
   task automatic test_config();
     logic [31:0] value;
@@ -4242,6 +4285,15 @@ module prs_tx_tb;
     if (test_name == "resets" && part_name == "together") begin
       run_known = 1'b1;
       test_resets_together();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "resets" && part_name == "abort") begin
+      run_known = 1'b1;
+      test_resets_abort();
       end_run();
     end
   end
