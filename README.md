@@ -29,14 +29,19 @@ of this commit (signoff_09) also ends SIGNOFF PASS with the same 16 recorded fig
 
 ## RTL freeze
 
-The RTL was frozen at commit `407b078`. One change has been made since, in commit `f792307`, for
-a failing test: the gate-level OCC run of signoff_03 stopped because the scan chains drove the
-CP buffers' select pins in shift. Both selects of each CP buffer are now held off while
-`scan_mode` is 1 (`rtl/cp_buf.sv`, `rtl/prs_tx.sv`), and the SRAM model of the bench reports
-any CP port selected in that state. `f792307` is now the last commit that changed `rtl/`. Any
-further RTL change needs a reason from a report, a review or a failing test, named in its
-commit. Release 1.3's change, the TX_ADVANCE register, is an ECO: it lives in
-`eco/advance/rtl.patch`, which `make advance_src` applies to a copy, and `rtl/` stays as it is.
+The RTL was frozen at commit `407b078`. Each change since names its reason in its commit:
+
+- `f792307`, for a failing test: the gate-level OCC run of signoff_03 stopped because the scan
+  chains drove the CP buffers' select pins in shift. Both selects of each CP buffer are held
+  off while `scan_mode` is 1.
+- `3c72d7c`, release 1.3's change: the TX_ADVANCE register, which had been kept as patches in
+  `eco/advance/` for an ECO on release 1.2's database, is in `rtl/`, `tb/` and `model/`, and
+  release 1.3 is laid out anew.
+- `c54b5aa`, three faults of the port review (doc/design_review.rst, R18 to R20;
+  runs/bench_04_port_review.rst): the DPLL's averager is put on the new scale at a load that
+  changes AVG_SHIFT, the layer set copy waits for the synchronised aligned level after
+  `rst_core_n`, and the views of another domain's reset pass a flop on the domain's own clock
+  (`rtl/reset_view.sv`) before they reach clock-gate enables and handshakes.
 
 | item | value |
 |---|---|
@@ -256,25 +261,21 @@ sky130_sram_macros under `$PDK_ROOT` (default `/opt/pdk`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench, mutants and coverage, the transmit-advance copy's model tests and bench, four-state reset simulation, flow through placement with scan stitching, early sign-off, floorplan and scan chain checks |
+| `make ci` | the test command: model tests, bench, mutants and coverage, four-state reset simulation, flow through placement with scan stitching, early sign-off, floorplan and scan chain checks, and the reset view check on the synthesised netlist |
 | `make place` | synthesis, floorplan, power grid, scan stitching and placement into `build/` |
 | `make cts`, `make hold`, `make grt`, `make route` | clock trees with repair, shift-mode hold repair, global routing with repair, detailed routing with antenna repair and fill |
 | `make eco`, `make eco2` | the two ECO rounds: sign-off extraction of the routed database, then `flow/eco.tcl`: the clock balance of `flow/clock_eco.tcl`, slew, capacitance, setup and hold repair on it and an incremental global route, then `flow/eco_route.tcl`: detailed route, antenna rounds and fill; the first round works on `build/route/`, the second (`ECO_ROUND=2`) on the first's result in `build/eco/` |
 | `make eco3` | the touch-up round on the extraction of `build/eco2/`: a buffer at the driver of each data net over a limit at ss, and a split of each leaf clock net with a sink edge over 145 ps at tt (`flow/leaf_edges.tcl` lists them and checks the split nets afterwards, `flow/eco_touchup.tcl` makes the edits), then the same detailed route; the final stage reads `build/eco3/` |
 | `make final`, `make gds`, `make handoff` | final database and netlist, GDS, hand-off views (netlists, abstract LEF, SPEF, Liberty per mode and corner, SDC, pin order) from an extraction of the final database |
 | `make release_views` | copies the hand-off LEF, Liberty models and pin order into `views/`, to be committed |
-| `make checks` | the project's own checks on the final design: clock-tree insertion and skew per corner, scan chains, scan shift and OCC capture simulations, four-state reset |
-| `make signoff` | everything above from a clean checkout, then `signoff run` of `signoff/prs_tx.toml` and `make checks`, and `signoff run` of `signoff/prs_tx_advance.toml` and `make checks_advance`, each whatever the others gave; the target fails at the end if any failed |
+| `make checks` | the project's own checks on the final design: clock-tree insertion and skew per corner, scan chains, the reset view check, scan shift and OCC capture simulations, four-state reset |
+| `make reset_views` | `scripts/reset_views.py` on the synthesised netlist: no view of another domain's reset that asserts asynchronously reaches a clock-gate enable |
+| `make signoff` | everything above from a clean checkout, then `signoff run` of `signoff/prs_tx.toml` and `make checks`, each whatever the other gave; the target fails at the end if either failed |
 | `make bench` | `signoff run signoff/prs_tx.toml --only lock,design,bench,mutants,coverage` |
-| `make advance_src`, `make advance_synth` | the patched copy of the release's sources in `build/advance/src` (patches in `eco/advance/`), and its synthesis with the release's script |
-| `make advance` | the transmit-advance ECO on `build/final/`: the changed registers (`eco/advance/changed_registers.py`), the proved points where the copy reuses release logic (`eco/advance/patch_points.py`), their cones (`eco/advance/cones.tcl`), the release's crowded tiles (`eco/advance/crowded.py`), the ECO (`eco/advance/eco.tcl`), the detailed route and up to three antenna rounds, each in a session of its own (`eco/advance/route.tcl`), which fails on any violation, then the final database, pictures and GDS in `build/advance/final` |
-| `make advance_handoff`, `make advance_views`, `make advance_frozen` | the ECO's hand-off views, their copy in `views/advance/`, and the generated frozen table of `signoff/prs_tx_advance.toml` |
-| `make checks_advance` | the own checks on the ECO's database, and the frozen table against the ECO's records |
-| `make bench_advance` | the patched copy's model tests and `signoff run signoff/prs_tx_advance.toml --only lock,design,bench`; its mutants and coverage run in `make signoff` |
 | `make early` | `signoff run signoff/prs_tx.toml --early build/place/prs_tx.odb` |
 
-`make ci` is what CI runs (`.ci/run`, which installs Icarus Verilog, make, Python and pytest
-from the distribution where they are missing). It took 19 minutes on 8 threads from a clean clone
+`make ci` is what CI runs (`.ci/run`, which installs Icarus Verilog, make and Python from the
+distribution where they are missing, and pytest from PyPI for the python3 on PATH). It took 19 minutes on 8 threads from a clean clone
 of `2c8cd01` with an empty HOME, 18 minutes on 6 threads for `7e9a2aa` beside a detailed
 route, 18 minutes on 6 threads for `15810ca` beside another, and 18 minutes on 8 threads for
 `1ebf3e9`, the last commit before the one that adds this figure. From a clean checkout `make signoff` takes about three
@@ -299,5 +300,5 @@ changes.
 | `signoff/` | sign-off configuration, locked limits, IR feed points and pending items |
 | `doc/` | specification, interface, design review, verification plan, integration notes |
 | `views/` | the released LEF, Liberty models and pin order, generated by `make release_views` |
-| `eco/advance/` | the transmit-advance ECO: its RTL, model, bench and design patches, and its scripts and settings |
+| `eco/advance/` | the transmit-advance ECO on release 1.2's database, which the new layout of release 1.3 replaced: its RTL, model, bench and design patches, scripts and settings, outside the build and CI; they run at `e6e248c`, with `signoff/prs_tx_advance*.toml` |
 | `runs/` | run table and records |
