@@ -128,7 +128,7 @@ reason = "each reset pin asserts a reset synchroniser in every domain that watch
 scheme = "other"
 from = ["rst_core_n", "rst_smp_n", "rst_cfg_n"]
 modes = ["shift", "capture"]
-reason = "in the test modes the reset synchronisers are bypassed so that the tester drives every flop's reset from the pins"
+reason = "in the test modes the reset synchronisers are bypassed so that the tester drives every flop's reset, and the retimed views of the other domains' resets, from the pins"
 
 [[crossing]]
 scheme = "other"
@@ -140,7 +140,7 @@ reason = "in capture the clk_cfg flops run on scan_clk, so these paths, synchron
 # (build/place/scan_chains.rpt); they move whenever the placement does.
 [[crossing]]
 scheme = "other"
-from = ["u_fft.u_twiddle512.u_rom.octant_cosine[14]", "u_fft.u_line64.line[332]", "u_fft.u_line32.line[512]", "u_fft.u_dl128.write_data_q[18]", "u_fft.u_line64.line[1038]", "u_fft.u_twiddle128.upper_re[4]", "u_fft.u_line4.line[7]", "u_cpr.read_word[172]"]
+from = ["u_fft.u_line64.line[602]", "u_fft.u_line64.line[988]", "u_fft.u_twiddle512.upper_re[0]", "u_fft.u_line16.line[63]", "u_fft.u_line32.line[484]", "u_fft.stage7_delayed_re[0]", "u_fft.u_twiddle32.sine_negated_digits[11]", "u_cpr.read_word[173]"]
 to = ["scan_out"]
 modes = ["capture"]
 reason = "the last register of each scan chain reaches scan_out, which runs on scan_clk; the tester strobes scan_out only in shift, and the capture SDC disables the data arc of the scan_out gates, so the path is not timed in capture"
