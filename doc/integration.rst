@@ -456,20 +456,18 @@ answered SLVERR, so software can tell the two releases apart by that response. T
 interface document gives the register, and the specification which symbols after an
 alignment are sent as zeros for each value.
 
-The change is an ECO on release 1.2's final database that keeps the ports, pins, pin
-order and outline, so the LEF and the pin order are meant to stay those of 1.2. The ECO
-is not signed off yet (its routed database eco_34 misses the clock edge on six leaves,
-one net's slew and one hold path; runs/eco_07_advance.rst), so no release 1.3 views are
-committed. The views in ``views/`` are release 1.2's; release 1.3's will be committed in
-``views/advance/`` beside them.
+Release 1.3 also mends three faults of release 1.2 that show at the ports only in
+the cases that they concern (doc/design_review.rst, R18 to R20): FCW_AVG keeps its
+value across a DPLL_COMMIT that changes AVG_SHIFT, a COMMIT pending at a lone
+``rst_core_n`` is copied at the next slot while the unit stays aligned, and no
+view of another domain's reset reaches a clock-gate enable.
 
-The views built from eco_34 (``make advance_handoff``, not committed) were compared with
-release 1.2's by ``eco/advance/compare_views.py``, table by table (679 tables in each
-func and capture view, 740 in each shift view, all paired). The largest change is the
-setup constraint of ``s_axi_araddr[9]``: +1.07 ns at ss, +0.49 ns at tt and +0.30 ns at
-ff, against ``clk_cfg`` in func and ``scan_clk`` in shift and capture, since the read
-data now also decodes 0x05C. The SoC's budget for the AXI address inputs should allow
-for it. These figures are of eco_34 and will be taken again on the signed-off database.
+Release 1.3 is laid out anew from its RTL with the release's floorplan, so the
+outline, the pins and the pin order stay those of release 1.2. Every pin is now
+held to a 0.5 ns slew. Release 1.3 is not signed off yet, so the views in
+``views/`` are still release 1.2's. Every arc will move with the new layout, and
+the notes will give the largest changes against release 1.2's views once release
+1.3's views are built from its signed-off database.
 
 Open items
 ----------

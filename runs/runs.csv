@@ -76,3 +76,7 @@ signoff_10,6fde923 on eco_34 (own output folder; not recorded),signoff (whole; p
 eco_35,44fb5cb (trial; new registers and clock gates not moved off the crowded tiles),advance ECO and detailed route,51602,,,0.357 (own estimate),0.000,,,+0.097 (ff; own estimate),GRT-0115,"5,378 after iteration 0, 431 after 8; stopped; six leaves over 145 ps at tt on estimates",eco_07_advance.rst
 eco_36,working tree after c9710fe (trial; new registers moved to their leaves' sinks before legalisation; not kept),advance ECO,51615,,,0.357 (own estimate),0.000,,,+0.097 (ff; own estimate),GRT-0115,"not routed; six leaves over 145 ps at tt on estimates, registers moved up to 138 um by the legaliser",eco_07_advance.rst
 eco_37,working tree after aefe7cc (trial; leaves picked again after legalisation; not kept),advance ECO,,,,0.357 (own estimate),0.000,,,-0.011 (ff; own estimate),,"not routed; stage stopped in the incremental global route (STA-0361, TypeError in estimate_parasitic_net)",eco_07_advance.rst
+place_10,4ecf21f (release 1.3 laid out anew; empty build folder; flow inputs unchanged through cf57d53),place,,3321860,50,-1.036,-50.349,1.052,4.515,met (ideal clocks),0 (estimate),not routed,route_09.rst
+route_09,4ecf21f (as place_10),route,,3398600,51,-0.096 (global route estimate),,0.213 (global route estimate),3.739 (global route estimate),+0.078 (ff; global route estimate),205 at grt,"0 router; antenna rounds of 1,009, 57 and 7 nets, 0 left; clock insertion 4.737 ns (clk_core) and 4.796 ns (clk_smp) at ss on the extraction, trunks detoured round the delay-line channel",route_09.rst
+eco_38,4ecf21f (as place_10; first ECO round on route_09),ECO round 1,,,,0.056 (own estimate on the extraction),0.000,,,+0.373 (ss; own estimate),,"0 after a DRT-1231 retry and three antenna rounds; 32 pins over the 0.5 ns slew at ss on estimates; insertion at ss 4.595 (clk_core), 4.798 (clk_smp), 4.748 ns (clk_cfg), skew 0.377 and 0.346 ns",route_09.rst
+cts_09,working tree after cf57d53 (trial; trunks 40 um clear of the macros; route_09's placement),cts and global route,56851,,,-0.003 (global route estimate),,0.895 (global route estimate),3.393 (global route estimate),-0.026 (ff; clk_cfg; global route estimate),224 at grt,no trunk in the delay-line channel,route_09.rst

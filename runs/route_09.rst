@@ -1,0 +1,127 @@
+Release 1.3 laid out anew: route_09 and its ECO rounds
+=======================================================
+
+Release 1.3 is the RTL of release 1.2 with the transmit advance and the three
+fixes of the port review, laid out from synthesis with the release's flow. The
+build began with an empty build folder on the flow inputs of ``4ecf21f``, which
+the later commits up to ``cf57d53`` leave unchanged, and ran ``make handoff`` on
+8 threads (place_10 to route_09, then eco_38, eco_39 and the touch-up round
+eco_40). The slew limit is 0.5 ns on every pin from this layout on.
+
+The routed layout is in doc/images/prs_tx_route09.png.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis
+     - 35 s
+     - 37,206 cells
+   * - placement (place_10)
+     - 26 min, beside a CI run
+     - 50% utilisation; clk_core -1.036 ns with ideal clocks (97 endpoints)
+   * - clock stage
+     - 5 min
+     - trunks of 87, 60 and 15 inverters to 59, 34 and 10 taps; setup +0.068 ns
+       and hold +0.091 ns on estimates
+   * - global route
+     - 14 min
+     - 205 overflow units (met3 97, met4 93, met2 15); clk_core -0.096 ns on one
+       endpoint after repair, hold +0.078 ns
+   * - detailed route (route_09)
+     - 74 min
+     - 0 violations after the first route and after antenna rounds of 1,009, 57
+       and 7 nets; 3,012 mm of wire
+
+The trunks through the delay-line channel
+-----------------------------------------
+
+On the extraction of route_09 ``scripts/clock_tree.sh`` gives insertion at
+ss_100C_1v60 of 4.737 ns (clk_core, ``u_fft.u_line16.line[13]``), 4.796 ns
+(clk_smp, ``u_dpll.work[5]``) and 4.227 ns (clk_cfg), against 3.839, 3.714 and
+3.651 ns for release 1.2 at the same stage, with skew of 1.103 and 1.547 ns.
+The clock stage's estimates were 3.8 to 3.9 ns.
+
+``scripts/clock_paths.tcl`` and ``scripts/clock_wires.py`` show the cause on
+both latest paths. Their trunks run up x = 665 um through the 59 um channel
+between the two IFFT delay lines (``u_fft.u_dl256`` ends at 624 um and
+``u_fft.u_dl128`` starts at 684 um), which the trunk grid leaves open with its
+8 um clearance. The channel's met3 and met4 are taken by the IFFT's own wires,
+and the router laid the trunk nets around the macros:
+
+::
+
+   net                    pins  HPWL    routed   edge at the far end
+   clk_core_trunk_26_clk  4     900 um  3238 um  0.863 ns
+   clk_smp_trunk_38_clk   10    962 um  2908 um  1.312 ns
+   clk_smp_trunk_58_clk   2     720 um  2011 um
+
+Six trunk nets of route_09 cross the delay-line pair; four of them use the
+channel.
+
+Six trunk nets of route_09 cross the delay-line pair between their lower and
+upper ends, four of them through the channel. The clock stage's estimates read
+these nets along their span, so the tree was balanced for arrivals 0.5 to 0.9 ns
+earlier than the routed ones.
+
+The first ECO round (eco_38)
+----------------------------
+
+eco_38 works on the extraction of route_09. Its balance takes the latest arrival
+without pads as each clock's target (4.566 ns for clk_core and clk_cfg, 4.796 ns
+for clk_smp, against 3.708 and 3.687 ns in release 1.2's first round) and pads the
+early branches up to it. Its repairs meet setup (+0.045 ns before, +0.056 ns after
+in func at ss) and hold (+0.373 ns at ss), and take the pins over the new 0.5 ns
+slew limit at ss from 740 to 32. Its detailed route needed a second attempt after
+DRT-1231 on ``u_fft.u_clock_gate.u_cell_615/CLK`` and three antenna rounds, 78
+minutes in all. On the extraction that the second round reads,
+``scripts/clock_tree.sh`` gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clk_core insertion, skew
+     - clk_smp insertion, skew
+     - clk_cfg insertion
+     - scan_clk insertion (shift)
+   * - ss_100C_1v60
+     - 4.595, 0.377
+     - 4.798, 0.346
+     - 4.748
+     - 4.755
+   * - tt_025C_1v80
+     - 2.564, 0.268
+     - 2.741, 0.303
+     - 2.593
+     - 2.598
+   * - ff_n40C_1v95
+     - 1.714, 0.192
+     - 1.846, 0.232
+     - 1.728
+     - 1.738
+
+Skew is back within 0.6 ns at every corner, and insertion at ss stays 0.6 to
+0.8 ns over the 4.0 ns limit, since the balance can only add delay. The ECO
+rounds cannot mend this layout's insertion: the trunks themselves must keep out
+of the channel.
+
+Trunks kept out of narrow channels
+----------------------------------
+
+From ``5c15fe1`` the trunk grid blocks the macros with a clearance of its own,
+``cts_trunk_macro_clearance`` = 40 um, so that no trunk takes a channel
+narrower than about 80 um. That also closes the 60 to 66 um channels between
+the CP buffers to trunks, which release 1.2's trunks used without detours. The tree builder's 8 um clearance for taps and tree
+buffers stays. A trial of that flow (cts_09) ran from the clock stage on route_09's
+placement in a build folder of its own. Its trunks hold 89, 66 and 15
+inverters, none of them inside the channel, and the five trunk nets that cross
+the delay-line pair run at x = 95 um, west of ``u_fft.u_dl256``, or at x = 1,213
+to 1,215 um, east of ``u_fft.u_dl128``. Global routing of the trial ended with 224
+overflow units, clk_core setup -0.003 ns on one endpoint and clk_cfg hold
+-0.026 ns on three at ff, both left to the ECO rounds as in route_09.

@@ -4,28 +4,29 @@
 layers to TS 38.211 on a 78 MHz core clock, turns each symbol into the time domain with one shared
 512-point IFFT, and sends the layers with their cyclic prefix to the RF neighbours at 15.36 Msps
 each on the 61.44 MHz sample clock. A timing unit aligns the frame count to the SoC's PPS and time
-of day, and its DPLL steers the RF synthesizer. The block is flat, with ten SRAM macros, and is
-configured over AXI4-Lite.
+of day, sending each symbol early by the RF chain's group delay (TX_ADVANCE), and its DPLL steers
+the RF synthesizer. The block is flat, with ten SRAM macros, and is configured over AXI4-Lite.
 
 ![Routed prs_tx](doc/images/prs_tx_routed.png)
 
 The picture shows release 1.2, the routed design after its ECO rounds (route_08 with eco_15,
-eco_16 and the touch-up round eco_17):
+eco_16 and the touch-up round eco_17; release 1.3's route_09 is in
+doc/images/prs_tx_route09.png):
 the eight CP buffers in two columns on the east side with their channels, the two IFFT delay
 lines mid-west, and the standard cells.
 
-**Status: signed off, release 1.2.** `make signoff` on the release build (signoff_08, route_08
-with its two ECO rounds eco_15 and eco_16 and the touch-up round eco_17) ends **SIGNOFF PASS**
-with 30 checks passed and none open, and every one of the project's own checks passes
-(`CHECKS PASS`). Clock insertion is within 4.0 ns at every corner (3.72 to 3.84 ns at ss) with
-trunks of clkinv_16 repeaters (runs/clock_04_trunk.rst). The touch-up round mends the two misses of
-signoff_07, a data net over the slew limit and a leaf clock net over the 150 ps edge
-(runs/eco_04_touchup.rst). The build began in a clean clone of `432cd51` with an empty build
-folder and ran its ECO rounds and hand-off on `b1b0b75`; the sign-off run and the own checks ran
-on `91bf69c`, which adds the released views, and found every stage up to date by the content of its
-inputs (runs/signoff_08.rst). The RTL is that of `f792307`. On the same build, the sign-off run
-of this commit (signoff_09) also ends SIGNOFF PASS with the same 16 recorded figures, and
-`make checks` passes (runs/eco_05_advance.rst).
+**Status: release 1.2 (`91bf69c`) is the last signed-off release. Release 1.3 is not signed
+off.** Release 1.3 is the RTL of release 1.2 with the TX_ADVANCE register and the three fixes of
+the port review (`3c72d7c`, `c54b5aa`), laid out anew from synthesis with the release's
+floorplan and flow and held to a 0.5 ns slew on every pin. Its first layout (route_09 and its
+ECO rounds, on the flow inputs of `4ecf21f`, which the commits up to `cf57d53` leave unchanged)
+routes clean and meets setup and hold on its extractions so far, but its clock trunks run
+through the 59 um channel between the two IFFT delay lines, where the router laid three trunk
+nets with 2.0 to 3.2 mm of wire for 0.7 to 1.0 mm of span. Clock insertion at ss is therefore
+4.60 to 4.80 ns after the first ECO round, against the 4.0 ns limit, and the ECO rounds' balance
+can only add delay (runs/route_09.rst). From `5c15fe1` the trunks keep 40 um from the
+macros, which closes that channel to them; its trial from the clock stage is described in the
+same record. No sign-off run of release 1.3 has been made yet.
 
 ## RTL freeze
 
@@ -56,7 +57,8 @@ specification's floorplan section, and is held in `flow/settings.tcl`.
 
 ## Targets
 
-Figures come from run signoff_08, the sign-off run of release 1.2 on route_08 with its ECO rounds
+The table is release 1.2's, the last signed-off release. Figures come from run signoff_08, the
+sign-off run of release 1.2 on route_08 with its ECO rounds
 (eco_15, eco_16 and eco_17), unless the run column says otherwise (runs in `runs/runs.csv` and `runs/signoff.csv`,
 records in `runs/`). Clock-tree figures come from `scripts/clock_tree.sh` on the same database
 with its extraction. SRAM timing rests on the typical-only view with a 10% derate, so those
@@ -83,41 +85,43 @@ figures are estimates.
 | coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.68% lines, 99.08% branches; 27 of 30, 17 of 20 | signoff_08 |
 | hand-off views | LEF, Liberty per mode, SDC, pin order | rebuilt and equal to the committed copies in `views/` (11 files) | signoff_08 rebuilt |
 
-**Release 1.3 (transmit advance) is not signed off.** It adds the TX_ADVANCE register at 0x05C
-as an ECO on release 1.2's final database (runs/eco_05_advance.rst to runs/eco_07_advance.rst).
-The ECO's route now converges: eco_34 (the ECO of `15810ca` and the route steps of `6fde923`,
-run by hand with make's command lines) is clean after its detailed route and three antenna
-rounds. The sign-off run of `prs_tx_advance` on it (signoff_10, not recorded) passes equivalence
-with the resynthesised RTL, DRC, LVS, antenna, routing, IR drop, setup (+0.357 ns) and the
-ECO's goals (249 cells added, 13 removed, none moved or resized, 1,697 nets routed again), and
-misses three things that the ECO's placement of its new registers caused: 27 clock pins on
-six leaves over the 150 ps edge at tt (459 ps at worst), one reset net over the slew and
-capacitance limits, and hold by 0.127 ns on one release path whose leaf a new register joined.
-Three trials since (eco_35 to eco_37) showed that the new registers cannot simply be kept
-beside their leaves, since the register file has no free sites there, and picking their
-leaves again after legalisation stopped the stage (eco_37); the next ECO is to pick each
-leaf after legalisation without that failure, clone the new clock gates by cluster, and
-fail the stage on a leaf over the edge limit before routing (runs/eco_07_advance.rst).
-The committed ECO script is eco_35's, so `make advance` now builds eco_35, not eco_34.
-There is no signed-off database, recorded run or committed hand-off of release 1.3, and no
-uninterrupted `make signoff` of a release 1.3 commit.
+Release 1.3's first layout, so far (runs/route_09.rst; own estimates are the ECO script's timing
+on the sign-off extraction, not a sign-off run):
+
+| target | specification | measured | run |
+|---|---|---|---|
+| setup and hold, func, ss_100C_1v60 | slack >= 0 | setup +0.056 ns, hold +0.373 ns (own estimates) | eco_38 |
+| insertion at ss | <= 4.0 ns | 4.595 ns (clk_core), 4.798 ns (clk_smp), 4.748 ns (clk_cfg), 4.755 ns (scan_clk): misses | eco_38, `scripts/clock_tree.sh` |
+| skew within clk_core and clk_smp | <= 0.6 ns | 0.377 and 0.346 ns at ss, 0.268 and 0.303 ns at tt, 0.192 and 0.232 ns at ff | same |
+| slew | 0.5 ns on every pin | 32 pins over it at ss after the first round (own estimate) | eco_38 |
+| detailed route, antenna | clean | 0 violations, 0 antenna nets (route_09 and eco_38) | route_09, eco_38 |
+| scan | 8 chains within 10% | 8 chains of 1,072 to 1,073 registers, 2 lockup latches | place_10 |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.6% lines, 98.9% branches; 27 of 30, 18 of 20 at `965db0d` | CI of `965db0d` |
+| reset views | none at a clock-gate enable | none from another domain; 114 paths of `rst_cfg_n` into its own domain's gates listed open | `scripts/reset_views.py` on the synthesised netlist |
 
 ## What is closed and what is open
 
 Closed:
 
 - Specification (with floorplan, power, clock plan and clock budget, scan and the outline's
-  derivation), interface, review table, verification plan and integration notes (`doc/`).
-- Bit-exact Python model (`model/`), 51 checks.
-- Full RTL at `IFFT_W` = 14, frozen (see above), with the CP selects held off in scan mode.
-- Self-checking bench, 11 runs, passing on the RTL, with `FIGURE feed_cycles 2048`, and four
-  reset-matrix runs (each reset at its minimum length in each cycle of the done and snapshot
-  handshakes, resets together, and `rst_smp_n` alone while the done toggle stands at 1, which
-  changes nothing at the `tx_`, `syn_` and `s_axi_` ports beyond the documented reset effects)
-  under `[[extra_bench]]`; mutants 27 of 30 and 17 of 20,
-  coverage 99.68% of lines and 99.08% of branches, both in CI. The IFFT clock gate's mutant is
-  now caught through the 256x32 model's count of clock edges (runs/bench_03_mutants.rst).
+  derivation), interface, review table, verification plan and integration notes (`doc/`),
+  with the transmit advance and the fixes of review rows R18 to R20.
+- Bit-exact Python model (`model/`), 55 tests, with the transmit advance and the averager's
+  reseed at a change of AVG_SHIFT.
+- Full RTL at `IFFT_W` = 14, with the changes since freeze listed above.
+- Self-checking bench: the twelve runs of `design.json` (the transmit-advance shift run among
+  them), with `FIGURE feed_cycles 2048`, and thirteen runs under `[[extra_bench]]`: the reset
+  matrix (each reset at its minimum length in each cycle of the done and snapshot handshakes,
+  resets together, `rst_smp_n` alone while the done toggle stands at 1, `rst_core_n` alone
+  with a COMMIT pending, and `rst_smp_n` early in a saturating build), four transmit-advance
+  runs, and AVG_SHIFT lowered and raised while locked. The mutant check runs every listed run
+  with no mutant on, so a failing extra run fails it. Each of the four runs added for
+  `c54b5aa` and its survivor fails on the RTL or mutant that it was written for
+  (runs/bench_04_port_review.rst). Coverage 99.6% of lines and 98.9% of branches, mutants 27
+  of 30 and 18 of 20, both in CI (CI of `965db0d`).
 - Four-state Icarus reset simulation: no control output unknown after reset.
+- Reset view check (`scripts/reset_views.py`): no view of another domain's reset reaches a
+  clock-gate enable through logic; it fails on the netlist of the RTL before `c54b5aa`.
 - Constraints for `func`, `shift` and `capture`; `signoff run --early` passes on the placed design.
   The locked limits give the functional clocks their `shift` entries.
 - Flow to GDS: synthesis, floorplan from the data flow, power grid with IR feed points, scan
@@ -135,111 +139,65 @@ Closed:
   splits any leaf clock net over 145 ps at tt (runs/eco_04_touchup.rst), the GDS, and the
   hand-off views. `make signoff` builds all of it from a clean checkout
   and runs the whole sign-off and the project's own checks.
-- Clock insertion within 4.0 ns at every corner (3.84 ns at most at ss), with skew within
-  0.6 ns, on the trunk design (runs/clock_04_trunk.rst).
-- The whole sign-off run of release 1.2 (signoff_08) passes all 30 checks:
-  setup and hold in every mode at every corner, capacitance and fanout, DRC and LVS clean,
-  equivalence, antenna, routing, crossings, IR drop, power, parasitics, the die-area goal, the
-  rebuilt hand-off views and all 22 gate-level runs, the OCC run included.
-- Own checks on the same database (`make checks`): clock insertion within 4.0 ns and skew within 0.6 ns at every corner, scan chain structure, scan shift through every chain, OCC capture with zero delay and with the ss and ff SDF, four-state reset; each was seen to fail on a damaged
-  input.
-- Hand-off views from one final database (`make handoff`): GDS, abstract LEF with the met4
-  straps as supply pins, Liberty for each mode at ss, tt and ff written one corner a session,
-  netlists, SPEF per corner, the SoC's SDC per mode and corner, and the pin order. The LEF, the
-  Liberty models and the pin order are committed in `views/` (`make release_views`), and the
-  Liberty models agree with the flat block within 14.5 ps (runs/handoff_01.rst for the method,
-  runs/signoff_08.rst for the current views).
+- Release 1.2 (signoff_08): the whole sign-off run passes all 30 checks, and the own checks
+  pass on the same database, with the hand-off views in `views/` (see Release).
 
-- Release 1.3 so far: TX_ADVANCE as patches in `eco/advance/` that `make advance_src` applies to
-  a copy of the release's sources (RTL, model, bench, and the design's runs), with
-  `rtl/`, `tb/`, `model/`, `flow/` and `constraints/` as at release 1.2. On the copy, the model's
-  54 tests and all 17 bench runs pass (five of them the transmit-advance runs), and the
-  development runs measured coverage at 99.6% of lines and 98.9% of branches and mutants at 26 of
-  30 and 18 of 20. Specification, interface, review rows R15 to R17 and the verification plan
-  carry the change, marked as from release 1.3. The ECO stage (`make advance`): resynthesis of the
-  copy with the release's script, the changed registers found by proof (25 changed, 35 new),
-  the points where the copy can reuse release nets or rectify a register from its release D net,
-  each proved by SAT (`eco/advance/patch_points.py`: 39 release nets, 14 registers rectified),
-  85 cone cells built into the release's final database with 13 dead gates removed, new loads
-  of release nets on buffers at their drivers, the new flops scan-stitched with buffered scan
-  enables and clocked from existing leaves, local repair with setup, hold and every electrical
-  limit met on the estimates, and the incremental global route of 382 changed nets
-  (runs/eco_06_advance.rst).
-  The ECO keeps its new combinational cells off the 375 tiles where the release's wires
-  take half of the tracks or more (`eco/advance/crowded.py`), gives those tiles the
-  release's global-route adjustments so that new nets go round them, taps each reset tree
-  and the scan-enable tree once, and routes in steps of their own sessions
-  (`eco/advance/route.tcl`). On eco_34 the sign-off run passes equivalence with the
-  resynthesised RTL, the RTL comparison, the 24 gate-level items, DRC, LVS, antenna,
-  routing, crossings, IR drop (1.04%), power (157.2 mW), setup (+0.357 ns), the frozen
-  placement and clock tree with their exceptions, and the goals (signoff_10).
+Open:
 
-Open (each with its figure in `signoff/pending` or the run records):
-
-- Release 1.3: the ECO's routed database eco_34 misses three of the sign-off's limits
-  (signoff_10, runs/eco_07_advance.rst, doc/images/prs_tx_advance_eco34.png). The ECO
-  moved its new registers off the crowded tiles one by one, so they joined leaves up to
-  230 um away: 27 clock pins on six leaves are over the 150 ps edge at tt (worst
-  `held_tx_advance[8]/CLK`, 459 ps), and `held_shift[4]`, a release register on one of those
-  leaves, misses hold by 0.121 ns at ss, 0.127 ns at tt and 0.084 ns at ff. One new reset net,
-  behind a hold delay cell, routed longer than its estimate around the crowded tiles and is at
-  2.43 ns and 164 fF at ss. The committed ECO no longer moves new registers and clock gates
-  off the crowded tiles, but on its trial eco_35 six leaves are still over the limit on the
-  estimates, moving the registers to their leaves before legalisation (eco_36) did not
-  help, and picking their leaves again after legalisation (eco_37) stopped the stage; the
-  next step is described in runs/eco_07_advance.rst. The pending rows of
-  `prs_tx_advance` are these three checks, the views (built, not committed) and the record.
-  The own checks on eco_34 (`make checks_advance`'s recipe, run directly) pass the frozen
-  table, scan chains, scan shift, OCC capture and four-state reset, and fail the clock
-  insertion: clk_cfg reaches 4.396 ns at ss on the new register's spread lane leaf
-  (runs/eco_07_advance.rst).
-
-- The release build is not one uninterrupted `make signoff` of the release commit. It began in
-  a clean clone of `432cd51` with an empty build folder; make was stopped during detailed routing
-  while the router ran on and wrote its database, and started again on `b1b0b75`, which adds the
-  touch-up round and changes no input of the stages before the first ECO round. `make signoff`
-  on `91bf69c` then rebuilt no stage. The route stage's layout picture was not drawn. route_08,
-  eco_15 and eco_16 are bit-identical to route_07, eco_12 and eco_13 (runs/signoff_08.rst).
-  One uninterrupted `make signoff` of `4616583` from an empty build folder on 8 threads has
-  since reproduced the 16 recorded figures of runs/signoff.csv, in 5 hours 8 minutes to the
-  verdict with detailed routing at 106 minutes; its one failed check was `lock`, since the
-  project did not yet hold the ECO's locked limits file. The item stays open until the release
-  1.3 run, which builds release 1.2 first.
+- Release 1.3 is not signed off. Its first layout (route_09, runs/route_09.rst) misses clock
+  insertion at ss by 0.6 to 0.8 ns, because its trunks detour round the delay-line channel. The
+  flow of `5c15fe1` keeps trunks out of channels narrower than about 80 um, which also
+  closes the 60 to 66 um channels between the CP buffers to them; a trial of it from the clock
+  stage is in the same record. The next layout, its sign-off run, own checks, views and
+  records are still to be made, and `views/` and `signoff/pending` hold release 1.2's state
+  until then.
+- The slew limit is 0.5 ns on every pin from release 1.3 on, since OpenSTA takes no limit on a
+  single pin and the SRAM address and mask pins need it. After the first ECO round of route_09,
+  32 pins were still over it at ss on estimates.
+- `scripts/reset_views.py` lists 114 paths of `rst_cfg_n` into the clock gates of its own
+  domain: the 56 layer word gates and the held DPLL set's gate, whose enables come from
+  write-channel registers with an asynchronous reset while the registers behind them have no
+  reset. An assertion during a write can tear the word written, and an enable glitch as those
+  registers reset could reach a staging word during a copy in flight. This hazard is listed,
+  not mended (runs/bench_04_port_review.rst).
+- `+test=resets +part=abort` sees the clk_core view of `rst_smp_n` only through the abort of a
+  running build; the spurious build that the view would stop after the release changes no
+  port. The mutant run of `965db0d` left survivors 4, 13 and 26 of the draw over all modules and
+  90 and 100 of the control draw; 26 is the one this run was written for, and the next mutant
+  run is to confirm it caught.
 - The ECO rounds' balance can land later than it expects where the router lays the tree nets
   whose pins moved again: eco_12 (and eco_15) by 0.19 ns at clk_core's latest sink, eco_13 (and
   eco_16) by 0.03 to 0.04 ns (runs/clock_04_trunk.rst).
-- The slowest register clock edge at tt is 143.0 ps (`u_dpll.fcw_nom[8]/CLK`), 7 ps under the
-  150 ps limit, on a leaf net that the touch-up round leaves alone since it is under its 145 ps.
 - `signoff/prs_tx.toml` adds port entries for `shift` mode, where every port register runs on
   `scan_clk`, against the smallest functional budgets.
-- Seven mutants in the draws of signoff_04 survived; one is now caught. The six left (4, 13, 30,
-  90, 100, 107) are proved unreachable from the ports in runs/bench_03_mutants.rst, 13 by a bound
-  over every PRS input (`tb/ifft_stage_bound.py`). The four reset-matrix runs are counted by the
-  coverage and mutant checks only, since the bench's own 40 s budget is nearly used by its eleven
-  runs.
-- Equivalence with the RTL is not a full proof: the sign-off run proves 8,591 of the 8,600
-  registers' next states. The other nine are bits 1 to 4 of the IFFT saturation count
-  (`u_fft.sat_events`, a sum of 24 flags, named `fft_sat_events` in the netlist) and bits 9 to 13
-  of the Gold generator's c_init product (`u_nge.u_gold.product_high`). Synthesis builds them as
-  a reordered adder tree and a Booth multiplier, and the prover stops on them at its conflict
-  limit; no difference was found. The sign-off run compares them over 64 random runs of 20,000
-  cycles with no difference. A trial outside the repository, with a solver held to the same
-  conflict limit, closed all nine once the two sums were written as explicit adder rows. That is an
-  RTL change after freeze and has not been made.
+- Mutants 4, 13, 90 and 100 (and 30 and 107 in earlier draws) are proved unreachable from the
+  ports in runs/bench_03_mutants.rst, 13 by a bound over every PRS input
+  (`tb/ifft_stage_bound.py`).
+- Equivalence with the RTL is not a full proof for release 1.2: its sign-off run proves 8,591
+  of the 8,600 registers' next states. The other nine are bits 1 to 4 of the IFFT saturation
+  count and bits 9 to 13 of the Gold generator's c_init product, which synthesis builds as a
+  reordered adder tree and a Booth multiplier; the prover stops on them at its conflict limit,
+  and 64 random runs of 20,000 cycles find no difference.
 - The models in `views/` carry no on-chip variation, and their insertion counts only with
   propagated clocks (doc/integration.rst).
 - The ECO's detailed route can stop on a pin without an access point (DRT-1231); the stage then
   takes the named nets' wires off and routes again in a new session. That retry worked on
-  route_04 and on the second round of route_06 (eco_10, one clock pin of a padded gate).
+  route_04, on the second round of route_06 and on eco_38.
+- The release 1.2 build is not one uninterrupted `make signoff` of its release commit
+  (runs/signoff_08.rst); one uninterrupted `make signoff` of `4616583` has since reproduced its
+  16 recorded figures.
 
 ## Release
 
 Releases are named by their commit, since a clone of the repository holds no tags.
 
-- Release 1.3 (transmit advance) is not made yet; see the status above.
+- Release 1.3 (transmit advance and the fixes of R18 to R20) is not made yet; see the status
+  above. The transmit-advance ECO on release 1.2's database that preceded it (runs/eco_05_advance.rst
+  to runs/eco_07_advance.rst) was not signed off; its scripts and patches in `eco/advance/` run
+  at `e6e248c`.
 - Release 1.2 is commit `91bf69c`, on which `make signoff` ran; the commits after it up to
-  `4616583` add only records and documents, and the later ones add the release 1.3 ECO beside
-  it without changing an input of release 1.2's stages. It is judged by run signoff_08, which
+  `e6e248c` add only records, documents and the release 1.3 ECO beside it without changing an
+  input of release 1.2's stages. It is judged by run signoff_08, which
   ended SIGNOFF PASS (30 checks passed, none open), and by `make checks` in the same run, where
   every check passed, clock insertion at every corner included. `signoff run --release` on the
   same build, with the release bars, also ended SIGNOFF PASS (31 checks, the recorded figures
