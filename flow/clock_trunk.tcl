@@ -4,11 +4,9 @@
 # Routing grid
 # A coarse grid over the core with the macros and their clearance blocked. Trunk paths
 # are shortest paths on it, so they keep to the channels between the SRAMs rather than
-# crossing macros where only met4 is free. The trunk clearance closes channels too narrow
-# for a trunk beside the signal wires that crowd them.
+# crossing macros where only met4 is free.
 proc trunk_grid_init {} {
-  global block dbu macro_boxes trunk_grid
-  set halo [expr {round($::cts_trunk_macro_clearance * $dbu)}]
+  global block dbu macro_boxes halo trunk_grid
   set step [expr {round($::cts_trunk_grid * $dbu)}]
   set core [$block getCoreArea]
   set x0 [$core xMin]

@@ -117,10 +117,6 @@ set cts_trunk_spacing 1000.0
 set cts_trunk_max_spacing 1250.0
 set cts_trunk_grid 10.0
 set cts_trunk_detour 0.10
-# Trunks keep this far from the macros, so that they take no channel narrower than about
-# 80 um. Through the 59 um channel between the IFFT delay lines the router laid 0.9 to
-# 1.0 mm trunk nets with 2.9 to 3.2 mm of wire.
-set cts_trunk_macro_clearance 40.0
 # sink regions, one tap each: leaf cells at most and half-perimeter in um
 set cts_region_size {clk_core 60 clk_smp 40 clk_cfg 60}
 set cts_region_span 600.0
