@@ -111,17 +111,51 @@ Skew is back within 0.6 ns at every corner, and insertion at ss stays 0.6 to
 rounds cannot mend this layout's insertion: the trunks themselves must keep out
 of the channel.
 
-Trunks kept out of narrow channels
-----------------------------------
+Trunks kept out of narrow channels (trial, not kept)
+----------------------------------------------------
 
-From ``5c15fe1`` the trunk grid blocks the macros with a clearance of its own,
-``cts_trunk_macro_clearance`` = 40 um, so that no trunk takes a channel
-narrower than about 80 um. That also closes the 60 to 66 um channels between
-the CP buffers to trunks, which release 1.2's trunks used without detours. The tree builder's 8 um clearance for taps and tree
-buffers stays. A trial of that flow (cts_09) ran from the clock stage on route_09's
-placement in a build folder of its own. Its trunks hold 89, 66 and 15
-inverters, none of them inside the channel, and the five trunk nets that cross
-the delay-line pair run at x = 95 um, west of ``u_fft.u_dl256``, or at x = 1,213
-to 1,215 um, east of ``u_fft.u_dl128``. Global routing of the trial ended with 224
-overflow units, clk_core setup -0.003 ns on one endpoint and clk_cfg hold
--0.026 ns on three at ff, both left to the ECO rounds as in route_09.
+``5c15fe1`` gave the trunk grid a clearance of its own,
+``cts_trunk_macro_clearance`` = 40 um, so that no trunk took a channel narrower
+than about 80 um. That also closed the 60 to 66 um channels between the CP
+buffers to trunks, which release 1.2's trunks used without detours. The tree
+builder's 8 um clearance for taps and tree buffers stayed. A trial of that flow
+(cts_09) ran from the clock stage on route_09's placement in a build folder of
+its own. Its trunks hold 89, 66 and 15 inverters, none of them in the delay-line
+channel, and the five trunk nets that cross the delay-line pair run at x = 95 um,
+west of ``u_fft.u_dl256``, or at x = 1,213 to 1,215 um, east of ``u_fft.u_dl128``.
+Global routing ended with 224 overflow units, and the detailed route with its
+antenna rounds (991, 49 and 4 nets) routed clean in 87 minutes. On its extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clk_core insertion, skew
+     - clk_smp insertion, skew
+     - clk_cfg insertion, skew
+   * - ss_100C_1v60
+     - 4.602, 0.785
+     - 4.255, 0.871
+     - 5.043, 1.144
+   * - tt_025C_1v80
+     - 2.529, 0.475
+     - 2.369, 0.512
+     - 2.774, 0.656
+   * - ff_n40C_1v95
+     - 1.709, 0.344
+     - 1.593, 0.342
+     - 1.829, 0.421
+
+The router now detoured the trunks in the strip between the core's west edge and
+``u_fft.u_dl256``, which the IFFT's wires crowd as well::
+
+   net                    pins  HPWL     routed
+   clk_cfg_trunk_2_clk    4     766 um   2224 um
+   clk_core_trunk_32_clk  4     1164 um  2304 um
+
+The cause is therefore not one channel. Trunk nets get no priority over the
+signal wires where those fill met3 and met4, and the clock stage's estimates,
+which read each net along its span, never see the detours. ``099f3df`` takes the
+clearance out again. The next layout needs trunk routes that stay straight, for
+example trunk nets routed ahead of the signals on tracks of their own, judged
+by the routed length of every trunk net against its span before the ECO rounds.

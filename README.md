@@ -24,9 +24,10 @@ routes clean and meets setup and hold on its extractions so far, but its clock t
 through the 59 um channel between the two IFFT delay lines, where the router laid three trunk
 nets with 2.0 to 3.2 mm of wire for 0.7 to 1.0 mm of span. Clock insertion at ss is therefore
 4.60 to 4.80 ns after the first ECO round, against the 4.0 ns limit, and the ECO rounds' balance
-can only add delay (runs/route_09.rst). From `5c15fe1` the trunks keep 40 um from the
-macros, which closes that channel to them; its trial from the clock stage is described in the
-same record. No sign-off run of release 1.3 has been made yet.
+can only add delay (runs/route_09.rst). A trial that kept the trunks 40 um from the macros
+(`5c15fe1`, cts_09) moved the detours to the strip west of the delay lines and left insertion
+at 4.26 to 5.04 ns, so `099f3df` takes it out again. No sign-off run of release 1.3 has been
+made yet.
 
 ## RTL freeze
 
@@ -145,12 +146,13 @@ Closed:
 Open:
 
 - Release 1.3 is not signed off. Its first layout (route_09, runs/route_09.rst) misses clock
-  insertion at ss by 0.6 to 0.8 ns, because its trunks detour round the delay-line channel. The
-  flow of `5c15fe1` keeps trunks out of channels narrower than about 80 um, which also
-  closes the 60 to 66 um channels between the CP buffers to them; a trial of it from the clock
-  stage is in the same record. The next layout, its sign-off run, own checks, views and
-  records are still to be made, and `views/` and `signoff/pending` hold release 1.2's state
-  until then.
+  insertion at ss by 0.6 to 0.8 ns, because the router detours trunk nets where the IFFT's
+  wires crowd met3 and met4 (2.0 to 3.2 mm of wire for 0.7 to 1.2 mm of span), and the
+  clock stage's estimates do not see it. Keeping the trunks out of narrow channels (cts_09)
+  only moved the detours. The next layout needs trunk routes that stay straight, checked by
+  each trunk net's routed length against its span before the ECO rounds. Its sign-off run,
+  own checks, views and records are still to be made, and `views/` and `signoff/pending`
+  hold release 1.2's state until then.
 - The slew limit is 0.5 ns on every pin from release 1.3 on, since OpenSTA takes no limit on a
   single pin and the SRAM address and mask pins need it. After the first ECO round of route_09,
   32 pins were still over it at ss on estimates.
