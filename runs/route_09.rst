@@ -155,7 +155,10 @@ The router now detoured the trunks in the strip between the core's west edge and
 
 The cause is therefore not one channel. Trunk nets get no priority over the
 signal wires where those fill met3 and met4, and the clock stage's estimates,
-which read each net along its span, never see the detours. ``099f3df`` takes the
-clearance out again. The next layout needs trunk routes that stay straight, for
+which read each net along its span, never see the detours. The detours are
+already in the global route of route_09: its guides give ``clk_core_trunk_26_clk``
+3,836 um, ``clk_smp_trunk_38_clk`` 3,409 um and ``clk_smp_trunk_58_clk``
+2,242 um, against 1,042 um for the straight ``clk_core_trunk_25_clk``, so the
+global route stage can measure them. ``099f3df`` takes the clearance out again. The next layout needs trunk routes that stay straight, for
 example trunk nets routed ahead of the signals on tracks of their own, judged
 by the routed length of every trunk net against its span before the ECO rounds.
