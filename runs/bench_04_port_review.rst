@@ -116,3 +116,20 @@ a word that is not written, so a copy in flight could take a torn set. The
 held DPLL set is used only after the next DPLL_COMMIT, which rewrites it whole,
 so a tear there is not seen. This is not part of the fixes here and stays open;
 the check lists these paths and does not judge them.
+
+The clk_core view of rst_smp_n
+------------------------------
+
+The first mutant run after the fixes (CI of ``965db0d``) left a new survivor,
+26: ``u_core_smp_view.running`` stuck at 1, so that ``clk_core`` never sees
+``rst_smp_n``. ``+test=resets +part=abort`` asserts ``rst_smp_n`` 100
+``clk_smp`` cycles into a saturating build of symbol 1, which must be aborted
+before any stage result, so SATURATION_COUNT must keep its value until the next
+alignment. On a copy with ``build_seq``'s view tied to 1:
+
+.. code-block:: text
+
+   ERROR at 110564.0 ns: rst_smp_n 100 cycles into the build of symbol 1: SATURATION_COUNT 12, expected 6
+
+The mutant run in the CI of ``43dbd98`` catches 26 and leaves 4 and 13 of the
+draw over all modules and 90 and 100 of the control draw (28 of 30 and 18 of 20).

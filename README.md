@@ -97,7 +97,7 @@ on the sign-off extraction, not a sign-off run):
 | slew | 0.5 ns on every pin | 32 pins over it at ss after the first round (own estimate) | eco_38 |
 | detailed route, antenna | clean | 0 violations, 0 antenna nets (route_09 and eco_38) | route_09, eco_38 |
 | scan | 8 chains within 10% | 8 chains of 1,072 to 1,073 registers, 2 lockup latches | place_10 |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.6% lines, 98.9% branches; 27 of 30, 18 of 20 at `965db0d` | CI of `965db0d` |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.6% lines, 98.9% branches; 28 of 30, 18 of 20 (survivors 4, 13, 90 and 100) | CI of `43dbd98` |
 | reset views | none at a clock-gate enable | none from another domain; 114 paths of `rst_cfg_n` into its own domain's gates listed open | `scripts/reset_views.py` on the synthesised netlist |
 
 ## What is closed and what is open
@@ -118,8 +118,8 @@ Closed:
   runs, and AVG_SHIFT lowered and raised while locked. The mutant check runs every listed run
   with no mutant on, so a failing extra run fails it. Each of the four runs added for
   `c54b5aa` and its survivor fails on the RTL or mutant that it was written for
-  (runs/bench_04_port_review.rst). Coverage 99.6% of lines and 98.9% of branches, mutants 27
-  of 30 and 18 of 20, both in CI (CI of `965db0d`).
+  (runs/bench_04_port_review.rst). Coverage 99.6% of lines and 98.9% of branches, mutants 28
+  of 30 and 18 of 20, both in CI (CI of `43dbd98`).
 - Four-state Icarus reset simulation: no control output unknown after reset.
 - Reset view check (`scripts/reset_views.py`): no view of another domain's reset reaches a
   clock-gate enable through logic; it fails on the netlist of the RTL before `c54b5aa`.
@@ -164,9 +164,8 @@ Open:
   not mended (runs/bench_04_port_review.rst).
 - `+test=resets +part=abort` sees the clk_core view of `rst_smp_n` only through the abort of a
   running build; the spurious build that the view would stop after the release changes no
-  port. The mutant run of `965db0d` left survivors 4, 13 and 26 of the draw over all modules and
-  90 and 100 of the control draw; 26 is the one this run was written for, and the next mutant
-  run is to confirm it caught.
+  port. With it the mutant run of `43dbd98` catches mutant 26 (that view stuck at 1), which
+  the run of `965db0d` had left.
 - The ECO rounds' balance can land later than it expects where the router lays the tree nets
   whose pins moved again: eco_12 (and eco_15) by 0.19 ns at clk_core's latest sink, eco_13 (and
   eco_16) by 0.03 to 0.04 ns (runs/clock_04_trunk.rst).
