@@ -61,11 +61,9 @@ and the router laid the trunk nets around the macros:
    clk_smp_trunk_38_clk   10    962 um  2908 um  1.312 ns
    clk_smp_trunk_58_clk   2     720 um  2011 um
 
-Six trunk nets of route_09 cross the delay-line pair; four of them use the
-channel.
-
 Six trunk nets of route_09 cross the delay-line pair between their lower and
-upper ends, four of them through the channel. The clock stage's estimates read
+upper ends, three of them through the channel (``clk_smp_trunk_58_clk`` leaves
+the channel's top for a tap west of ``u_fft.u_dl256``). The clock stage's estimates read
 these nets along their span, so the tree was balanced for arrivals 0.5 to 0.9 ns
 earlier than the routed ones.
 
@@ -78,9 +76,9 @@ for clk_smp, against 3.708 and 3.687 ns in release 1.2's first round) and pads t
 early branches up to it. Its repairs meet setup (+0.045 ns before, +0.056 ns after
 in func at ss) and hold (+0.373 ns at ss), and take the pins over the new 0.5 ns
 slew limit at ss from 740 to 32. Its detailed route needed a second attempt after
-DRT-1231 on ``u_fft.u_clock_gate.u_cell_615/CLK`` and three antenna rounds, 78
-minutes in all. On the extraction that the second round reads,
-``scripts/clock_tree.sh`` gives:
+DRT-1231 on ``u_fft.u_clock_gate.u_cell_615/CLK`` and three antenna rounds, and
+the round took 82 minutes with its extraction. On the extraction that the
+second round reads, ``scripts/clock_tree.sh`` gives:
 
 .. list-table::
    :header-rows: 1
@@ -107,9 +105,20 @@ minutes in all. On the extraction that the second round reads,
      - 1.738
 
 Skew is back within 0.6 ns at every corner, and insertion at ss stays 0.6 to
-0.8 ns over the 4.0 ns limit, since the balance can only add delay. The ECO
-rounds cannot mend this layout's insertion: the trunks themselves must keep out
-of the channel.
+0.8 ns over the 4.0 ns limit, since the balance can only add delay.
+
+The second round (eco_39) on eco_38's extraction started from setup -0.031 ns
+on two endpoints and 158 pins over the slew limit, and left setup +0.044 ns,
+hold +0.351 ns at ss, +0.165 ns at tt and +0.100 ns at ff, and 31 pins over the
+slew limit, all on its own estimates. Its targets were 4.570 ns (clk_core) and
+4.798 ns (clk_smp). On the extraction that the touch-up round reads,
+``scripts/clock_tree.sh`` gives insertion at ss of 4.603 ns (clk_core,
+``u_nge.store[0][170]``), 4.791 ns (clk_smp, ``u_dpll.work[5]``) and 4.672 ns
+(clk_cfg), with skew of 0.295 and 0.259 ns (0.244 and 0.223 ns at tt, 0.188 and
+0.185 ns at ff). The ECO rounds cannot mend this layout's insertion: the trunks
+themselves must route straight. The touch-up round, the final database and the
+sign-off run of this layout were not reached in the session, and no sign-off
+run of release 1.3 exists.
 
 Trunks kept out of narrow channels (trial, not kept)
 ----------------------------------------------------

@@ -20,11 +20,11 @@ off.** Release 1.3 is the RTL of release 1.2 with the TX_ADVANCE register and th
 the port review (`3c72d7c`, `c54b5aa`), laid out anew from synthesis with the release's
 floorplan and flow and held to a 0.5 ns slew on every pin. Its first layout (route_09 and its
 ECO rounds, on the flow inputs of `4ecf21f`, which the commits up to `cf57d53` leave unchanged)
-routes clean and meets setup and hold on its extractions so far, but its clock trunks run
-through the 59 um channel between the two IFFT delay lines, where the router laid three trunk
-nets with 2.0 to 3.2 mm of wire for 0.7 to 1.0 mm of span. Clock insertion at ss is therefore
-4.60 to 4.80 ns after the first ECO round, against the 4.0 ns limit, and the ECO rounds' balance
-can only add delay (runs/route_09.rst). A trial that kept the trunks 40 um from the macros
+routes clean and meets setup and hold on its extractions through the second ECO round, but its
+clock trunks run through the 60 um channel between the two IFFT delay lines, where the router
+laid three trunk nets with 2.0 to 3.2 mm of wire for 0.7 to 1.0 mm of span. Clock insertion at
+ss is therefore 4.60 to 4.79 ns after the second ECO round, against the 4.0 ns limit, and the
+ECO rounds' balance can only add delay (runs/route_09.rst). A trial that kept the trunks 40 um from the macros
 (`5c15fe1`, cts_09) moved the detours to the strip west of the delay lines and left insertion
 at 4.26 to 5.04 ns, so `099f3df` takes it out again. No sign-off run of release 1.3 has been
 made yet.
@@ -91,11 +91,11 @@ on the sign-off extraction, not a sign-off run):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup and hold, func, ss_100C_1v60 | slack >= 0 | setup +0.056 ns, hold +0.373 ns (own estimates) | eco_38 |
-| insertion at ss | <= 4.0 ns | 4.595 ns (clk_core), 4.798 ns (clk_smp), 4.748 ns (clk_cfg), 4.755 ns (scan_clk): misses | eco_38, `scripts/clock_tree.sh` |
-| skew within clk_core and clk_smp | <= 0.6 ns | 0.377 and 0.346 ns at ss, 0.268 and 0.303 ns at tt, 0.192 and 0.232 ns at ff | same |
-| slew | 0.5 ns on every pin | 32 pins over it at ss after the first round (own estimate) | eco_38 |
-| detailed route, antenna | clean | 0 violations, 0 antenna nets (route_09 and eco_38) | route_09, eco_38 |
+| setup and hold, func | slack >= 0 | setup +0.044 ns at ss; hold +0.351 ns at ss, +0.165 ns at tt, +0.100 ns at ff (own estimates) | eco_39 |
+| insertion at ss | <= 4.0 ns | 4.603 ns (clk_core), 4.791 ns (clk_smp), 4.672 ns (clk_cfg), 4.679 ns (scan_clk): misses | eco_39, `scripts/clock_tree.sh` |
+| skew within clk_core and clk_smp | <= 0.6 ns | 0.295 and 0.259 ns at ss, 0.244 and 0.223 ns at tt, 0.188 and 0.185 ns at ff | same |
+| slew | 0.5 ns on every pin | 31 pins over it at ss after the second round (own estimate) | eco_39 |
+| detailed route, antenna | clean | 0 violations, 0 antenna nets after each route | route_09, eco_38, eco_39 |
 | scan | 8 chains within 10% | 8 chains of 1,072 to 1,073 registers, 2 lockup latches | place_10 |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.6% lines, 98.9% branches; 28 of 30, 18 of 20 (survivors 4, 13, 90 and 100) | CI of `43dbd98` |
 | reset views | none at a clock-gate enable | none from another domain; 114 paths of `rst_cfg_n` into its own domain's gates listed open | `scripts/reset_views.py` on the synthesised netlist |
@@ -154,8 +154,9 @@ Open:
   own checks, views and records are still to be made, and `views/` and `signoff/pending`
   hold release 1.2's state until then.
 - The slew limit is 0.5 ns on every pin from release 1.3 on, since OpenSTA takes no limit on a
-  single pin and the SRAM address and mask pins need it. After the first ECO round of route_09,
-  32 pins were still over it at ss on estimates.
+  single pin and the SRAM address and mask pins need it. After the second ECO round of
+  route_09, 31 pins were still over it at ss on estimates; the touch-up round, which buffers
+  such nets, was not reached.
 - `scripts/reset_views.py` lists 114 paths of `rst_cfg_n` into the clock gates of its own
   domain: the 56 layer word gates and the held DPLL set's gate, whose enables come from
   write-channel registers with an asynchronous reset while the registers behind them have no
@@ -234,16 +235,15 @@ sky130_sram_macros under `$PDK_ROOT` (default `/opt/pdk`).
 | `make early` | `signoff run signoff/prs_tx.toml --early build/place/prs_tx.odb` |
 
 `make ci` is what CI runs (`.ci/run`, which installs Icarus Verilog, make and Python from the
-distribution where they are missing, and pytest from PyPI for the python3 on PATH). It took 19 minutes on 8 threads from a clean clone
-of `2c8cd01` with an empty HOME, 18 minutes on 6 threads for `7e9a2aa` beside a detailed
-route, 18 minutes on 6 threads for `15810ca` beside another, and 18 minutes on 8 threads for
-`1ebf3e9`, the last commit before the one that adds this figure. From a clean checkout `make signoff` takes about three
-hours and fifty minutes on 8 threads (the release build: synthesis and placement 11 minutes, clock
-stage 3, global routing 3, detailed routing with its antenna rounds 68; the first ECO round 55,
-the second 43, the touch-up round 10, final database, GDS and hand-off 4, the sign-off run 28
-and the own checks 5). Each
-flow stage saves its database under `build/` and reruns only when the content of its inputs
-changes.
+distribution where they are missing, and pytest from PyPI for the python3 on PATH). On this
+build machine it took 30 minutes on 6 threads for `43dbd98` and 40 minutes for `965db0d`, each
+from a clean clone with an empty HOME beside a layout run on 8 threads; earlier machines ran it
+in 18 to 19 minutes. Release 1.3's first layout took 35 seconds for synthesis, 26 minutes for
+placement (beside a CI run), 5 for the clock stage, 14 for global routing, 74 for detailed
+routing with its antenna rounds, 82 for the first ECO round and 79 for the second, on 8
+threads (runs/route_09.rst); release 1.2's whole `make signoff` took 3 hours 50 minutes to 5
+hours 8 minutes. Each flow stage saves its database under `build/` and reruns only when the
+content of its inputs changes.
 
 ## Layout of the repository
 
