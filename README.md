@@ -18,16 +18,17 @@ lines mid-west, and the standard cells.
 **Status: release 1.2 (`91bf69c`) is the last signed-off release. Release 1.3 is not signed
 off.** Release 1.3 is the RTL of release 1.2 with the TX_ADVANCE register and the three fixes of
 the port review (`3c72d7c`, `c54b5aa`), laid out anew from synthesis with the release's
-floorplan and flow and held to a 0.5 ns slew on every pin. Its first layout (route_09 and its
-ECO rounds, on the flow inputs of `4ecf21f`, which the commits up to `cf57d53` leave unchanged)
-routes clean and meets setup and hold on its extractions through the second ECO round, but its
-clock trunks run through the 60 um channel between the two IFFT delay lines, where the router
-laid three trunk nets with 2.0 to 3.2 mm of wire for 0.7 to 1.0 mm of span. Clock insertion at
-ss is therefore 4.60 to 4.79 ns after the second ECO round, against the 4.0 ns limit, and the
-ECO rounds' balance can only add delay (runs/route_09.rst). A trial that kept the trunks 40 um from the macros
-(`5c15fe1`, cts_09) moved the detours to the strip west of the delay lines and left insertion
-at 4.26 to 5.04 ns, so `099f3df` takes it out again. No sign-off run of release 1.3 has been
-made yet.
+floorplan and flow and held to a 0.5 ns slew on every pin. Its first layout is route_09 with
+two ECO rounds, eco_38 and eco_39, built on the flow inputs of `4ecf21f`; the flow inputs of
+this commit are the same (`5c15fe1` changed them and `099f3df` restored them). It routes clean,
+and setup and hold hold on the ECO script's own timing of its extractions, but the router laid
+three of its clock trunk nets through and round the 60 um channel between the two IFFT delay
+lines, with 2.0 to 3.2 mm of wire for 0.7 to 1.0 mm of span. Clock insertion at ss is therefore
+4.60 to 4.79 ns after the second ECO round, against the 4.0 ns limit, and the ECO rounds'
+balance can only add delay (runs/route_09.rst). A trial that kept the trunks 40 um from the
+macros (`5c15fe1`, cts_09) moved the detours to the strip west of the delay lines and left
+insertion at 4.26 to 5.04 ns, so `099f3df` takes it out again. No sign-off run of release 1.3
+has been made yet.
 
 ## RTL freeze
 
