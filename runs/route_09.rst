@@ -116,9 +116,21 @@ slew limit, all on its own estimates. Its targets were 4.570 ns (clk_core) and
 ``u_nge.store[0][170]``), 4.791 ns (clk_smp, ``u_dpll.work[5]``) and 4.672 ns
 (clk_cfg), with skew of 0.295 and 0.259 ns (0.244 and 0.223 ns at tt, 0.188 and
 0.185 ns at ff). The ECO rounds cannot mend this layout's insertion: the trunks
-themselves must route straight. The touch-up round, the final database and the
-sign-off run of this layout were not reached in the session, and no sign-off
-run of release 1.3 exists.
+themselves must route straight.
+
+The touch-up round (eco_40) read eco_39's extraction, where 215 pins were over
+the 0.5 ns slew limit at ss (31 on eco_39's estimates), setup was -0.018 ns on
+one endpoint, and no leaf clock net was over 145 ps at tt (0 of 1,881). It
+buffered 33 nets at their drivers and then stopped on its own rule::
+
+   touch-up: eco_drive_net47004 follows from a violating input of _31525_
+
+The round buffers only nets whose driver has no input over a limit, since a
+buffer behind a slow input mends nothing, and the tighter limit leaves such
+chains. So the flow did not reach the final database, and no sign-off run of
+release 1.3 exists. The ECO rounds need to repair slew on the extraction with
+a margin that covers the routed loads, or the touch-up round to take a chain
+from its first net.
 
 Trunks kept out of narrow channels (trial, not kept)
 ----------------------------------------------------

@@ -80,4 +80,5 @@ place_10,4ecf21f (release 1.3 laid out anew; empty build folder; flow inputs unc
 route_09,4ecf21f (as place_10),route,,3398600,51,-0.096 (global route estimate),,0.213 (global route estimate),3.739 (global route estimate),+0.078 (ff; global route estimate),205 at grt,"0 router; antenna rounds of 1,009, 57 and 7 nets, 0 left; clock insertion 4.737 ns (clk_core) and 4.796 ns (clk_smp) at ss on the extraction, trunks detoured round the delay-line channel",route_09.rst
 eco_38,4ecf21f (as place_10; first ECO round on route_09),ECO round 1,,,,0.056 (own estimate on the extraction),0.000,,,+0.373 (ss; own estimate),,"0 after a DRT-1231 retry and three antenna rounds; 32 pins over the 0.5 ns slew at ss on estimates; insertion at ss 4.595 (clk_core), 4.798 (clk_smp), 4.748 ns (clk_cfg), skew 0.377 and 0.346 ns",route_09.rst
 eco_39,4ecf21f (as place_10; second ECO round on eco_38),ECO round 2,,,,0.044 (own estimate on the extraction),0.000,,,"+0.351 (ss), +0.100 (ff); own estimates",,"0 after antenna rounds; 31 pins over the 0.5 ns slew at ss on estimates; insertion at ss 4.603 (clk_core), 4.791 (clk_smp), 4.672 ns (clk_cfg), skew 0.295 and 0.259 ns",route_09.rst
+eco_40,4ecf21f (as place_10; touch-up round on eco_39),touch-up round,,,,-0.018 (own estimate on the extraction; 1 endpoint),,,,"+0.374 (ss), +0.092 (ff); own estimates",,"stopped after 33 buffered nets: eco_drive_net47004 follows from a violating input of _31525_; 215 pins over the 0.5 ns slew at ss on the extraction; not routed",route_09.rst
 cts_09,5c15fe1 (trial; trunks 40 um clear of the macros; route_09's placement),cts to detailed route,56851,,,-0.003 (global route estimate),,0.895 (global route estimate),3.393 (global route estimate),-0.026 (ff; clk_cfg; global route estimate),224 at grt,"routed clean after antenna rounds of 991, 49 and 4 nets; insertion at ss 4.602 (clk_core), 4.255 (clk_smp), 5.043 ns (clk_cfg) on the extraction, trunks detoured west of the delay lines; not kept",route_09.rst

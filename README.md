@@ -27,8 +27,10 @@ lines, with 2.0 to 3.2 mm of wire for 0.7 to 1.0 mm of span. Clock insertion at 
 4.60 to 4.79 ns after the second ECO round, against the 4.0 ns limit, and the ECO rounds'
 balance can only add delay (runs/route_09.rst). A trial that kept the trunks 40 um from the
 macros (`5c15fe1`, cts_09) moved the detours to the strip west of the delay lines and left
-insertion at 4.26 to 5.04 ns, so `099f3df` takes it out again. No sign-off run of release 1.3
-has been made yet.
+insertion at 4.26 to 5.04 ns, so `099f3df` takes it out again. The touch-up round (eco_40)
+then stopped on its own rule against buffering behind a slow input, with 215 pins over the
+0.5 ns slew at ss on eco_39's extraction, so this layout has no final database, and no
+sign-off run of release 1.3 has been made yet.
 
 ## RTL freeze
 
@@ -95,7 +97,7 @@ on the sign-off extraction, not a sign-off run):
 | setup and hold, func | slack >= 0 | setup +0.044 ns at ss; hold +0.351 ns at ss, +0.165 ns at tt, +0.100 ns at ff (own estimates) | eco_39 |
 | insertion at ss | <= 4.0 ns | 4.603 ns (clk_core), 4.791 ns (clk_smp), 4.672 ns (clk_cfg), 4.679 ns (scan_clk): misses | eco_39, `scripts/clock_tree.sh` |
 | skew within clk_core and clk_smp | <= 0.6 ns | 0.295 and 0.259 ns at ss, 0.244 and 0.223 ns at tt, 0.188 and 0.185 ns at ff | same |
-| slew | 0.5 ns on every pin | 31 pins over it at ss after the second round (own estimate) | eco_39 |
+| slew | 0.5 ns on every pin | 31 pins over it at ss after the second round on its estimates, 215 on the extraction: misses | eco_39, eco_40 |
 | detailed route, antenna | clean | 0 violations, 0 antenna nets after each route | route_09, eco_38, eco_39 |
 | scan | 8 chains within 10% | 8 chains of 1,072 to 1,073 registers, 2 lockup latches | place_10 |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.6% lines, 98.9% branches; 28 of 30, 18 of 20 (survivors 4, 13, 90 and 100) | CI of `43dbd98` |
@@ -156,8 +158,10 @@ Open:
   hold release 1.2's state until then.
 - The slew limit is 0.5 ns on every pin from release 1.3 on, since OpenSTA takes no limit on a
   single pin and the SRAM address and mask pins need it. After the second ECO round of
-  route_09, 31 pins were still over it at ss on estimates; the touch-up round, which buffers
-  such nets, was not reached.
+  route_09, 31 pins were over it at ss on the round's estimates and 215 on the extraction. The
+  touch-up round buffered 33 nets and stopped on a net whose driver has a slow input
+  (runs/route_09.rst); the ECO rounds' slew margin or the touch-up's handling of chains must
+  change.
 - `scripts/reset_views.py` lists 114 paths of `rst_cfg_n` into the clock gates of its own
   domain: the 56 layer word gates and the held DPLL set's gate, whose enables come from
   write-channel registers with an asynchronous reset while the registers behind them have no
