@@ -114,13 +114,13 @@ Closed:
   reseed at a change of AVG_SHIFT.
 - Full RTL at `IFFT_W` = 14, with the changes since freeze listed above.
 - Self-checking bench: the twelve runs of `design.json` (the transmit-advance shift run among
-  them), with `FIGURE feed_cycles 2048`, and thirteen runs under `[[extra_bench]]`: the reset
+  them), with `FIGURE feed_cycles 2048`, and eleven runs under `[[extra_bench]]`: the reset
   matrix (each reset at its minimum length in each cycle of the done and snapshot handshakes,
   resets together, `rst_smp_n` alone while the done toggle stands at 1, `rst_core_n` alone
   with a COMMIT pending, and `rst_smp_n` early in a saturating build), four transmit-advance
   runs, and AVG_SHIFT lowered and raised while locked. The mutant check runs every listed run
-  with no mutant on, so a failing extra run fails it. Each of the four runs added for
-  `c54b5aa` and its survivor fails on the RTL or mutant that it was written for
+  with no mutant on, so a failing extra run fails it. Each of the three runs added with and
+  after `c54b5aa` fails on the RTL or the mutant that it was written for
   (runs/bench_04_port_review.rst). Coverage 99.6% of lines and 98.9% of branches, mutants 28
   of 30 and 18 of 20, both in CI (CI of `43dbd98`).
 - Four-state Icarus reset simulation: no control output unknown after reset.
