@@ -241,9 +241,9 @@ sky130_sram_macros under `$PDK_ROOT` (default `/opt/pdk`).
 
 `make ci` is what CI runs (`.ci/run`, which installs Icarus Verilog, make and Python from the
 distribution where they are missing, and pytest from PyPI for the python3 on PATH). On this
-build machine it took 30 minutes on 6 threads for `43dbd98` and 40 minutes for `965db0d`, each
-from a clean clone with an empty HOME beside a layout run on 8 threads; earlier machines ran it
-in 18 to 19 minutes. Release 1.3's first layout took 35 seconds for synthesis, 26 minutes for
+build machine it took 28 minutes on 8 threads for `98b95f2`, and 30 minutes on 6 threads for
+`43dbd98` and 40 for `965db0d` beside a layout run on 8 threads, each from a clean clone with
+an empty HOME; earlier machines ran it in 18 to 19 minutes. Release 1.3's first layout took 35 seconds for synthesis, 26 minutes for
 placement (beside a CI run), 5 for the clock stage, 14 for global routing, 74 for detailed
 routing with its antenna rounds, 82 for the first ECO round and 79 for the second, on 8
 threads (runs/route_09.rst); release 1.2's whole `make signoff` took 3 hours 50 minutes to 5
