@@ -63,7 +63,9 @@ foreach port [all_inputs] {
 }
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $place_port_buffer
+set_dont_use $place_repeater_dont_use
 repair_design
+unset_dont_use $place_repeater_dont_use
 unset_dont_touch [get_nets scan_clk]
 foreach {port value} $held_ports {
   set_case_analysis $value $port

@@ -75,6 +75,11 @@ set pdn_ring_offset 4.5
 set place_density 0.60
 set place_max_displacement 200
 set place_port_buffer sky130_fd_sc_hd__buf_4
+# Delay cells, which the electrical repairs must not take as repeaters: with them free,
+# repair_design put 438 clkdlybuf4s25_1 on long data nets by eco_39, and on eco_39's
+# extraction their inputs and drivers were up to 1.26 ns slow at ss (runs/route_09.rst).
+# Hold repair still uses them.
+set place_repeater_dont_use {*__clkdlybuf4s* *__dlygate* *__dlymetal*}
 set place_clock_layers {met3 met4}
 # wire estimates fitted to extraction: layer, kohm/um, pF/um; then signal and clock wires
 set place_layer_rc {
