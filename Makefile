@@ -37,7 +37,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: power_sources all synth floorplan pdn place cts hold grt route eco eco2 eco3 final gds handoff signoff checks check_floorplan model bench four_state early ci clean FORCE
+.PHONY: power_sources all synth floorplan pdn place cts hold trunks grt route eco eco2 eco3 final gds handoff signoff checks check_floorplan model bench four_state early ci clean FORCE
 all: place
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -46,6 +46,7 @@ pdn: $(BUILD)/pdn/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
 cts: $(BUILD)/cts/$(TOP).odb
 hold: $(BUILD)/hold/$(TOP).odb
+trunks: $(BUILD)/trunks/$(TOP).odb
 grt: $(BUILD)/grt/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
 eco: $(BUILD)/eco/$(TOP).odb
@@ -117,9 +118,17 @@ $(BUILD)/hold/$(TOP).odb: $(BUILD)/hold/inputs.sha
 	$(TIMED) $(OPENROAD) -log $(@D)/hold.log flow/hold.tcl > /dev/null || { tail -20 $(@D)/hold.log; exit 1; }
 	@sed -n '/^shift mode/,$$p' $(@D)/hold.log | grep -E "^worst slack"
 
+# the clock trunk nets routed alone, globally and in detail, and checked for detours
+$(BUILD)/trunks/inputs.sha: $(BUILD)/hold/$(TOP).odb FORCE
+	$(call stamp,flow/trunk_route.tcl flow/trunk_check.tcl flow/corners.tcl $(wildcard constraints/*.sdc) $<,design|kit|place|trunks|grt)
+
+$(BUILD)/trunks/$(TOP).odb: $(BUILD)/trunks/inputs.sha
+	$(TIMED) $(OPENROAD) -log $(@D)/trunks.log flow/trunk_route.tcl > /dev/null || { tail -20 $(@D)/trunks.log; exit 1; }
+	@grep -E "^trunks: " $(@D)/trunks.log
+
 # global routing with repair and antenna repair
-$(BUILD)/grt/inputs.sha: $(BUILD)/hold/$(TOP).odb FORCE
-	$(call stamp,flow/grt.tcl flow/repair.tcl flow/corners.tcl $(wildcard constraints/*.sdc) $<,design|kit|place|grt)
+$(BUILD)/grt/inputs.sha: $(BUILD)/trunks/$(TOP).odb FORCE
+	$(call stamp,flow/grt.tcl flow/repair.tcl flow/corners.tcl $(wildcard constraints/*.sdc) $<,design|kit|place|trunks|grt)
 
 $(BUILD)/grt/$(TOP).odb: $(BUILD)/grt/inputs.sha
 	$(TIMED) $(OPENROAD) -log $(@D)/grt.log flow/grt.tcl > /dev/null || { tail -20 $(@D)/grt.log; exit 1; }
@@ -127,11 +136,12 @@ $(BUILD)/grt/$(TOP).odb: $(BUILD)/grt/inputs.sha
 
 # detailed routing and fill
 $(BUILD)/route/inputs.sha: $(BUILD)/grt/$(TOP).odb FORCE
-	$(call stamp,flow/route.tcl $< $(BUILD)/grt/$(TOP).guide,design|kit|route)
+	$(call stamp,flow/route.tcl flow/trunk_check.tcl $< $(BUILD)/grt/$(TOP).guide,design|kit|trunks|route)
 
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	$(TIMED) $(OPENROAD) -log $(@D)/route.log flow/route.tcl > /dev/null || { tail -20 $(@D)/route.log; exit 1; }
 	@grep -E "Total number of violations|Number of violations" $(@D)/route.log | tail -1
+	@grep -E "^route: " $(@D)/route.log
 	PICTURE_DB=$@ PICTURE_PNG=$(@D)/$(TOP).png QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/picture.tcl > $(@D)/picture.log 2>&1
 
 # ECO rounds on a routed database with its sign-off extraction
@@ -274,4 +284,4 @@ reset_views: $(BUILD)/synth/$(TOP).v
 ci: model bench four_state place early check_floorplan reset_views
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/hold $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/eco2 $(BUILD)/eco3 $(BUILD)/final $(BUILD)/handoff $(BUILD)/checks $(BUILD)/kit
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/hold $(BUILD)/trunks $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/eco2 $(BUILD)/eco3 $(BUILD)/final $(BUILD)/handoff $(BUILD)/checks $(BUILD)/kit

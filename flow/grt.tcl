@@ -1,6 +1,6 @@
 # Global routing of prs_tx, with repair on the routed estimates and antenna repair
 source flow/settings.tcl
-read_db build/hold/$design_top.odb
+read_db build/trunks/$design_top.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -26,7 +26,24 @@ source flow/repair.tcl
 repair_design_all_nets
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $grt_hold_margin
+# The cells on the trunk nets, routed before this stage (flow/trunk_route.tcl), keep their
+# places, so that the wires stay on their pins.
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match $trunks_net_pattern [$net getName]]} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+      }
+    }
+  }
+}
 detailed_placement -max_displacement $place_max_displacement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 global_route -end_incremental -allow_congestion -congestion_iterations $grt_incremental_iterations \
   -congestion_report_file build/grt/congestion_repair.rpt
 
@@ -35,6 +52,13 @@ global_route -end_incremental -allow_congestion -congestion_iterations $grt_incr
 # incremental routes allow it.
 check_placement -verbose
 global_connect
+
+# The trunk nets keep the wires of their own route.
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match $trunks_net_pattern [$net getName]] && [$net getWire] eq "NULL"} {
+    error "grt: trunk net [$net getName] lost its wire"
+  }
+}
 
 write_db build/grt/$design_top.odb
 write_guides build/grt/$design_top.guide

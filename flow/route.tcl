@@ -17,6 +17,15 @@ for {set round 0} {$round < $route_antenna_rounds} {incr round} {
 }
 check_antennas -report_file build/route/antenna.rpt
 
+# The trunk nets, routed before every other net (flow/trunk_route.tcl), still within their
+# detour limit: the report beside build/trunks/trunk_wires.rpt shows what the whole route did
+# to them.
+source flow/trunk_check.tcl
+set over [trunk_detours route build/route/trunk_wires.rpt]
+if {$over} {
+  error "route: $over trunk nets over their detour limit"
+}
+
 # fill, decap first
 filler_placement $route_fill_cells
 global_connect

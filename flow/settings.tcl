@@ -150,6 +150,13 @@ set cts_tree_macro_clearance 8.0
 set cts_setup_margin 0.05
 set cts_hold_margin 0.10
 
+# trunks: the trunk nets routed alone (flow/trunk_route.tcl), each within this detour of
+# its span, half as much again for a net of more than two pins. Routed alone on route_09's
+# placement they came within 8 um (two pins) and 1.38 times their span (more pins).
+set trunks_net_pattern *_trunk_*_clk
+set trunks_detour_ratio 1.10
+set trunks_detour_allowance 20.0
+
 # grt
 set grt_layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set grt_setup_margin 0.05
