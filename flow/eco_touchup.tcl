@@ -51,10 +51,13 @@ foreach net $nets {
   if {$driver eq ""} {
     error "touch-up: [$net getName] is over a limit and has no driving cell"
   }
+  # A buffer behind a slow input mends nothing, unless the input's own net gets its buffer
+  # in this round too: a chain is mended from its first net on.
   set inst [$driver getInst]
   foreach input [$inst getITerms] {
-    if {[$input isInputSignal] && "[$inst getName]/[[$input getMTerm] getName]" in $violating} {
-      error "touch-up: [$net getName] follows from a violating input of [$inst getName]"
+    if {[$input isInputSignal] && "[$inst getName]/[[$input getMTerm] getName]" in $violating
+        && [$input getNet] ni $nets} {
+      error "touch-up: [$net getName] follows from a violating input of [$inst getName], whose net gets no buffer"
     }
   }
   set box [$driver getBBox]
