@@ -19,6 +19,44 @@ set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 global_route -verbose -congestion_iterations $grt_congestion_iterations -allow_congestion \
   -congestion_report_file build/grt/congestion.rpt
 
+# The trunk nets, routed before this stage (flow/trunk_route.tcl), and the cells on them keep
+# their wires, masters and places through the repair. A repair that resized a pad on a trunk
+# net made the net dirty, and the incremental route then stopped on a negative edge usage
+# (GRT-0228, usage=65535), since the global router had never counted the net's wire as usage.
+set trunk_nets {}
+set trunk_cells {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match $trunks_net_pattern [$net getName]]} {
+    lappend trunk_nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$inst ni $trunk_cells} {
+        lappend trunk_cells $inst
+      }
+    }
+  }
+}
+set held {}
+foreach net $trunk_nets {
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+foreach inst $trunk_cells {
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+set firm {}
+foreach inst $trunk_cells {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend firm $inst
+  }
+}
+
 # repair on the routed wire lengths
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion -congestion_iterations $grt_incremental_iterations
@@ -26,26 +64,15 @@ source flow/repair.tcl
 repair_design_all_nets
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $grt_hold_margin
-# The cells on the trunk nets, routed before this stage (flow/trunk_route.tcl), keep their
-# places, so that the wires stay on their pins.
-set held {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[string match $trunks_net_pattern [$net getName]]} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus FIRM
-        lappend held $inst
-      }
-    }
-  }
-}
 detailed_placement -max_displacement $place_max_displacement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
 global_route -end_incremental -allow_congestion -congestion_iterations $grt_incremental_iterations \
   -congestion_report_file build/grt/congestion_repair.rpt
+foreach inst $firm {
+  $inst setPlacementStatus PLACED
+}
+foreach object $held {
+  $object setDoNotTouch 0
+}
 
 # Antennas are left to the route stage, since the incremental routes inside
 # repair_antennas stop on the remaining overflow (GRT-0232) even where the other
