@@ -61,6 +61,12 @@ for {set round 0} {$round < $route_antenna_rounds} {incr round} {
 }
 check_antennas -report_file $reports/antenna.rpt
 
+# The trunk nets against their detour limit (flow/trunk_check.tcl), reported: a trunk net
+# whose pins changed was routed again with the rest. flow/trunk_check.tcl reaches this
+# stage's stamp through the route stage's.
+source flow/trunk_check.tcl
+puts "eco: [trunk_detours eco $reports/trunk_wires.rpt] trunk nets over their detour limit"
+
 # fill, decap first
 filler_placement $route_fill_cells
 global_connect
