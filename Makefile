@@ -118,25 +118,29 @@ $(BUILD)/hold/$(TOP).odb: $(BUILD)/hold/inputs.sha
 	$(TIMED) $(OPENROAD) -log $(@D)/hold.log flow/hold.tcl > /dev/null || { tail -20 $(@D)/hold.log; exit 1; }
 	@sed -n '/^shift mode/,$$p' $(@D)/hold.log | grep -E "^worst slack"
 
-# the clock trunk nets routed alone, globally and in detail, and checked for detours
-$(BUILD)/trunks/inputs.sha: $(BUILD)/hold/$(TOP).odb FORCE
-	$(call stamp,flow/trunk_route.tcl flow/trunk_check.tcl flow/corners.tcl $(wildcard constraints/*.sdc) $<,design|kit|place|trunks|grt)
-
-$(BUILD)/trunks/$(TOP).odb: $(BUILD)/trunks/inputs.sha
-	$(TIMED) $(OPENROAD) -log $(@D)/trunks.log flow/trunk_route.tcl > /dev/null || { tail -20 $(@D)/trunks.log; exit 1; }
-	@grep -E "^trunks: " $(@D)/trunks.log
-
 # global routing with repair and antenna repair
-$(BUILD)/grt/inputs.sha: $(BUILD)/trunks/$(TOP).odb FORCE
-	$(call stamp,flow/grt.tcl flow/repair.tcl flow/corners.tcl $(wildcard constraints/*.sdc) $<,design|kit|place|trunks|grt)
+$(BUILD)/grt/inputs.sha: $(BUILD)/hold/$(TOP).odb FORCE
+	$(call stamp,flow/grt.tcl flow/repair.tcl flow/corners.tcl $(wildcard constraints/*.sdc) $<,design|kit|place|grt)
 
 $(BUILD)/grt/$(TOP).odb: $(BUILD)/grt/inputs.sha
 	$(TIMED) $(OPENROAD) -log $(@D)/grt.log flow/grt.tcl > /dev/null || { tail -20 $(@D)/grt.log; exit 1; }
 	@sed -n '/^slow corner/,/^report_checks/p' $(@D)/grt.log | grep -E "WNS"
 
+# the clock trunk nets routed alone, globally and in detail, and checked for detours; then
+# the global route of every other net around them
+$(BUILD)/trunks/inputs.sha: $(BUILD)/grt/$(TOP).odb FORCE
+	$(call stamp,flow/trunk_route.tcl flow/trunk_grt.tcl flow/trunk_check.tcl flow/corners.tcl $(wildcard constraints/*.sdc) $<,design|kit|place|grt|trunks)
+
+$(BUILD)/trunks/$(TOP).odb: $(BUILD)/trunks/inputs.sha
+	$(TIMED) $(OPENROAD) -log $(@D)/trunks.log flow/trunk_route.tcl > /dev/null || { tail -20 $(@D)/trunks.log; exit 1; }
+	@grep -E "^trunks: " $(@D)/trunks.log
+	$(OPENROAD) -log $(@D)/trunk_grt.log flow/trunk_grt.tcl > /dev/null || { tail -20 $(@D)/trunk_grt.log; exit 1; }
+	@grep -A12 "Final congestion report" $(@D)/trunk_grt.log | grep -E "^Total"
+	@sed -n '/^slow corner/,$$p' $(@D)/trunk_grt.log | grep -E "WNS"
+
 # detailed routing and fill
-$(BUILD)/route/inputs.sha: $(BUILD)/grt/$(TOP).odb FORCE
-	$(call stamp,flow/route.tcl flow/trunk_check.tcl $< $(BUILD)/grt/$(TOP).guide,design|kit|trunks|route)
+$(BUILD)/route/inputs.sha: $(BUILD)/trunks/$(TOP).odb FORCE
+	$(call stamp,flow/route.tcl flow/trunk_check.tcl $< $(BUILD)/trunks/$(TOP).guide,design|kit|trunks|route)
 
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	$(TIMED) $(OPENROAD) -log $(@D)/route.log flow/route.tcl > /dev/null || { tail -20 $(@D)/route.log; exit 1; }

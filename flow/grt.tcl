@@ -1,6 +1,6 @@
 # Global routing of prs_tx, with repair on the routed estimates and antenna repair
 source flow/settings.tcl
-read_db build/trunks/$design_top.odb
+read_db build/hold/$design_top.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -19,44 +19,6 @@ set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 global_route -verbose -congestion_iterations $grt_congestion_iterations -allow_congestion \
   -congestion_report_file build/grt/congestion.rpt
 
-# The trunk nets, routed before this stage (flow/trunk_route.tcl), and the cells on them keep
-# their wires, masters and places through the repair. A repair that resized a pad on a trunk
-# net made the net dirty, and the incremental route then stopped on a negative edge usage
-# (GRT-0228, usage=65535), since the global router had never counted the net's wire as usage.
-set trunk_nets {}
-set trunk_cells {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[string match $trunks_net_pattern [$net getName]]} {
-    lappend trunk_nets $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {$inst ni $trunk_cells} {
-        lappend trunk_cells $inst
-      }
-    }
-  }
-}
-set held {}
-foreach net $trunk_nets {
-  if {![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-}
-foreach inst $trunk_cells {
-  if {![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held $inst
-  }
-}
-set firm {}
-foreach inst $trunk_cells {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
-    lappend firm $inst
-  }
-}
-
 # repair on the routed wire lengths
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion -congestion_iterations $grt_incremental_iterations
@@ -67,25 +29,12 @@ repair_timing -hold -hold_margin $grt_hold_margin
 detailed_placement -max_displacement $place_max_displacement
 global_route -end_incremental -allow_congestion -congestion_iterations $grt_incremental_iterations \
   -congestion_report_file build/grt/congestion_repair.rpt
-foreach inst $firm {
-  $inst setPlacementStatus PLACED
-}
-foreach object $held {
-  $object setDoNotTouch 0
-}
 
 # Antennas are left to the route stage, since the incremental routes inside
 # repair_antennas stop on the remaining overflow (GRT-0232) even where the other
 # incremental routes allow it.
 check_placement -verbose
 global_connect
-
-# The trunk nets keep the wires of their own route.
-foreach net [[ord::get_db_block] getNets] {
-  if {[string match $trunks_net_pattern [$net getName]] && [$net getWire] eq "NULL"} {
-    error "grt: trunk net [$net getName] lost its wire"
-  }
-}
 
 write_db build/grt/$design_top.odb
 write_guides build/grt/$design_top.guide

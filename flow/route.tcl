@@ -1,7 +1,7 @@
 # Detailed routing and fill of prs_tx
 source flow/settings.tcl
-read_db build/grt/$design_top.odb
-read_guides build/grt/$design_top.guide
+read_db build/trunks/$design_top.odb
+read_guides build/trunks/$design_top.guide
 set_routing_layers -signal [join $kit_routing_layers -] -clock [join $place_clock_layers -]
 
 detailed_route -output_drc build/route/drc.rpt -verbose 1

@@ -1,11 +1,14 @@
-# Clock trunk nets of prs_tx, routed before every other net
+# Clock trunk nets of prs_tx, routed in detail before every other net
 # On route_09 the global router's congestion rounds laid trunk nets around the crowded
 # delay-line channel at up to 3.6 times their span, and clock insertion at ss came out
-# 0.6 to 0.8 ns over its limit (runs/route_09.rst). Routed alone, the trunk nets take the
-# straight way; the detailed route of them alone fixes their wires, which the later global
-# routes count as used capacity and do not route again, and which the detailed route keeps.
+# 0.6 to 0.8 ns over its limit (runs/route_09.rst). Here, after the global route stage's
+# repair, the trunk nets are routed alone and take the straight way. The other nets lose
+# their guides, so that the detailed route draws the trunk nets alone, and
+# flow/trunk_grt.tcl routes them globally again around the trunks' wires. The trunks come
+# after the repair since a repair on a net with wires stopped the incremental global route
+# (GRT-0228, an edge usage of 65535).
 source flow/settings.tcl
-read_db build/hold/$design_top.odb
+read_db build/grt/$design_top.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -22,6 +25,11 @@ if {![llength $trunks]} {
 }
 puts "trunks: [llength $trunks] trunk nets"
 
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getName] ni $trunks} {
+    $net clearGuides
+  }
+}
 set_nets_to_route $trunks
 global_route -verbose
 detailed_route -output_drc build/trunks/drc.rpt -verbose 1
@@ -35,4 +43,4 @@ if {$over} {
   error "trunks: $over trunk nets over their detour limit"
 }
 
-write_db build/trunks/$design_top.odb
+write_db build/trunks/${design_top}_trunks.odb
