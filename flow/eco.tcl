@@ -139,6 +139,8 @@ repair_timing -hold -hold_margin $eco_hold_margin
 report_mode "shift after"
 
 # Functional mode
+# The setup repairs remove no buffers, since that move stopped the incremental global route
+# of the grt stage (GRT-0228) on place_11's placement.
 # The case analysis on scan_en and scan_mode is lifted for the electrical repair, so that
 # their nets and the clock-gate enables behind them are buffered too.
 load_mode func
@@ -157,7 +159,7 @@ repair_design_all_nets -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 # Nets that the repair could not mend on its estimates get drive too.
 buffer_at_drivers "after the repair"
 
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin
 report_mode "func after"
 report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow > $reports/electrical.rpt
@@ -165,7 +167,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slo
 # Capture mode
 load_mode capture
 report_mode "capture before"
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin
 report_mode "capture after"
 

@@ -24,7 +24,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion -congestion_iterations $grt_incremental_iterations
 source flow/repair.tcl
 repair_design_all_nets
-repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
+# No buffer removal in the setup repair: with it, the first repair move on place_11's
+# placement stopped the incremental global route (GRT-0228, an edge usage of 65535), in
+# three runs. Without it the repair ran through and left -0.35 ns on two endpoints.
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $grt_hold_margin
 detailed_placement -max_displacement $place_max_displacement
 global_route -end_incremental -allow_congestion -congestion_iterations $grt_incremental_iterations \
