@@ -2,11 +2,10 @@
 # On route_09 the global router's congestion rounds laid trunk nets around the crowded
 # delay-line channel at up to 3.6 times their span, and clock insertion at ss came out
 # 0.6 to 0.8 ns over its limit (runs/route_09.rst). Here, after the global route stage's
-# repair, the trunk nets are routed alone and take the straight way. The other nets lose
-# their guides, so that the detailed route draws the trunk nets alone, and
-# flow/trunk_grt.tcl routes them globally again around the trunks' wires. The trunks come
-# after the repair since a repair on a net with wires stopped the incremental global route
-# (GRT-0228, an edge usage of 65535).
+# repair and legalisation, the trunk nets are routed alone and take the straight way. The
+# other nets lose their guides, so that the detailed route draws the trunk nets alone, and
+# flow/trunk_grt.tcl routes them globally again around the trunks' wires. No cell moves
+# between this stage and the detailed route.
 source flow/settings.tcl
 read_db build/grt/$design_top.odb
 source flow/corners.tcl
