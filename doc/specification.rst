@@ -861,6 +861,18 @@ route_06, and its congestion report names one region, at the top edge of
 route after the first counted thousands of spacing violations on the tree nets of
 route_04 (runs/eco_02.rst).
 
+The trunk nets are routed before every other net. In route_09 the global router's
+congestion rounds laid trunk nets round the crowded channel between the IFFT delay
+lines, up to 3.6 times their span, and insertion at ss came out 0.6 to 0.8 ns over
+its cap (runs/route_09.rst). After the global route stage's repair, the trunks stage
+(``flow/trunk_route.tcl``) routes the trunk nets alone, globally and in detail, and
+fails any trunk net longer than 1.1 times its span plus 20 um (half as much again for
+a net of more than two pins; ``flow/trunk_check.tcl``). Every other net is then routed
+globally again around the trunks' wires (``flow/trunk_grt.tcl``), and the detailed
+route keeps them; the route stage applies the same check. The trunks are routed after
+the repair and its legalisation, so that no cell on them moves before the detailed
+route.
+
 The ECO balances the trees again on the sign-off extraction of the routed design
 (``flow/clock_eco.tcl`` and ``flow/clock_balance.tcl``), in two rounds: the first on
 the route stage's result, the second on the extraction of the first round's routed

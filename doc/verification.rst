@@ -485,6 +485,19 @@ judge the pulses at the mux outputs and at that leaf. A runt behind a gate in
 another branch of the tree would not be seen, and Icarus filters pulses narrower
 than a cell delay.
 
+Trunk routes
+------------
+
+``flow/trunk_check.tcl`` judges the clock trunk nets in the layout flow: each
+must have a wire no longer than 1.1 times its span plus 20 um, with half as much
+again for a net of more than two pins. The trunks stage fails on it after
+routing the trunks alone, and the route stage after the whole detailed route;
+each ECO route reports it. Run on route_09's routed database, where the router
+had detoured the trunks, it fails 9 of the 162 trunk nets
+(``clk_core_trunk_26_clk``: 3,238 um against a limit of 1,506 um). It judges
+length only; the insertion and skew that follow are judged by
+``scripts/clock_tree.sh`` on the extraction.
+
 Transmit advance (release 1.3)
 ------------------------------
 
