@@ -82,3 +82,9 @@ eco_38,4ecf21f (as place_10; first ECO round on route_09),ECO round 1,,,,0.056 (
 eco_39,4ecf21f (as place_10; second ECO round on eco_38),ECO round 2,,,,0.044 (own estimate on the extraction),0.000,,,"+0.351 (ss), +0.100 (ff); own estimates",,"0 after antenna rounds; 31 pins over the 0.5 ns slew at ss on estimates; insertion at ss 4.603 (clk_core), 4.791 (clk_smp), 4.672 ns (clk_cfg), skew 0.295 and 0.259 ns",route_09.rst
 eco_40,4ecf21f (as place_10; touch-up round on eco_39),touch-up round,,,,-0.018 (own estimate on the extraction; 1 endpoint),,,,"+0.374 (ss), +0.092 (ff); own estimates",,"stopped after 33 buffered nets: eco_drive_net47004 follows from a violating input of _31525_; 215 pins over the 0.5 ns slew at ss on the extraction; not routed",route_09.rst
 cts_09,5c15fe1 (trial; trunks 40 um clear of the macros; route_09's placement),cts to detailed route,56851,,,-0.003 (global route estimate),,0.895 (global route estimate),3.393 (global route estimate),-0.026 (ff; clk_cfg; global route estimate),224 at grt,"routed clean after antenna rounds of 991, 49 and 4 nets; insertion at ss 4.602 (clk_core), 4.255 (clk_smp), 5.043 ns (clk_cfg) on the extraction, trunks detoured west of the delay lines; not kept",route_09.rst
+place_11,61d2edd (release 1.3; no delay-cell repeaters; synthesis to power grid of place_10),place,,3321098,50,-1.051,-50.722,0.964,5.473,met (ideal clocks),0 (estimate),not routed,route_10.rst
+route_10,61d2edd (as place_11; trunk nets routed alone before the other nets),route,,3400260,51,"-0.216 (global route estimate around the trunks)",,0.870 (global route estimate),4.585 (global route estimate),"-0.034 (ff; grt stage estimate, 1 endpoint)","252 at grt, 47 after the trunks","0 router; antenna rounds of 47 and 3 nets, 0 left; clock insertion 4.221 ns (clk_core), 4.241 ns (clk_smp), 4.391 ns (clk_cfg) at ss on the extraction; trunk nets straight, two tree nets detoured",route_10.rst
+eco_41,61d2edd (as place_11; first ECO round on route_10),ECO round 1,,,,-0.046 (own estimate on the extraction; 1 endpoint),,,,+0.330 (ss; own estimate),,"0 after antenna rounds of 42 and 1 nets; 10 pins over the 0.5 ns slew at ss on estimates, 119 on the extraction; insertion at ss 4.241 (clk_core), 4.245 (clk_smp), 4.266 ns (clk_cfg), skew 0.297 and 0.549 ns",route_10.rst
+eco_42,61d2edd (as place_11; second ECO round on eco_41),ECO round 2,,,,-0.015 (own estimate on the extraction; 1 endpoint),,,,+0.388 (ss; own estimate),,"0 after antenna rounds of 11 and 1 nets; 94 pins over the 0.5 ns slew at ss on the extraction; setup +0.044 ns on the extraction; insertion at ss 4.244 (clk_core), 3.823 (clk_smp), 4.260 ns (clk_cfg), skew 0.278 and 0.230 ns",route_10.rst
+eco_43,61d2edd (as place_11; touch-up round on eco_42),touch-up round,,,,+0.044 (own estimate on the extraction),,,,"+0.385 (ss), +0.100 (ff); own estimates",,"stopped after 26 buffered nets and one split leaf: 46 pins still over the 0.5 ns slew at ss on estimates (a222oi_1 outputs, a trunk hub); not routed",route_10.rst
+signoff_11,61d2edd on eco_41 (own output folder; trial before the flow's final stage; not recorded),signoff (whole; release 1.3 trial),,,,,,,,"passes (slack: 66 of 66 items)",,"0 DRC; LVS clean; 0 antenna; electrical fails (119 pins over 0.5 ns at ss, worst 0.856 ns); clocks fail (10 register clock pins over 150 ps at tt, worst 150.5 ps)",route_10.rst

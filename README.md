@@ -10,27 +10,25 @@ the RF synthesizer. The block is flat, with ten SRAM macros, and is configured o
 ![Routed prs_tx](doc/images/prs_tx_routed.png)
 
 The picture shows release 1.2, the routed design after its ECO rounds (route_08 with eco_15,
-eco_16 and the touch-up round eco_17; release 1.3's route_09 is in
-doc/images/prs_tx_route09.png):
-the eight CP buffers in two columns on the east side with their channels, the two IFFT delay
-lines mid-west, and the standard cells.
+eco_16 and the touch-up round eco_17; release 1.3's latest layout, route_10 after its second ECO
+round, is in doc/images/prs_tx_route10.png): the eight CP buffers in two columns on the east
+side with their channels, the two IFFT delay lines mid-west, and the standard cells.
 
 **Status: release 1.2 (`91bf69c`) is the last signed-off release. Release 1.3 is not signed
 off.** Release 1.3 is the RTL of release 1.2 with the TX_ADVANCE register and the three fixes of
 the port review (`3c72d7c`, `c54b5aa`), laid out anew from synthesis with the release's
-floorplan and flow and held to a 0.5 ns slew on every pin. Its first layout is route_09 with
-two ECO rounds, eco_38 and eco_39, built on the flow inputs of `4ecf21f`; the flow inputs of
-this commit are the same (`5c15fe1` changed them and `099f3df` restored them). It routes clean,
-and setup and hold hold on the ECO script's own timing of its extractions, but the router laid
-three of its clock trunk nets through and round the 60 um channel between the two IFFT delay
-lines, with 2.0 to 3.2 mm of wire for 0.7 to 1.0 mm of span. Clock insertion at ss is therefore
-4.60 to 4.79 ns after the second ECO round, against the 4.0 ns limit, and the ECO rounds'
-balance can only add delay (runs/route_09.rst). A trial that kept the trunks 40 um from the
-macros (`5c15fe1`, cts_09) moved the detours to the strip west of the delay lines and left
-insertion at 4.26 to 5.04 ns, so `099f3df` takes it out again. The touch-up round (eco_40)
-then stopped on its own rule against buffering behind a slow input, with 215 pins over the
-0.5 ns slew at ss on eco_39's extraction, so this layout has no final database, and no
-sign-off run of release 1.3 has been made yet.
+floorplan and held to a 0.5 ns slew on every pin. Its second layout, route_10 with the ECO
+rounds eco_41 and eco_42, was built on the flow inputs of `61d2edd` (runs/route_10.rst); the
+commits after it change no flow input. Its clock trunk nets are routed alone before every other
+net and came out straight, where route_09's router had detoured them, and a sign-off run on its
+first ECO round (signoff_11, a trial on that round's database) passed every check but
+electrical and clocks, setup and hold in every mode and corner included. Three misses remain,
+so the flow has no final database of route_10 and no sign-off run of release 1.3 has been made
+on one: clock insertion at ss is 4.24 to 4.27 ns after eco_42 against the 4.0 ns limit, because
+the clock stage's trunks reach far taps through heavily loaded hubs (its own estimate was
+already 4.257 ns); the same hubs give one trunk net a 0.57 ns edge; and 19 a222oi_1
+multiplexers stay over the 0.5 ns slew at ss whatever buffer follows them, so the touch-up
+round (eco_43) stopped with 46 pins still over the limit.
 
 ## RTL freeze
 
@@ -89,18 +87,23 @@ figures are estimates.
 | coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.68% lines, 99.08% branches; 27 of 30, 17 of 20 | signoff_08 |
 | hand-off views | LEF, Liberty per mode, SDC, pin order | rebuilt and equal to the committed copies in `views/` (11 files) | signoff_08 rebuilt |
 
-Release 1.3's first layout, so far (runs/route_09.rst; own estimates are the ECO script's timing
-on the sign-off extraction, not a sign-off run):
+Release 1.3's second layout (route_10 with eco_41 and eco_42, flow inputs of `61d2edd`;
+runs/route_10.rst). signoff_11 is the sign-off command run on eco_41's database in a folder of
+its own before the flow's final stage: a trial, not a sign-off of the release.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup and hold, func | slack >= 0 | setup +0.044 ns at ss; hold +0.351 ns at ss, +0.165 ns at tt, +0.100 ns at ff (own estimates) | eco_39 |
-| insertion at ss | <= 4.0 ns | 4.603 ns (clk_core), 4.791 ns (clk_smp), 4.672 ns (clk_cfg), 4.679 ns (scan_clk): misses | eco_39, `scripts/clock_tree.sh` |
-| skew within clk_core and clk_smp | <= 0.6 ns | 0.295 and 0.259 ns at ss, 0.244 and 0.223 ns at tt, 0.188 and 0.185 ns at ff | same |
-| slew | 0.5 ns on every pin | 31 pins over it at ss after the second round on its estimates, 215 on the extraction: misses | eco_39, eco_40 |
-| detailed route, antenna | clean | 0 violations, 0 antenna nets after each route | route_09, eco_38, eco_39 |
-| scan | 8 chains within 10% | 8 chains of 1,072 to 1,073 registers, 2 lockup latches | place_10 |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.6% lines, 98.9% branches; 28 of 30, 18 of 20 (survivors 4, 13, 90 and 100) | CI of `43dbd98` |
+| setup, every mode, ss with 5% OCV | slack >= 0 | +0.016 ns | signoff_11 |
+| hold, every mode, ss, tt and ff | slack >= 0 | +0.088 ns | signoff_11 |
+| insertion at ss | <= 4.0 ns | 4.244 ns (clk_core), 3.823 ns (clk_smp), 4.260 ns (clk_cfg), 4.268 ns (scan_clk): misses | eco_42's extraction, `scripts/clock_tree.sh` |
+| insertion at tt and ff | <= 4.0 ns | at most 2.348 and 1.586 ns | eco_41's extraction, same |
+| skew within clk_core and clk_smp | <= 0.6 ns | 0.278 and 0.230 ns at ss | eco_42's extraction, same |
+| slew | 0.5 ns on every pin | 119 pins over at ss (worst 0.856 ns) on eco_41; 94 on eco_42's extraction; 46 left after the touch-up's edits on its estimates: misses | signoff_11, eco_42, eco_43 |
+| register clock edges | 150 ps at tt | 10 pins over (worst 150.5 ps, `u_dpll.accumulator[17]/CLK`): misses; one leaf net over 145 ps on eco_42's extraction | signoff_11, eco_42 |
+| trunk nets | within 1.1 times their span plus 20 um (half as much again above two pins) | all 162, the nearest 21.2 um under its limit, the same in every later route | route_10, eco_41, eco_42 |
+| DRC, LVS, antenna, IR, equivalence, gate-level simulation | clean | pass | signoff_11 |
+| scan | 8 chains within 10% | 8 chains of 1,072 to 1,073 registers, 2 lockup latches | place_11 (CI of `61d2edd`) |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.6% lines, 98.9% branches; 27 of 30, 18 of 20 | signoff_11 |
 | reset views | none at a clock-gate enable | none from another domain; 114 paths of `rst_cfg_n` into its own domain's gates listed open | `scripts/reset_views.py` on the synthesised netlist |
 
 ## What is closed and what is open
@@ -133,14 +136,16 @@ Closed:
   the extraction (runs/wire_rc_01.rst), clock trees built by the flow with cloned gates, trunks
   of clkinv_16 repeaters from each mux to the taps of its sink regions, one buffer level below
   each tap and padding for early branches and leaves (runs/clock_04_trunk.rst), shift-mode hold
-  repair, global routing with repair, detailed routing
+  repair, global routing with repair (electrical repairs take no delay cells as repeaters, and
+  setup repairs remove no buffers), the trunk nets routed alone before every other net and
+  checked against a detour limit, a second global route around them, detailed routing
   with antenna rounds and fill, an ECO in two rounds, each on the sign-off extraction of the
   routed database before it, that balances the clock trees again (taking out pads that extraction
   turned into the latest branches, runs/clock_03_balance.rst), repairs slew, capacitance, setup
   and hold at ss, tt and ff (the second round buffering the drivers of nets that routed long,
   runs/eco_03_electrical.rst), and routes only the nets it changed, a touch-up round on the
-  extraction of the second round's result that buffers any data net still over a limit and
-  splits any leaf clock net over 145 ps at tt (runs/eco_04_touchup.rst), the GDS, and the
+  extraction of the second round's result that buffers any data net still over a limit (a
+  chain of them from its first net) and splits any leaf clock net over 145 ps at tt (runs/eco_04_touchup.rst), the GDS, and the
   hand-off views. `make signoff` builds all of it from a clean checkout
   and runs the whole sign-off and the project's own checks.
 - Release 1.2 (signoff_08): the whole sign-off run passes all 30 checks, and the own checks
@@ -148,20 +153,30 @@ Closed:
 
 Open:
 
-- Release 1.3 is not signed off. Its first layout (route_09, runs/route_09.rst) misses clock
-  insertion at ss by 0.6 to 0.8 ns, because the router detours trunk nets where the IFFT's
-  wires crowd met3 and met4 (2.0 to 3.2 mm of wire for 0.7 to 1.2 mm of span), and the
-  clock stage's estimates do not see it. Keeping the trunks out of narrow channels (cts_09)
-  only moved the detours. The next layout needs trunk routes that stay straight, checked by
-  each trunk net's routed length against its span before the ECO rounds. Its sign-off run,
-  own checks, views and records are still to be made, and `views/` and `signoff/pending`
-  hold release 1.2's state until then.
+- Release 1.3 is not signed off (runs/route_10.rst). Its second layout has straight trunk nets,
+  but three misses stop its flow before the final database:
+  - Clock insertion at ss: 4.244 ns (clk_core), 4.260 ns (clk_cfg) and 4.268 ns (scan_clk)
+    after eco_42, against 4.0 ns. The clock stage's estimate was already 4.257 ns: the trunk
+    plan reaches far taps through hubs with four to nine loads and a parity inverter beside a
+    hub, six clkinv_16 stages for 2.4 mm on clk_core's latest path. Counting a stage at a full
+    spacing in the join cost (a trial of the clock stage alone) did not change clk_core's
+    trunk. The trunk plan's hubs must change, and the clock stage should be judged against
+    the limit before routing.
+  - Slew at ss: the trunk hub `clk_smp_trunk_38_clk` (nine loads) has a 0.57 ns edge, and 19
+    a222oi_1 multiplexers stay at 0.57 to 0.73 ns whatever buffer follows them; the touch-up
+    round (eco_43) stopped with 46 pins over the limit on its estimates.
+  - Register clock edges at tt: 10 pins over 150 ps on eco_41 (150.5 ps at worst); the
+    touch-up split the one leaf net still over 145 ps on eco_42's extraction, but did not
+    finish.
+  Tree nets below the taps are not routed with the trunks, and two of them were detoured on
+  route_10 (1.9 and 1.4 mm for 0.6 and 0.4 mm of span). The sign-off run, own checks, views
+  and records of release 1.3 are still to be made; `views/` holds release 1.2's views, and
+  `signoff/pending` lists the misses.
 - The slew limit is 0.5 ns on every pin from release 1.3 on, since OpenSTA takes no limit on a
-  single pin and the SRAM address and mask pins need it. After the second ECO round of
-  route_09, 31 pins were over it at ss on the round's estimates and 215 on the extraction. The
-  touch-up round buffered 33 nets and stopped on a net whose driver has a slow input
-  (runs/route_09.rst); the ECO rounds' slew margin or the touch-up's handling of chains must
-  change.
+  single pin and the SRAM address and mask pins need it.
+- The grt stage's setup repair stopped the incremental global route (GRT-0228) on place_11
+  whenever it removed buffers, so the setup repairs of the grt stage and of the ECO rounds run
+  with `-skip_buffer_removal`; the cause inside the router was not traced (runs/route_10.rst).
 - `scripts/reset_views.py` lists 114 paths of `rst_cfg_n` into the clock gates of its own
   domain: the 56 layer word gates and the held DPLL set's gate, whose enables come from
   write-channel registers with an asynchronous reset while the registers behind them have no
@@ -189,7 +204,7 @@ Open:
   propagated clocks (doc/integration.rst).
 - The ECO's detailed route can stop on a pin without an access point (DRT-1231); the stage then
   takes the named nets' wires off and routes again in a new session. That retry worked on
-  route_04, on the second round of route_06 and on eco_38.
+  route_04, on the second round of route_06 and on eco_38; eco_41 and eco_42 needed none.
 - The release 1.2 build is not one uninterrupted `make signoff` of its release commit
   (runs/signoff_08.rst); one uninterrupted `make signoff` of `4616583` has since reproduced its
   16 recorded figures.
@@ -228,7 +243,7 @@ sky130_sram_macros under `$PDK_ROOT` (default `/opt/pdk`).
 |---|---|
 | `make ci` | the test command: model tests, bench, mutants and coverage, four-state reset simulation, flow through placement with scan stitching, early sign-off, floorplan and scan chain checks, and the reset view check on the synthesised netlist |
 | `make place` | synthesis, floorplan, power grid, scan stitching and placement into `build/` |
-| `make cts`, `make hold`, `make grt`, `make route` | clock trees with repair, shift-mode hold repair, global routing with repair, detailed routing with antenna repair and fill |
+| `make cts`, `make hold`, `make grt`, `make trunks`, `make route` | clock trees with repair, shift-mode hold repair, global routing with repair, the trunk nets routed alone and checked against their detour limit with a second global route around them, detailed routing with antenna repair and fill |
 | `make eco`, `make eco2` | the two ECO rounds: sign-off extraction of the routed database, then `flow/eco.tcl`: the clock balance of `flow/clock_eco.tcl`, slew, capacitance, setup and hold repair on it and an incremental global route, then `flow/eco_route.tcl`: detailed route, antenna rounds and fill; the first round works on `build/route/`, the second (`ECO_ROUND=2`) on the first's result in `build/eco/` |
 | `make eco3` | the touch-up round on the extraction of `build/eco2/`: a buffer at the driver of each data net over a limit at ss, and a split of each leaf clock net with a sink edge over 145 ps at tt (`flow/leaf_edges.tcl` lists them and checks the split nets afterwards, `flow/eco_touchup.tcl` makes the edits), then the same detailed route; the final stage reads `build/eco3/` |
 | `make final`, `make gds`, `make handoff` | final database and netlist, GDS, hand-off views (netlists, abstract LEF, SPEF, Liberty per mode and corner, SDC, pin order) from an extraction of the final database |
@@ -241,12 +256,12 @@ sky130_sram_macros under `$PDK_ROOT` (default `/opt/pdk`).
 
 `make ci` is what CI runs (`.ci/run`, which installs Icarus Verilog, make and Python from the
 distribution where they are missing, and pytest from PyPI for the python3 on PATH). On this
-build machine it took 28 minutes on 8 threads for `98b95f2`, and 30 minutes on 6 threads for
-`43dbd98` and 40 for `965db0d` beside a layout run on 8 threads, each from a clean clone with
-an empty HOME; earlier machines ran it in 18 to 19 minutes. Release 1.3's first layout took 35 seconds for synthesis, 26 minutes for
-placement (beside a CI run), 5 for the clock stage, 14 for global routing, 74 for detailed
-routing with its antenna rounds, 82 for the first ECO round and 79 for the second, on 8
-threads (runs/route_09.rst); release 1.2's whole `make signoff` took 3 hours 50 minutes to 5
+build machine it took 22 minutes on 6 threads for `61d2edd` and `a05349b`, beside a layout run on
+8 threads, 28 minutes on 8 threads for `98b95f2`, and 30 to 40 minutes on 6 threads for earlier
+commits, each from a clean clone with an empty HOME. Release 1.3's second layout took 16 minutes
+for placement, 4 for the clock stage, 5 for global routing, 3.5 for the trunks stage, 56 for
+detailed routing with its antenna rounds, 78 for the first ECO round and 30 for the second, on 8
+threads (runs/route_10.rst); release 1.2's whole `make signoff` took 3 hours 50 minutes to 5
 hours 8 minutes. Each flow stage saves its database under `build/` and reruns only when the
 content of its inputs changes.
 
