@@ -189,7 +189,11 @@ constrained, sdc, exceptions, routing, equiv, DRC, IR and rtl. It failed:
 - clocks: 10 of 8,595 register clock pins over 150 ps at tt (worst
   ``u_dpll.accumulator[17]/CLK``, 150.5 ps).
 
-Both are what the second and touch-up rounds exist for.
+Both are what the second and touch-up rounds exist for. It also failed rebuilt, since no
+hand-off build of this database exists, and record, whose figures are release 1.2's
+(signoff_11: setup +0.016 ns, hold +0.088 ns, cell area 692,890 um2, wire 3,037 mm,
+power 167.3 mW), and it did not judge frozen, levels and faults, which have nothing to
+judge in this configuration.
 
 The touch-up round (eco_43) stops
 ---------------------------------

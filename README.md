@@ -22,7 +22,9 @@ rounds eco_41 and eco_42, was built on the flow inputs of `61d2edd` (runs/route_
 commits after it change no flow input. Its clock trunk nets are routed alone before every other
 net and came out straight, where route_09's router had detoured them, and a sign-off run on its
 first ECO round (signoff_11, a trial on that round's database) passed every check but
-electrical and clocks, setup and hold in every mode and corner included. Three misses remain,
+electrical and clocks, setup and hold in every mode and corner included, besides the rebuilt
+hand-off views and the recorded figures, which need the final database and its hand-off
+build. Three misses remain,
 so the flow has no final database of route_10 and no sign-off run of release 1.3 has been made
 on one: clock insertion at ss is 4.24 to 4.27 ns after eco_42 against the 4.0 ns limit, because
 the clock stage's trunks reach far taps through heavily loaded hubs (its own estimate was
