@@ -123,8 +123,12 @@ set cts_trunk_max_spacing 1250.0
 set cts_trunk_grid 10.0
 set cts_trunk_detour 0.10
 # sink regions, one tap each: leaf cells at most and half-perimeter in um
-set cts_region_size {clk_core 60 clk_smp 40 clk_cfg 60}
-set cts_region_span 600.0
+# With 60/40/60 leaf cells and 600 um, place_11's 59 clk_core taps reached the far ones
+# through hubs of four to nine loads, and the clock stage's latest clk_core leaf came out at
+# 4.257 ns (runs/route_10.rst). Twice the cells and 900 um give 38, 23 and 7 taps, and the
+# latest leaves at 3.601, 3.763 and 3.394 ns on the same placement.
+set cts_region_size {clk_core 120 clk_smp 80 clk_cfg 120}
+set cts_region_span 900.0
 # levels from each tap to its leaf cells, the tap's inverter counted as level 1, and
 # leaf cells per last-level buffer
 set cts_tree_buffer sky130_fd_sc_hd__buf_12
