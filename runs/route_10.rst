@@ -258,3 +258,54 @@ release 1.3:
 
 Tree nets below the taps can still be detoured, as ``clk_smp_tree_2_47_clk`` and
 ``clk_cfg_tree_2_26_clk`` were on route_10; the trunks stage routes only the trunk nets.
+
+Trials for the next layout
+--------------------------
+
+Each ran on spare cores beside the runs above, in a folder of its own, and was judged at the
+stage that it changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial, on place_11 unless named
+     - taps (clk_core, clk_smp, clk_cfg)
+     - latest leaf output at ss, clock stage estimate (clk_core, clk_smp, clk_cfg)
+     - other
+   * - route_10's clock stage (60/40/60 leaf cells within 600 um)
+     - 59, 34, 10
+     - 4.257, 3.785, 3.904 ns
+     - slowest trunk edge 0.536 ns (``clk_smp_trunk_38``)
+   * - a join counted at a full spacing per stage in place of half
+     - 59, 34, 10
+     - 4.257, 3.707 ns
+     - clk_core's trunk unchanged
+   * - 120/80/120 leaf cells within 600 um
+     - 52, 33, 9
+     - 4.038, 3.866, 3.741 ns
+     - slowest trunk edge 0.536 ns
+   * - 120/80/120 leaf cells within 900 um (``6d01532``)
+     - 38, 23, 7
+     - 3.601, 3.763, 3.394 ns
+     - slowest trunk edge 0.496 ns, tree edge 0.392 ns; setup +0.088 ns and hold
+       +0.093 ns after the stage's repair
+   * - synthesis without a222oi_1, to placement
+     -
+     -
+     - 37,309 cells; clk_core -1.560 ns on 101 endpoints with ideal clocks, against
+       -1.051 ns on 97 for place_11
+
+Fewer, larger sink regions take hubs off the far taps' paths: against route_10's clock
+stage, the 900 um trial lowers the latest leaf on the stage's own estimate by 0.66 ns for
+clk_core (to 3.601 ns), 0.02 ns for clk_smp and 0.51 ns for clk_cfg, and ``6d01532`` takes
+it for the next layout. Its slowest trunk edge, 0.496 ns, leaves almost nothing under the
+0.5 ns limit. Leaving a222oi_1 out of
+synthesis costs 0.5 ns of setup at placement, so the a222oi_1 multiplexers' slow edges need
+another mend.
+
+The flow of ``6d01532`` then ran from the clock stage through the trunks stage on place_11 in a
+build folder of its own, on 6 threads (cts_10): setup +0.088 ns and hold +0.093 ns after the
+clock stage; at global route clk_core -0.199 ns on 2 endpoints and hold met (+0.047 ns at
+ff), 208 overflow units; 116 trunk nets, each within its detour limit (the nearest 21.2 um
+under it); and after the global route around the trunks 52 overflow units and clk_core
+-0.160 ns, against -0.216 ns for route_10 at the same stage. It was not routed in detail.

@@ -88,3 +88,4 @@ eco_41,61d2edd (as place_11; first ECO round on route_10),ECO round 1,,,,-0.046 
 eco_42,61d2edd (as place_11; second ECO round on eco_41),ECO round 2,,,,-0.015 (own estimate on the extraction; 1 endpoint),,,,+0.388 (ss; own estimate),,"0 after antenna rounds of 11 and 1 nets; 94 pins over the 0.5 ns slew at ss on the extraction; setup +0.044 ns on the extraction; insertion at ss 4.244 (clk_core), 3.823 (clk_smp), 4.260 ns (clk_cfg), skew 0.278 and 0.230 ns",route_10.rst
 eco_43,61d2edd (as place_11; touch-up round on eco_42),touch-up round,,,,+0.044 (own estimate on the extraction),,,,"+0.385 (ss), +0.100 (ff); own estimates",,"stopped after 26 buffered nets and one split leaf: 46 pins still over the 0.5 ns slew at ss on estimates (a222oi_1 outputs, a trunk hub); not routed",route_10.rst
 signoff_11,61d2edd on eco_41 (own output folder; trial before the flow's final stage; not recorded),signoff (whole; release 1.3 trial),,,,,,,,"passes (slack: 66 of 66 items)",,"0 DRC; LVS clean; 0 antenna; electrical fails (119 pins over 0.5 ns at ss, worst 0.856 ns); clocks fail (10 register clock pins over 150 ps at tt, worst 150.5 ps)",route_10.rst
+cts_10,6d01532 (sink regions of up to 120/80/120 leaf cells within 900 um; place_11; 6 threads),clock stage to trunks stage,,,,"-0.160 (global route estimate around the trunks)",,1.053 (same),4.669 (same),+0.047 (ff; grt stage estimate),"208 at grt, 52 after the trunks","not routed; 38, 23 and 7 taps; latest leaf outputs 3.601, 3.763 and 3.394 ns on the clock stage estimate; slowest trunk edge 0.496 ns",route_10.rst

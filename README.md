@@ -18,8 +18,9 @@ side with their channels, the two IFFT delay lines mid-west, and the standard ce
 off.** Release 1.3 is the RTL of release 1.2 with the TX_ADVANCE register and the three fixes of
 the port review (`3c72d7c`, `c54b5aa`), laid out anew from synthesis with the release's
 floorplan and held to a 0.5 ns slew on every pin. Its second layout, route_10 with the ECO
-rounds eco_41 and eco_42, was built on the flow inputs of `61d2edd` (runs/route_10.rst); the
-commits after it change no flow input. Its clock trunk nets are routed alone before every other
+rounds eco_41 and eco_42, was built on the flow inputs of `61d2edd` (runs/route_10.rst). The
+commits after it change one flow input: `6d01532` gives the clock stage fewer, larger sink
+regions for the next layout, which no layout has been routed with yet. Its clock trunk nets are routed alone before every other
 net and came out straight, where route_09's router had detoured them, and a sign-off run on its
 first ECO round (signoff_11, a trial on that round's database) passed every check but
 electrical and clocks, setup and hold in every mode and corner included, besides the rebuilt
@@ -159,11 +160,11 @@ Open:
   but three misses stop its flow before the final database:
   - Clock insertion at ss: 4.244 ns (clk_core), 4.260 ns (clk_cfg) and 4.268 ns (scan_clk)
     after eco_42, against 4.0 ns. The clock stage's estimate was already 4.257 ns: the trunk
-    plan reaches far taps through hubs with four to nine loads and a parity inverter beside a
-    hub, six clkinv_16 stages for 2.4 mm on clk_core's latest path. Counting a stage at a full
-    spacing in the join cost (a trial of the clock stage alone) did not change clk_core's
-    trunk. The trunk plan's hubs must change, and the clock stage should be judged against
-    the limit before routing.
+    plan reached far taps through hubs with four to nine loads and a parity inverter beside a
+    hub, six clkinv_16 stages for 2.4 mm on clk_core's latest path. With sink regions of up
+    to 120/80/120 leaf cells within 900 um (`6d01532`), the clock stage on the same placement
+    has 38, 23 and 7 taps and its latest leaves at 3.601, 3.763 and 3.394 ns, with the slowest
+    trunk edge at 0.496 ns; the next layout is to be routed with it.
   - Slew at ss: the trunk hub `clk_smp_trunk_38_clk` (nine loads) has a 0.57 ns edge, and 19
     a222oi_1 multiplexers stay at 0.57 to 0.73 ns whatever buffer follows them; the touch-up
     round (eco_43) stopped with 46 pins over the limit on its estimates.
