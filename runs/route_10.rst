@@ -16,8 +16,10 @@ This layout keeps the RTL, floorplan and clock plan of route_09 and changes the 
 - ``dde6553``: the setup repairs of the grt stage and of the ECO rounds remove no buffers.
 - ``a05349b``: the touch-up round buffers a chain of slow nets from its first net.
 
-The build began on ``61d2edd`` with the synthesis, floorplan and power grid of route_09
-(their inputs are unchanged, so their stamps held) and ran ``make handoff`` on 8 threads.
+Every stage ran on 8 threads with inputs equal to those of ``61d2edd``. Synthesis,
+floorplan and power grid are route_09's (their inputs are unchanged, so their stamps held);
+the placement and the clock stage ran earlier in the session on the same inputs, and
+``make handoff`` kept them by their stamps.
 
 The grt stage stops on buffer removal
 -------------------------------------
@@ -76,8 +78,8 @@ Stages
      - 56 min
      - 0 violations after the first route (16,132 violations in its first iteration,
        against 23,436 on route_09) and after antenna rounds of 47 and 3 nets, none left;
-       3,101 mm of wire. The route stage's trunk check finds every trunk net as long as
-       the trunks stage left it.
+       3,101 mm of wire. The route stage's trunk check passes: 30 trunk nets took antenna
+       diodes and grew by up to 90 um (``clk_core_trunk_29_clk``), all within their limit.
 
 Clocks on route_10's extraction
 -------------------------------
@@ -136,13 +138,12 @@ slew limit at ss and shift-mode hold missed by 0.244 ns on 12 endpoints. Its bal
 slew limit on its own estimates, with hold met at every corner. It changed 4,762 nets
 (1,425 in the clock network); its detailed route ended with 0 violations, as did the
 antenna rounds of 42 and 1 nets after it (30 router iterations in all, no DRT-1231 retry),
-and the round took 78 minutes with its extraction. No trunk net
-was routed again.
+and the round took 78 minutes with its extraction.
 
 The second round (eco_42) read eco_41's extraction, with 119 pins over the slew limit
-and setup +0.016 ns. Its balance moved clk_smp's target to 3.759 ns, since eco_41 had
-routed the detoured tree net ``clk_smp_tree_2_47_clk`` again, and took 96 pads out of 48
-branches. It changed 776 nets, and the round took 30 minutes.
+and setup +0.016 ns. Its balance moved clk_smp's target to 3.759 ns and took 96 pads out of 48 branches, since
+eco_41 had routed both detoured tree nets again, ``clk_smp_tree_2_47_clk`` in 602 um (1,882
+um on route_10) and ``clk_cfg_tree_2_26_clk`` in 483 um (1,362 um). It changed 776 nets, and the round took 30 minutes.
 
 ``scripts/clock_tree.sh`` on the extraction of each round's result, at ss_100C_1v60 in
 func (scan_clk in shift):

@@ -103,7 +103,7 @@ its own before the flow's final stage: a trial, not a sign-off of the release.
 | skew within clk_core and clk_smp | <= 0.6 ns | 0.278 and 0.230 ns at ss | eco_42's extraction, same |
 | slew | 0.5 ns on every pin | 119 pins over at ss (worst 0.856 ns) on eco_41; 94 on eco_42's extraction; 46 left after the touch-up's edits on its estimates: misses | signoff_11, eco_42, eco_43 |
 | register clock edges | 150 ps at tt | 10 pins over (worst 150.5 ps, `u_dpll.accumulator[17]/CLK`): misses; one leaf net over 145 ps on eco_42's extraction | signoff_11, eco_42 |
-| trunk nets | within 1.1 times their span plus 20 um (half as much again above two pins) | all 162, the nearest 21.2 um under its limit, the same in every later route | route_10, eco_41, eco_42 |
+| trunk nets | within 1.1 times their span plus 20 um (half as much again above two pins) | all 162 within it after the trunks stage (the nearest 21.2 um under), the route and both ECO rounds; antenna diodes lengthened 30 of them by up to 90 um in the route and 41 by up to 109 um by eco_42 | route_10, eco_41, eco_42 |
 | DRC, LVS, antenna, IR, equivalence, gate-level simulation | clean | pass | signoff_11 |
 | scan | 8 chains within 10% | 8 chains of 1,072 to 1,073 registers, 2 lockup latches | place_11 (CI of `61d2edd`) |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.6% lines, 98.9% branches; 27 of 30, 18 of 20 | signoff_11 |
