@@ -172,7 +172,8 @@ Open:
     touch-up split the one leaf net still over 145 ps on eco_42's extraction, but did not
     finish.
   Tree nets below the taps are not routed with the trunks, and two of them were detoured on
-  route_10 (1.9 and 1.4 mm for 0.6 and 0.4 mm of span). The sign-off run, own checks, views
+  route_10 (1.9 and 1.4 mm for 0.6 and 0.4 mm of span) until eco_41 routed them again in
+  0.6 and 0.5 mm. The sign-off run, own checks, views
   and records of release 1.3 are still to be made; `views/` holds release 1.2's views, and
   `signoff/pending` lists the misses.
 - The slew limit is 0.5 ns on every pin from release 1.3 on, since OpenSTA takes no limit on a
