@@ -56,11 +56,10 @@ proc hold_clock_network {} {
 set eco_mode_hooks {hold_clock_network}
 
 # Routed nets that still break a limit run far from the straight line between their pins,
-# which the repair's estimate does not see. Each gets a strong buffer at its driver. A net
+# which the repair's estimate does not see. Each gets a buffer at its driver. A net
 # whose driver has a violating input is passed over, since its edge follows from that
 # input's net.
 proc buffer_at_drivers {label} {
-  global eco_drive_buffer
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set violating [lsort -unique [concat [violators max_slew] [violators max_capacitance] [violators max_fanout]]]
@@ -87,8 +86,7 @@ proc buffer_at_drivers {label} {
       set box [$iterm getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
       set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
-      insert_buffer -net [get_nets [$net getName]] -buffer_cell $eco_drive_buffer -location [list $x $y] \
-        -buffer_name eco_drive -net_name eco_drive_net
+      insert_drive_buffer $net $x $y eco_drive eco_drive_net
       lappend buffered [$net getName]
     }
   }

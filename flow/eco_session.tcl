@@ -162,3 +162,147 @@ proc route_changed_nets {changed reports label} {
     error "incremental global route left nets unrouted: [lrange [concat $kept $missing] 0 9]"
   }
 }
+
+# The free place nearest to (x, y) in um for a cell of a master, within a radius in um
+# Each row near y has its cells' spans merged (a tie cell's with the legaliser's padding
+# of one site each side); the gap nearest to x that holds the cell gives the place,
+# returned as {x y orientation} in database units, or empty where none lies within the
+# radius. The cell named by skip is left out, so that a cell can be moved to its own
+# nearest place.
+proc nearest_free_site {master x y radius {skip ""}} {
+  global kit_tie_cell
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set x [expr {round($x * $micron)}]
+  set y [expr {round($y * $micron)}]
+  set r [expr {round($radius * $micron)}]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set left [expr {$x - $r - $width}]
+  set right [expr {$x + $r + $width}]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {$inst eq $skip || [$inst getPlacementStatus] eq "NONE"} continue
+    set box [$inst getBBox]
+    if {[$box xMax] <= $left || [$box xMin] >= $right || [$box yMax] <= $y - $r - $height
+        || [$box yMin] >= $y + $r + $height} continue
+    set pad [expr {[[$inst getMaster] getName] eq $kit_tie_cell ? [$master getSite] ne "NULL"
+      ? [[$master getSite] getWidth] : 0 : 0}]
+    lappend spans [list [expr {[$box xMin] - $pad}] [$box yMin] [expr {[$box xMax] + $pad}] [$box yMax]]
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend spans [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set best {}
+  set best_distance [expr {2 * $r + 1}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_y [$box yMin]
+    if {[$box yMax] - $row_y != $height || abs($row_y + $height / 2 - $y) > $r
+        || [$box xMax] <= $left || [$box xMin] >= $right} continue
+    set site [[$row getSite] getWidth]
+    set origin [$box xMin]
+    set taken {}
+    foreach span $spans {
+      lassign $span x0 y0 x1 y1
+      if {$y0 < [$box yMax] && $y1 > $row_y} {
+        lappend taken [list $x0 $x1]
+      }
+    }
+    lappend taken [list [expr {$origin - $width}] $origin] [list [$box xMax] [expr {[$box xMax] + $width}]]
+    set taken [lsort -integer -index 0 $taken]
+    set end [lindex $taken 0 1]
+    foreach span [lrange $taken 1 end] {
+      lassign $span x0 x1
+      if {$x0 - $end >= $width} {
+        # the site in the gap [end, x0) nearest to a centre at x
+        set first [expr {$origin + (($end - $origin + $site - 1) / $site) * $site}]
+        set last [expr {$origin + (($x0 - $width - $origin) / $site) * $site}]
+        if {$first <= $last} {
+          set want [expr {$origin + round(($x - $width / 2 - $origin) / double($site)) * $site}]
+          set at [expr {$want < $first ? $first : $want > $last ? $last : $want}]
+          set distance [expr {abs($at + $width / 2 - $x) + abs($row_y + $height / 2 - $y)}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $at $row_y [$row getOrient]]
+          }
+        }
+      }
+      set end [expr {max($end, $x1)}]
+    }
+  }
+  return $best
+}
+
+# A buffer on a net over a limit, sized to what drives it
+# Without load pins the buffer goes at the net's driver and takes every load; with them it
+# goes at (x, y) and takes those loads. Of eco_drive_buffers, the largest is kept whose
+# input pin stays within the slew target on its estimate: on eco_42's extraction a buf_8
+# put at an a222oi_1 left that cell's edge at 0.57 to 0.73 ns (runs/route_10.rst). The
+# buffer's name is returned.
+proc insert_drive_buffer {net x y buffer_name net_name {loads {}}} {
+  global eco_drive_buffers eco_slew_margin eco_drive_radius
+  set target [expr {[sta::max_slew_check_limit] * (1 - $eco_slew_margin / 100.0)}]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    error "insert_drive_buffer: [$net getName] has no driving cell"
+  }
+  if {[llength $loads]} {
+    set pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    insert_buffer -load_pins $pins -buffer_cell [lindex $eco_drive_buffers 0] -location [list $x $y] \
+      -buffer_name $buffer_name -net_name $net_name
+    set buffer ""
+    foreach iterm [[[lindex $loads 0] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+  } else {
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell [lindex $eco_drive_buffers 0] \
+      -location [list $x $y] -buffer_name $buffer_name -net_name $net_name
+    set buffer ""
+    foreach iterm [[$driver getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+  }
+  if {$buffer eq "" || [lsearch -exact $eco_drive_buffers [[$buffer getMaster] getName]] < 0} {
+    error "insert_drive_buffer: no new buffer found on [$net getName]"
+  }
+  set name [$buffer getName]
+  set db [ord::get_db]
+  foreach master $eco_drive_buffers {
+    if {[[$buffer getMaster] getName] ne $master} {
+      replace_cell $name $master
+    }
+    # The legaliser put the touch-up's buffers 4 to 39 um from their drivers on eco_42's
+    # placement, which alone took an a222oi_1 over the limit: each size is tried at its
+    # own nearest free place.
+    set place [nearest_free_site [$db findMaster $master] $x $y $eco_drive_radius $buffer]
+    if {[llength $place]} {
+      lassign $place place_x place_y orient
+      $buffer setOrient $orient
+      $buffer setLocation $place_x $place_y
+      $buffer setPlacementStatus PLACED
+    }
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        est::estimate_parasitic_net [get_nets [[$iterm getNet] getName]]
+      }
+    }
+    set edge [get_property [get_pins $name/A] slew_max]
+    if {$edge <= $target} {
+      break
+    }
+  }
+  puts [format "eco: %s gets %s (input edge %.3f ns on its estimate)%s" [$net getName] $master $edge \
+    [expr {$edge > $target ? ", over the target of [format %.3f $target] ns with the smallest" : ""}]]
+  return $name
+}

@@ -31,7 +31,14 @@ foreach {layer adjustment} $grt_layer_adjustments {
 global_route -start_incremental
 
 # Data nets over a limit at ss
-# Each gets a strong buffer at its driver. Clock nets are left to the split below.
+# A net whose driver pin breaks the limit gets a buffer at its driver, sized to what the
+# driver can drive (insert_drive_buffer). Where the driver is already one of the strong
+# cells of eco_strong_drivers, the edge comes from the wire's resistance, which a buffer
+# beside it does not shorten: a repeater then goes halfway between the driver and the
+# pins over the limit (every load, where only the driver pin is over), and takes those
+# pins. On eco_42's extraction six nets with a buf_8 at their driver and up to eleven
+# antenna diodes broke the limit at their far end (runs/route_10.rst). Clock nets are left
+# to the split below.
 set violating [lsort -unique [concat [violators max_slew] [violators max_capacitance] [violators max_fanout]]]
 set clock_nets [sta::find_all_clk_nets]
 set nets {}
@@ -41,11 +48,19 @@ foreach name $violating {
     lappend nets $net
   }
 }
+set repeaters 0
 foreach net $nets {
   set driver ""
+  set far {}
+  set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
+    } else {
+      lappend loads $iterm
+      if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $violating} {
+        lappend far $iterm
+      }
     }
   }
   if {$driver eq ""} {
@@ -63,9 +78,33 @@ foreach net $nets {
   set box [$driver getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
-  puts "touch-up: [$net getName] gets $eco_drive_buffer at [$inst getName]"
-  insert_buffer -net [get_nets [$net getName]] -buffer_cell $eco_drive_buffer -location [list $x $y] \
-    -buffer_name eco_touchup -net_name eco_touchup_net
+  set strong 0
+  foreach pattern $eco_strong_drivers {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      set strong 1
+    }
+  }
+  if {$strong} {
+    if {![llength $far]} {
+      set far $loads
+    }
+    set far_x 0.0
+    set far_y 0.0
+    foreach iterm $far {
+      set box [$iterm getBBox]
+      set far_x [expr {$far_x + ([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+      set far_y [expr {$far_y + ([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+    }
+    set x [expr {($x + $far_x / [llength $far]) / 2}]
+    set y [expr {($y + $far_y / [llength $far]) / 2}]
+    puts [format "touch-up: %s (driver %s, %s) gets a repeater at %.1f, %.1f um for %d of %d loads" \
+      [$net getName] [$inst getName] [[$inst getMaster] getName] $x $y [llength $far] [llength $loads]]
+    insert_drive_buffer $net $x $y eco_touchup eco_touchup_net $far
+    incr repeaters
+  } else {
+    puts "touch-up: [$net getName] gets a buffer at [$inst getName] ([[$inst getMaster] getName])"
+    insert_drive_buffer $net $x $y eco_touchup eco_touchup_net
+  }
 }
 
 # Leaf clock nets over the edge limit at tt
@@ -134,7 +173,7 @@ foreach net_name $split {
     [expr {$y / double($micron)}]]
 }
 close $split_file
-puts "touch-up: [llength $nets] data nets buffered, [llength $split] leaf clock nets split"
+puts "touch-up: [llength $nets] data nets buffered, $repeaters of them by a repeater, [llength $split] leaf clock nets split"
 
 # Placement
 set locked {}

@@ -186,7 +186,15 @@ set power_soc_ground_offset 135.0
 set eco_corners {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
 set eco_setup_margin 0.05
 set eco_hold_margin 0.10
-set eco_drive_buffer sky130_fd_sc_hd__buf_8
+# Buffers at the driver of a net over a limit, largest first (flow/eco_session.tcl,
+# insert_drive_buffer): the largest whose input the driver still drives within the slew
+# target is kept. buf_8 takes 6.9 fF at ss, buf_4 2.4 fF and buf_2 1.7 fF, and an a222oi_1
+# rises in 0.5 ns into about 5 fF there (the kit's ss_100C_1v60 Liberty).
+set eco_drive_buffers {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_2}
+# how far in um a drive buffer is placed from where it is wanted
+set eco_drive_radius 50
+# drivers whose slow edges come from their wires (flow/eco_touchup.tcl)
+set eco_strong_drivers {*__buf_8 *__buf_12 *__buf_16 *__clkbuf_8 *__clkbuf_16}
 # percent inside the slew and capacitance limits
 set eco_slew_margin 15
 set eco_cap_margin 10
