@@ -30,6 +30,162 @@ foreach {layer adjustment} $grt_layer_adjustments {
 }
 global_route -start_incremental
 
+# Room beside a driver
+# Where the nearest free place leaves a weak driver's edge over the target, the buffer goes
+# right beside the driver in its own row, or next to its output pin in the row above or
+# below, and the cells from there to the nearest gap that holds the buffer shift along
+# the row by its width. A fixed cell or a tap, the row's end or more than
+# touchup_push_cells cells in the way close that side. A tie cell keeps the legaliser's
+# padding of one site. Of the open sides, the one that puts the buffer's centre nearest to
+# the output pin is applied. The moves are returned as {cell x y old_x old_y} for the
+# buffer and each cell that shifted, the buffer first, or empty where no side has room.
+proc push_plan {row at direction width skip} {
+  global kit_tie_cell touchup_push_cells
+  set block [ord::get_db_block]
+  set row_box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set cells {}
+  foreach other [$block getInsts] {
+    if {$other in $skip || [$other getPlacementStatus] eq "NONE"} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMin] >= [$row_box yMax] || [$other_box yMax] <= [$row_box yMin]
+        || [$other_box xMax] <= [$row_box xMin] || [$other_box xMin] >= [$row_box xMax]} continue
+    set pad [expr {[[$other getMaster] getName] eq $kit_tie_cell ? $site : 0}]
+    set fixed [expr {[$other getPlacementStatus] in {FIRM LOCKED COVER}
+      || [[$other getMaster] getType] ni {CORE CORE_ANTENNACELL}
+      || [$other_box yMax] - [$other_box yMin] != [$row_box yMax] - [$row_box yMin]}]
+    lappend cells [list $other [$other_box xMin] [$other_box xMax] $pad $fixed]
+  }
+  set moves {}
+  if {$direction eq "right"} {
+    set end [expr {$at + $width}]
+    foreach cell [lsort -integer -index 1 $cells] {
+      lassign $cell other x0 x1 pad fixed
+      if {$x1 <= $at} continue
+      if {$x0 - $pad >= $end} break
+      if {$x0 < $at || $fixed || [llength $moves] >= $touchup_push_cells} {
+        return blocked
+      }
+      set x [expr {$end + $pad}]
+      lassign [$other getLocation] old_x old_y
+      lappend moves [list $other $x $old_y $old_x $old_y]
+      set end [expr {$x + $x1 - $x0 + $pad}]
+    }
+    if {$end > [$row_box xMax]} {
+      return blocked
+    }
+  } else {
+    set end $at
+    foreach cell [lsort -integer -decreasing -index 2 $cells] {
+      lassign $cell other x0 x1 pad fixed
+      if {$x0 >= $at + $width} continue
+      if {$x1 + $pad <= $end} break
+      if {$x1 > $at + $width || $fixed || [llength $moves] >= $touchup_push_cells} {
+        return blocked
+      }
+      set x [expr {$end - $pad - ($x1 - $x0)}]
+      lassign [$other getLocation] old_x old_y
+      lappend moves [list $other $x $old_y $old_x $old_y]
+      set end [expr {$x - $pad}]
+    }
+    if {$end < [$row_box xMin]} {
+      return blocked
+    }
+  }
+  return $moves
+}
+
+proc room_beside {driver buffer} {
+  set block [ord::get_db_block]
+  set inst [$driver getInst]
+  set box [$inst getBBox]
+  set pin [$driver getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set best {}
+  set best_distance ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set offset [expr {[$row_box yMin] - [$box yMin]}]
+    if {$offset ni [list 0 $height -$height] || [$row_box xMax] <= $pin_x || [$row_box xMin] > $pin_x} continue
+    set site [[$row getSite] getWidth]
+    set origin [$row_box xMin]
+    if {$offset == 0} {
+      set sides [list right [$box xMax] left [expr {[$box xMin] - $width}]]
+    } else {
+      # the boundary of the cell under the pin, or the pin's own site in a gap
+      set right [expr {$origin + (($pin_x - $origin) / $site) * $site}]
+      set left [expr {$right - $width}]
+      foreach other [$block getInsts] {
+        if {$other eq $buffer || [$other getPlacementStatus] eq "NONE"} continue
+        set other_box [$other getBBox]
+        if {[$other_box yMin] < [$row_box yMax] && [$other_box yMax] > [$row_box yMin]
+            && [$other_box xMin] <= $pin_x && [$other_box xMax] > $pin_x} {
+          set right [$other_box xMax]
+          set left [expr {[$other_box xMin] - $width}]
+        }
+      }
+      set sides [list right $right left $left]
+    }
+    foreach {direction at} $sides {
+      set moves [push_plan $row $at $direction $width [list $buffer $inst]]
+      if {$moves eq "blocked"} continue
+      set distance [expr {abs($at + $width / 2 - $pin_x) + abs([$row_box yMin] + $height / 2 - $pin_y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best_distance $distance
+        lassign [$buffer getLocation] old_x old_y
+        set best [list $row [linsert $moves 0 [list $buffer $at [$row_box yMin] $old_x $old_y]]]
+      }
+    }
+  }
+  if {![llength $best]} {
+    return {}
+  }
+  lassign $best row moves
+  $buffer setOrient [$row getOrient]
+  foreach move $moves {
+    lassign $move other x y
+    $other setLocation $x $y
+    $other setPlacementStatus PLACED
+  }
+  return $moves
+}
+
+# Each size of eco_drive_buffers from the largest beside the driver, until one is within
+# the target: its moves stay applied and are returned, with the sizes tried and their
+# edges. Where none is within the target, every move is undone and no moves are returned.
+proc beside_sizes {driver buffer target} {
+  global eco_drive_buffers
+  set tries {}
+  foreach master $eco_drive_buffers {
+    replace_cell [$buffer getName] $master
+    set moves [room_beside $driver $buffer]
+    if {![llength $moves]} continue
+    set edge [buffer_edge $buffer]
+    lappend tries [list $master $edge]
+    if {$edge <= $target} {
+      return [list $moves $tries]
+    }
+    foreach move [lreverse $moves] {
+      lassign $move other x y old_x old_y
+      $other setLocation $old_x $old_y
+    }
+  }
+  return [list {} $tries]
+}
+
+# The input edge of a buffer on the estimates of its nets
+proc buffer_edge {buffer} {
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      est::estimate_parasitic_net [get_nets [[$iterm getNet] getName]]
+    }
+  }
+  get_property [get_pins [$buffer getName]/A] slew_max
+}
+
 # Data nets over a limit at ss
 # A net whose driver pin breaks the limit gets a buffer at its driver, sized to what the
 # driver can drive (insert_drive_buffer). Where the driver is already one of the strong
@@ -49,6 +205,8 @@ foreach name $violating {
   }
 }
 set repeaters 0
+set pushed {}
+set target [expr {[sta::max_slew_check_limit] * (1 - $eco_slew_margin / 100.0)}]
 foreach net $nets {
   set driver ""
   set far {}
@@ -103,7 +261,52 @@ foreach net $nets {
     incr repeaters
   } else {
     puts "touch-up: [$net getName] gets a buffer at [$inst getName] ([[$inst getMaster] getName])"
-    insert_drive_buffer $net $x $y eco_touchup eco_touchup_net
+    set buffer [$block findInst [insert_drive_buffer $net $x $y eco_touchup eco_touchup_net]]
+    set free [list [[$buffer getMaster] getName] [buffer_edge $buffer]]
+    set free_orient [$buffer getOrient]
+    if {[lindex $free 1] > $target} {
+      lassign [beside_sizes $driver $buffer $target] moves tries
+      if {![llength $moves]} {
+        # The driver's rows have no room: the driver moves to the nearest gap that holds
+        # it, and the buffer goes beside it there.
+        lassign [$inst getLocation] home_x home_y
+        set home_orient [$inst getOrient]
+        set place [nearest_free_site [$inst getMaster] $x $y $eco_drive_radius]
+        if {[llength $place]} {
+          lassign $place place_x place_y place_orient
+          $inst setOrient $place_orient
+          $inst setLocation $place_x $place_y
+          lassign [beside_sizes $driver $buffer $target] moves
+          if {[llength $moves]} {
+            dict set pushed [$inst getName] [list $place_x $place_y]
+            puts [format "touch-up: %s moved %.1f um to %.1f, %.1f um" [$inst getName] \
+              [expr {(abs($place_x - $home_x) + abs($place_y - $home_y)) / double($micron)}] \
+              [expr {$place_x / double($micron)}] [expr {$place_y / double($micron)}]]
+          } else {
+            $inst setOrient $home_orient
+            $inst setLocation $home_x $home_y
+          }
+        }
+      }
+      if {![llength $moves]} {
+        # the size with the fastest edge, where none is within the target
+        set kept [lindex [lsort -real -index 1 [concat [list $free] $tries]] 0]
+        replace_cell [$buffer getName] [lindex $kept 0]
+        if {$kept ne $free} {
+          set moves [room_beside $driver $buffer]
+        } else {
+          $buffer setOrient $free_orient
+        }
+        buffer_edge $buffer
+      }
+      foreach move [lrange $moves 1 end] {
+        lassign $move other x y
+        dict set pushed [$other getName] [list $x $y]
+      }
+      puts [format "touch-up: %s beside %s, %s of %d cells shifted, input edge %.3f ns on its estimate" \
+        [$buffer getName] [$inst getName] [[$buffer getMaster] getName] [expr {max(0, [llength $moves] - 1)}] \
+        [get_property [get_pins [$buffer getName]/A] slew_max]]
+    }
   }
 }
 
@@ -186,10 +389,14 @@ legalize $locked
 check_placement -verbose
 dict for {name cell} $original_cells {
   set inst [$block findInst $name]
+  if {[dict exists $pushed $name]} {
+    lset cell 1 [dict get $pushed $name]
+  }
   if {$inst eq "NULL" || [list [[$inst getMaster] getName] [$inst getLocation]] ne $cell} {
     error "touch-up: $name was removed, resized or moved"
   }
 }
+puts "touch-up: [dict size $pushed] cells shifted along their rows to make room beside a driver"
 
 # Every mode on estimates for the changed nets
 set misses 0

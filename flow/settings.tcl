@@ -195,6 +195,8 @@ set eco_drive_buffers {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_4 sky130_fd_s
 set eco_drive_radius 50
 # drivers whose slow edges come from their wires (flow/eco_touchup.tcl)
 set eco_strong_drivers {*__buf_8 *__buf_12 *__buf_16 *__clkbuf_8 *__clkbuf_16}
+# cells that the touch-up may shift along a row to put a buffer beside its driver
+set touchup_push_cells 12
 # percent inside the slew and capacitance limits
 set eco_slew_margin 15
 set eco_cap_margin 10
