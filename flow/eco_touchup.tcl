@@ -310,14 +310,25 @@ foreach net $nets {
   }
 }
 
-# Leaf clock nets over the edge limit at tt
-# flow/leaf_edges.tcl lists them from the same extraction. The driver is cloned with its
-# inputs, and the clone takes the half of the sinks at the far end of the longer axis.
+# Leaf clock nets over the edge limit at tt, and clock nets over a limit at ss
+# flow/leaf_edges.tcl lists the leaf nets from the same extraction. The driver is cloned
+# with its inputs, and the clone takes the half of the sinks at the far end of the longer
+# axis. A leaf net's clone stands among the sinks that it takes. Any other clock net over
+# a limit at ss is a trunk or tree net, such as a trunk hub that drives eight inverters:
+# its clone stands at the nearest free place to the driver, so that the net ahead of
+# them keeps its length.
 set file [open $::env(TOUCHUP_LEAVES)]
 set split [lmap line [split [string trim [read $file]] \n] {lindex $line 0}]
 close $file
+set hubs {}
+foreach name $violating {
+  set net [[sta::sta_to_db_pin [sta::find_pin $name]] getNet]
+  if {$net in $clock_nets && [$net getName] ni $split && [$net getName] ni $hubs} {
+    lappend hubs [$net getName]
+  }
+}
 set split_file [open $reports/split_nets.txt w]
-foreach net_name $split {
+foreach net_name [concat $split $hubs] {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     error "touch-up: no net $net_name"
@@ -370,13 +381,25 @@ foreach net_name $split {
   set y [expr {$y / [llength $moved]}]
   $clone setLocation [expr {$x - [[$clone getMaster] getWidth] / 2}] [expr {$y - [[$clone getMaster] getHeight] / 2}]
   $clone setPlacementStatus PLACED
-  puts $split_file "$net_name\n${name}_clk"
+  if {$net_name in $hubs} {
+    set box [$inst getBBox]
+    set place [nearest_free_site [$clone getMaster] [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}] $eco_drive_radius $clone]
+    if {![llength $place]} {
+      error "touch-up: no free place for $name within $eco_drive_radius um"
+    }
+    lassign $place x y orient
+    $clone setOrient $orient
+    $clone setLocation $x $y
+  } else {
+    puts $split_file "$net_name\n${name}_clk"
+  }
   puts [format "touch-up: %s (%s, %d sinks) split, %s takes %d at %.1f, %.1f um" $net_name \
     [[$inst getMaster] getName] [llength $sinks] $name [llength $moved] [expr {$x / double($micron)}] \
     [expr {$y / double($micron)}]]
 }
 close $split_file
-puts "touch-up: [llength $nets] data nets buffered, $repeaters of them by a repeater, [llength $split] leaf clock nets split"
+puts "touch-up: [llength $nets] data nets buffered, $repeaters of them by a repeater, [llength $split] leaf clock nets and [llength $hubs] other clock nets split"
 
 # Placement
 set locked {}
