@@ -1,7 +1,7 @@
 # Third ECO round of prs_tx: touch-up on the extraction of the second round's result
 # The second round repairs on placement estimates, so only the extraction of its routed
 # result shows a net that it pushed over a limit (runs/signoff_07.rst). This round
-# mends those nets alone and makes no other repair.
+# mends those nets alone, and repairs only the hold that its clock splits move.
 source flow/settings.tcl
 foreach name {ECO_ODB_IN ECO_ODB_OUT ECO_SPEF_DIR TOUCHUP_LEAVES} {
   if {![info exists ::env($name)]} {
@@ -153,6 +153,24 @@ proc room_beside {driver buffer} {
   return $moves
 }
 
+# The narrowest core cell of a height at least as wide as a width, in database units: a
+# probe for a gap that holds a driver and its buffer side by side
+proc narrowest_master {width height} {
+  set best ""
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[$master getType] ne "CORE" || [$master getHeight] != $height || [$master getWidth] < $width} continue
+      if {$best eq "" || [$master getWidth] < [$best getWidth]} {
+        set best $master
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "touch-up: no core cell $width wide"
+  }
+  return $best
+}
+
 # Each size of eco_drive_buffers from the largest beside the driver, until one is within
 # the target: its moves stay applied and are returned, with the sizes tried and their
 # edges. Where none is within the target, every move is undone and no moves are returned.
@@ -206,6 +224,7 @@ foreach name $violating {
 }
 set repeaters 0
 set pushed {}
+set db [ord::get_db]
 set target [expr {[sta::max_slew_check_limit] * (1 - $eco_slew_margin / 100.0)}]
 foreach net $nets {
   set driver ""
@@ -266,6 +285,7 @@ foreach net $nets {
     set free_orient [$buffer getOrient]
     if {[lindex $free 1] > $target} {
       lassign [beside_sizes $driver $buffer $target] moves tries
+      set beside_tries $tries
       if {![llength $moves]} {
         # The driver's rows have no room: the driver moves to the nearest gap that holds
         # it, and the buffer goes beside it there.
@@ -289,8 +309,42 @@ foreach net $nets {
         }
       }
       if {![llength $moves]} {
+        # Nor has the row of that gap: the driver and the buffer move together to the
+        # nearest gap that holds both, each size from the largest.
+        lassign [$inst getLocation] home_x home_y
+        set home_orient [$inst getOrient]
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set buffer_orient [$buffer getOrient]
+        foreach master $eco_drive_buffers {
+          set probe [narrowest_master [expr {[[$inst getMaster] getWidth] + [[$db findMaster $master] getWidth]}] \
+            [[$inst getMaster] getHeight]]
+          set place [nearest_free_site $probe $x $y $eco_drive_radius]
+          if {![llength $place]} continue
+          lassign $place place_x place_y place_orient
+          replace_cell [$buffer getName] $master
+          $inst setOrient $place_orient
+          $inst setLocation $place_x $place_y
+          $buffer setOrient $place_orient
+          $buffer setLocation [expr {$place_x + [[$inst getMaster] getWidth]}] $place_y
+          set edge [buffer_edge $buffer]
+          lappend tries [list $master $edge]
+          if {$edge <= $target} {
+            set moves [list [list $buffer [expr {$place_x + [[$inst getMaster] getWidth]}] $place_y $buffer_x $buffer_y]]
+            dict set pushed [$inst getName] [list $place_x $place_y]
+            puts [format "touch-up: %s moved %.1f um to %.1f, %.1f um with its buffer" [$inst getName] \
+              [expr {(abs($place_x - $home_x) + abs($place_y - $home_y)) / double($micron)}] \
+              [expr {$place_x / double($micron)}] [expr {$place_y / double($micron)}]]
+            break
+          }
+          $inst setOrient $home_orient
+          $inst setLocation $home_x $home_y
+          $buffer setOrient $buffer_orient
+          $buffer setLocation $buffer_x $buffer_y
+        }
+      }
+      if {![llength $moves]} {
         # the size with the fastest edge, where none is within the target
-        set kept [lindex [lsort -real -index 1 [concat [list $free] $tries]] 0]
+        set kept [lindex [lsort -real -index 1 [concat [list $free] $beside_tries]] 0]
         replace_cell [$buffer getName] [lindex $kept 0]
         if {$kept ne $free} {
           set moves [room_beside $driver $buffer]
@@ -400,6 +454,15 @@ foreach net_name [concat $split $hubs] {
 }
 close $split_file
 puts "touch-up: [llength $nets] data nets buffered, $repeaters of them by a repeater, [llength $split] leaf clock nets and [llength $hubs] other clock nets split"
+
+# Hold after the edits
+# The loads of a split clock net see the clock earlier: on eco_45's extraction a scan path
+# from the split tree net clk_smp_tree_2_19_clk missed hold at ff by 14 ps on the round's
+# estimates. Hold is therefore repaired in each mode, as in the ECO rounds.
+foreach mode {shift func capture} {
+  load_mode $mode
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
 
 # Placement
 set locked {}
