@@ -464,10 +464,13 @@ view of another domain's reset reaches a clock-gate enable.
 
 Release 1.3 is laid out anew from its RTL with the release's floorplan, so the
 outline, the pins and the pin order stay those of release 1.2. Every pin is now
-held to a 0.5 ns slew. Release 1.3 is not signed off yet, so the views in
-``views/`` are still release 1.2's. Every arc will move with the new layout, and
-the notes will give the largest changes against release 1.2's views once release
-1.3's views are built from its signed-off database.
+held to a 0.5 ns slew. Release 1.3 is not signed off yet. The views in
+``views/`` are those of its latest sign-off build (signoff_12, route_11 with its
+three ECO rounds, runs/route_11.rst), which the sign-off run found equal to a
+rebuild; that run left one check open (electrical, on one clock trunk net), so
+they are not released views. Release 1.2's views are those of its release
+commit. The notes will give the largest changes against release 1.2's views once
+release 1.3 is signed off.
 
 Open items
 ----------
@@ -478,8 +481,10 @@ corner among them (at most 3.836 ns at ss).
 
 For the hand-off itself:
 
-- The released copies in ``views/`` come from route_08 with eco_15, eco_16 and
-  eco_17.
+- Release 1.2's copies in ``views/`` came from route_08 with eco_15, eco_16 and
+  eco_17; the copies there now come from release 1.3's signoff_12 build, which is
+  not signed off, and have not been compared with the flat block by
+  ``scripts/liberty_check.py``.
   After any new layout they are rebuilt with ``make handoff release_views``, and the
   figures in these notes are renewed from that run.
 - The models' limits above: no on-chip variation, insertion that counts only

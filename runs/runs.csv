@@ -89,3 +89,8 @@ eco_42,61d2edd (as place_11; second ECO round on eco_41),ECO round 2,,,,-0.015 (
 eco_43,61d2edd (as place_11; touch-up round on eco_42),touch-up round,,,,+0.044 (own estimate on the extraction),,,,"+0.385 (ss), +0.100 (ff); own estimates",,"stopped after 26 buffered nets and one split leaf: 46 pins still over the 0.5 ns slew at ss on estimates (a222oi_1 outputs, a trunk hub); not routed",route_10.rst
 signoff_11,61d2edd on eco_41 (own output folder; trial before the flow's final stage; not recorded),signoff (whole; release 1.3 trial),,,,,,,,"passes (slack: 66 of 66 items)",,"0 DRC; LVS clean; 0 antenna; electrical fails (119 pins over 0.5 ns at ss, worst 0.856 ns); clocks fail (10 register clock pins over 150 ps at tt, worst 150.5 ps)",route_10.rst
 cts_10,6d01532 (sink regions of up to 120/80/120 leaf cells within 900 um; place_11; 6 threads),clock stage to trunks stage,,,,"-0.160 (global route estimate around the trunks)",,1.053 (same),4.669 (same),+0.047 (ff; grt stage estimate),"208 at grt, 52 after the trunks","not routed; 38, 23 and 7 taps; latest leaf outputs 3.601, 3.763 and 3.394 ns on the clock stage estimate; slowest trunk edge 0.496 ns",route_10.rst
+route_11,6d01532 (as cts_10; route on 8 threads),route,,,,"-0.160 (global route estimate around the trunks)",,1.053 (same),4.669 (same),+0.047 (ff; grt stage estimate),"208 at grt, 52 after the trunks","0 router; antenna rounds of 975, 48 and 3 nets, 0 left; clock insertion 3.719 ns (clk_core), 4.263 ns (clk_smp, behind the detoured tree net clk_smp_tree_2_19_clk), 3.463 ns (clk_cfg) at ss on the extraction",route_11.rst
+eco_44,480cb1f (first ECO round on route_11),ECO round 1,,,,+0.202 (own estimate),,,,"+0.443 (ss), +0.100 (ff); own estimates",,"0 after one DRT-1231 retry and antenna rounds; 9 pins over the 0.5 ns slew at ss on estimates, all on clock nets; insertion at ss 3.730 (clk_core), 4.299 (clk_smp), 3.821 ns (clk_cfg), skew 0.399 and 0.790 ns on the extraction",route_11.rst
+eco_45,480cb1f (second ECO round on eco_44),ECO round 2,,,,+0.180 (own estimate on the extraction),,,,"+0.428 (ss), +0.102 (ff); own estimates",,"0 after one DRT-1231 retry and antenna rounds; 60 pins over the 0.5 ns slew at ss on the extraction; insertion at ss 3.727 (clk_core), 4.152 (clk_smp), 3.736 ns (clk_cfg), skew 0.375 and 0.394 ns",route_11.rst
+eco_46,163becd (touch-up round on eco_45; a first run on c5b86b5 stopped on a 14 ps hold miss at ff),touch-up round,,,,+0.212 (own estimate),,,,"+0.441 (ss), +0.101 (ff); own estimates",,"0 misses on its estimates; 20 data nets buffered, 3 clock nets split, 15 hold buffers, 163 nets routed again with one DRT-1231 retry; trunk net clk_smp_trunk_29_clk laid again on met2",route_11.rst
+signoff_12,163becd (make signoff on route_11 with eco_44 to eco_46),signoff (whole; release 1.3),58475,,50.8,+0.220 (setup; every mode),,,,"+0.015 (shift, ff)",,"0 DRC; LVS clean; 0 antenna; electrical open (4 pins over 0.5 ns at ss, worst 0.724 ns, and 2 at tt, on clk_smp_trunk_29_clk's loads); every other check passes but the pending rows of clocks, rebuilt and record, which had nothing left to fail; own checks fail clock_tree only (clk_smp insertion 4.296 ns, skew 0.667 ns at ss)",route_11.rst

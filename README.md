@@ -10,28 +10,22 @@ the RF synthesizer. The block is flat, with ten SRAM macros, and is configured o
 ![Routed prs_tx](doc/images/prs_tx_routed.png)
 
 The picture shows release 1.2, the routed design after its ECO rounds (route_08 with eco_15,
-eco_16 and the touch-up round eco_17; release 1.3's latest layout, route_10 after its second ECO
-round, is in doc/images/prs_tx_route10.png): the eight CP buffers in two columns on the east
-side with their channels, the two IFFT delay lines mid-west, and the standard cells.
+eco_16 and the touch-up round eco_17; release 1.3's latest layout, route_11 after its touch-up
+round eco_46, is in doc/images/prs_tx_route11.png): the eight CP buffers in two columns on the
+east side with their channels, the two IFFT delay lines mid-west, and the standard cells.
 
 **Status: release 1.2 (`91bf69c`) is the last signed-off release. Release 1.3 is not signed
 off.** Release 1.3 is the RTL of release 1.2 with the TX_ADVANCE register and the three fixes of
 the port review (`3c72d7c`, `c54b5aa`), laid out anew from synthesis with the release's
-floorplan and held to a 0.5 ns slew on every pin. Its second layout, route_10 with the ECO
-rounds eco_41 and eco_42, was built on the flow inputs of `61d2edd` (runs/route_10.rst). The
-commits after it change one flow input: `6d01532` gives the clock stage fewer, larger sink
-regions for the next layout, which no layout has been routed with yet. Its clock trunk nets are routed alone before every other
-net and came out straight, where route_09's router had detoured them, and a sign-off run on its
-first ECO round (signoff_11, a trial on that round's database) passed every check but
-electrical and clocks, setup and hold in every mode and corner included, besides the rebuilt
-hand-off views and the recorded figures, which need the final database and its hand-off
-build. Three misses remain,
-so the flow has no final database of route_10 and no sign-off run of release 1.3 has been made
-on one: clock insertion at ss is 4.24 to 4.27 ns after eco_42 against the 4.0 ns limit, because
-the clock stage's trunks reach far taps through heavily loaded hubs (its own estimate was
-already 4.257 ns); the same hubs give one trunk net a 0.57 ns edge; and 19 a222oi_1
-multiplexers stay over the 0.5 ns slew at ss whatever buffer follows them, so the touch-up
-round (eco_43) stopped with 46 pins still over the limit.
+floorplan and held to a 0.5 ns slew on every pin. Its third layout, route_11 with the ECO rounds
+eco_44 and eco_45 and the touch-up round eco_46, was built on the flow inputs of `163becd`, and
+`make signoff` ran on its final database (signoff_12, runs/route_11.rst). The sign-off command
+passed every check but electrical: setup and hold in every mode and corner, DRC, LVS, IR, the
+rebuilt hand-off views and the recorded figures included. Electrical is open on 4 pins at ss
+and 2 at tt, all loads of the trunk net `clk_smp_trunk_29_clk`, and the own checks pass but for
+clk_smp's clock insertion at ss (4.296 ns against 4.0 ns) and skew (0.667 ns against 0.6 ns).
+Both misses come from one edit: the touch-up split a trunk hub, and its incremental route laid
+the trunk net ahead of the hub again on met2 in place of met4.
 
 ## RTL freeze
 
@@ -64,8 +58,8 @@ specification's floorplan section, and is held in `flow/settings.tcl`.
 
 The table is release 1.2's, the last signed-off release. Figures come from run signoff_08, the
 sign-off run of release 1.2 on route_08 with its ECO rounds
-(eco_15, eco_16 and eco_17), unless the run column says otherwise (runs in `runs/runs.csv` and `runs/signoff.csv`,
-records in `runs/`). Clock-tree figures come from `scripts/clock_tree.sh` on the same database
+(eco_15, eco_16 and eco_17), unless the run column says otherwise (runs in `runs/runs.csv`,
+records in `runs/`; `runs/signoff.csv` now holds the figures of signoff_12, release 1.3's run). Clock-tree figures come from `scripts/clock_tree.sh` on the same database
 with its extraction. SRAM timing rests on the typical-only view with a 10% derate, so those
 figures are estimates.
 
@@ -88,26 +82,30 @@ figures are estimates.
 | placed cells | about 38,000 | 37,232 cells after synthesis; 51,365 placed at sign-off with scan, trunk, tree, pad, hold and repair buffers and antenna diodes | signoff_08 |
 | starting utilisation, aspect | 46%, 1.0 to 1.4 | 45.98% at the start, 49.06% at sign-off; 1.20 | place_09, signoff_08 |
 | coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.68% lines, 99.08% branches; 27 of 30, 17 of 20 | signoff_08 |
-| hand-off views | LEF, Liberty per mode, SDC, pin order | rebuilt and equal to the committed copies in `views/` (11 files) | signoff_08 rebuilt |
+| hand-off views | LEF, Liberty per mode, SDC, pin order | rebuilt and equal to the committed copies in `views/` at `91bf69c` (11 files) | signoff_08 rebuilt |
 
-Release 1.3's second layout (route_10 with eco_41 and eco_42, flow inputs of `61d2edd`;
-runs/route_10.rst). signoff_11 is the sign-off command run on eco_41's database in a folder of
-its own before the flow's final stage: a trial, not a sign-off of the release.
+Release 1.3's third layout (route_11 with eco_44, eco_45 and eco_46, flow inputs of `163becd`;
+runs/route_11.rst). signoff_12 is `make signoff` on its final database: the sign-off command
+ended SIGNOFF FAIL, with electrical open and clocks, rebuilt and record failing only on
+pending rows that had nothing left to fail (the rows are removed since).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, every mode, ss with 5% OCV | slack >= 0 | +0.016 ns | signoff_11 |
-| hold, every mode, ss, tt and ff | slack >= 0 | +0.088 ns | signoff_11 |
-| insertion at ss | <= 4.0 ns | 4.244 ns (clk_core), 3.823 ns (clk_smp), 4.260 ns (clk_cfg), 4.268 ns (scan_clk): misses | eco_42's extraction, `scripts/clock_tree.sh` |
-| insertion at tt and ff | <= 4.0 ns | at most 2.348 and 1.586 ns | eco_41's extraction, same |
-| skew within clk_core and clk_smp | <= 0.6 ns | 0.278 and 0.230 ns at ss | eco_42's extraction, same |
-| slew | 0.5 ns on every pin | 119 pins over at ss (worst 0.856 ns) on eco_41; 94 on eco_42's extraction; 46 left after the touch-up's edits on its estimates: misses | signoff_11, eco_42, eco_43 |
-| register clock edges | 150 ps at tt | 10 pins over (worst 150.5 ps, `u_dpll.accumulator[17]/CLK`): misses; one leaf net over 145 ps on eco_42's extraction | signoff_11, eco_42 |
-| trunk nets | within 1.1 times their span plus 20 um (half as much again above two pins) | all 162 within it after the trunks stage (the nearest 21.2 um under), the route and both ECO rounds; antenna diodes lengthened 30 of them by up to 90 um in the route and 41 by up to 109 um by eco_42 | route_10, eco_41, eco_42 |
-| DRC, LVS, antenna, IR, equivalence, gate-level simulation | clean | pass | signoff_11 |
-| scan | 8 chains within 10% | 8 chains of 1,072 to 1,073 registers, 2 lockup latches | place_11 (CI of `61d2edd`) |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.6% lines, 98.9% branches; 27 of 30, 18 of 20 | signoff_11 |
-| reset views | none at a clock-gate enable | none from another domain; 114 paths of `rst_cfg_n` into its own domain's gates listed open | `scripts/reset_views.py` on the synthesised netlist |
+| setup, every mode, ss with 5% OCV | slack >= 0 | +0.220 ns in func and capture; shift +0.802 ns | signoff_12 |
+| hold, every mode, ss, tt and ff | slack >= 0 | +0.015 ns (shift, ff), +0.026 ns (func, ff), +0.089 ns at tt, +0.372 ns at ss | signoff_12 |
+| insertion at ss | <= 4.0 ns | 3.756 ns (clk_core), 3.736 ns (clk_cfg), 3.948 ns (scan_clk); clk_smp 4.296 ns: misses | signoff_12 extraction, `scripts/clock_tree.sh` in `make checks` |
+| insertion at tt and ff | <= 4.0 ns | at most 2.366 and 1.562 ns | same |
+| skew within clk_core and clk_smp | <= 0.6 ns | 0.400 ns; clk_smp 0.667 ns at ss: misses (0.311 and 0.192 ns at tt and ff) | same |
+| slew | 0.5 ns on every pin | 4 pins over at ss (worst 0.724 ns) and 2 at tt (0.502 ns), all on `clk_smp_trunk_29_clk`: open | signoff_12 |
+| register clock edges, port skew | 150 ps at tt | passes: worst 144.2 ps | signoff_12 |
+| trunk nets | within 1.1 times their span plus 20 um (half as much again above two pins) | all within it after the trunks stage, the route and each ECO round (118 after the touch-up, the nearest 23.0 um under) | route_11, eco_44 to eco_46 |
+| DRC, LVS, antenna, IR, equivalence, gate-level simulation | clean | pass; 0 DRC markers; IR 0.82% | signoff_12 |
+| scan | 8 chains within 10% | 8 chains of 1,072 to 1,073 flops, 2 lockup latches; shift passes over 1,201 cycles; OCC capture passes | signoff_12, `make checks` |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.68% lines, 99.10% branches; 28 of 30, 18 of 20 | signoff_12 |
+| hand-off views | rebuilt equal to the committed copies | equal (`views/` holds release 1.3's views from this build) | signoff_12 rebuilt |
+| power at tt | reported | 162.3 mW, 29.5 mW in the clock network | signoff_12 |
+| placed cells, utilisation | about 38,000; 46% at the start | 37,196 after synthesis, 58,475 placed; 50.8% at sign-off | signoff_12 |
+| reset views | none at a clock-gate enable | none from another domain; `rst_cfg_n` paths into its own domain's gates listed open (114 on the synthesised netlist, 270 on the final one) | `scripts/reset_views.py` |
 
 ## What is closed and what is open
 
@@ -146,36 +144,39 @@ Closed:
   routed database before it, that balances the clock trees again (taking out pads that extraction
   turned into the latest branches, runs/clock_03_balance.rst), repairs slew, capacitance, setup
   and hold at ss, tt and ff (the second round buffering the drivers of nets that routed long,
-  runs/eco_03_electrical.rst), and routes only the nets it changed, a touch-up round on the
+  runs/eco_03_electrical.rst; each such buffer sized to what its driver can drive and put at
+  the nearest free place), and routes only the nets it changed, a touch-up round on the
   extraction of the second round's result that buffers any data net still over a limit (a
-  chain of them from its first net) and splits any leaf clock net over 145 ps at tt (runs/eco_04_touchup.rst), the GDS, and the
-  hand-off views. `make signoff` builds all of it from a clean checkout
+  chain of them from its first net; a weak driver's buffer right beside it, shifting row
+  neighbours or moving the driver, and a strong driver's net a repeater halfway to its far
+  loads), splits any leaf clock net over 145 ps at tt and any other clock net over a limit at
+  ss, and repairs the hold that the splits move (runs/eco_04_touchup.rst, runs/route_11.rst),
+  the GDS, and the hand-off views. `make signoff` builds all of it from a clean checkout
   and runs the whole sign-off and the project's own checks.
 - Release 1.2 (signoff_08): the whole sign-off run passes all 30 checks, and the own checks
-  pass on the same database, with the hand-off views in `views/` (see Release).
+  pass on the same database (see Release).
+- Release 1.3's third layout (route_11, runs/route_11.rst) reaches a final database, hand-off
+  views (in `views/`) and a whole `make signoff` (signoff_12), which passes every check of the
+  sign-off command but electrical, and every own check but clk_smp's insertion and skew at ss.
+  The a222oi_1 outputs that stopped route_10's touch-up, the detoured tree net behind clk_smp's
+  latest sinks and the register clock edges at tt are mended there.
 
 Open:
 
-- Release 1.3 is not signed off (runs/route_10.rst). Its second layout has straight trunk nets,
-  but three misses stop its flow before the final database:
-  - Clock insertion at ss: 4.244 ns (clk_core), 4.260 ns (clk_cfg) and 4.268 ns (scan_clk)
-    after eco_42, against 4.0 ns. The clock stage's estimate was already 4.257 ns: the trunk
-    plan reached far taps through hubs with four to nine loads and a parity inverter beside a
-    hub, six clkinv_16 stages for 2.4 mm on clk_core's latest path. With sink regions of up
-    to 120/80/120 leaf cells within 900 um (`6d01532`), the clock stage on the same placement
-    has 38, 23 and 7 taps and its latest leaves at 3.601, 3.763 and 3.394 ns, with the slowest
-    trunk edge at 0.496 ns; the next layout is to be routed with it.
-  - Slew at ss: the trunk hub `clk_smp_trunk_38_clk` (nine loads) has a 0.57 ns edge, and 19
-    a222oi_1 multiplexers stay at 0.57 to 0.73 ns whatever buffer follows them; the touch-up
-    round (eco_43) stopped with 46 pins over the limit on its estimates.
-  - Register clock edges at tt: 10 pins over 150 ps on eco_41 (150.5 ps at worst); the
-    touch-up split the one leaf net still over 145 ps on eco_42's extraction, but did not
-    finish.
-  Tree nets below the taps are not routed with the trunks, and two of them were detoured on
-  route_10 (1.9 and 1.4 mm for 0.6 and 0.4 mm of span) until eco_41 routed them again in
-  0.6 and 0.5 mm. The sign-off run, own checks, views
-  and records of release 1.3 are still to be made; `views/` holds release 1.2's views, and
-  `signoff/pending` lists the misses.
+- Release 1.3 is not signed off (runs/route_11.rst). signoff_12, on the final database of
+  route_11, leaves two misses, both from one edit of the touch-up round: it split the trunk hub
+  `clk_smp_trunk_30_clk` (eight clkinv_16 loads, 0.50 to 0.53 ns at ss on eco_45's extraction)
+  with a clone whose input took a pin on the trunk net ahead, `clk_smp_trunk_29_clk`, and its
+  incremental global route laid that net again with 959 um of guides on met2 in place of met4
+  (1,636 ohm against 296). Why it left the clock layers for this net was not found.
+  - Slew: 4 pins over 0.5 ns at ss (worst 0.724 ns) and 2 at tt (0.502 ns), the loads of that
+    net (electrical, open in `signoff/pending`).
+  - clk_smp at ss: insertion 4.296 ns and skew 0.667 ns behind the OCC (`scripts/clock_tree.sh`
+    in `make checks`; 4.152 and 0.394 ns on eco_45's extraction before the touch-up).
+  Next: keep a trunk net that the touch-up changes on the clock layers or leave hubs to the
+  clock stage, give the clock stage's hubs fewer loads, and route long tree nets with the
+  trunks (a detoured tree net was clk_smp's latest path on route_10 and route_11; the
+  touch-up's split brought route_11's from 1,990 to 683 um).
 - The slew limit is 0.5 ns on every pin from release 1.3 on, since OpenSTA takes no limit on a
   single pin and the SRAM address and mask pins need it.
 - The grt stage's setup repair stopped the incremental global route (GRT-0228) on place_11
@@ -208,7 +209,8 @@ Open:
   propagated clocks (doc/integration.rst).
 - The ECO's detailed route can stop on a pin without an access point (DRT-1231); the stage then
   takes the named nets' wires off and routes again in a new session. That retry worked on
-  route_04, on the second round of route_06 and on eco_38; eco_41 and eco_42 needed none.
+  route_04, on the second round of route_06, on eco_38, and once in each of eco_44, eco_45 and
+  eco_46; eco_41 and eco_42 needed none.
 - The release 1.2 build is not one uninterrupted `make signoff` of its release commit
   (runs/signoff_08.rst); one uninterrupted `make signoff` of `4616583` has since reproduced its
   16 recorded figures.
@@ -218,7 +220,8 @@ Open:
 Releases are named by their commit, since a clone of the repository holds no tags.
 
 - Release 1.3 (transmit advance and the fixes of R18 to R20) is not made yet; see the status
-  above. The transmit-advance ECO on release 1.2's database that preceded it (runs/eco_05_advance.rst
+  above. `views/` holds the hand-off views of its signoff_12 build (route_11 on `163becd`),
+  which the sign-off run found equal to a rebuild; release 1.2's views are those of `91bf69c`. The transmit-advance ECO on release 1.2's database that preceded it (runs/eco_05_advance.rst
   to runs/eco_07_advance.rst) was not signed off; its scripts and patches in `eco/advance/` run
   at `e6e248c`.
 - Release 1.2 is commit `91bf69c`, on which `make signoff` ran; the commits after it up to
@@ -249,7 +252,7 @@ sky130_sram_macros under `$PDK_ROOT` (default `/opt/pdk`).
 | `make place` | synthesis, floorplan, power grid, scan stitching and placement into `build/` |
 | `make cts`, `make hold`, `make grt`, `make trunks`, `make route` | clock trees with repair, shift-mode hold repair, global routing with repair, the trunk nets routed alone and checked against their detour limit with a second global route around them, detailed routing with antenna repair and fill |
 | `make eco`, `make eco2` | the two ECO rounds: sign-off extraction of the routed database, then `flow/eco.tcl`: the clock balance of `flow/clock_eco.tcl`, slew, capacitance, setup and hold repair on it and an incremental global route, then `flow/eco_route.tcl`: detailed route, antenna rounds and fill; the first round works on `build/route/`, the second (`ECO_ROUND=2`) on the first's result in `build/eco/` |
-| `make eco3` | the touch-up round on the extraction of `build/eco2/`: a buffer at the driver of each data net over a limit at ss, and a split of each leaf clock net with a sink edge over 145 ps at tt (`flow/leaf_edges.tcl` lists them and checks the split nets afterwards, `flow/eco_touchup.tcl` makes the edits), then the same detailed route; the final stage reads `build/eco3/` |
+| `make eco3` | the touch-up round on the extraction of `build/eco2/`: a buffer sized to its driver beside the driver of each data net over a limit at ss (a repeater halfway to the far loads where the driver is a strong buffer), a split of each leaf clock net with a sink edge over 145 ps at tt and of any other clock net over a limit at ss, and hold repair after the splits (`flow/leaf_edges.tcl` lists the leaf nets and checks the split ones afterwards, `flow/eco_touchup.tcl` makes the edits), then the same detailed route; the final stage reads `build/eco3/` |
 | `make final`, `make gds`, `make handoff` | final database and netlist, GDS, hand-off views (netlists, abstract LEF, SPEF, Liberty per mode and corner, SDC, pin order) from an extraction of the final database |
 | `make release_views` | copies the hand-off LEF, Liberty models and pin order into `views/`, to be committed |
 | `make checks` | the project's own checks on the final design: clock-tree insertion and skew per corner, scan chains, the reset view check, scan shift and OCC capture simulations, four-state reset |
@@ -262,10 +265,11 @@ sky130_sram_macros under `$PDK_ROOT` (default `/opt/pdk`).
 distribution where they are missing, and pytest from PyPI for the python3 on PATH). On this
 build machine it took 22 minutes on 6 threads for `61d2edd` and `a05349b`, beside a layout run on
 8 threads, 28 minutes on 8 threads for `98b95f2`, and 30 to 40 minutes on 6 threads for earlier
-commits, each from a clean clone with an empty HOME. Release 1.3's second layout took 16 minutes
-for placement, 4 for the clock stage, 5 for global routing, 3.5 for the trunks stage, 56 for
-detailed routing with its antenna rounds, 78 for the first ECO round and 30 for the second, on 8
-threads (runs/route_10.rst); release 1.2's whole `make signoff` took 3 hours 50 minutes to 5
+commits, each from a clean clone with an empty HOME. Release 1.3's third layout took 33 minutes
+for detailed routing with its antenna rounds, about 60 for the first ECO round, 55 for the
+second and 40 for the touch-up, on 8 threads, and its `make signoff` 29 minutes for the sign-off
+command and 7 for the own checks (runs/route_11.rst); placement took 16 minutes and the stages
+from the clock stage to the trunks stage 11 (runs/route_10.rst); release 1.2's whole `make signoff` took 3 hours 50 minutes to 5
 hours 8 minutes. Each flow stage saves its database under `build/` and reruns only when the
 content of its inputs changes.
 
@@ -282,6 +286,6 @@ content of its inputs changes.
 | `scripts/` | the project's own checks, the Liberty check and the clock path reports |
 | `signoff/` | sign-off configuration, locked limits, IR feed points and pending items |
 | `doc/` | specification, interface, design review, verification plan, integration notes |
-| `views/` | the released LEF, Liberty models and pin order, generated by `make release_views` |
+| `views/` | the hand-off LEF, Liberty models and pin order of the last sign-off build (signoff_12, release 1.3, not signed off), generated by `make release_views` |
 | `eco/advance/` | the transmit-advance ECO on release 1.2's database, which the new layout of release 1.3 replaced: its RTL, model, bench and design patches, scripts and settings, outside the build and CI; they run at `e6e248c`, with `signoff/prs_tx_advance*.toml` |
 | `runs/` | run table and records |
