@@ -268,3 +268,22 @@ from the touch-up's reroute of ``clk_smp_trunk_29_clk``. The next steps:
   clkinv_16), so that no hub needs a split after routing;
 - route the long tree nets with the trunks: a detoured tree net was clk_smp's latest
   path on both route_10 and route_11.
+
+A trial: the touch-up keeping the guides of the net ahead of a split
+--------------------------------------------------------------------
+
+A copy of the touch-up in a folder of its own (not in the flow) saved, before each split
+of a clock net other than a leaf net, the global route guides of the net ahead of the
+driver, put them back after the incremental global route in place of the new ones, and
+added a guide on li1 to met4 over the box of the driver's and the clone's input pins.
+It ran on eco_45's database and extraction, with the flow's detailed route (one DRT-1231
+retry, 0 violations, 118 trunk nets within their limit). On the extraction of its result:
+
+- ``clk_smp_trunk_29_clk`` runs 946 um on met4 again (27 um on met2), and its loads'
+  edges at ss are 0.360 to 0.364 ns; no pin is over the slew limit at ss in func mode.
+- clk_smp at ss: insertion 4.011 ns (``u_cpr.read_word[20]``), 11 ps over the limit, and
+  skew 0.680 ns behind the OCC; clk_core 3.753 ns, clk_cfg 3.734 ns, scan_clk 3.743 ns.
+
+So keeping those guides mends the electrical miss, and clk_smp's insertion and skew still
+miss, since the hub and tree splits made some branches earlier than the rest after the
+second round's balance. The flow does not yet do either.

@@ -173,8 +173,11 @@ Open:
     net (electrical, open in `signoff/pending`).
   - clk_smp at ss: insertion 4.296 ns and skew 0.667 ns behind the OCC (`scripts/clock_tree.sh`
     in `make checks`; 4.152 and 0.394 ns on eco_45's extraction before the touch-up).
-  Next: keep a trunk net that the touch-up changes on the clock layers or leave hubs to the
-  clock stage, give the clock stage's hubs fewer loads, and route long tree nets with the
+  A trial copy of the touch-up that keeps the global route guides of the net ahead of each
+  split (runs/route_11.rst) brought that net back to met4 and left no pin over the slew limit
+  at ss in func mode, with clk_smp at 4.011 ns and a skew of 0.680 ns; the flow does not do
+  it yet. Next: keep a trunk net that the touch-up changes on its own guides or leave hubs to
+  the clock stage, give the clock stage's hubs fewer loads, and route long tree nets with the
   trunks (a detoured tree net was clk_smp's latest path on route_10 and route_11; the
   touch-up's split brought route_11's from 1,990 to 683 um).
 - The slew limit is 0.5 ns on every pin from release 1.3 on, since OpenSTA takes no limit on a
@@ -263,8 +266,8 @@ sky130_sram_macros under `$PDK_ROOT` (default `/opt/pdk`).
 
 `make ci` is what CI runs (`.ci/run`, which installs Icarus Verilog, make and Python from the
 distribution where they are missing, and pytest from PyPI for the python3 on PATH). On this
-build machine it took 22 minutes on 6 threads for `61d2edd` and `a05349b`, beside a layout run on
-8 threads, 28 minutes on 8 threads for `98b95f2`, and 30 to 40 minutes on 6 threads for earlier
+build machine it took 25 minutes on 8 threads for `6063601`, beside a 6-thread trial, 22 minutes
+on 6 threads for `61d2edd` and `a05349b`, beside a layout run on 8 threads, 28 minutes on 8 threads for `98b95f2`, and 30 to 40 minutes on 6 threads for earlier
 commits, each from a clean clone with an empty HOME. Release 1.3's third layout took 33 minutes
 for detailed routing with its antenna rounds, about 60 for the first ECO round, 55 for the
 second and 40 for the touch-up, on 8 threads, and its `make signoff` 29 minutes for the sign-off
