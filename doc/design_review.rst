@@ -331,3 +331,20 @@ case on the RTL before its fix.
      - ``scripts/reset_views.py`` on the synthesised and final netlists (no
        view of another domain's reset reaches a clock-gate enable); it fails on
        the netlist of the RTL before the fix, on the two gates
+   * - R21
+     - ``rst_cfg_n`` reset COMMIT_PENDING and the pending DPLL_COMMIT
+       asynchronously, and both refuse writes that would reach the clock gates
+       of the layer staging words and of the held DPLL set, whose registers
+       have no reset. Asserted beside a refused write, the reset could clear
+       the refusal before the write channel, so that an enable rose for a
+       moment and a staging word or the held set took some bits of a write
+       that no COMMIT checked, just before a copy in flight.
+     - serious
+     - Both flags clear from a flop on ``clk_cfg`` behind the reset
+       synchroniser (``u_cfg_view``), at the first ``clk_cfg`` edge of the
+       reset. At the assertion only the write channel's acceptance changes,
+       so these enables can only fall.
+     - ``scripts/reset_views.py`` judges the edges that an assertion can make
+       at each enable: it fails on the synthesised netlist of the RTL before
+       the fix (114 paths that can raise an enable) and on the final netlist
+       of route_11 (270), and passes on the netlist after it

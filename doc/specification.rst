@@ -540,7 +540,11 @@ whole staging set into the active set in one cycle: at the acceptance of the nex
 request for symbol 0 of a slot while the timing unit is aligned, or at once when
 it is not. The copy is acknowledged to ``clk_cfg``, which clears COMMIT_PENDING.
 The staging registers have no reset, so ``rst_cfg_n`` during the copy leaves a
-complete old or new set. ``clk_cfg`` is ``clk_core`` divided by two and
+complete old or new set. COMMIT_PENDING, and the DPLL's pending flag below, clear
+at the first ``clk_cfg`` edge of ``rst_cfg_n``, from a flop behind the reset
+synchroniser: an assertion changes only whether a write is taken, so a refused
+write stays refused and the clock gates of the staging and held registers can
+only stop. ``clk_cfg`` is ``clk_core`` divided by two and
 edge-aligned, so these paths are timed synchronously in one ``clk_core`` period.
 
 The DPLL settings are written directly, and a DPLL_COMMIT copies them into a held

@@ -447,7 +447,9 @@ Netlist checks
 
 Five short checks of the project's own run on netlists, outside the bench. Each was
 seen to fail on a damaged copy of its input, and the reset view check also on the
-netlist of the RTL before the DPLL and snapshot enables took the retimed views.
+netlists of the RTL before the DPLL and snapshot enables took the retimed views and
+before COMMIT_PENDING and the pending DPLL_COMMIT cleared from a retimed view of
+``rst_cfg_n``.
 
 .. list-table::
    :header-rows: 1
@@ -474,9 +476,12 @@ netlist of the RTL before the DPLL and snapshot enables took the retimed views.
    * - ``scripts/reset_views.py``
      - structural: no view of another domain's reset that asserts asynchronously
        reaches a clock gate's enable through logic alone, unless every register
-       behind the gate is reset by the same view. Paths of a domain's own reset
-       into its gates are listed as open, not judged. It runs on the synthesised
-       netlist in CI and on the final netlist in ``make checks``
+       behind the gate is reset by the same view. A domain's own reset may reach
+       a gate with registers behind it that it does not reset only where the
+       reset abandons what they hold, or where the timing senses of the Liberty
+       arcs on the way show that the assertion can only lower the enable. It
+       runs on the synthesised netlist in CI and on the final netlist in
+       ``make checks``
 
 The scan shift simulation has no clock skew, so it passes with a lockup latch
 removed; only the structural check finds that. The SDF runs annotate the OCCs, the

@@ -173,6 +173,7 @@ module axi_regs (
   logic        sat_tracking;
 
   logic        dpll_pending;
+  logic        cfg_running;
   logic        dpll_busy;
   logic        dpll_ack_change;
   logic        dpll_ack_sync;
@@ -279,8 +280,18 @@ module axi_regs (
 
   assign commit_done = commit_pending && commit_ack;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // clk_cfg's own reset, retimed. The refusal terms clear from this flop, so that an assertion
+  // changes only the acceptance term of a write and the enables of the staging and held-set gates,
+  // whose registers have no reset, can only fall.
+  reset_view u_cfg_view (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .view_n  (1'b1),
+    .running (cfg_running)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!cfg_running) begin
       commit_pending <= 1'b0;
     end else if (commit_accepted) begin
       commit_pending <= 1'b1;
@@ -463,18 +474,24 @@ module axi_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dpll_ack_seen      <= 1'b0;
-      dpll_pending       <= 1'b0;
       dpll_commit_toggle <= 1'b0;
       dpll_valid         <= 1'b0;
     end else begin
       dpll_ack_seen <= dpll_ack_sync;
       if (dpll_commit_accepted) begin
-        dpll_pending       <= 1'b1;
         dpll_commit_toggle <= !dpll_commit_toggle;
         dpll_valid         <= 1'b1;
-      end else if (dpll_ack_change || !smp_listening) begin
-        dpll_pending <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!cfg_running) begin
+      dpll_pending <= 1'b0;
+    end else if (dpll_commit_accepted) begin
+      dpll_pending <= 1'b1;
+    end else if (dpll_ack_change || !smp_listening) begin
+      dpll_pending <= 1'b0;
     end
   end
 

@@ -3,11 +3,16 @@
 
 A net asserts asynchronously when a reset port reaches it through combinational cells, or
 through a register's reset or set pin to that register's outputs. Its sources are the port
-and the synchroniser flops that the port resets through buffers only. A source may reach a
-clock gate's GATE or SCE only if every register behind the gate that has a reset is reset by
-that source. Registers without reset and macros may sit behind it only where the gate is on
-the port's own clock and the reset abandons what they hold (SCRATCH). The verdict is on the
-views of another domain's reset; paths of a domain's own reset are listed as open.
+and the synchroniser flops that the port resets through buffers only. Each reached net carries
+the edges that the assertion can make on it, from the port's fall through the timing senses
+of the Liberty arcs; a non-unate or unknown arc gives both edges.
+
+A source may reach a clock gate's GATE or SCE only if every register behind the gate that has
+a reset is reset by that source. Registers without reset and macros may sit behind it only
+where the gate is on the port's own clock, and then only where the reset abandons what they
+hold (SCRATCH) or where the assertion can only lower the enable, so that the gate can only
+stop passing clock. A view of another domain's reset may not reach a gate with such
+registers behind it at all.
 """
 import argparse
 import collections
@@ -28,6 +33,19 @@ MACRO = re.compile(r"sky130_sram_\w+")
 SCRATCH = ("u_fft.u_clock_gate.", "u_nge.u_clock_gate.", "u_dpll.u_product_gate.", "u_dpll.u_work_gate.")
 
 
+# Edges that an input edge makes on an output through an arc of each timing sense
+RISE, FALL = "rise", "fall"
+SENSES = {"positive_unate": {RISE: {RISE}, FALL: {FALL}}, "negative_unate": {RISE: {FALL}, FALL: {RISE}}}
+
+
+def output_edges(cell, pin, output, edges):
+    """Edges on an output for edges on an input; both where the arc is missing or non-unate"""
+    senses = cell.senses.get((pin, output), {"unknown"})
+    if not senses <= SENSES.keys():
+        return {RISE, FALL}
+    return {edge for sense in senses for start in edges for edge in SENSES[sense][start]}
+
+
 class InputError(Exception):
     pass
 
@@ -37,11 +55,12 @@ class Cell:
         self.inputs, self.outputs, self.power, self.asynchronous, self.enables = set(), set(), set(), set(), set()
         self.sequential = self.clock_gate = self.inverting = False
         self.clock = self.gated = self.test = None
+        self.senses = {}
 
 
 # cell library
 def read_liberty(path):
-    cells, stack, cell, pin = {}, [], None, None
+    cells, stack, cell, pin, arc = {}, [], None, None, None
     header = re.compile(r'\s*(\w+)\s*\(([^)]*)\)\s*\{')
     attribute = re.compile(r'\s*(\w+)\s*:\s*"?([^";]*)"?\s*;')
     with open(path) as handle:
@@ -57,10 +76,14 @@ def read_liberty(path):
                     cell.power.add(name)
                 elif stack[:2] == ["library", "cell"] and stack[2:] in (["ff"], ["latch"], ["statetable"]):
                     cell.sequential = True
+                elif stack[:2] == ["library", "cell"] and stack[2:] == ["pin", "timing"]:
+                    arc = {}
             elif cell and (match := attribute.match(line)):
                 key, value = match.groups()
                 if stack[2:] == [] and key == "clock_gating_integrated_cell":
                     cell.clock_gate = True
+                elif stack[2:] == ["pin", "timing"] and key in ("related_pin", "timing_sense"):
+                    arc[key] = value.strip()
                 elif stack[2:] in (["ff"], ["latch"]) and key in ("clear", "preset"):
                     cell.asynchronous.update(re.findall(r"[A-Za-z_]\w*", value))
                 elif stack[2:] == ["pin"]:
@@ -75,6 +98,9 @@ def read_liberty(path):
             for _ in range(line.count("}")):
                 if not stack:
                     raise InputError(f"{path}: unbalanced braces")
+                if stack[:2] == ["library", "cell"] and stack[2:] == ["pin", "timing"]:
+                    for related in arc.get("related_pin", "").split():
+                        cell.senses.setdefault((related, pin), set()).add(arc.get("timing_sense", "unknown"))
                 stack.pop()
     if not any(cell.sequential for cell in cells.values()) or not any(cell.clock_gate for cell in cells.values()):
         raise InputError(f"{path}: no registers or clock gates read")
@@ -169,16 +195,23 @@ class Design:
 
 
 def spread(design, starts, stops):
-    """Nets that an assertion reaches, each with the arc that it came by"""
+    """Nets that an assertion reaches, each with the arc that it first came by and the edges
+    that it can make there"""
     previous = {net: None for net in starts}
+    edges = {net: set(start) for net, start in starts.items()}
     queue = collections.deque(starts)
     while queue:
         net = queue.popleft()
         for name, pin, output, reached in design.asynchronous_arcs(net):
-            if reached not in previous and name not in stops:
+            if name in stops:
+                continue
+            new = output_edges(design.instances[name][1], pin, output, edges[net]) - edges.get(reached, set())
+            if reached not in previous:
                 previous[reached] = (net, name, pin, output)
+            if new:
+                edges.setdefault(reached, set()).update(new)
                 queue.append(reached)
-    return previous
+    return previous, edges
 
 
 def route(design, previous, net):
@@ -204,11 +237,20 @@ def check(design, domains, scan_mode):
         raise InputError(f"{len(gates)} clock gates, ports {missing} missing, resets {lonely} without synchroniser")
 
     # sources and what they reach
-    sources = {port: (port, [port_bits[port]], set(synchronisers)) for port in domains}
+    # The active-low ports fall at an assertion, and a synchroniser's outputs make the edges of
+    # its arcs from the reset pin.
+    sources = {port: (port, {port_bits[port]: {FALL}}, set(synchronisers)) for port in domains}
     for name, port in synchronisers.items():
         kind, cell, pins = instances[name]
-        sources[name] = (port, [pins[pin] for pin in cell.outputs & pins.keys()], set())
-    reached = {source: spread(design, starts, stops) for source, (port, starts, stops) in sources.items()}
+        starts = collections.defaultdict(set)
+        for pin in cell.asynchronous & pins.keys():
+            inversions = design.port_behind(pins[pin])[1]
+            for output in cell.outputs & pins.keys():
+                starts[pins[output]] |= output_edges(cell, pin, output, {RISE} if inversions % 2 else {FALL})
+        sources[name] = (port, dict(starts), set())
+    spreads = {source: spread(design, starts, stops) for source, (port, starts, stops) in sources.items()}
+    reached = {source: previous for source, (previous, edges) in spreads.items()}
+    edges = {source: edges for source, (previous, edges) in spreads.items()}
     reset_by = collections.defaultdict(set)
     for name, (kind, cell, pins) in instances.items():
         for source in sources if cell and cell.asynchronous else ():
@@ -229,7 +271,7 @@ def check(design, domains, scan_mode):
 
     # Gates that the inverted scan_mode holds open ignore GATE in function, and in test
     # the resets come from the ports under tester control.
-    failures, accepted, open_gates = [], collections.Counter(), 0
+    failures, accepted, lowered, open_gates = [], collections.Counter(), 0, 0
     for gate in gates:
         kind, cell, pins = instances[gate]
         test_port, inversions = design.port_behind(pins.get(cell.test))
@@ -243,19 +285,23 @@ def check(design, domains, scan_mode):
                     sinks, clocks = design.behind(gate), design.clock_ports(pins[cell.clock])
                 own = domains[sources[source][0]] in clocks
                 unsafe = [sink for sink in sorted(sinks) if not covered(sink, source, own and gate.startswith(SCRATCH))]
-                if unsafe:
-                    failures.append((gate, pin, source, own, unsafe, route(design, reached[source], pins[pin])))
-                accepted[own] += not unsafe
+                made = edges[source][pins[pin]]
+                if unsafe and own and made == {FALL}:
+                    lowered += 1
+                elif unsafe:
+                    failures.append((gate, pin, source, own, unsafe, made, route(design, reached[source], pins[pin])))
+                else:
+                    accepted[own] += 1
 
-    for gate, pin, source, own, unsafe, steps in failures:
-        print(f"{'OPEN' if own else 'FAIL'} {gate} {pin} from {source} ({sources[source][0]}, "
-              f"{'own' if own else 'foreign'} clock), {len(unsafe)} registers behind not reset by it, first {unsafe[0]}")
+    for gate, pin, source, own, unsafe, made, steps in failures:
+        print(f"FAIL {gate} {pin} from {source} ({sources[source][0]}, {'own' if own else 'foreign'} clock, "
+              f"{' and '.join(sorted(made))}), {len(unsafe)} registers behind not reset by it, first {unsafe[0]}")
         print(f"  through {steps}")
     own = sum(failure[3] for failure in failures)
-    print(f"reset views: {len(failures) - own} foreign-clock paths fail, {own} own-clock paths open, "
-          f"{accepted[False]} foreign and {accepted[True]} own-clock paths accepted, {open_gates} gates held open "
-          f"in function")
-    return len(failures) - own
+    print(f"reset views: {len(failures) - own} foreign-clock and {own} own-clock paths fail, "
+          f"{lowered} own-clock paths only lower the enable, {accepted[False]} foreign and {accepted[True]} "
+          f"own-clock paths accepted by the resets behind, {open_gates} gates held open in function")
+    return len(failures)
 
 
 def main():

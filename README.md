@@ -105,7 +105,7 @@ pending rows that had nothing left to fail (the rows are removed since).
 | hand-off views | rebuilt equal to the committed copies | equal (`views/` holds release 1.3's views from this build) | signoff_12 rebuilt |
 | power at tt | reported | 162.3 mW, 29.5 mW in the clock network | signoff_12 |
 | placed cells, utilisation | about 38,000; 46% at the start | 37,196 after synthesis, 58,475 placed; 50.8% at sign-off | signoff_12 |
-| reset views | none at a clock-gate enable | none from another domain; `rst_cfg_n` paths into its own domain's gates listed open (114 on the synthesised netlist, 270 on the final one) | `scripts/reset_views.py` |
+| reset views | none at a clock-gate enable | passes on the synthesised netlist: none from another domain, and the 114 paths of `rst_cfg_n` into its own staging and held-set gates can only lower the enable (the netlist of route_11 fails with 270 paths that can raise one) | `scripts/reset_views.py`, `make reset_views` |
 
 ## What is closed and what is open
 
@@ -185,12 +185,12 @@ Open:
 - The grt stage's setup repair stopped the incremental global route (GRT-0228) on place_11
   whenever it removed buffers, so the setup repairs of the grt stage and of the ECO rounds run
   with `-skip_buffer_removal`; the cause inside the router was not traced (runs/route_10.rst).
-- `scripts/reset_views.py` lists 114 paths of `rst_cfg_n` into the clock gates of its own
-  domain: the 56 layer word gates and the held DPLL set's gate, whose enables come from
-  write-channel registers with an asynchronous reset while the registers behind them have no
-  reset. An assertion during a write can tear the word written, and an enable glitch as those
-  registers reset could reach a staging word during a copy in flight. This hazard is listed,
-  not mended (runs/bench_04_port_review.rst).
+- A layer or DPLL write that the slave takes in the `clk_cfg` cycle in which `rst_cfg_n`
+  asserts lowers its clock gate's enable inside the latch's setup window, so the word may take
+  all, some or none of the written bits. The write gets no response, COMMIT_PENDING was clear
+  when it was taken, and a COMMIT checks the staging set before any copy. A DPLL_COMMIT taken in
+  that cycle may leave the held DPLL set torn; the reset clears the commit toggle and the valid
+  flag, so `clk_smp` loads the held set again only after a later DPLL_COMMIT has written it.
 - `+test=resets +part=abort` sees the clk_core view of `rst_smp_n` only through the abort of a
   running build; the spurious build that the view would stop after the release changes no
   port. With it the mutant run of `43dbd98` catches mutant 26 (that view stuck at 1), which
