@@ -158,6 +158,12 @@ set cts_hold_margin 0.10
 # its span, half as much again for a net of more than two pins. Routed alone on route_09's
 # placement they came within 8 um (two pins) and 1.38 times their span (more pins).
 set trunks_net_pattern *_trunk_*_clk
+# Clock tree nets as long as a trunk are routed with the trunks: the router's congestion
+# rounds laid clk_smp_tree_2_19_clk at 1,980 um for a 687 um span on route_11 (2.9 times),
+# and it was clk_smp's latest path at ss. On route_11 the tree nets of at least 400 um span
+# that were not detoured came within 1.47 times their span.
+set trunks_tree_pattern *_tree_*_clk
+set trunks_tree_span 400.0
 set trunks_detour_ratio 1.10
 set trunks_detour_allowance 20.0
 

@@ -1,16 +1,41 @@
-# Detour check of the clock trunk nets, sourced by flow/trunk_route.tcl and flow/route.tcl
+# Detour check of the clock trunk nets, sourced by flow/trunk_route.tcl, flow/trunk_grt.tcl,
+# flow/route.tcl and flow/eco_route.tcl
 # Each trunk net's detailed route may be as long as its span (the half perimeter of its
 # pins' box) times trunks_detour_ratio plus trunks_detour_allowance, with half as much
 # again for a net of more than two pins. The report lists every trunk net; the procedure
 # returns the number over their limit.
+# The trunk nets are the nets of trunks_net_pattern and the clock tree nets of
+# trunks_tree_pattern whose span is at least trunks_tree_span.
 proc trunk_nets {} {
+  set block [ord::get_db_block]
   set names {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[string match $::trunks_net_pattern [$net getName]]} {
-      lappend names [$net getName]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[string match $::trunks_net_pattern $name]} {
+      lappend names $name
+    } elseif {[string match $::trunks_tree_pattern $name]
+              && [net_span $net] >= $::trunks_tree_span * [$block getDbUnitsPerMicron]} {
+      lappend names $name
     }
   }
   lsort -dictionary $names
+}
+
+# half perimeter of the box of a net's pin centres, in database units
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  if {![llength $xs]} {
+    return 0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}
 }
 
 proc trunk_detours {stage report_file} {

@@ -1,4 +1,5 @@
-# Clock trunk nets of prs_tx, routed in detail before every other net
+# Clock trunk nets of prs_tx, with the clock tree nets as long as a trunk, routed in detail
+# before every other net
 # On route_09 the global router's congestion rounds laid trunk nets around the crowded
 # delay-line channel at up to 3.6 times their span, and clock insertion at ss came out
 # 0.6 to 0.8 ns over its limit (runs/route_09.rst). Here, after the global route stage's
