@@ -381,6 +381,57 @@ foreach name $violating {
     lappend hubs [$net getName]
   }
 }
+# A hub's clone takes a pin on the net ahead of the hub. The incremental global route laid
+# that net again from scratch: on route_11 it gave clk_smp_trunk_29_clk 959 um of met2
+# guides where the route had 947 um on met4, its resistance at ss rose from 296 to
+# 1,636 ohm, and its loads' edges from 0.32 to 0.72 ns. Such a net keeps the guides of
+# its route, with a bridge on each layer of touchup_bridge_layers over the box of the
+# hub's and the clone's input pins, widened by touchup_bridge_margin.
+set kept_guides {}
+proc save_guides {iterm} {
+  global kept_guides
+  set net [$iterm getNet]
+  set saved {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                     [$guide isConnectedToTerm]]
+  }
+  dict set kept_guides [$net getName] [list $saved $iterm [[$iterm getMTerm] getName]]
+}
+
+proc restore_guides {} {
+  global kept_guides touchup_bridge_layers touchup_bridge_margin
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set margin [expr {round($touchup_bridge_margin * [$block getDbUnitsPerMicron])}]
+  dict for {name kept} $kept_guides {
+    lassign $kept saved hub_iterm mterm
+    set net [$block findNet $name]
+    set replaced [llength [$net getGuides]]
+    foreach guide [lrange [$net getGuides] 0 end] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach guide $saved {
+      lassign $guide layer via x0 y0 x1 y1 term
+      [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0] setIsConnectedToTerm $term
+    }
+    set clone [$block findInst "[[$hub_iterm getInst] getName]_touchup"]
+    set hub_box [$hub_iterm getBBox]
+    set clone_box [[$clone findITerm $mterm] getBBox]
+    set x0 [expr {min([$hub_box xCenter], [$clone_box xCenter]) - $margin}]
+    set y0 [expr {min([$hub_box yCenter], [$clone_box yCenter]) - $margin}]
+    set x1 [expr {max([$hub_box xCenter], [$clone_box xCenter]) + $margin}]
+    set y1 [expr {max([$hub_box yCenter], [$clone_box yCenter]) + $margin}]
+    foreach layer_name $touchup_bridge_layers {
+      # A guide on a routing layer names that layer as its via layer; NULL stops the router.
+      set layer [$tech findLayer $layer_name]
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+    puts "touch-up: $name keeps its [llength $saved] guides, with a bridge to the clone's pin, in place of $replaced new ones"
+  }
+}
+
 set split_file [open $reports/split_nets.txt w]
 foreach net_name [concat $split $hubs] {
   set net [$block findNet $net_name]
@@ -412,6 +463,13 @@ foreach net_name [concat $split $hubs] {
   set moved [expr {abs([lindex $high end $axis] - $driver_at) >= abs([lindex $low 0 $axis] - $driver_at) ? $high : $low}]
 
   set inst [$driver getInst]
+  if {$net_name in $hubs} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        save_guides $iterm
+      }
+    }
+  }
   set name "[$inst getName]_touchup"
   set clone [odb::dbInst_create $block [$inst getMaster] $name]
   foreach iterm [$inst getITerms] {
@@ -497,4 +555,5 @@ if {$misses} {
 # Routing
 set changed [changed_nets]
 route_changed_nets $changed $reports "touch-up: [llength $changed] changed nets"
+restore_guides
 write_db $odb_out

@@ -203,6 +203,10 @@ set eco_drive_radius 50
 set eco_strong_drivers {*__buf_8 *__buf_12 *__buf_16 *__clkbuf_8 *__clkbuf_16}
 # cells that the touch-up may shift along a row to put a buffer beside its driver
 set touchup_push_cells 12
+# A hub split keeps the guides of the net ahead of the hub, bridged to the clone's pin on
+# these layers over the pins' box widened by this margin in um (flow/eco_touchup.tcl).
+set touchup_bridge_layers {li1 met1 met2 met3 met4}
+set touchup_bridge_margin 3.45
 # percent inside the slew and capacitance limits
 set eco_slew_margin 15
 set eco_cap_margin 10
