@@ -19,9 +19,10 @@ foreach {layer adjustment} $grt_layer_adjustments {
 file delete $no_access
 
 proc route_details {} {
-  global reports no_access
+  global reports no_access eco_route_end_iteration
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $reports/drc.rpt -verbose 1 \
+                       -droute_end_iter $eco_route_end_iteration} message]
   set text [utl::teeStringEnd]
   if {!$failed} {
     return
@@ -48,7 +49,56 @@ proc route_details {} {
   error "eco: DRT-1231 on [llength [lsort -unique $names]] nets, listed in $no_access"
 }
 
+# Violations that the detailed route leaves
+# On eco_47 nine violations stayed through the iterations from the 39th to the 46th, each
+# iteration taking up to six minutes. The route therefore ends at the
+# eco_route_end_iteration-th iteration; the nets named in the markers left then lose their
+# wires and are routed again, with every other net fixed, up to eco_route_repair_rounds
+# times.
+proc drc_nets {} {
+  global reports
+  set file [open $reports/drc.rpt]
+  set text [read $file]
+  close $file
+  set markers [regexp -all -line {^\s*violation type:} $text]
+  set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} $text] {set name}]]
+  if {!$markers && [string trim $text] ne ""} {
+    error "eco: $reports/drc.rpt holds no violation that this stage reads"
+  }
+  if {$markers && ![llength $names]} {
+    error "eco: $markers violations in $reports/drc.rpt name no net"
+  }
+  list $markers $names
+}
+
+proc repair_violations {label} {
+  global eco_route_repair_rounds
+  set block [ord::get_db_block]
+  for {set round 1} {1} {incr round} {
+    lassign [drc_nets] markers names
+    if {!$markers} {
+      puts "eco: $label, 0 violations"
+      return
+    }
+    if {$round > $eco_route_repair_rounds} {
+      error "eco: $label, $markers violations left after $eco_route_repair_rounds repair rounds"
+    }
+    puts "eco: $label, $markers violations on [llength $names] nets, routed again (round $round): [lrange $names 0 9]"
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        error "eco: violation on $name, which is not a signal net"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    route_details
+  }
+}
+
 route_details
+repair_violations "detailed route"
 
 # Antennas
 # A round after the first detailed route cannot start from a saved database, so a
@@ -58,6 +108,7 @@ for {set round 0} {$round < $route_antenna_rounds} {incr round} {
     break
   }
   route_details
+  repair_violations "antenna round [expr {$round + 1}]"
 }
 check_antennas -report_file $reports/antenna.rpt
 
