@@ -94,3 +94,7 @@ eco_44,480cb1f (first ECO round on route_11),ECO round 1,,,,+0.202 (own estimate
 eco_45,480cb1f (second ECO round on eco_44),ECO round 2,,,,+0.180 (own estimate on the extraction),,,,"+0.428 (ss), +0.102 (ff); own estimates",,"0 after one DRT-1231 retry and antenna rounds; 60 pins over the 0.5 ns slew at ss on the extraction; insertion at ss 3.727 (clk_core), 4.152 (clk_smp), 3.736 ns (clk_cfg), skew 0.375 and 0.394 ns",route_11.rst
 eco_46,163becd (touch-up round on eco_45; a first run on c5b86b5 stopped on a 14 ps hold miss at ff),touch-up round,,,,+0.212 (own estimate),,,,"+0.441 (ss), +0.101 (ff); own estimates",,"0 misses on its estimates; 20 data nets buffered, 3 clock nets split, 15 hold buffers, 163 nets routed again with one DRT-1231 retry; trunk net clk_smp_trunk_29_clk laid again on met2",route_11.rst
 signoff_12,163becd (make signoff on route_11 with eco_44 to eco_46),signoff (whole; release 1.3),58475,,50.8,+0.220 (setup; every mode),,,,"+0.015 (shift, ff)",,"0 DRC; LVS clean; 0 antenna; electrical open (4 pins over 0.5 ns at ss, worst 0.724 ns, and 2 at tt, on clk_smp_trunk_29_clk's loads); every other check passes but the pending rows of clocks, rebuilt and record, which had nothing left to fail; own checks fail clock_tree only (clk_smp insertion 4.296 ns, skew 0.667 ns at ss)",route_11.rst
+place_12,7f333f2 (release 1.3 with the register file's reset mend; empty build folder),place,,3320990,50,-1.700,-23.827,0.837,5.384,met (ideal clocks),0 (estimate),not routed,route_12.rst
+cts_11,a830341 (clock stage to trunks stage on place_12; tree nets of at least 400 um span routed with the trunks),clock stage to trunks stage,,,,"-0.327 (global route estimate around the trunks)",,0.295 (same),3.619 (same),+0.041 (ff; grt stage estimate),"194 at grt, 57 after the trunks","not routed; 133 nets routed alone (112 trunk and 21 tree nets), each within its detour limit",route_12.rst
+route_12,a830341 (as cts_11; route on 8 threads),route,,,,"-0.327 (global route estimate around the trunks)",,0.295 (same),3.619 (same),+0.041 (ff; grt stage estimate),"194 at grt, 57 after the trunks","0 router; antenna rounds of 1,018, 51 and 7 nets, 0 left; clock insertion 3.809 ns (clk_core, skew 0.709 ns), 3.726 ns (clk_smp, skew 0.501 ns), 3.542 ns (clk_cfg) at ss on the extraction",route_12.rst
+eco_47,a830341 for the ECO session and 9bfffba for its detailed route (first ECO round on route_12),ECO round 1,,,,+0.230 (own estimate on the extraction),,,,"+0.101 (ff; own estimate)",,"not routed: the detailed route stayed at 9 violations from its 39th to its 46th iteration and was stopped; again with the 30-iteration end, 10 violations beside the north-east corner of u_fft.u_dl128.u_macro, and three repair rounds on their nets left 19, 22 and 22; stopped",route_12.rst

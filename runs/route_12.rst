@@ -1,0 +1,134 @@
+Release 1.3 laid out anew with the register file's reset mend (route_12)
+=======================================================================
+
+route_11 with its ECO rounds signed off on every check but electrical, and missed
+clk_smp's insertion and skew at ss in the own clock-tree check, all from the touch-up's
+split of one trunk hub (runs/route_11.rst). The register file then took a change of RTL:
+COMMIT_PENDING and the pending DPLL_COMMIT clear from a retimed view of ``rst_cfg_n``
+(doc/design_review.rst, R21), so the design was laid out anew from synthesis, on an empty
+build folder, with these changes of the flow:
+
+- ``192e84b``: the trunks stage also routes, alone and before the other nets, the clock
+  tree nets whose pins span at least 400 um (``trunks_tree_span``), and the route and ECO
+  rounds hold them to the trunks' detour limit.
+- ``a830341``: a hub split in the touch-up keeps the global route guides of the net ahead of
+  the hub, bridged to the clone's input pin.
+
+Stages
+------
+
+Everything ran on 8 threads from ``make handoff`` on the flow inputs of ``a830341``, up to
+the detailed route of the first ECO round (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis
+     - 0.3 min
+     - 37,365 cells
+   * - placement (place_12)
+     - 11.6 min
+     - 50% utilisation; clk_core -1.700 ns on 18 endpoints with ideal clocks (an
+       IFFT stage 9 adder, ``u_fft.stage9_delayed_re[12]``), place_11 had -1.051 ns
+   * - clock stage, shift hold (cts_11)
+     - 2.7 min, 0.3 min
+     - leaf outputs from 3.268 to 3.718 ns (clk_core), 3.381 to 3.763 ns (clk_smp),
+       3.192 to 3.439 ns (clk_cfg) on the stage's estimate; setup +0.061 ns and hold
+       +0.091 ns
+   * - global route with repair
+     - 5.3 min
+     - 194 overflow units; setup +0.008 ns and hold +0.041 ns on its estimate
+   * - trunks
+     - 2.3 min
+     - 133 nets routed alone, 112 trunk nets and 21 tree nets, each within its detour
+       limit (the nearest 21.8 um under it); 57 overflow units around them, clk_core
+       -0.327 ns on the estimate
+   * - detailed route (route_12)
+     - 44.5 min
+     - 0 violations after the first route (16,230 in its first iteration) and after
+       antenna rounds of 1,018, 51 and 7 nets (2,649, 55 and 8 diodes); 3,029 mm of wire;
+       every trunk net within its limit (133, the nearest 21.8 um under it)
+
+Clocks
+------
+
+``scripts/clock_tree.sh`` on each database with the extraction of it that the next round
+read, at ss_100C_1v60 in func (scan_clk in shift):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - clk_core insertion, skew
+     - clk_smp insertion, skew
+     - clk_cfg insertion
+     - scan_clk insertion
+   * - route_11 (for comparison)
+     - 3.719, 0.635 ns
+     - 4.263, 1.031 ns
+     - 3.463 ns
+     - 3.915 ns
+   * - route_12
+     - 3.809, 0.709 ns
+     - 3.726, 0.501 ns
+     - 3.542 ns
+     - 3.550 ns
+
+ECO rounds
+----------
+
+The first round (eco_47) read route_12's extraction: setup +0.220 ns in func, hold met at
+every corner in func and capture and 0 ps (one endpoint) at ff in shift, and 958 pins over
+the slew limit at ss. Its balance took 3.809, 3.726 and 3.809 ns as the targets of
+clk_core, clk_smp and clk_cfg and added 402, 67 and 33 pads; its repairs left func setup
+at +0.230 ns, hold +0.101 ns at ff, and no pin over a limit on its estimates in any mode.
+It changed 4,691 nets (1,119 in the clock network).
+
+Its detailed route did not converge:
+
+- The first run, on the flow of ``a830341``, came down from 23,159 violations in its first
+  iteration to 98 by the 11th, 11 by the 21st and 9 by the 39th, and stayed at 9 through the
+  46th, whose iterations took up to six minutes each on a few tiles. It was stopped there,
+  90 minutes after it began.
+- ``9bfffba`` ends the ECO route at its 30th iteration and routes the nets that the markers
+  left then name again, with every other net fixed. The ECO session's edits and stamps were
+  kept, and the detailed route ran again from the same globally routed database with the
+  Makefile's command lines. It reached the same counts (10 violations on 15 nets at its 30th
+  iteration) in 45 minutes. All ten lie within 30 um of the north-east corner of
+  ``u_fft.u_dl128.u_macro`` (1,164, 1,395 um): eight shorts and a spacing violation on met1
+  and met2 and one short on met4, between nets of IFFT stage 6 registers and of the repair
+  buffers around them (``wire`` buffers of buf_6 to buf_12 and a clkbuf_16, ``place``
+  buffers, hold delay cells and a clock pad). Most of those buffers were already there on
+  route_12, which routed clean; ``wire46338`` (buf_8) is among the round's own. The trunks
+  stage's global route had no overflow within 60 um of that corner. Why the round's edits
+  leave this corner unroutable was not found.
+- The repair rounds took the wires off the nets of the markers and routed them again: the
+  first (15 nets) ended with 19 violations on 20 nets, the second with 22 on 21, and the
+  third held 22 at its 30th iteration, when the run was stopped with the session's end
+  near. So eco_47 has no routed database, and the repair rounds made the corner worse.
+
+Where this leaves release 1.3
+-----------------------------
+
+route_12 is the first layout of the RTL of ``7f333f2``. Routing the tree nets of at least
+400 um span with the trunks did what it was for: on the route's extraction clk_smp's
+insertion at ss is 3.726 ns and its skew 0.501 ns, where route_11 had 4.263 and 1.031 ns
+behind a detoured tree net, and every clock is within the 4.0 ns insertion limit at ss.
+clk_core's skew (0.709 ns) is over the limit before the ECO balance, as on route_11. The
+first ECO round's repairs left no timing miss or pin over a limit on its estimates, but its
+detailed route leaves about ten violations beside one macro corner that neither more
+iterations nor routing their nets again removed. Nothing after that ran: the second ECO
+round, the touch-up with the kept guides of ``a830341``, the final stage and the sign-off.
+
+The next steps:
+
+- find which of the round's edits make the corner of ``u_fft.u_dl128.u_macro`` unroutable
+  (the placement and the global route guides of the changed nets there, on the saved
+  globally routed database), and keep them off it, or take the wires off the nets around
+  the markers as well as their own before routing again;
+- then run the ECO rounds, the touch-up, the final stage and ``make signoff`` on route_12.
+
+doc/images/prs_tx_route12.png is route_12 after its route (``flow/picture.tcl``).

@@ -11,21 +11,22 @@ the RF synthesizer. The block is flat, with ten SRAM macros, and is configured o
 
 The picture shows release 1.2, the routed design after its ECO rounds (route_08 with eco_15,
 eco_16 and the touch-up round eco_17; release 1.3's latest layout, route_11 after its touch-up
-round eco_46, is in doc/images/prs_tx_route11.png): the eight CP buffers in two columns on the
+round eco_46, is in doc/images/prs_tx_route11.png, and route_12 after its route in doc/images/prs_tx_route12.png): the eight CP buffers in two columns on the
 east side with their channels, the two IFFT delay lines mid-west, and the standard cells.
 
 **Status: release 1.2 (`91bf69c`) is the last signed-off release. Release 1.3 is not signed
-off.** Release 1.3 is the RTL of release 1.2 with the TX_ADVANCE register and the three fixes of
-the port review (`3c72d7c`, `c54b5aa`), laid out anew from synthesis with the release's
-floorplan and held to a 0.5 ns slew on every pin. Its third layout, route_11 with the ECO rounds
-eco_44 and eco_45 and the touch-up round eco_46, was built on the flow inputs of `163becd`, and
-`make signoff` ran on its final database (signoff_12, runs/route_11.rst). The sign-off command
-passed every check but electrical: setup and hold in every mode and corner, DRC, LVS, IR, the
-rebuilt hand-off views and the recorded figures included. Electrical is open on 4 pins at ss
-and 2 at tt, all loads of the trunk net `clk_smp_trunk_29_clk`, and the own checks pass but for
-clk_smp's clock insertion at ss (4.296 ns against 4.0 ns) and skew (0.667 ns against 0.6 ns).
-Both misses come from one edit: the touch-up split a trunk hub, and its incremental route laid
-the trunk net ahead of the hub again on met2 in place of met4.
+off.** Release 1.3 is the RTL of release 1.2 with the TX_ADVANCE register, the three fixes of
+the port review (`3c72d7c`, `c54b5aa`) and the register file's reset mend (`7f333f2`), held to
+a 0.5 ns slew on every pin. Its third layout, route_11 on the RTL before `7f333f2`, reached a
+whole `make signoff` (signoff_12, runs/route_11.rst) that passed every check but electrical,
+with clk_smp's insertion and skew at ss over their limits in the own checks. The RTL of
+`7f333f2` is laid out anew as route_12 (runs/route_12.rst), on the flow inputs of `a830341`,
+with the long clock tree nets routed with the trunks: the route is clean, and on its extraction
+every clock's insertion at ss is within 4.0 ns (clk_smp 3.726 ns, skew 0.501 ns). Its first
+ECO round (eco_47) has no routed database: the detailed route leaves about ten violations
+beside one corner of `u_fft.u_dl128.u_macro` that neither more iterations nor routing their
+nets again removed (`9bfffba`). Nothing after it has run on route_12, so no sign-off run judges
+the current RTL yet.
 
 ## RTL freeze
 
@@ -42,6 +43,11 @@ The RTL was frozen at commit `407b078`. Each change since names its reason in it
   changes AVG_SHIFT, the layer set copy waits for the synchronised aligned level after
   `rst_core_n`, and the views of another domain's reset pass a flop on the domain's own clock
   (`rtl/reset_view.sv`) before they reach clock-gate enables and handshakes.
+- `7f333f2`, a fault found by the reset view check (doc/design_review.rst, R21): `rst_cfg_n`
+  cleared COMMIT_PENDING and the pending DPLL_COMMIT asynchronously, so its assertion beside a
+  refused write could raise the enable of a staging or held-set clock gate for a moment. Both
+  flags clear from a retimed view of `rst_cfg_n` (`u_cfg_view`), and release 1.3 is laid out
+  anew.
 
 | item | value |
 |---|---|
@@ -84,7 +90,7 @@ figures are estimates.
 | coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.68% lines, 99.08% branches; 27 of 30, 17 of 20 | signoff_08 |
 | hand-off views | LEF, Liberty per mode, SDC, pin order | rebuilt and equal to the committed copies in `views/` at `91bf69c` (11 files) | signoff_08 rebuilt |
 
-Release 1.3's third layout (route_11 with eco_44, eco_45 and eco_46, flow inputs of `163becd`;
+Release 1.3's third layout, on the RTL before `7f333f2` (route_11 with eco_44, eco_45 and eco_46, flow inputs of `163becd`;
 runs/route_11.rst). signoff_12 is `make signoff` on its final database: the sign-off command
 ended SIGNOFF FAIL, with electrical open and clocks, rebuilt and record failing only on
 pending rows that had nothing left to fail (the rows are removed since).
@@ -129,7 +135,9 @@ Closed:
   of 30 and 18 of 20, both in CI (CI of `43dbd98`).
 - Four-state Icarus reset simulation: no control output unknown after reset.
 - Reset view check (`scripts/reset_views.py`): no view of another domain's reset reaches a
-  clock-gate enable through logic; it fails on the netlist of the RTL before `c54b5aa`.
+  clock-gate enable through logic, and a domain's own reset reaches one with unreset registers
+  behind it only where the Liberty timing senses show that the assertion can only lower the
+  enable; it fails on the netlists of the RTL before `c54b5aa` and before `7f333f2`.
 - Constraints for `func`, `shift` and `capture`; `signoff run --early` passes on the placed design.
   The locked limits give the functional clocks their `shift` entries.
 - Flow to GDS: synthesis, floorplan from the data flow, power grid with IR feed points, scan
@@ -138,24 +146,29 @@ Closed:
   of clkinv_16 repeaters from each mux to the taps of its sink regions, one buffer level below
   each tap and padding for early branches and leaves (runs/clock_04_trunk.rst), shift-mode hold
   repair, global routing with repair (electrical repairs take no delay cells as repeaters, and
-  setup repairs remove no buffers), the trunk nets routed alone before every other net and
-  checked against a detour limit, a second global route around them, detailed routing
+  setup repairs remove no buffers), the trunk nets and the clock tree nets of at least 400 um
+  span routed alone before every other net and checked against a detour limit, a second global
+  route around them, detailed routing
   with antenna rounds and fill, an ECO in two rounds, each on the sign-off extraction of the
   routed database before it, that balances the clock trees again (taking out pads that extraction
   turned into the latest branches, runs/clock_03_balance.rst), repairs slew, capacitance, setup
   and hold at ss, tt and ff (the second round buffering the drivers of nets that routed long,
   runs/eco_03_electrical.rst; each such buffer sized to what its driver can drive and put at
-  the nearest free place), and routes only the nets it changed, a touch-up round on the
+  the nearest free place), and routes only the nets it changed (to its 30th iteration, then
+  the nets of any violation left again), a touch-up round on the
   extraction of the second round's result that buffers any data net still over a limit (a
   chain of them from its first net; a weak driver's buffer right beside it, shifting row
   neighbours or moving the driver, and a strong driver's net a repeater halfway to its far
   loads), splits any leaf clock net over 145 ps at tt and any other clock net over a limit at
-  ss, and repairs the hold that the splits move (runs/eco_04_touchup.rst, runs/route_11.rst),
+  ss (a split hub's input net keeping its global route guides), and repairs the hold that the
+  splits move (runs/eco_04_touchup.rst, runs/route_11.rst),
   the GDS, and the hand-off views. `make signoff` builds all of it from a clean checkout
   and runs the whole sign-off and the project's own checks.
 - Release 1.2 (signoff_08): the whole sign-off run passes all 30 checks, and the own checks
   pass on the same database (see Release).
-- Release 1.3's third layout (route_11, runs/route_11.rst) reaches a final database, hand-off
+- The long clock tree nets routed with the trunks (`192e84b`): on route_12 every clock's
+  insertion at ss is within 4.0 ns on the route's extraction, and clk_smp's skew 0.501 ns.
+- Release 1.3's third layout (route_11, runs/route_11.rst, the RTL before `7f333f2`) reaches a final database, hand-off
   views (in `views/`) and a whole `make signoff` (signoff_12), which passes every check of the
   sign-off command but electrical, and every own check but clk_smp's insertion and skew at ss.
   The a222oi_1 outputs that stopped route_10's touch-up, the detoured tree net behind clk_smp's
@@ -163,23 +176,20 @@ Closed:
 
 Open:
 
-- Release 1.3 is not signed off (runs/route_11.rst). signoff_12, on the final database of
-  route_11, leaves two misses, both from one edit of the touch-up round: it split the trunk hub
-  `clk_smp_trunk_30_clk` (eight clkinv_16 loads, 0.50 to 0.53 ns at ss on eco_45's extraction)
-  with a clone whose input took a pin on the trunk net ahead, `clk_smp_trunk_29_clk`, and its
-  incremental global route laid that net again with 959 um of guides on met2 in place of met4
-  (1,636 ohm against 296). Why it left the clock layers for this net was not found.
-  - Slew: 4 pins over 0.5 ns at ss (worst 0.724 ns) and 2 at tt (0.502 ns), the loads of that
-    net (electrical, open in `signoff/pending`).
-  - clk_smp at ss: insertion 4.296 ns and skew 0.667 ns behind the OCC (`scripts/clock_tree.sh`
-    in `make checks`; 4.152 and 0.394 ns on eco_45's extraction before the touch-up).
-  A trial copy of the touch-up that keeps the global route guides of the net ahead of each
-  split (runs/route_11.rst) brought that net back to met4 and left no pin over the slew limit
-  at ss in func mode, with clk_smp at 4.011 ns and a skew of 0.680 ns; the flow does not do
-  it yet. Next: keep a trunk net that the touch-up changes on its own guides or leave hubs to
-  the clock stage, give the clock stage's hubs fewer loads, and route long tree nets with the
-  trunks (a detoured tree net was clk_smp's latest path on route_10 and route_11; the
-  touch-up's split brought route_11's from 1,990 to 683 um).
+- Release 1.3 is not signed off. route_12, the layout of the current RTL, stops in its first
+  ECO round (eco_47, runs/route_12.rst): about ten detailed-route violations beside the
+  north-east corner of `u_fft.u_dl128.u_macro`, between IFFT stage 6 nets and repair buffers,
+  stay through the iterations and through three rounds that route their nets again (10, then
+  19, 22 and 22). The cause was not found. Then the second ECO round, the touch-up, the final
+  stage and `make signoff` are to run on it.
+- The misses of signoff_12 on route_11 (electrical: 4 pins over 0.5 ns at ss, worst 0.724 ns,
+  and 2 at tt, all loads of `clk_smp_trunk_29_clk`; own checks: clk_smp at ss 4.296 ns
+  insertion and 0.667 ns skew) came from the touch-up's split of a trunk hub, whose
+  incremental global route laid the trunk net ahead of it on met2 in place of met4. The
+  touch-up now keeps that net's guides (`a830341`); on route_11's eco_45 that left no pin over
+  the slew limit at ss in func mode, with clk_smp at 4.011 ns and a skew of 0.680 ns. It has
+  not yet run in a whole build, and whether clk_smp's skew stays within 0.6 ns after such
+  splits on route_12 is open. The clock stage's hubs still drive up to eight clkinv_16.
 - The slew limit is 0.5 ns on every pin from release 1.3 on, since OpenSTA takes no limit on a
   single pin and the SRAM address and mask pins need it.
 - The grt stage's setup repair stopped the incremental global route (GRT-0228) on place_11
@@ -210,6 +220,9 @@ Open:
   and 64 random runs of 20,000 cycles find no difference.
 - The models in `views/` carry no on-chip variation, and their insertion counts only with
   propagated clocks (doc/integration.rst).
+- The ECO's detailed route ends at its 30th iteration and routes the nets of the violations
+  left again, up to three times, and fails if any remain (`9bfffba`); on eco_47 those rounds
+  made the violations worse (runs/route_12.rst).
 - The ECO's detailed route can stop on a pin without an access point (DRT-1231); the stage then
   takes the named nets' wires off and routes again in a new session. That retry worked on
   route_04, on the second round of route_06, on eco_38, and once in each of eco_44, eco_45 and
@@ -222,8 +235,9 @@ Open:
 
 Releases are named by their commit, since a clone of the repository holds no tags.
 
-- Release 1.3 (transmit advance and the fixes of R18 to R20) is not made yet; see the status
-  above. `views/` holds the hand-off views of its signoff_12 build (route_11 on `163becd`),
+- Release 1.3 (transmit advance, the fixes of R18 to R21) is not made yet; see the status
+  above. `views/` holds the hand-off views of the signoff_12 build (route_11 on `163becd`, the
+  RTL before `7f333f2`), not yet those of the current RTL,
   which the sign-off run found equal to a rebuild; release 1.2's views are those of `91bf69c`. The transmit-advance ECO on release 1.2's database that preceded it (runs/eco_05_advance.rst
   to runs/eco_07_advance.rst) was not signed off; its scripts and patches in `eco/advance/` run
   at `e6e248c`.
@@ -259,7 +273,7 @@ sky130_sram_macros under `$PDK_ROOT` (default `/opt/pdk`).
 | `make final`, `make gds`, `make handoff` | final database and netlist, GDS, hand-off views (netlists, abstract LEF, SPEF, Liberty per mode and corner, SDC, pin order) from an extraction of the final database |
 | `make release_views` | copies the hand-off LEF, Liberty models and pin order into `views/`, to be committed |
 | `make checks` | the project's own checks on the final design: clock-tree insertion and skew per corner, scan chains, the reset view check, scan shift and OCC capture simulations, four-state reset |
-| `make reset_views` | `scripts/reset_views.py` on the synthesised netlist: no view of another domain's reset that asserts asynchronously reaches a clock-gate enable |
+| `make reset_views` | `scripts/reset_views.py` on the synthesised netlist: no view of another domain's reset that asserts asynchronously reaches a clock-gate enable, and a domain's own reset reaches a gate with unreset registers behind it only where it can only lower the enable |
 | `make signoff` | everything above from a clean checkout, then `signoff run` of `signoff/prs_tx.toml` and `make checks`, each whatever the other gave; the target fails at the end if either failed |
 | `make bench` | `signoff run signoff/prs_tx.toml --only lock,design,bench,mutants,coverage` |
 | `make early` | `signoff run signoff/prs_tx.toml --early build/place/prs_tx.odb` |
