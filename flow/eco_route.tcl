@@ -50,45 +50,134 @@ proc route_details {} {
 }
 
 # Violations that the detailed route leaves
-# On eco_47 nine violations stayed through the iterations from the 39th to the 46th, each
-# iteration taking up to six minutes. The route therefore ends at the
-# eco_route_end_iteration-th iteration; the nets named in the markers left then lose their
-# wires and are routed again, with every other net fixed, up to eco_route_repair_rounds
-# times.
-proc drc_nets {} {
+# On eco_47 nine violations stayed beside one macro corner through the iterations from the
+# 21st to the 46th, each iteration taking up to six minutes, and routing only the nets
+# that the markers name again, with every other net fixed, made them more (19 to 22).
+# The route therefore ends at the eco_route_end_iteration-th iteration; then every net
+# around the markers loses its wires, not only the nets that they name: each net with a
+# pin on a cell, or a guide, within eco_route_repair_margin of a marker. Those nets keep
+# their guides and are routed again with the rest fixed, up to eco_route_repair_rounds
+# times. The markers' sources are written to the log, so that a corner that stays
+# unroutable shows what it is made of.
+proc drc_markers {} {
   global reports
   set file [open $reports/drc.rpt]
   set text [read $file]
   close $file
-  set markers [regexp -all -line {^\s*violation type:} $text]
-  set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} $text] {set name}]]
-  if {!$markers && [string trim $text] ne ""} {
+  set markers {}
+  set type ""
+  set srcs ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*violation type:\s*(.*)$} $line -> type]} {
+      set srcs ""
+    } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> srcs]} {
+    } elseif {[regexp {^\s*bbox = \( (\S+), (\S+) \) - \( (\S+), (\S+) \) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+      if {$type eq ""} {
+        error "eco: a marker in $reports/drc.rpt without a violation type: $line"
+      }
+      lappend markers [list $type [string trim $srcs] $x0 $y0 $x1 $y1 $layer]
+      set type ""
+    }
+  }
+  set types [regexp -all -line {^\s*violation type:} $text]
+  if {$types != [llength $markers]} {
+    error "eco: $reports/drc.rpt holds $types violation types and [llength $markers] boxes that this stage reads"
+  }
+  if {![llength $markers] && [string trim $text] ne ""} {
     error "eco: $reports/drc.rpt holds no violation that this stage reads"
   }
-  if {$markers && ![llength $names]} {
-    error "eco: $markers violations in $reports/drc.rpt name no net"
+  return $markers
+}
+
+# The signal nets around the markers: named by a marker, with a pin on a cell that
+# reaches within the margin of a marker box, or with a guide there
+proc nets_around {markers} {
+  global eco_route_repair_margin
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set margin [expr {round($eco_route_repair_margin * $micron)}]
+  set boxes {}
+  set names {}
+  foreach marker $markers {
+    lassign $marker type srcs x0 y0 x1 y1 layer
+    lappend boxes [list [expr {round($x0 * $micron) - $margin}] [expr {round($y0 * $micron) - $margin}] \
+                        [expr {round($x1 * $micron) + $margin}] [expr {round($y1 * $micron) + $margin}]]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $srcs] {
+      lappend names $name
+    }
   }
-  list $markers $names
+  set hits {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach b $boxes {
+      lassign $b bx0 by0 bx1 by1
+      if {[$box xMax] >= $bx0 && [$box xMin] <= $bx1 && [$box yMax] >= $by0 && [$box yMin] <= $by1} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL"} {
+            lappend names [[$iterm getNet] getName]
+          }
+        }
+        break
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set hit 0
+      foreach b $boxes {
+        lassign $b bx0 by0 bx1 by1
+        if {[$box xMax] >= $bx0 && [$box xMin] <= $bx1 && [$box yMax] >= $by0 && [$box yMin] <= $by1} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        lappend names [$net getName]
+        break
+      }
+    }
+  }
+  set nets {}
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: violation on $name, which is not a net of the database"
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    lappend nets $net
+  }
+  return $nets
 }
 
 proc repair_violations {label} {
   global eco_route_repair_rounds
-  set block [ord::get_db_block]
   for {set round 1} {1} {incr round} {
-    lassign [drc_nets] markers names
-    if {!$markers} {
+    set markers [drc_markers]
+    if {![llength $markers]} {
       puts "eco: $label, 0 violations"
       return
     }
-    if {$round > $eco_route_repair_rounds} {
-      error "eco: $label, $markers violations left after $eco_route_repair_rounds repair rounds"
+    foreach marker $markers {
+      lassign $marker type srcs x0 y0 x1 y1 layer
+      puts "eco: $label, marker $type on $layer at ($x0, $y0) - ($x1, $y1): $srcs"
     }
-    puts "eco: $label, $markers violations on [llength $names] nets, routed again (round $round): [lrange $names 0 9]"
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        error "eco: violation on $name, which is not a signal net"
+    if {$round > $eco_route_repair_rounds} {
+      error "eco: $label, [llength $markers] violations left after $eco_route_repair_rounds repair rounds"
+    }
+    set nets [nets_around $markers]
+    set unguided {}
+    foreach net $nets {
+      if {[llength [$net getGuides]] == 0} {
+        lappend unguided [$net getName]
       }
+    }
+    if {[llength $unguided]} {
+      error "eco: $label, nets around the markers without guides to route on: [lrange $unguided 0 9]"
+    }
+    puts "eco: $label, [llength $markers] violations, [llength $nets] nets around them routed again (round $round)"
+    foreach net $nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }

@@ -178,10 +178,13 @@ set grt_incremental_iterations 5
 
 # route
 set route_antenna_rounds 3
-# ECO detailed route: the last iteration, and the rounds that route the nets of the
-# violations left again (flow/eco_route.tcl)
-set eco_route_end_iteration 30
+# ECO detailed route: the last iteration (eco_47 had 11 violations at its 21st and 9 from its
+# 39th to its 46th), and the rounds that route the nets around the violations left again
+# (flow/eco_route.tcl)
+set eco_route_end_iteration 21
 set eco_route_repair_rounds 3
+# um around each marker within which nets lose their wires in a repair round
+set eco_route_repair_margin 5
 set route_fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # hold
