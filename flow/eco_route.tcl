@@ -55,10 +55,11 @@ proc route_details {} {
 # that the markers name again, with every other net fixed, made them more (19 to 22).
 # The route therefore ends at the eco_route_end_iteration-th iteration; then every net
 # around the markers loses its wires, not only the nets that they name: each net with a
-# pin on a cell, or a guide, within eco_route_repair_margin of a marker. Those nets keep
-# their guides and are routed again with the rest fixed, up to eco_route_repair_rounds
-# times. The markers' sources are written to the log, so that a corner that stays
-# unroutable shows what it is made of.
+# pin on a cell, or a guide, within a margin of a marker, eco_route_repair_margin times the
+# round's number. Those nets keep their guides and are routed again with the rest fixed,
+# up to eco_route_repair_rounds times. The markers' sources are written to the log, so that
+# a corner that stays unroutable shows what it is made of, and the database before the
+# first repair round is saved beside the stage's result.
 proc drc_markers {} {
   global reports
   set file [open $reports/drc.rpt]
@@ -71,7 +72,8 @@ proc drc_markers {} {
     if {[regexp {^\s*violation type:\s*(.*)$} $line -> type]} {
       set srcs ""
     } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> srcs]} {
-    } elseif {[regexp {^\s*bbox = \( (\S+), (\S+) \) - \( (\S+), (\S+) \) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+    } elseif {[regexp {^\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+                 $line -> x0 y0 x1 y1 layer]} {
       if {$type eq ""} {
         error "eco: a marker in $reports/drc.rpt without a violation type: $line"
       }
@@ -91,11 +93,10 @@ proc drc_markers {} {
 
 # The signal nets around the markers: named by a marker, with a pin on a cell that
 # reaches within the margin of a marker box, or with a guide there
-proc nets_around {markers} {
-  global eco_route_repair_margin
+proc nets_around {markers margin_um} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
-  set margin [expr {round($eco_route_repair_margin * $micron)}]
+  set margin [expr {round($margin_um * $micron)}]
   set boxes {}
   set names {}
   foreach marker $markers {
@@ -145,14 +146,15 @@ proc nets_around {markers} {
     if {$net eq "NULL"} {
       error "eco: violation on $name, which is not a net of the database"
     }
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    # a net of one pin, such as an unread macro output, has nothing to route
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getTermCount] < 2} continue
     lappend nets $net
   }
   return $nets
 }
 
 proc repair_violations {label} {
-  global eco_route_repair_rounds
+  global eco_route_repair_rounds eco_route_repair_margin reports design_top
   for {set round 1} {1} {incr round} {
     set markers [drc_markers]
     if {![llength $markers]} {
@@ -166,7 +168,11 @@ proc repair_violations {label} {
     if {$round > $eco_route_repair_rounds} {
       error "eco: $label, [llength $markers] violations left after $eco_route_repair_rounds repair rounds"
     }
-    set nets [nets_around $markers]
+    if {$round == 1} {
+      write_db $reports/${design_top}_unrepaired.odb
+    }
+    set margin [expr {$eco_route_repair_margin * $round}]
+    set nets [nets_around $markers $margin]
     set unguided {}
     foreach net $nets {
       if {[llength [$net getGuides]] == 0} {
@@ -176,7 +182,7 @@ proc repair_violations {label} {
     if {[llength $unguided]} {
       error "eco: $label, nets around the markers without guides to route on: [lrange $unguided 0 9]"
     }
-    puts "eco: $label, [llength $markers] violations, [llength $nets] nets around them routed again (round $round)"
+    puts "eco: $label, [llength $markers] violations, [llength $nets] nets within $margin um of them routed again (round $round)"
     foreach net $nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

@@ -183,8 +183,9 @@ set route_antenna_rounds 3
 # (flow/eco_route.tcl)
 set eco_route_end_iteration 21
 set eco_route_repair_rounds 3
-# um around each marker within which nets lose their wires in a repair round
-set eco_route_repair_margin 5
+# um around each marker within which nets lose their wires in a repair round, times the
+# round's number (eco_47's markers lay within 30 um of one macro corner)
+set eco_route_repair_margin 10
 set route_fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # hold
