@@ -182,6 +182,10 @@ set route_antenna_rounds 3
 # 39th to its 46th), and the rounds that route the nets around the violations left again
 # (flow/eco_route.tcl)
 set eco_route_end_iteration 21
+# ECO global route: met1 and met2 capacity kept within this many um of each macro corner
+# (flow/eco_session.tcl, adjust_ring_corners); the ring's outer edge lies 9.4 um out
+set eco_ring_corner_box 15
+set eco_ring_corner_capacity 0.3
 set eco_route_repair_rounds 3
 # um around each marker within which nets lose their wires in a repair round, times the
 # round's number (eco_47's markers lay within 30 um of one macro corner)
