@@ -1,5 +1,6 @@
 # Detailed routing, antennas and fill of the ECO's globally routed prs_tx
-# The nets that the ECO touched have guides and no wires; every other net keeps its wires.
+# The nets that the ECO touched have guides and no wires. Every other signal net but the
+# trunk and long tree nets loses its wires here too and is routed afresh on its guides (below).
 # The detailed router can stop with DRT-1231 where a kept wire leaves a pin without an
 # access point beside a new or moved cell. The nets on the pins that it names are then
 # written to a file and the session ends with an error; flow/eco_unroute.tcl destroys
@@ -17,6 +18,44 @@ foreach {layer adjustment} $grt_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 file delete $no_access
+
+# A route afresh
+# Routing only the changed nets between the kept wires of every other net left violations
+# that no iteration removed where long nets crowd past a macro corner inside its ring
+# (eco_47 and eco_48, runs/route_12.rst), while the route stage, which routes every net
+# together on its guides, had routed the same corner clean. So every signal net keeps its
+# guides and loses its wires, as before the route stage, except the trunk and long tree nets
+# (flow/trunk_check.tcl), which the route stage too found routed and kept. The guides of the
+# unchanged nets are those of the route stage's global route, and the changed nets' guides
+# were routed around their wires.
+source flow/trunk_check.tcl
+proc route_afresh {} {
+  set block [ord::get_db_block]
+  set kept [trunk_nets]
+  set destroyed 0
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    if {[$net getName] in $kept} continue
+    if {[llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  if {[llength $unguided]} {
+    error "eco: [llength $unguided] routed nets without guides to route on afresh: [lrange $unguided 0 9]"
+  }
+  set trunks_routed 0
+  foreach name $kept {
+    if {[[$block findNet $name] getWire] ne "NULL"} {
+      incr trunks_routed
+    }
+  }
+  puts "eco: wires taken off $destroyed nets to route them afresh; $trunks_routed of [llength $kept] trunk and tree nets keep theirs"
+}
+route_afresh
 
 proc route_details {} {
   global reports no_access eco_route_end_iteration
