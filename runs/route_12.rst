@@ -110,25 +110,88 @@ Its detailed route did not converge:
   third held 22 at its 30th iteration, when the run was stopped with the session's end
   near. So eco_47 has no routed database, and the repair rounds made the corner worse.
 
-Where this leaves release 1.3
------------------------------
+route_12 rebuilt, and the macro corner (eco_48, eco_49)
+-------------------------------------------------------
 
-route_12 is the first layout of the RTL of ``7f333f2``. Routing the tree nets of at least
-400 um span with the trunks did what it was for: on the route's extraction clk_smp's
-insertion at ss is 3.726 ns and its skew 0.501 ns, where route_11 had 4.263 and 1.031 ns
-behind a detoured tree net, and every clock is within the 4.0 ns insertion limit at ss.
-clk_core's skew (0.709 ns) is over the limit before the ECO balance, as on route_11. The
-first ECO round's repairs left no timing miss or pin over a limit on its estimates, but its
-detailed route leaves about ten violations beside one macro corner that neither more
-iterations nor routing their nets again removed. Nothing after that ran: the second ECO
-round, the touch-up with the kept guides of ``a830341``, the final stage and the sign-off.
+The build folder of eco_47 was lost with its machine, so route_12 was built again from an
+empty build folder on the flow inputs of ``a830341``, on 8 threads, up to the route. Every
+figure came out as before: clk_core -1.700 ns on 18 endpoints at placement, 194 overflow
+units at global route and 57 after the trunks, 133 trunk and tree nets within their limits
+(the nearest 21.8 um under), and a clean route with antenna rounds of 1,018, 51 and 7 nets
+(2,649, 55 and 8 diodes). The route took 57 minutes. The ECO session of the first round
+(eco_48) repeated eco_47's: 958 slew pins at ss before it, pads 402, 67 and 33 to targets of
+3.809, 3.726 and 3.809 ns, 4,691 changed nets (1,119 in the clock network), in 6.9 minutes.
+
+- eco_48's detailed route on the flow of ``4694663`` (8 threads) reached 11 violations at
+  its 21st iteration, the same counts at each iteration as eco_47, and the stage then stopped
+  on its own misreading of the router's report (it expected spaces inside the markers'
+  brackets). ``8826f23`` reads the report as the router writes it.
+- The route again from the saved global route, on 14 threads and the flow of ``8826f23``,
+  gave the same count at every iteration and the same 11 markers: ten shorts (eight on met1,
+  one on met2 and one on met4) and one spacing violation, all between (1,131, 1,394) and
+  (1,168, 1,414) um, at the north-east corner of ``u_fft.u_dl128.u_macro``. Its repair round
+  took the wires off the 320 nets within 10 um of the markers and routed them again: that
+  left 160 violations, all within about 40 um of the same corner, and the run was stopped
+  in its second round.
+
+What the corner is made of, read on eco_48's databases (``prs_tx_grt.odb`` and the database
+before repair):
+
+- The SRAM's ring stands 4.5 to 9.4 um outside the macro, with met3 sides along the top and
+  met4 sides along the right. A net that turns the corner inside the ring, or crosses both
+  sides near it, has only met1 and met2 there.
+- The nets of the markers are long: buffered nets from the logic above the macro
+  (x about 800 to 1,000 um, y 1,400 to 1,490 um) to cells right of and below it (x 1,168 to
+  1,300 um, y 1,150 to 1,376 um), such as ``net43198`` from (944, 1,408) to (1,168, 1,313)
+  and ``net45083`` from (1,243, 1,150) to (1,000, 1,408). They all run along the macro's top
+  edge and turn its north-east corner. Four of them (``net44825``, ``net46333``,
+  ``net43027`` and ``net42935``) are nets that the round changed and routed again.
+- Within (1,140, 1,392) to (1,170, 1,420) um the round's global route has 177 nets with
+  guides (303 met1 guides) where route_12's own has 164 (284), on the same 274 cell pins.
+  The global router sees no overflow there; the detailed router cannot fit the changed nets
+  between the kept wires at that corner.
+
+eco_49 ran the first round's session again with ``fdbf7ec``, whose incremental global route
+counts only 0.3 of met1 and met2 within 15 um of each macro corner
+(``eco_ring_corner_box``, ``eco_ring_corner_capacity``). Its repairs and changed nets were
+eco_48's (4,691), and the cut moved no net off the corner: within (1,150, 1,381) to
+(1,178, 1,409) um its guides belong to 150 nets, against 148 in eco_48. Its detailed route
+was stopped before its first iteration on that reading.
+
+eco_50 is eco_49's globally routed database routed with ``d589279``: every routed signal net
+that has guides loses its wires and is routed afresh with the changed ones, as in the route
+stage, except the trunk and long tree nets that the ECO left unchanged (116 of 133), which
+keep theirs; 51,711 nets lost their wires.
+Its detailed route, on 14 threads, reported 33,743, 13,007, 10,767, 4,790, 2,842, 2,023,
+1,548, 1,438, 1,276, 1,027, 549, 335 and 309 violations in turn, where the route stage's
+first route had reported 23,375, 6,390, 4,572, 951, 272, 115, 55, 40, 37, 37, 18, 16, 16 and
+0. The run was stopped there, about 60 minutes after it began, to land the work of the
+session; where its violations lay was not read, and eco_50 has no routed database.
 
 The next steps:
 
-- find which of the round's edits make the corner of ``u_fft.u_dl128.u_macro`` unroutable
-  (the placement and the global route guides of the changed nets there, on the saved
-  globally routed database), and keep them off it, or take the wires off the nets around
-  the markers as well as their own before routing again;
-- then run the ECO rounds, the touch-up, the final stage and ``make signoff`` on route_12.
+- run eco_50's detailed route to its end (``make eco`` on the flow of ``d589279``) and read
+  where its violations lie. If they gather at the macro corners again, the corner needs
+  room in the layout itself, which only a new placement gives (for instance cells kept out of
+  the corner inside the ring of ``u_fft.u_dl128.u_macro``), and a new run of the same RTL is
+  then the shorter way;
+- then the second ECO round, the touch-up, the final stage and ``make signoff``.
+
+
+Where this leaves release 1.3
+-----------------------------
+
+route_12 is the first layout of the RTL of ``7f333f2``, and it repeats exactly from an empty
+build folder. Routing the tree nets of at least 400 um span with the trunks did what it was
+for: on the route's extraction clk_smp's insertion at ss is 3.726 ns and its skew 0.501 ns,
+where route_11 had 4.263 and 1.031 ns behind a detoured tree net, and every clock is within
+the 4.0 ns insertion limit at ss. clk_core's skew (0.709 ns) is over the limit before the ECO
+balance, as on route_11. The first ECO round's repairs leave no timing miss or pin over a
+limit on its estimates, but none of its detailed routes has finished: routing the changed
+nets between kept wires stops at 11 violations at one macro corner, and the route afresh of
+``d589279`` was stopped before its end. Nothing after that ran: the second ECO round, the
+touch-up with the kept guides of ``a830341``, the final stage and the sign-off. route_11 (the
+RTL before ``7f333f2``, flow inputs of ``163becd``) remains the last layout that finished,
+and release 1.2 the last signed-off release.
 
 doc/images/prs_tx_route12.png is route_12 after its route (``flow/picture.tcl``).

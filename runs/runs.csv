@@ -98,3 +98,6 @@ place_12,7f333f2 (release 1.3 with the register file's reset mend; empty build f
 cts_11,a830341 (clock stage to trunks stage on place_12; tree nets of at least 400 um span routed with the trunks),clock stage to trunks stage,,,,"-0.327 (global route estimate around the trunks)",,0.295 (same),3.619 (same),+0.041 (ff; grt stage estimate),"194 at grt, 57 after the trunks","not routed; 133 nets routed alone (112 trunk and 21 tree nets), each within its detour limit",route_12.rst
 route_12,a830341 (as cts_11; route on 8 threads),route,,,,"-0.327 (global route estimate around the trunks)",,0.295 (same),3.619 (same),+0.041 (ff; grt stage estimate),"194 at grt, 57 after the trunks","0 router; antenna rounds of 1,018, 51 and 7 nets, 0 left; clock insertion 3.809 ns (clk_core, skew 0.709 ns), 3.726 ns (clk_smp, skew 0.501 ns), 3.542 ns (clk_cfg) at ss on the extraction",route_12.rst
 eco_47,a830341 for the ECO session and 9bfffba for its detailed route (first ECO round on route_12),ECO round 1,,,,+0.230 (own estimate on the extraction),,,,"+0.101 (ff; own estimate)",,"not routed: the detailed route stayed at 9 violations from its 39th to its 46th iteration and was stopped; again with the 30-iteration end, 10 violations beside the north-east corner of u_fft.u_dl128.u_macro, and three repair rounds on their nets left 19, 22 and 22; stopped",route_12.rst
+eco_48,"a830341 for route_12 rebuilt from an empty build folder (same figures) and the ECO session; 4694663, then 8826f23 for its detailed route (first ECO round on route_12)",ECO round 1,,,,+0.230 (own estimate on the extraction),,,,"+0.101 (ff; own estimate)",,"not routed: 11 violations at the 21st iteration beside the north-east corner of u_fft.u_dl128.u_macro, as eco_47; a repair round on the 320 nets within 10 um of them left 160; stopped",route_12.rst
+eco_49,"fdbf7ec (first ECO round on route_12; met1 and met2 at 0.3 of their capacity within 15 um of each macro corner in the incremental global route)",ECO round 1,,,,+0.230 (own estimate on the extraction),,,,"+0.101 (ff; own estimate)",,"not routed: the cut moved no net off the corner of u_fft.u_dl128.u_macro (150 nets with guides within 14 um of it, against 148); detailed route stopped before its first iteration",route_12.rst
+eco_50,"d589279 for the detailed route (every routed signal net but the unchanged trunk and tree nets routed afresh on its guides; 14 threads) of eco_49's globally routed database",ECO round 1,,,,+0.230 (own estimate on the extraction),,,,"+0.101 (ff; own estimate)",,"not routed: the router reported 33,743 violations first and 309 at its 13th count, where the route stage reached 0 at its 14th; stopped to land, markers not read",route_12.rst

@@ -23,10 +23,17 @@ with clk_smp's insertion and skew at ss over their limits in the own checks. The
 `7f333f2` is laid out anew as route_12 (runs/route_12.rst), on the flow inputs of `a830341`,
 with the long clock tree nets routed with the trunks: the route is clean, and on its extraction
 every clock's insertion at ss is within 4.0 ns (clk_smp 3.726 ns, skew 0.501 ns). Its first
-ECO round (eco_47) has no routed database: the detailed route leaves about ten violations
-beside one corner of `u_fft.u_dl128.u_macro` that neither more iterations nor routing their
-nets again removed (`9bfffba`). Nothing after it has run on route_12, so no sign-off run judges
-the current RTL yet.
+ECO round has no routed database yet. Routing only the nets that the round changed, between
+the kept wires of the rest, leaves 11 violations at the north-east corner of
+`u_fft.u_dl128.u_macro`, where long nets turn the corner inside the SRAM's ring and only met1
+and met2 remain (eco_47, eco_48). Routing the nets around the violations again made them
+more, and so did routing the markers' own nets again, and cutting the global route's
+capacity at the corners moved no net off it (eco_49). The route afresh of every net but the unchanged trunk and tree nets (`d589279`, eco_50) was
+coming down (from 33,743 violations to 309 in 13 reported counts, where the route stage's own first route reached 0 in 14) when it was stopped with the session, so whether it converges is
+not known. The second ECO round, the
+touch-up, the final stage and `make signoff` have not run on route_12, so no sign-off run
+judges the current RTL yet. route_11 (the RTL before `7f333f2`, flow inputs of `163becd`) is
+the last layout that finished.
 
 ## RTL freeze
 
@@ -154,8 +161,10 @@ Closed:
   turned into the latest branches, runs/clock_03_balance.rst), repairs slew, capacitance, setup
   and hold at ss, tt and ff (the second round buffering the drivers of nets that routed long,
   runs/eco_03_electrical.rst; each such buffer sized to what its driver can drive and put at
-  the nearest free place), and routes only the nets it changed (to its 30th iteration, then
-  the nets of any violation left again), a touch-up round on the
+  the nearest free place), routes the nets it changed globally (counting 0.3 of met1 and
+  met2 within 15 um of each macro corner) and then every signal net but the unchanged trunk
+  and tree nets afresh in detail on its guides (to the 21st iteration, then every net within
+  10, 20 and 30 um of any violation left again), a touch-up round on the
   extraction of the second round's result that buffers any data net still over a limit (a
   chain of them from its first net; a weak driver's buffer right beside it, shifting row
   neighbours or moving the driver, and a strong driver's net a repeater halfway to its far
@@ -176,12 +185,15 @@ Closed:
 
 Open:
 
-- Release 1.3 is not signed off. route_12, the layout of the current RTL, stops in its first
-  ECO round (eco_47, runs/route_12.rst): about ten detailed-route violations beside the
-  north-east corner of `u_fft.u_dl128.u_macro`, between IFFT stage 6 nets and repair buffers,
-  stay through the iterations and through three rounds that route their nets again (10, then
-  19, 22 and 22). The cause was not found. Then the second ECO round, the touch-up, the final
-  stage and `make signoff` are to run on it.
+- Release 1.3 is not signed off. route_12, the layout of the current RTL, has no routed
+  database of its first ECO round (runs/route_12.rst): routing only the changed nets leaves
+  11 violations at the north-east corner of `u_fft.u_dl128.u_macro` (eco_47, eco_48), and
+  neither routing the nets around them again nor the capacity cut at the macro corners
+  (`fdbf7ec`, eco_49) removed them. The route afresh of every net but the unchanged trunk and tree nets (`d589279`, eco_50) was
+  stopped before its end (from 33,743 violations to 309 in 13 reported counts, where the route stage's own first route reached 0 in 14); next is to run it to its end and read where any
+  violations lie. If they gather at the macro corners again, a new placement that leaves room
+  at that corner is the shorter way. Then the second ECO round, the touch-up, the
+  final stage and `make signoff` are to run on it.
 - The misses of signoff_12 on route_11 (electrical: 4 pins over 0.5 ns at ss, worst 0.724 ns,
   and 2 at tt, all loads of `clk_smp_trunk_29_clk`; own checks: clk_smp at ss 4.296 ns
   insertion and 0.667 ns skew) came from the touch-up's split of a trunk hub, whose
@@ -220,9 +232,11 @@ Open:
   and 64 random runs of 20,000 cycles find no difference.
 - The models in `views/` carry no on-chip variation, and their insertion counts only with
   propagated clocks (doc/integration.rst).
-- The ECO's detailed route ends at its 30th iteration and routes the nets of the violations
-  left again, up to three times, and fails if any remain (`9bfffba`); on eco_47 those rounds
-  made the violations worse (runs/route_12.rst).
+- The ECO's detailed route ends at its 21st iteration and routes every net within 10, 20 and
+  30 um of the violations left again, one margin a round, and fails if any remain
+  (`8826f23`). On eco_48 the first such round made the violations worse (11 to 160), as the
+  rounds of `9bfffba`, which routed only the markers' own nets again, had on eco_47 (10 to
+  22); runs/route_12.rst.
 - The ECO's detailed route can stop on a pin without an access point (DRT-1231); the stage then
   takes the named nets' wires off and routes again in a new session. That retry worked on
   route_04, on the second round of route_06, on eco_38, and once in each of eco_44, eco_45 and
