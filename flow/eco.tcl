@@ -112,7 +112,6 @@ remove_fillers
 foreach {layer adjustment} $grt_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-adjust_ring_corners
 global_route -start_incremental
 
 # Shift mode hold

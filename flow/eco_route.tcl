@@ -1,61 +1,110 @@
-# Detailed routing, antennas and fill of the ECO's globally routed prs_tx
-# The nets that the ECO touched have guides and no wires. Every other signal net but the
-# trunk and long tree nets loses its wires here too and is routed afresh on its guides (below).
+# Global and detailed routing, antennas and fill of the ECO's prs_tx
+# The ECO session leaves every net that it touched with guides and no wires. The detailed
+# route then works in one of two modes, the first that eco_route_first_mode gives for the
+# stage, or full where a route of the changed nets left violations before:
+# - changed: every other net keeps its wires, and the detailed route draws the changed nets
+#   between them. Violations left at the end stop the session without a database and are
+#   counted in violations.txt, so that the next session routes in full.
+# - full: every other signal net loses its wires and guides too, except the trunk nets
+#   (flow/trunk_check.tcl) and the clock nets that still have their wires, so that the data
+#   nets are routed as in the route stage: one global route of every net without wires
+#   around the kept wires, then the detailed route. The trunk nets that the ECO touched keep
+#   the guides of the session's incremental global route. Violations left at the end are
+#   written to the log, and the stage writes its database with them: sign-off's drc check
+#   judges the layout.
+# Each detailed route ends at its eco_route_end_iteration-th iteration at the latest.
 # The detailed router can stop with DRT-1231 where a kept wire leaves a pin without an
 # access point beside a new or moved cell. The nets on the pins that it names are then
 # written to a file and the session ends with an error; flow/eco_unroute.tcl destroys
-# their wires in the globally routed database, keeping their guides, and the route runs
-# again from there. After a failed detailed route the session's own database is not used
-# again: on route_04 the second attempt inside one session routed every net afresh.
+# their wires in the globally routed database, and the route runs again from there. After a
+# failed detailed route the session's own database is not used again.
 source flow/settings.tcl
 set odb_in [expr {[info exists ::env(ECO_ODB_IN)] ? $::env(ECO_ODB_IN) : "build/eco/${design_top}_grt.odb"}]
 set odb_out [expr {[info exists ::env(ECO_ODB_OUT)] ? $::env(ECO_ODB_OUT) : "build/eco/$design_top.odb"}]
 set reports [file dirname $odb_out]
 set no_access $reports/no_access.txt
+set violations_file $reports/violations.txt
+set stage [file tail $reports]
+if {![dict exists $eco_route_first_mode $stage]} {
+  error "eco: eco_route_first_mode names no mode for $stage"
+}
+set mode [expr {[file exists $violations_file] ? "full" : [dict get $eco_route_first_mode $stage]}]
+if {$mode ni {changed full}} {
+  error "eco: route mode $mode for $stage is neither changed nor full"
+}
+puts "eco: detailed route of $stage in mode $mode"
 read_db $odb_in
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 set_routing_layers -signal [join $kit_routing_layers -] -clock [join $place_clock_layers -]
 foreach {layer adjustment} $grt_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 file delete $no_access
 
-# A route afresh
-# Routing only the changed nets between the kept wires of every other net left violations
-# that no iteration removed where long nets crowd past a macro corner inside its ring
-# (eco_47 and eco_48, runs/route_12.rst), while the route stage, which routes every net
-# together on its guides, had routed the same corner clean. So every signal net keeps its
-# guides and loses its wires, as before the route stage, except the trunk and long tree nets
-# (flow/trunk_check.tcl), which the route stage too found routed and kept. The guides of the
-# unchanged nets are those of the route stage's global route, and the changed nets' guides
-# were routed around their wires.
 source flow/trunk_check.tcl
-proc route_afresh {} {
+proc routable {net} {
+  expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getTermCount] >= 2}
+}
+
+# The global route of every net without wires but the trunk nets
+proc route_globally {} {
+  global reports grt_congestion_iterations
   set block [ord::get_db_block]
-  set kept [trunk_nets]
-  set destroyed 0
-  set unguided {}
+  set trunks [dict create]
+  foreach name [trunk_nets] {
+    dict set trunks $name 1
+  }
+  set clocks [dict create]
+  foreach net [sta::find_all_clk_nets] {
+    dict set clocks [$net getName] 1
+  }
+  set kept 0
+  set cleared 0
+  set to_route {}
+  set trunks_unguided {}
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    if {[$net getName] in $kept} continue
-    if {[llength [$net getGuides]] == 0} {
-      lappend unguided [$net getName]
+    if {![routable $net]} continue
+    set name [$net getName]
+    if {[dict exists $trunks $name]} {
+      if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+        lappend trunks_unguided $name
+      }
       continue
     }
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+    if {[$net getWire] ne "NULL"} {
+      if {[dict exists $clocks $name]} {
+        incr kept
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    $net clearGuides
+    lappend to_route $name
   }
-  if {[llength $unguided]} {
-    error "eco: [llength $unguided] routed nets without guides to route on afresh: [lrange $unguided 0 9]"
+  if {[llength $trunks_unguided]} {
+    error "eco: trunk nets with neither wire nor guide: [lrange $trunks_unguided 0 9]"
   }
-  set trunks_routed 0
-  foreach name $kept {
-    if {[[$block findNet $name] getWire] ne "NULL"} {
-      incr trunks_routed
+  puts "eco: [llength $to_route] nets to route globally, $cleared of them losing their wires; $kept clock nets and the [dict size $trunks] trunk nets keep their wires or guides"
+  set_nets_to_route $to_route
+  global_route -verbose -congestion_iterations $grt_congestion_iterations -allow_congestion \
+    -congestion_report_file $reports/congestion.rpt
+  set missing {}
+  foreach net [$block getNets] {
+    if {[routable $net] && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+      lappend missing [$net getName]
     }
   }
-  puts "eco: wires taken off $destroyed nets to route them afresh; $trunks_routed of [llength $kept] trunk and tree nets keep theirs"
+  if {[llength $missing]} {
+    error "eco: [llength $missing] nets with neither wire nor guide after the global route: [lrange $missing 0 9]"
+  }
 }
-route_afresh
+if {$mode eq "full"} {
+  route_globally
+}
 
 proc route_details {} {
   global reports no_access eco_route_end_iteration
@@ -88,17 +137,8 @@ proc route_details {} {
   error "eco: DRT-1231 on [llength [lsort -unique $names]] nets, listed in $no_access"
 }
 
-# Violations that the detailed route leaves
-# On eco_47 nine violations stayed beside one macro corner through the iterations from the
-# 21st to the 46th, each iteration taking up to six minutes, and routing only the nets
-# that the markers name again, with every other net fixed, made them more (19 to 22).
-# The route therefore ends at the eco_route_end_iteration-th iteration; then every net
-# around the markers loses its wires, not only the nets that they name: each net with a
-# pin on a cell, or a guide, within a margin of a marker, eco_route_repair_margin times the
-# round's number. Those nets keep their guides and are routed again with the rest fixed,
-# up to eco_route_repair_rounds times. The markers' sources are written to the log, so that
-# a corner that stays unroutable shows what it is made of, and the database before the
-# first repair round is saved beside the stage's result.
+# The markers of drc.rpt, each as {type sources x0 y0 x1 y1 layer}; a report line that
+# names a violation without a box that this reads stops the stage.
 proc drc_markers {} {
   global reports
   set file [open $reports/drc.rpt]
@@ -130,109 +170,31 @@ proc drc_markers {} {
   return $markers
 }
 
-# The signal nets around the markers: named by a marker, with a pin on a cell that
-# reaches within the margin of a marker box, or with a guide there
-proc nets_around {markers margin_um} {
-  set block [ord::get_db_block]
-  set micron [$block getDbUnitsPerMicron]
-  set margin [expr {round($margin_um * $micron)}]
-  set boxes {}
-  set names {}
-  foreach marker $markers {
+# The violations left after a detailed route: their count and the first 20 markers in the log
+proc report_violations {label} {
+  set markers [drc_markers]
+  foreach marker [lrange $markers 0 19] {
     lassign $marker type srcs x0 y0 x1 y1 layer
-    lappend boxes [list [expr {round($x0 * $micron) - $margin}] [expr {round($y0 * $micron) - $margin}] \
-                        [expr {round($x1 * $micron) + $margin}] [expr {round($y1 * $micron) + $margin}]]
-    foreach {match name} [regexp -all -inline {net:(\S+)} $srcs] {
-      lappend names $name
-    }
+    puts "eco: $label, marker $type on $layer at ($x0, $y0) - ($x1, $y1): $srcs"
   }
-  set hits {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach b $boxes {
-      lassign $b bx0 by0 bx1 by1
-      if {[$box xMax] >= $bx0 && [$box xMin] <= $bx1 && [$box yMax] >= $by0 && [$box yMin] <= $by1} {
-        foreach iterm [$inst getITerms] {
-          if {[$iterm getNet] ne "NULL"} {
-            lappend names [[$iterm getNet] getName]
-          }
-        }
-        break
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      set hit 0
-      foreach b $boxes {
-        lassign $b bx0 by0 bx1 by1
-        if {[$box xMax] >= $bx0 && [$box xMin] <= $bx1 && [$box yMax] >= $by0 && [$box yMin] <= $by1} {
-          set hit 1
-          break
-        }
-      }
-      if {$hit} {
-        lappend names [$net getName]
-        break
-      }
-    }
-  }
-  set nets {}
-  foreach name [lsort -unique $names] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "eco: violation on $name, which is not a net of the database"
-    }
-    # a net of one pin, such as an unread macro output, has nothing to route
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getTermCount] < 2} continue
-    lappend nets $net
-  }
-  return $nets
+  puts "eco: $label, [llength $markers] violations"
+  return [llength $markers]
 }
 
-proc repair_violations {label} {
-  global eco_route_repair_rounds eco_route_repair_margin reports design_top
-  for {set round 1} {1} {incr round} {
-    set markers [drc_markers]
-    if {![llength $markers]} {
-      puts "eco: $label, 0 violations"
-      return
-    }
-    foreach marker $markers {
-      lassign $marker type srcs x0 y0 x1 y1 layer
-      puts "eco: $label, marker $type on $layer at ($x0, $y0) - ($x1, $y1): $srcs"
-    }
-    if {$round > $eco_route_repair_rounds} {
-      error "eco: $label, [llength $markers] violations left after $eco_route_repair_rounds repair rounds"
-    }
-    if {$round == 1} {
-      write_db $reports/${design_top}_unrepaired.odb
-    }
-    set margin [expr {$eco_route_repair_margin * $round}]
-    set nets [nets_around $markers $margin]
-    set unguided {}
-    foreach net $nets {
-      if {[llength [$net getGuides]] == 0} {
-        lappend unguided [$net getName]
-      }
-    }
-    if {[llength $unguided]} {
-      error "eco: $label, nets around the markers without guides to route on: [lrange $unguided 0 9]"
-    }
-    puts "eco: $label, [llength $markers] violations, [llength $nets] nets within $margin um of them routed again (round $round)"
-    foreach net $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    route_details
+# In mode changed, violations left end the session (above).
+proc settle {label} {
+  global mode violations_file
+  set left [report_violations $label]
+  if {$left && $mode eq "changed"} {
+    set file [open $violations_file w]
+    puts $file $left
+    close $file
+    error "eco: $left violations left by the route of the changed nets; the next session routes in full"
   }
 }
 
 route_details
-repair_violations "detailed route"
+settle "detailed route"
 
 # Antennas
 # A round after the first detailed route cannot start from a saved database, so a
@@ -242,7 +204,7 @@ for {set round 0} {$round < $route_antenna_rounds} {incr round} {
     break
   }
   route_details
-  repair_violations "antenna round [expr {$round + 1}]"
+  settle "antenna round [expr {$round + 1}]"
 }
 check_antennas -report_file $reports/antenna.rpt
 

@@ -117,43 +117,7 @@ proc report_mode {label} {
   return $misses
 }
 
-# Legal sites for every cell but the locked ones, which are placed again after
-# The corners of the SRAM rings
-# An SRAM's ring (met3 sides along its top and bottom, met4 along its left and right, in
-# the halo) leaves only met1 and met2 to a net that turns a macro corner inside the ring,
-# and long nets run along the macro edges to such corners. On eco_48 every violation that
-# the detailed route could not remove lay within 30 um of the north-east corner of
-# u_fft.u_dl128.u_macro, on nets that pass that corner. The global route of an ECO round
-# therefore counts only eco_ring_corner_capacity of met1 and met2 within eco_ring_corner_box
-# um of each macro corner, outside the macro, so that the nets that it routes again keep
-# off the corners that the kept wires already fill.
-proc adjust_ring_corners {} {
-  global eco_ring_corner_box eco_ring_corner_capacity
-  set block [ord::get_db_block]
-  set micron [$block getDbUnitsPerMicron]
-  set reach $eco_ring_corner_box
-  set die [$block getDieArea]
-  set corners 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    foreach x [list [$box xMin] [$box xMax]] {
-      foreach y [list [$box yMin] [$box yMax]] {
-        set x0 [expr {max($x / double($micron) - $reach, [$die xMin] / double($micron))}]
-        set y0 [expr {max($y / double($micron) - $reach, [$die yMin] / double($micron))}]
-        set x1 [expr {min($x / double($micron) + $reach, [$die xMax] / double($micron))}]
-        set y1 [expr {min($y / double($micron) + $reach, [$die yMax] / double($micron))}]
-        foreach layer {met1 met2} {
-          set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer \
-            -adjustment [expr {1.0 - $eco_ring_corner_capacity}]
-        }
-        incr corners
-      }
-    }
-  }
-  puts "eco: met1 and met2 at [format %.2f $eco_ring_corner_capacity] of their capacity within $reach um of $corners macro corners"
-}
-
+# Legal sites for every cell but the locked ones, which are placed again afterwards
 proc legalize {locked} {
   global kit_tie_cell place_max_displacement
   foreach inst $locked {

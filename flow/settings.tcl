@@ -178,18 +178,13 @@ set grt_incremental_iterations 5
 
 # route
 set route_antenna_rounds 3
-# ECO detailed route: the last iteration (eco_47 had 11 violations at its 21st and 9 from its
-# 39th to its 46th), and the rounds that route the nets around the violations left again
-# (flow/eco_route.tcl)
-set eco_route_end_iteration 21
-# ECO global route: met1 and met2 capacity kept within this many um of each macro corner
-# (flow/eco_session.tcl, adjust_ring_corners); the ring's outer edge lies 9.4 um out
-set eco_ring_corner_box 15
-set eco_ring_corner_capacity 0.3
-set eco_route_repair_rounds 3
-# um around each marker within which nets lose their wires in a repair round, times the
-# round's number (eco_47's markers lay within 30 um of one macro corner)
-set eco_route_repair_margin 10
+# ECO detailed route: the last iteration of each detailed route (flow/eco_route.tcl); the
+# route stage's own first route ended at its 14th on route_12
+set eco_route_end_iteration 30
+# ECO detailed route: the mode that each stage tries first (flow/eco_route.tcl). The first
+# round changes thousands of nets, whose route between kept wires left violations at a macro
+# corner on route_12 (runs/route_12.rst).
+set eco_route_first_mode {eco full eco2 changed eco3 changed}
 set route_fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # hold
