@@ -5,13 +5,13 @@
 # - changed: every other net keeps its wires, and the detailed route draws the changed nets
 #   between them. Violations left at the end stop the session without a database and are
 #   counted in violations.txt, so that the next session routes in full.
-# - full: every other signal net loses its wires and guides too, except the trunk nets
-#   (flow/trunk_check.tcl) and the clock nets that still have their wires, so that the data
-#   nets are routed as in the route stage: one global route of every net without wires
-#   around the kept wires, then the detailed route. The trunk nets that the ECO touched keep
-#   the guides of the session's incremental global route. Violations left at the end are
-#   written to the log, and the stage writes its database with them: sign-off's drc check
-#   judges the layout.
+# - full: every signal net loses its wires and guides but the trunk nets
+#   (flow/trunk_check.tcl) and the clock nets that still have their wires, so that the
+#   other nets are routed as in the route stage: one global route of every net without wires
+#   around the kept wires, then the detailed route. Violations left at the end are written
+#   to the log, and the stage writes its database with them: sign-off's drc check judges the
+#   layout.
+# The stage reports every trunk net's detour at its end.
 # Each detailed route ends at its eco_route_end_iteration-th iteration at the latest.
 # The detailed router can stop with DRT-1231 where a kept wire leaves a pin without an
 # access point beside a new or moved cell. The nets on the pins that it names are then
@@ -49,47 +49,36 @@ proc routable {net} {
   expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getTermCount] >= 2}
 }
 
-# The global route of every net without wires but the trunk nets
+# The global route of every net without wires, after the wires and guides of every signal
+# net but the trunk and clock nets are taken off
 proc route_globally {} {
   global reports grt_congestion_iterations
   set block [ord::get_db_block]
-  set trunks [dict create]
+  set kept [dict create]
   foreach name [trunk_nets] {
-    dict set trunks $name 1
+    dict set kept $name 1
   }
-  set clocks [dict create]
   foreach net [sta::find_all_clk_nets] {
-    dict set clocks [$net getName] 1
+    dict set kept [$net getName] 1
   }
-  set kept 0
+  set wired 0
   set cleared 0
-  set to_route {}
-  set trunks_unguided {}
+  set unwired 0
   foreach net [$block getNets] {
     if {![routable $net]} continue
-    set name [$net getName]
-    if {[dict exists $trunks $name]} {
-      if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
-        lappend trunks_unguided $name
-      }
-      continue
-    }
     if {[$net getWire] ne "NULL"} {
-      if {[dict exists $clocks $name]} {
-        incr kept
+      if {[dict exists $kept [$net getName]]} {
+        incr wired
         continue
       }
       odb::dbWire_destroy [$net getWire]
       incr cleared
+    } else {
+      incr unwired
     }
     $net clearGuides
-    lappend to_route $name
   }
-  if {[llength $trunks_unguided]} {
-    error "eco: trunk nets with neither wire nor guide: [lrange $trunks_unguided 0 9]"
-  }
-  puts "eco: [llength $to_route] nets to route globally, $cleared of them losing their wires; $kept clock nets and the [dict size $trunks] trunk nets keep their wires or guides"
-  set_nets_to_route $to_route
+  puts "eco: $cleared nets lose their wires and, with $unwired nets that the ECO changed, are routed globally; $wired trunk and clock nets keep their wires"
   global_route -verbose -congestion_iterations $grt_congestion_iterations -allow_congestion \
     -congestion_report_file $reports/congestion.rpt
   set missing {}

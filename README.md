@@ -161,10 +161,10 @@ Closed:
   turned into the latest branches, runs/clock_03_balance.rst), repairs slew, capacitance, setup
   and hold at ss, tt and ff (the second round buffering the drivers of nets that routed long,
   runs/eco_03_electrical.rst; each such buffer sized to what its driver can drive and put at
-  the nearest free place), routes the nets it changed globally (counting 0.3 of met1 and
-  met2 within 15 um of each macro corner) and then every signal net but the unchanged trunk
-  and tree nets afresh in detail on its guides (to the 21st iteration, then every net within
-  10, 20 and 30 um of any violation left again), a touch-up round on the
+  the nearest free place), routes the nets it changed globally and then, in the first round,
+  every data net again globally and in detail around the kept trunk and clock wires, and in
+  the second round the changed nets in detail between the kept wires (again in full where
+  that leaves violations), a touch-up round on the
   extraction of the second round's result that buffers any data net still over a limit (a
   chain of them from its first net; a weak driver's buffer right beside it, shifting row
   neighbours or moving the driver, and a strong driver's net a repeater halfway to its far
@@ -232,11 +232,6 @@ Open:
   and 64 random runs of 20,000 cycles find no difference.
 - The models in `views/` carry no on-chip variation, and their insertion counts only with
   propagated clocks (doc/integration.rst).
-- The ECO's detailed route ends at its 21st iteration and routes every net within 10, 20 and
-  30 um of the violations left again, one margin a round, and fails if any remain
-  (`8826f23`). On eco_48 the first such round made the violations worse (11 to 160), as the
-  rounds of `9bfffba`, which routed only the markers' own nets again, had on eco_47 (10 to
-  22); runs/route_12.rst.
 - The ECO's detailed route can stop on a pin without an access point (DRT-1231); the stage then
   takes the named nets' wires off and routes again in a new session. That retry worked on
   route_04, on the second round of route_06, on eco_38, and once in each of eco_44, eco_45 and
@@ -282,8 +277,8 @@ sky130_sram_macros under `$PDK_ROOT` (default `/opt/pdk`).
 | `make ci` | the test command: model tests, bench, mutants and coverage, four-state reset simulation, flow through placement with scan stitching, early sign-off, floorplan and scan chain checks, and the reset view check on the synthesised netlist |
 | `make place` | synthesis, floorplan, power grid, scan stitching and placement into `build/` |
 | `make cts`, `make hold`, `make grt`, `make trunks`, `make route` | clock trees with repair, shift-mode hold repair, global routing with repair, the trunk nets routed alone and checked against their detour limit with a second global route around them, detailed routing with antenna repair and fill |
-| `make eco`, `make eco2` | the two ECO rounds: sign-off extraction of the routed database, then `flow/eco.tcl`: the clock balance of `flow/clock_eco.tcl`, slew, capacitance, setup and hold repair on it and an incremental global route, then `flow/eco_route.tcl`: detailed route, antenna rounds and fill; the first round works on `build/route/`, the second (`ECO_ROUND=2`) on the first's result in `build/eco/` |
-| `make eco3` | the touch-up round on the extraction of `build/eco2/`: a buffer sized to its driver beside the driver of each data net over a limit at ss (a repeater halfway to the far loads where the driver is a strong buffer), a split of each leaf clock net with a sink edge over 145 ps at tt and of any other clock net over a limit at ss, and hold repair after the splits (`flow/leaf_edges.tcl` lists the leaf nets and checks the split ones afterwards, `flow/eco_touchup.tcl` makes the edits), then the same detailed route; the final stage reads `build/eco3/` |
+| `make eco`, `make eco2` | the two ECO rounds: sign-off extraction of the routed database, then `flow/eco.tcl`: the clock balance of `flow/clock_eco.tcl`, slew, capacitance, setup and hold repair on it and an incremental global route, then `flow/eco_route.tcl`: the route of the round's mode (`eco_route_first_mode` in `flow/settings.tcl`: in full, every data net routed again globally and in detail around the kept trunk and clock wires; in changed, only the changed nets, and the route again in full where that leaves violations), antenna rounds and fill, each detailed route ending at its 30th iteration at the latest; violations left in full are listed in the log and the stage writes its database for sign-off's drc check to judge; the first round works on `build/route/`, the second (`ECO_ROUND=2`) on the first's result in `build/eco/` |
+| `make eco3` | the touch-up round on the extraction of `build/eco2/`: a buffer sized to its driver beside the driver of each data net over a limit at ss (a repeater halfway to the far loads where the driver is a strong buffer), a split of each leaf clock net with a sink edge over 145 ps at tt and of any other clock net over a limit at ss, and hold repair after the splits (`flow/leaf_edges.tcl` lists the leaf nets and checks the split ones afterwards, `flow/eco_touchup.tcl` makes the edits), then the detailed route in mode changed, as in the second round; the final stage reads `build/eco3/` |
 | `make final`, `make gds`, `make handoff` | final database and netlist, GDS, hand-off views (netlists, abstract LEF, SPEF, Liberty per mode and corner, SDC, pin order) from an extraction of the final database |
 | `make release_views` | copies the hand-off LEF, Liberty models and pin order into `views/`, to be committed |
 | `make checks` | the project's own checks on the final design: clock-tree insertion and skew per corner, scan chains, the reset view check, scan shift and OCC capture simulations, four-state reset |
