@@ -12,7 +12,8 @@
 #   to the log, and the stage writes its database with them: sign-off's drc check judges the
 #   layout.
 # The stage reports every trunk net's detour at its end.
-# Each detailed route ends at its eco_route_end_iteration-th iteration at the latest.
+# Each detailed route ends at its eco_route_end_iteration-th iteration at the latest in mode
+# full, and at its eco_route_changed_end_iteration-th in mode changed.
 # The detailed router can stop with DRT-1231 where a kept wire leaves a pin without an
 # access point beside a new or moved cell. The nets on the pins that it names are then
 # written to a file and the session ends with an error; flow/eco_unroute.tcl destroys
@@ -96,10 +97,11 @@ if {$mode eq "full"} {
 }
 
 proc route_details {} {
-  global reports no_access eco_route_end_iteration
+  global reports no_access mode eco_route_end_iteration eco_route_changed_end_iteration
+  set last [expr {$mode eq "full" ? $eco_route_end_iteration : $eco_route_changed_end_iteration}]
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $reports/drc.rpt -verbose 1 \
-                       -droute_end_iter $eco_route_end_iteration} message]
+                       -droute_end_iter $last} message]
   set text [utl::teeStringEnd]
   if {!$failed} {
     return

@@ -178,9 +178,10 @@ set grt_incremental_iterations 5
 
 # route
 set route_antenna_rounds 3
-# ECO detailed route: the last iteration of each detailed route (flow/eco_route.tcl); the
-# route stage's own first route ended at its 14th on route_12
+# ECO detailed route: the last iteration of each detailed route (flow/eco_route.tcl), in mode
+# full and in mode changed; the route stage's own first route ended at its 14th on route_12
 set eco_route_end_iteration 30
+set eco_route_changed_end_iteration 15
 # ECO detailed route: the mode that each stage tries first (flow/eco_route.tcl). The first
 # round changes thousands of nets, whose route between kept wires left violations at a macro
 # corner on route_12 (runs/route_12.rst).

@@ -277,7 +277,7 @@ sky130_sram_macros under `$PDK_ROOT` (default `/opt/pdk`).
 | `make ci` | the test command: model tests, bench, mutants and coverage, four-state reset simulation, flow through placement with scan stitching, early sign-off, floorplan and scan chain checks, and the reset view check on the synthesised netlist |
 | `make place` | synthesis, floorplan, power grid, scan stitching and placement into `build/` |
 | `make cts`, `make hold`, `make grt`, `make trunks`, `make route` | clock trees with repair, shift-mode hold repair, global routing with repair, the trunk nets routed alone and checked against their detour limit with a second global route around them, detailed routing with antenna repair and fill |
-| `make eco`, `make eco2` | the two ECO rounds: sign-off extraction of the routed database, then `flow/eco.tcl`: the clock balance of `flow/clock_eco.tcl`, slew, capacitance, setup and hold repair on it and an incremental global route, then `flow/eco_route.tcl`: the route of the round's mode (`eco_route_first_mode` in `flow/settings.tcl`: in full, every data net routed again globally and in detail around the kept trunk and clock wires; in changed, only the changed nets, and the route again in full where that leaves violations), antenna rounds and fill, each detailed route ending at its 30th iteration at the latest; violations left in full are listed in the log and the stage writes its database for sign-off's drc check to judge; the first round works on `build/route/`, the second (`ECO_ROUND=2`) on the first's result in `build/eco/` |
+| `make eco`, `make eco2` | the two ECO rounds: sign-off extraction of the routed database, then `flow/eco.tcl`: the clock balance of `flow/clock_eco.tcl`, slew, capacitance, setup and hold repair on it and an incremental global route, then `flow/eco_route.tcl`: the route of the round's mode (`eco_route_first_mode` in `flow/settings.tcl`: in full, every data net routed again globally and in detail around the kept trunk and clock wires; in changed, only the changed nets, and the route again in full where that leaves violations), antenna rounds and fill, each detailed route ending at its 30th iteration at the latest in full and its 15th in changed; violations left in full are listed in the log and the stage writes its database for sign-off's drc check to judge; the first round works on `build/route/`, the second (`ECO_ROUND=2`) on the first's result in `build/eco/` |
 | `make eco3` | the touch-up round on the extraction of `build/eco2/`: a buffer sized to its driver beside the driver of each data net over a limit at ss (a repeater halfway to the far loads where the driver is a strong buffer), a split of each leaf clock net with a sink edge over 145 ps at tt and of any other clock net over a limit at ss, and hold repair after the splits (`flow/leaf_edges.tcl` lists the leaf nets and checks the split ones afterwards, `flow/eco_touchup.tcl` makes the edits), then the detailed route in mode changed, as in the second round; the final stage reads `build/eco3/` |
 | `make final`, `make gds`, `make handoff` | final database and netlist, GDS, hand-off views (netlists, abstract LEF, SPEF, Liberty per mode and corner, SDC, pin order) from an extraction of the final database |
 | `make release_views` | copies the hand-off LEF, Liberty models and pin order into `views/`, to be committed |
