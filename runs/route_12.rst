@@ -195,3 +195,31 @@ RTL before ``7f333f2``, flow inputs of ``163becd``) remains the last layout that
 and release 1.2 the last signed-off release.
 
 doc/images/prs_tx_route12.png is route_12 after its route (``flow/picture.tcl``).
+
+route_12 built a third time, and the first ECO round routed in full (eco_51)
+------------------------------------------------------------------------------
+
+The build folder of eco_50 was lost with its machine, so route_12 was built again from an
+empty build folder on a slower machine of the same kind: placement on 8 threads, every
+later stage on 14 (runs on this flow repeat at either count). Every figure came out as
+before: clk_core -1.700 ns on 18 endpoints at placement, setup +0.061 ns after the clock
+stage and +0.008 ns after global routing on the estimates, 57 overflow units after the
+trunks, 133 trunk and tree nets within their limits (the nearest 21.8 um under), and a clean
+route with antenna rounds of 2,649, 55 and 8 diodes. Placement took 32.4 minutes, the clock
+stage 7.4, global routing 19.9, the trunks 4.2 and the detailed route with its antenna rounds
+107.6 (the first route alone about 22). The first ECO round's session (12.8 minutes, after a
+4.8-minute extraction) repeated eco_48's: 958 slew pins at ss before it, pads 402, 67 and 33,
+4,691 changed nets (1,119 in the clock network), setup +0.230 ns and hold +0.101 ns at ff on
+its estimates.
+
+eco_51 is that round's detailed route on the flow of ``57c165a``, in mode full
+(``flow/eco_route.tcl``): 49,239 nets lost their wires and, with the 4,690 unwired nets that
+the round changed, were routed globally in one route with 15 congestion rounds around the
+2,588 trunk and clock nets that kept their wires (246 overflow units left, against 57 in the
+trunks stage's own global route). The detailed route reported 18,216, 6,453, 4,794, 1,345,
+423, 234, 185 and 143 violations in its first eight iterations, where the route stage's own
+first route had reported 23,375, 6,390, 4,572, 951, 272, 115, 55 and 40, and eco_50 (the
+changed nets' incremental guides kept) 33,743 to 1,438. It went on with 113, 71, 23, 17, 13,
+9, 4 and 4, and reached 0 violations at its 17th iteration, 43 minutes after the session's
+end, where the route of the changed nets alone (eco_47, eco_48) had stayed at 9 to 11
+violations from its 21st iteration on.

@@ -17,23 +17,18 @@ east side with their channels, the two IFFT delay lines mid-west, and the standa
 **Status: release 1.2 (`91bf69c`) is the last signed-off release. Release 1.3 is not signed
 off.** Release 1.3 is the RTL of release 1.2 with the TX_ADVANCE register, the three fixes of
 the port review (`3c72d7c`, `c54b5aa`) and the register file's reset mend (`7f333f2`), held to
-a 0.5 ns slew on every pin. Its third layout, route_11 on the RTL before `7f333f2`, reached a
-whole `make signoff` (signoff_12, runs/route_11.rst) that passed every check but electrical,
-with clk_smp's insertion and skew at ss over their limits in the own checks. The RTL of
-`7f333f2` is laid out anew as route_12 (runs/route_12.rst), on the flow inputs of `a830341`,
-with the long clock tree nets routed with the trunks: the route is clean, and on its extraction
-every clock's insertion at ss is within 4.0 ns (clk_smp 3.726 ns, skew 0.501 ns). Its first
-ECO round has no routed database yet. Routing only the nets that the round changed, between
-the kept wires of the rest, leaves 11 violations at the north-east corner of
-`u_fft.u_dl128.u_macro`, where long nets turn the corner inside the SRAM's ring and only met1
-and met2 remain (eco_47, eco_48). Routing the nets around the violations again made them
-more, and so did routing the markers' own nets again, and cutting the global route's
-capacity at the corners moved no net off it (eco_49). The route afresh of every net but the unchanged trunk and tree nets (`d589279`, eco_50) was
-coming down (from 33,743 violations to 309 in 13 reported counts, where the route stage's own first route reached 0 in 14) when it was stopped with the session, so whether it converges is
-not known. The second ECO round, the
-touch-up, the final stage and `make signoff` have not run on route_12, so no sign-off run
-judges the current RTL yet. route_11 (the RTL before `7f333f2`, flow inputs of `163becd`) is
-the last layout that finished.
+a 0.5 ns slew on every pin. No layout of the current RTL (`7f333f2`) has a final database yet, so `make signoff` has not
+run to its end on this commit, and no sign-off run judges the current RTL. Its layout is
+route_12 (runs/route_12.rst; flow inputs of `a830341` up to the route): the route is clean, and
+on its extraction every clock's insertion at ss is within 4.0 ns (clk_smp 3.726 ns, skew
+0.501 ns). The first ECO round routes every data net again, globally and in detail, around
+the kept trunk and clock wires (mode full of `flow/eco_route.tcl`, `57c165a`); on route_12
+(eco_51) its detailed route reached 0 violations at its 17th iteration. The second ECO round,
+the touch-up, the final stage and the sign-off run have not run on route_12. route_11 (the RTL
+before `7f333f2`, flow inputs of `163becd`) is the last layout with a final database: its
+`make signoff` (signoff_12, runs/route_11.rst) passed every check of the sign-off command but
+electrical, and every own check but clk_smp's insertion and skew at ss; `runs/signoff.csv`
+holds that run's recorded figures.
 
 ## RTL freeze
 
@@ -185,15 +180,12 @@ Closed:
 
 Open:
 
-- Release 1.3 is not signed off. route_12, the layout of the current RTL, has no routed
-  database of its first ECO round (runs/route_12.rst): routing only the changed nets leaves
-  11 violations at the north-east corner of `u_fft.u_dl128.u_macro` (eco_47, eco_48), and
-  neither routing the nets around them again nor the capacity cut at the macro corners
-  (`fdbf7ec`, eco_49) removed them. The route afresh of every net but the unchanged trunk and tree nets (`d589279`, eco_50) was
-  stopped before its end (from 33,743 violations to 309 in 13 reported counts, where the route stage's own first route reached 0 in 14); next is to run it to its end and read where any
-  violations lie. If they gather at the macro corners again, a new placement that leaves room
-  at that corner is the shorter way. Then the second ECO round, the touch-up, the
-  final stage and `make signoff` are to run on it.
+- Release 1.3 is not signed off. route_12, the layout of the current RTL, has a routed database
+  of its first ECO round (eco_51, runs/route_12.rst); its second ECO round, the touch-up, the
+  final stage and `make signoff` with the own checks (the reset view check on the final
+  netlist among them) are still to run. Whether the second round and the touch-up route their
+  changed nets between the kept wires within 15 iterations, or fall back to the full route,
+  is not known yet.
 - The misses of signoff_12 on route_11 (electrical: 4 pins over 0.5 ns at ss, worst 0.724 ns,
   and 2 at tt, all loads of `clk_smp_trunk_29_clk`; own checks: clk_smp at ss 4.296 ns
   insertion and 0.667 ns skew) came from the touch-up's split of a trunk hub, whose
@@ -288,8 +280,10 @@ sky130_sram_macros under `$PDK_ROOT` (default `/opt/pdk`).
 | `make early` | `signoff run signoff/prs_tx.toml --early build/place/prs_tx.odb` |
 
 `make ci` is what CI runs (`.ci/run`, which installs Icarus Verilog, make and Python from the
-distribution where they are missing, and pytest from PyPI for the python3 on PATH). On this
-build machine it took 25 minutes on 8 threads for `6063601`, beside a 6-thread trial, 22 minutes
+distribution where they are missing, and pytest from PyPI for the python3 on PATH). It took 59
+minutes on 4 threads for `840941f` beside a layout run on 14, on the slower machine of
+route_12's third build, where placement took 32 minutes on 8 threads and the route with its
+antenna rounds 108 on 14 (runs/route_12.rst). On the earlier build machine it took 25 minutes on 8 threads for `6063601`, beside a 6-thread trial, 22 minutes
 on 6 threads for `61d2edd` and `a05349b`, beside a layout run on 8 threads, 28 minutes on 8 threads for `98b95f2`, and 30 to 40 minutes on 6 threads for earlier
 commits, each from a clean clone with an empty HOME. Release 1.3's third layout took 33 minutes
 for detailed routing with its antenna rounds, about 60 for the first ECO round, 55 for the
