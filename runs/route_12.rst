@@ -223,3 +223,14 @@ changed nets' incremental guides kept) 33,743 to 1,438. It went on with 113, 71,
 9, 4 and 4, and reached 0 violations at its 17th iteration, 43 minutes after the session's
 end, where the route of the changed nets alone (eco_47, eco_48) had stayed at 9 to 11
 violations from its 21st iteration on.
+
+The first antenna round then put 741 diodes on the nets that broke a rule, and its detailed
+route stopped at once with DRT-0352 ("Input route guides are congested"): the global route of
+the same session had ended with 246 overflow units (``-allow_congestion``), and the detailed
+route after the antenna repair refused the guides that the first detailed route had taken.
+The stage ended with an error about 58 minutes after the session's end, so eco_51 has no
+database, and the second ECO round, the touch-up, the final stage and the sign-off run did
+not start. The route stage does not meet this, since its global route runs in another
+session (``flow/trunk_grt.tcl``) and its detailed route reads the guides from a file. Whether
+the full mode passes its antenna rounds once its global route is saved and read back in a
+new session, as in the route stage, is the next thing to try.

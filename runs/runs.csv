@@ -101,3 +101,4 @@ eco_47,a830341 for the ECO session and 9bfffba for its detailed route (first ECO
 eco_48,"a830341 for route_12 rebuilt from an empty build folder (same figures) and the ECO session; 4694663, then 8826f23 for its detailed route (first ECO round on route_12)",ECO round 1,,,,+0.230 (own estimate on the extraction),,,,"+0.101 (ff; own estimate)",,"not routed: 11 violations at the 21st iteration beside the north-east corner of u_fft.u_dl128.u_macro, as eco_47; a repair round on the 320 nets within 10 um of them left 160; stopped",route_12.rst
 eco_49,"fdbf7ec (first ECO round on route_12; met1 and met2 at 0.3 of their capacity within 15 um of each macro corner in the incremental global route)",ECO round 1,,,,+0.230 (own estimate on the extraction),,,,"+0.101 (ff; own estimate)",,"not routed: the cut moved no net off the corner of u_fft.u_dl128.u_macro (150 nets with guides within 14 um of it, against 148); detailed route stopped before its first iteration",route_12.rst
 eco_50,"d589279 for the detailed route (every routed signal net but the unchanged trunk and tree nets routed afresh on its guides; 14 threads) of eco_49's globally routed database",ECO round 1,,,,+0.230 (own estimate on the extraction),,,,"+0.101 (ff; own estimate)",,"not routed: the router reported 33,743 violations first and 309 at its 13th count, where the route stage reached 0 at its 14th; stopped to land, markers not read",route_12.rst
+eco_51,"57c165a (route_12 built a third time on a830341's stage inputs, same figures; first ECO round, detailed route in mode full on 14 threads)",ECO round 1,,,,+0.230 (own estimate on the extraction),,,,"+0.101 (ff; own estimate)",246 (the full mode's global route),"not routed: 0 violations at the 17th iteration, then the first antenna round's detailed route (741 diodes) stopped with DRT-0352, congested input guides",route_12.rst

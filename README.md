@@ -23,8 +23,10 @@ route_12 (runs/route_12.rst; flow inputs of `a830341` up to the route): the rout
 on its extraction every clock's insertion at ss is within 4.0 ns (clk_smp 3.726 ns, skew
 0.501 ns). The first ECO round routes every data net again, globally and in detail, around
 the kept trunk and clock wires (mode full of `flow/eco_route.tcl`, `57c165a`); on route_12
-(eco_51) its detailed route reached 0 violations at its 17th iteration. The second ECO round,
-the touch-up, the final stage and the sign-off run have not run on route_12. route_11 (the RTL
+(eco_51) its detailed route reached 0 violations at its 17th iteration, but the detailed
+route of its first antenna round stopped with DRT-0352 (congested input guides), so the first
+round ends with an error and `make signoff` stops there. The second ECO round, the touch-up,
+the final stage and the sign-off run have not run on route_12. route_11 (the RTL
 before `7f333f2`, flow inputs of `163becd`) is the last layout with a final database: its
 `make signoff` (signoff_12, runs/route_11.rst) passed every check of the sign-off command but
 electrical, and every own check but clk_smp's insertion and skew at ss; `runs/signoff.csv`
@@ -180,12 +182,15 @@ Closed:
 
 Open:
 
-- Release 1.3 is not signed off. route_12, the layout of the current RTL, has a routed database
-  of its first ECO round (eco_51, runs/route_12.rst); its second ECO round, the touch-up, the
-  final stage and `make signoff` with the own checks (the reset view check on the final
-  netlist among them) are still to run. Whether the second round and the touch-up route their
+- Release 1.3 is not signed off, and `make signoff` on this commit stops in the first ECO
+  round. route_12's first round routed in full reaches 0 violations, but the detailed route
+  of its first antenna round stops with DRT-0352, since the global route of the same session
+  ended with 246 overflow units (eco_51, runs/route_12.rst). Still to run: the global route
+  saved and read back in a new session, as the route stage does; then the second ECO round,
+  the touch-up, the final stage and `make signoff` with the own checks (the reset view check
+  on the final netlist among them). Whether the second round and the touch-up route their
   changed nets between the kept wires within 15 iterations, or fall back to the full route,
-  is not known yet.
+  is not known.
 - The misses of signoff_12 on route_11 (electrical: 4 pins over 0.5 ns at ss, worst 0.724 ns,
   and 2 at tt, all loads of `clk_smp_trunk_29_clk`; own checks: clk_smp at ss 4.296 ns
   insertion and 0.667 ns skew) came from the touch-up's split of a trunk hub, whose
