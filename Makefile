@@ -164,18 +164,20 @@ endef
 # eco_detail: the detailed route of an ECO round's globally routed database
 # flow/eco_route.tcl picks its mode (flow/settings.tcl, eco_route_first_mode). A session that
 # ends on pins without access points (no_access.txt) has their nets' wires taken off and runs
-# again; one whose route of the changed nets left violations (violations.txt) runs again in
-# full. Five sessions at most.
+# again, from a new global route in mode full; one whose route of the changed nets left
+# violations (violations.txt) runs again in full. Mode full takes two sessions, a global
+# route and a detailed route. Seven sessions at most.
 define eco_detail
-@rm -f $@ $(@D)/violations.txt $(@D)/no_access.txt; export ECO_ODB_IN=$(@D)/$(TOP)_grt.odb ECO_ODB_OUT=$@; for attempt in 1 2 3 4 5; do \
+@rm -f $@ $(@D)/violations.txt $(@D)/no_access.txt $(@D)/$(TOP)_full.odb $(@D)/$(TOP)_full.guide; export ECO_ODB_IN=$(@D)/$(TOP)_grt.odb ECO_ODB_OUT=$@; for attempt in 1 2 3 4 5 6 7; do \
   if $(OPENROAD) -log $(@D)/eco_route_$$attempt.log flow/eco_route.tcl > /dev/null; then \
-    grep -E "^eco: " $(@D)/eco_route_$$attempt.log; exit 0; fi; \
+    grep -E "^eco: " $(@D)/eco_route_$$attempt.log; if test -f $@; then exit 0; fi; continue; fi; \
   grep -E "^eco: " $(@D)/eco_route_$$attempt.log; \
   if test -s $(@D)/no_access.txt; then \
     $(OPENROAD) -log $(@D)/eco_unroute_$$attempt.log flow/eco_unroute.tcl > /dev/null || { tail -20 $(@D)/eco_unroute_$$attempt.log; exit 1; }; \
+    rm -f $(@D)/$(TOP)_full.odb $(@D)/$(TOP)_full.guide; \
   elif ! grep -q "the next session routes in full" $(@D)/eco_route_$$attempt.log; then \
     tail -20 $(@D)/eco_route_$$attempt.log; exit 1; fi; \
-done; test -f $@ || { echo "eco: no routed database after five sessions"; exit 1; }
+done; test -f $@ || { echo "eco: no routed database after seven sessions"; exit 1; }
 PICTURE_DB=$@ PICTURE_PNG=$(@D)/$(TOP).png QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/picture.tcl > $(@D)/picture.log 2>&1
 endef
 ECO_INPUTS = flow/eco.tcl flow/eco_session.tcl flow/clock_eco.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/eco_unroute.tcl flow/repair.tcl $(wildcard constraints/*.sdc)

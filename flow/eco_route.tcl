@@ -6,19 +6,21 @@
 #   between them. Violations left at the end stop the session without a database and are
 #   counted in violations.txt, so that the next session routes in full.
 # - full: every signal net loses its wires and guides but the trunk nets
-#   (flow/trunk_check.tcl) and the clock nets that still have their wires, so that the
-#   other nets are routed as in the route stage: one global route of every net without wires
-#   around the kept wires, then the detailed route. Violations left at the end are written
-#   to the log, and the stage writes its database with them: sign-off's drc check judges the
-#   layout.
+#   (flow/trunk_check.tcl) and the clock nets that still have their wires, and the other
+#   nets are routed as in the trunks and route stages, in two sessions. The first routes
+#   every net without wires globally around the kept wires and writes its database and
+#   guide file (prs_tx_full.odb, prs_tx_full.guide); the second reads them back and routes
+#   in detail. Violations left at the end are written to the log, and the stage writes its
+#   database with them: sign-off's drc check judges the layout.
 # The stage reports every trunk net's detour at its end.
 # Each detailed route ends at its eco_route_end_iteration-th iteration at the latest in mode
 # full, and at its eco_route_changed_end_iteration-th in mode changed.
 # The detailed router can stop with DRT-1231 where a kept wire leaves a pin without an
 # access point beside a new or moved cell. The nets on the pins that it names are then
 # written to a file and the session ends with an error; flow/eco_unroute.tcl destroys
-# their wires in the globally routed database, and the route runs again from there. After a
-# failed detailed route the session's own database is not used again.
+# their wires in the globally routed database, and the route runs again from there, in
+# mode full from its global route. After a failed detailed route the session's own
+# database is not used again.
 source flow/settings.tcl
 set odb_in [expr {[info exists ::env(ECO_ODB_IN)] ? $::env(ECO_ODB_IN) : "build/eco/${design_top}_grt.odb"}]
 set odb_out [expr {[info exists ::env(ECO_ODB_OUT)] ? $::env(ECO_ODB_OUT) : "build/eco/$design_top.odb"}]
@@ -33,8 +35,16 @@ set mode [expr {[file exists $violations_file] ? "full" : [dict get $eco_route_f
 if {$mode ni {changed full}} {
   error "eco: route mode $mode for $stage is neither changed nor full"
 }
-puts "eco: detailed route of $stage in mode $mode"
-read_db $odb_in
+set full_odb $reports/${design_top}_full.odb
+set full_guides $reports/${design_top}_full.guide
+set step [expr {$mode eq "full" && ![file exists $full_guides] ? "global" : "detail"}]
+puts "eco: [expr {$step eq "global" ? "global" : "detailed"}] route of $stage in mode $mode"
+if {$mode eq "full" && $step eq "detail"} {
+  read_db $full_odb
+  read_guides $full_guides
+} else {
+  read_db $odb_in
+}
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -92,8 +102,13 @@ proc route_globally {} {
     error "eco: [llength $missing] nets with neither wire nor guide after the global route: [lrange $missing 0 9]"
   }
 }
-if {$mode eq "full"} {
+# The first session of mode full ends here.
+if {$step eq "global"} {
   route_globally
+  write_db $full_odb
+  write_guides $full_guides
+  puts "eco: the global route of mode full is written to $full_odb and $full_guides; the next session routes in detail"
+  exit
 }
 
 proc route_details {} {
