@@ -52,7 +52,6 @@ set_routing_layers -signal [join $kit_routing_layers -] -clock [join $place_cloc
 foreach {layer adjustment} $grt_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_placement_padding -masters $kit_tie_cell -left 1 -right 1
 file delete $no_access
 
 source flow/trunk_check.tcl
