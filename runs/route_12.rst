@@ -178,24 +178,6 @@ The next steps:
 - then the second ECO round, the touch-up, the final stage and ``make signoff``.
 
 
-Where this leaves release 1.3
------------------------------
-
-route_12 is the first layout of the RTL of ``7f333f2``, and it repeats exactly from an empty
-build folder. Routing the tree nets of at least 400 um span with the trunks did what it was
-for: on the route's extraction clk_smp's insertion at ss is 3.726 ns and its skew 0.501 ns,
-where route_11 had 4.263 and 1.031 ns behind a detoured tree net, and every clock is within
-the 4.0 ns insertion limit at ss. clk_core's skew (0.709 ns) is over the limit before the ECO
-balance, as on route_11. The first ECO round's repairs leave no timing miss or pin over a
-limit on its estimates, but none of its detailed routes has finished: routing the changed
-nets between kept wires stops at 11 violations at one macro corner, and the route afresh of
-``d589279`` was stopped before its end. Nothing after that ran: the second ECO round, the
-touch-up with the kept guides of ``a830341``, the final stage and the sign-off. route_11 (the
-RTL before ``7f333f2``, flow inputs of ``163becd``) remains the last layout that finished,
-and release 1.2 the last signed-off release.
-
-doc/images/prs_tx_route12.png is route_12 after its route (``flow/picture.tcl``).
-
 route_12 built a third time, and the first ECO round routed in full (eco_51)
 ------------------------------------------------------------------------------
 
@@ -234,3 +216,102 @@ not start. The route stage does not meet this, since its global route runs in an
 session (``flow/trunk_grt.tcl``) and its detailed route reads the guides from a file. Whether
 the full mode passes its antenna rounds once its global route is saved and read back in a
 new session, as in the route stage, is the next thing to try.
+
+The first ECO round through, and the second round (eco_52, eco_53)
+------------------------------------------------------------------
+
+eco_52 is the first ECO round of route_12 on the flow of ``01a0f9c``, on 14 threads, from
+eco_51's ECO session (the same 4,691 changed nets, setup +0.230 ns and hold +0.101 ns at ff
+on its estimates). ``3bcd549`` runs mode full in two OpenROAD runs, as the route stage does:
+
+- the global route run took the wires off 49,239 nets and routed them globally with the
+  4,690 unwired nets that the round changed, around the 2,588 trunk and clock nets that kept
+  their wires (246 overflow units, as in eco_51), and wrote its database and guide file in
+  2.7 minutes;
+- the detailed route run read them back. Its first route reported 23,570, 6,484, 4,655,
+  1,072, 441, 274, 134, 67, 25, 24, 1 and 1 violations and reached 0 at its 12th iteration;
+  the three antenna rounds put 741, 18 and 5 diodes on the nets that broke a rule, and the
+  detailed route after each reached 0 violations (from 7,641, 354 and 96 in its first
+  iteration). No antenna violation was left, check_placement passed after the fill, and the
+  133 trunk and tree nets stayed within their detour limits (the nearest 21.8 um under). The
+  run took 70 minutes, with a rehearsal of the CI run beside it. It was started by hand with
+  the Makefile's command line on the global route run's database, and the stage's stamp was
+  then brought up to date with ``make build/eco/inputs.sha``, so that ``make signoff`` went on
+  from its database.
+
+A first try of the same route on ``3bcd549`` had passed the same antenna rounds (741, 15 and
+4 diodes) and then failed ``check_placement`` after the fill (DPL-0033): the ECO route set a
+one-site placement padding on the ``conb_1`` tie cells, which the diodes that the antenna
+rounds put beside five of them do not keep. The route stage sets no such padding, and the
+ECO session sets it before its own legalisation and takes it off after; ``01a0f9c`` sets
+none in the ECO route, and eco_52 is that run.
+
+eco_53, the second ECO round (``make signoff`` on 14 threads, from eco_52's database), read
+eco_52's extraction: func setup -0.303 ns, and 537 pins over the slew limit and
+8 over the capacitance limit at ss in shift. Its balance took 3.722, 3.728 and 3.722 ns as
+the targets of clk_core, clk_smp and clk_cfg (25, 19 and 19 pads added, 45 removed) and
+buffered 213 nets at their drivers; its repairs left func setup +0.038 ns, capture +0.061 ns,
+hold +0.358 ns at ss, +0.169 ns at tt and +0.101 ns at ff, and no pin over a limit, on its
+estimates. It changed 1,767 nets (263 in the clock network). Its detailed route of the
+changed nets reported 9,190, 2,907, 2,500, 759, 280, 162, 86, 36, 31 and 31 violations and
+reached 0 at its 11th iteration, and its first antenna round (22 diodes) also reached 0.
+The session ended during its second antenna round (4 diodes), and its build folder did not
+survive into the next, so eco_53 has no database.
+
+route_12 built a fourth time by ``make signoff`` from a clean checkout (eco_54, eco_55)
+---------------------------------------------------------------------------------------
+
+The build folder of eco_53 did not survive, so ``make signoff`` ran from a clean clone of
+``244ad7e`` (the flow of ``01a0f9c``) on an empty build folder: placement on 8 threads,
+every later stage on 14. Every figure came out as in the three builds before: clk_core
+-1.700 ns on 18 endpoints at placement (47.7 minutes, with a rehearsal of the CI run beside
+it), setup +0.061 ns and hold +0.091 ns after the clock stage (6.1 minutes), +0.008 ns and
++0.041 ns after global routing (26.8 minutes), 133 trunk and tree nets within their limits
+(the nearest 21.8 um under) after the trunks (5.7 minutes), and a clean route in 85.1
+minutes, whose first route reported 23,375 and 6,390 violations in its first two iterations
+and whose antenna rounds put in 2,649, 55 and 8 diodes.
+
+eco_54, the first ECO round, repeated eco_52 in every figure: the session (11.5 minutes,
+after a 4-minute extraction) found 958 slew pins at ss and left func setup +0.230 ns and
+hold +0.101 ns at ff with 4,691 changed nets (1,119 in the clock network), pads 402, 67 and
+33 to targets of 3.809, 3.726 and 3.809 ns; the global route run of mode full took 2
+minutes; the detailed route run reported 23,570 to 0 violations in 12 iterations, as eco_52
+did, and its antenna rounds put in 741, 18 and 5 diodes with 0 violations after each. The
+fill and ``check_placement`` passed, the 133 trunk and tree nets stayed within their limits
+(the nearest 21.8 um under), and the stage wrote its database with no step by hand; the
+detailed route run took 56 minutes. So the first ECO round now ends with a database
+from a clean checkout, where ``make signoff`` of ``6588067`` had exited 2.
+doc/images/prs_tx_route12_eco54.png is eco_54's database (``flow/picture.tcl``).
+
+eco_55, the second ECO round in the same ``make signoff``, repeated eco_53 in every figure
+that eco_53 recorded: on eco_54's extraction func setup -0.303 ns on one endpoint, and 537
+pins over the slew limit and 8 over the capacitance limit at ss in shift; targets of 3.722,
+3.728 and 3.722 ns (25, 19 and 19 pads added, 45 removed), 213 nets buffered at their drivers
+(12 passed over behind a violating input); after its repairs func setup +0.038 ns, hold
++0.358 ns at ss, +0.169 ns at tt and +0.101 ns at ff, and no pin over a limit on its
+estimates; 1,767 changed nets (263 in the clock network). The session took 17.4 minutes after
+a 4-minute extraction. Its detailed route of the changed nets between the kept wires (mode
+changed) reported 9,190 to 0 violations in 11 iterations, as eco_53 did; the antenna rounds
+put in 22 and 4 diodes, the third found no violation, and the detailed route after each
+reached 0. The 133 trunk and tree nets stayed within their limits (the nearest 21.8 um under),
+and the stage wrote its database 40 minutes into its detailed route, 5.3 hours after the
+build began. The touch-up round (eco_56) read eco_55's extraction: setup -0.059 ns on one
+endpoint, 119 pins over the slew limit at ss, and 3 of 1,869 leaf clock nets with a sink edge
+over 145 ps at tt (the clock gates of the snapshot, DPLL settings and accumulator registers,
+153, 149 and 148 ps). Its session buffered 40 data nets (12 of them by a repeater) and split
+the three leaf nets, and no other clock net, so no trunk hub was split as on route_11. The
+build was stopped in that session's later steps, so eco_56 has no database.
+
+Where this leaves release 1.3
+-----------------------------
+
+route_12 is the first layout of the RTL of ``7f333f2``, and it repeats exactly from an empty
+build folder, through the first two ECO rounds. Routing the tree nets of at least 400 um span
+with the trunks did what it was for: on the route's extraction clk_smp's insertion at ss is
+3.726 ns and its skew 0.501 ns, where route_11 had 4.263 and 1.031 ns behind a detoured tree
+net. The first ECO round, routed in full around the kept trunk and clock wires in two
+OpenROAD runs, and the second, routed between the kept wires, both end clean with no step by
+hand (eco_54, eco_55). The touch-up round with the kept guides of ``a830341``, the final
+stage, the hand-off views and ``make signoff`` with its own checks have not finished on
+route_12. route_11 (the RTL before ``7f333f2``, flow inputs of ``163becd``) remains the last
+layout that finished, and release 1.2 (``91bf69c``) the last signed-off release.

@@ -102,3 +102,7 @@ eco_48,"a830341 for route_12 rebuilt from an empty build folder (same figures) a
 eco_49,"fdbf7ec (first ECO round on route_12; met1 and met2 at 0.3 of their capacity within 15 um of each macro corner in the incremental global route)",ECO round 1,,,,+0.230 (own estimate on the extraction),,,,"+0.101 (ff; own estimate)",,"not routed: the cut moved no net off the corner of u_fft.u_dl128.u_macro (150 nets with guides within 14 um of it, against 148); detailed route stopped before its first iteration",route_12.rst
 eco_50,"d589279 for the detailed route (every routed signal net but the unchanged trunk and tree nets routed afresh on its guides; 14 threads) of eco_49's globally routed database",ECO round 1,,,,+0.230 (own estimate on the extraction),,,,"+0.101 (ff; own estimate)",,"not routed: the router reported 33,743 violations first and 309 at its 13th count, where the route stage reached 0 at its 14th; stopped to land, markers not read",route_12.rst
 eco_51,"57c165a (route_12 built a third time on a830341's stage inputs, same figures; first ECO round, detailed route in mode full on 14 threads)",ECO round 1,,,,+0.230 (own estimate on the extraction),,,,"+0.101 (ff; own estimate)",246 (the full mode's global route),"not routed: 0 violations at the 17th iteration, then the first antenna round's detailed route (741 diodes) stopped with DRT-0352, congested input guides",route_12.rst
+eco_52,"01a0f9c (first ECO round on route_12 from eco_51's ECO session; mode full in two OpenROAD runs, global route then detailed route; 14 threads)",ECO round 1,,,,+0.230 (own estimate on the extraction),,,,"+0.101 (ff; own estimate)",246 (the full mode's global route),"0 router: 0 violations at the 12th iteration and after antenna rounds of 741, 18 and 5 diodes; 133 trunk and tree nets within their limits; database lost with its machine",route_12.rst
+eco_53,"01a0f9c (second ECO round on eco_52; make signoff on 14 threads)",ECO round 2,,,,"+0.038 (own estimate; -0.303 on eco_52's extraction before it)",,,,"+0.101 (ff; own estimate)",,"not finished: the changed nets' route reached 0 violations at its 11th iteration and after its first antenna round (22 diodes); the session ended in the second antenna round and its build folder was lost",route_12.rst
+eco_54,"244ad7e, flow of 01a0f9c (make signoff from a clean checkout on an empty build folder; route_12 built a fourth time with the same figures; first ECO round in mode full, 14 threads)",ECO round 1,,,,+0.230 (own estimate on the extraction),,,,"+0.101 (ff; own estimate)",246 (the full mode's global route),"0 router: 0 violations at the 12th iteration and after antenna rounds of 741, 18 and 5 diodes; check_placement passed; 133 trunk and tree nets within their limits",route_12.rst
+eco_55,"244ad7e, flow of 01a0f9c (second ECO round in the same make signoff; mode changed)",ECO round 2,,,,"+0.038 (own estimate; -0.303 on eco_54's extraction before it)",,,,"+0.101 (ff; own estimate)",,"0 router: 0 violations at the 11th iteration and after antenna rounds of 22 and 4 diodes and a third with none; 133 trunk and tree nets within their limits; the build was then stopped in the touch-up round (eco_56)",route_12.rst

@@ -11,7 +11,8 @@ the RF synthesizer. The block is flat, with ten SRAM macros, and is configured o
 
 The picture shows release 1.2, the routed design after its ECO rounds (route_08 with eco_15,
 eco_16 and the touch-up round eco_17; release 1.3's latest layout, route_11 after its touch-up
-round eco_46, is in doc/images/prs_tx_route11.png, and route_12 after its route in doc/images/prs_tx_route12.png): the eight CP buffers in two columns on the
+round eco_46, is in doc/images/prs_tx_route11.png, route_12 after its route in doc/images/prs_tx_route12.png, and after its first ECO round
+(eco_54) in doc/images/prs_tx_route12_eco54.png): the eight CP buffers in two columns on the
 east side with their channels, the two IFFT delay lines mid-west, and the standard cells.
 
 **Status: release 1.2 (`91bf69c`) is the last signed-off release. Release 1.3 is not signed
@@ -19,18 +20,20 @@ off.** Release 1.3 is the RTL of release 1.2 with the TX_ADVANCE register, the t
 the port review (`3c72d7c`, `c54b5aa`) and the register file's reset mend (`7f333f2`), held to
 a 0.5 ns slew on every pin. No layout of the current RTL (`7f333f2`) has a final database yet, so `make signoff` has not
 run to its end on this commit, and no sign-off run judges the current RTL. Its layout is
-route_12 (runs/route_12.rst; flow inputs of `a830341` up to the route): the route is clean, and
-on its extraction every clock's insertion at ss is within 4.0 ns (clk_smp 3.726 ns, skew
-0.501 ns). The first ECO round routes every data net again, globally and in detail, around
-the kept trunk and clock wires (mode full of `flow/eco_route.tcl`, `57c165a`); on route_12
-(eco_51) its detailed route reached 0 violations at its 17th iteration, but the detailed
-route of its first antenna round stopped with DRT-0352 (congested input guides), so the first
-round ends with an error and `make signoff` stops there. The second ECO round, the touch-up,
-the final stage and the sign-off run have not run on route_12. route_11 (the RTL
-before `7f333f2`, flow inputs of `163becd`) is the last layout with a final database: its
-`make signoff` (signoff_12, runs/route_11.rst) passed every check of the sign-off command but
-electrical, and every own check but clk_smp's insertion and skew at ss; `runs/signoff.csv`
-holds that run's recorded figures.
+route_12 (runs/route_12.rst; flow inputs of `a830341` up to the route), which repeats exactly
+from an empty build folder: the route is clean, and on its extraction every clock's insertion
+at ss is within 4.0 ns (clk_smp 3.726 ns, skew 0.501 ns). `make signoff` from a clean checkout
+of this flow (`244ad7e`, run eco_54) takes route_12 through its first ECO round, which routes
+every data net again around the kept trunk and clock wires, globally in one OpenROAD run and in
+detail in the next: 0 violations at the 12th iteration and after each of its three antenna
+rounds, and the round's database written. The second ECO round (eco_55) then routes its 1,767 changed nets
+between the kept wires to 0 violations at the 11th iteration and through its antenna rounds,
+and writes its database. The build was stopped in the touch-up round, so the touch-up, the
+final stage, the hand-off views and the sign-off run have not finished on route_12, and where
+`make signoff` ends on this commit is not known. route_11 (the RTL before `7f333f2`, flow inputs of `163becd`) is the last
+layout with a final database: its `make signoff` (signoff_12, runs/route_11.rst) passed every
+check of the sign-off command but electrical, and every own check but clk_smp's insertion and
+skew at ss; `runs/signoff.csv` holds that run's recorded figures.
 
 ## RTL freeze
 
@@ -174,6 +177,11 @@ Closed:
   pass on the same database (see Release).
 - The long clock tree nets routed with the trunks (`192e84b`): on route_12 every clock's
   insertion at ss is within 4.0 ns on the route's extraction, and clk_smp's skew 0.501 ns.
+- The first ECO round routed in full in two OpenROAD runs (`3bcd549`, `01a0f9c`): on route_12
+  it ends clean and writes its database from a clean checkout (eco_54), where the changed nets
+  alone had stopped at a macro corner (eco_47, eco_48) and the full route in one run with
+  DRT-0352 (eco_51); the second round after it routes its changed nets between the kept wires
+  clean (eco_55).
 - Release 1.3's third layout (route_11, runs/route_11.rst, the RTL before `7f333f2`) reaches a final database, hand-off
   views (in `views/`) and a whole `make signoff` (signoff_12), which passes every check of the
   sign-off command but electrical, and every own check but clk_smp's insertion and skew at ss.
@@ -182,15 +190,15 @@ Closed:
 
 Open:
 
-- Release 1.3 is not signed off, and `make signoff` on this commit stops in the first ECO
-  round. route_12's first round routed in full reaches 0 violations, but the detailed route
-  of its first antenna round stops with DRT-0352, since the global route of the same session
-  ended with 246 overflow units (eco_51, runs/route_12.rst). Still to run: the global route
-  saved and read back in a new session, as the route stage does; then the second ECO round,
-  the touch-up, the final stage and `make signoff` with the own checks (the reset view check
-  on the final netlist among them). Whether the second round and the touch-up route their
-  changed nets between the kept wires within 15 iterations, or fall back to the full route,
-  is not known.
+- Release 1.3 is not signed off. `make signoff` from a clean checkout of this commit builds
+  route_12 and takes it through the first ECO round (eco_54, runs/route_12.rst). The second round
+  (eco_55) routes its changed nets between the kept wires to 0 violations and writes its
+  database; the build was stopped in the touch-up round.
+  Still to run: the touch-up, the final stage, the hand-off views and `make signoff` with the
+  own checks (the reset view check on the final netlist among them). Whether the touch-up
+  routes its changed nets between the kept wires within 15 iterations, or falls back to the
+  full route, is not known. On this machine a build from an empty folder reaches the first ECO
+  round's database in about 4.2 hours and the second's in about 5.3 (eco_54, eco_55).
 - The misses of signoff_12 on route_11 (electrical: 4 pins over 0.5 ns at ss, worst 0.724 ns,
   and 2 at tt, all loads of `clk_smp_trunk_29_clk`; own checks: clk_smp at ss 4.296 ns
   insertion and 0.667 ns skew) came from the touch-up's split of a trunk hub, whose
